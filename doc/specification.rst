@@ -1,0 +1,425 @@
+.. ==========================================================================
+.. specification.rst: fold resolver specification and plan
+.. ==========================================================================
+
+==========================================
+Fold Resolver with Angle Refinement (FRAR)
+==========================================
+
+1. Design
+=========
+
+The fold resolver takes the two CFAR detection lists of one radar cycle and
+returns one result for every frame A detection. Frame A and frame B use
+different chirp repetition periods, so each folds velocity on its own
+interval. For every frame A detection the block searches the frame B
+detections inside its range gate for the fold hypothesis under which the two
+folded Doppler bins agree, removes the TDM-MIMO motion phase for the unfolded
+velocity, and refines the azimuth with a zoom DFT around the coarse beam peak.
+
+The block is one level, ``fold_resolver``, laid out flat on sky130hd with the
+approved cell list, six SRAM macros and about 38,000 cells. The core clock
+``core_clk`` runs at 80 MHz and the register clock ``reg_clk`` at 25 MHz,
+asynchronous to it. Ports, registers and word formats are given in the
+interface specification (Fold Resolver Interface, sections 2 to 5).
+
+2. Units and pipeline
+=====================
+
+The RTL has one module per file. The units and their planned sizes are given
+below.
+
+=====================  ======================  ============================================================  ============
+Unit                   Module                  Work                                                          Cells (est.)
+=====================  ======================  ============================================================  ============
+List writer            ``list_writer``         parses descriptors and records, writes the macros, builds     1,000
+                                               the range-block table, flags framing errors
+Association engine     ``association_engine``  range-gate sweep of frame B, two candidates a cycle,           6,000
+                                               8 fold hypotheses, best pair, 4-entry run-ahead queue
+Phase compensator      ``phase_compensator``   motion phase per TX slot, rotation to 17 bits, coarse         7,000
+                                               8-point DFT and peak
+Zoom lanes             ``zoom_lane`` x LANES   16 fine bins over the lanes, 12-bit twiddles, one complex     4 x 5,000
+                                               multiply-accumulate a cycle per lane
+Interpolator           ``peak_interpolator``   fine powers, maximum, parabolic offset with a sequential      2,000
+                                               divide, zoom sequencing
+Result output          ``result_output``       result and trailer words, 4-entry FIFO, 64-bit AXI4-Stream    800
+Register port          ``register_port``,      request and acknowledge front end on ``reg_clk``, registers   2,000
+                       ``register_file``       and counters on ``core_clk``
+Generators and         ``sine_cosine``,        quarter-wave sine and cosine, macro wrappers, clock gates,    200
+wrappers               ``sram_256x32``,        synchronizers                                                 (wrappers)
+                       ``sram_512x32``,
+                       ``clock_gate``,
+                       ``reset_sync``,
+                       ``bit_sync``
+=====================  ======================  ============================================================  ============
+
+``LANES`` is the sizing parameter and is 4. The RTL accepts 2, 4 and 8 and
+stops elaboration on any other value. Lane l evaluates fine bins l, l + LANES
+and so on, so one detection takes 128 / LANES cycles in the lanes. Four is the
+fewest lanes that meet the pair limit of 11,000 cycles, and more lanes do not
+raise the rate while the other stages take 32 cycles.
+
+Stages work on successive frame A detections at once and hand over through
+valid and ready handshakes, so a slow stage stalls the stages before it and
+nothing is lost. The association engine runs ahead of the compensator through
+a 4-entry queue, so only its average must fit 32 cycles. The compensator holds
+a working buffer and an output buffer of compensated samples, so that the
+lanes run back to back while the next detection is compensated.
+
+The cycle counts for one detection are given below.
+
+================  ====================================================  ============================
+Stage             Work for one detection                                Cycles
+================  ====================================================  ============================
+Association       residues, sweep of B entries from the start index,    32 on average (section 4.2)
+                  two entries a cycle
+Compensation      read 8 channels in one cycle, 8 rotations,            at most 32
+                  coarse DFT and peak
+Zoom              16 bins x 8 channels = 128 complex MACs               32 with 4 lanes
+Interpolation     16 powers, maximum, divide                            at most 32, pipelined
+Output            format and queue                                      1
+================  ====================================================  ============================
+
+A pair is loaded first and then processed. The list writer stores
+1 + 9 N_A + 1 + N_B words at one word a cycle. For N_A = N_B = 256 the load is
+2,562 cycles, processing is 8,192 cycles in the lanes, and the pipeline adds
+its fill and drain, about 150 cycles, for about 10,900 cycles against the
+limit of 11,000.
+
+3. Memories
+===========
+
+Each macro sits in a wrapper that keeps the kit's port names. Their use is
+given below.
+
+================  ====================================  ============  ======================================  ======================
+Instance          Macro                                 Content       Port 0 (read and write)                 Port 1 (read)
+================  ====================================  ============  ======================================  ======================
+``u_header_a``    sky130_sram_1kbyte_1rw1r_32x256_8     A headers     write at load, address j                one read per detection
+``u_header_b``    sky130_sram_1kbyte_1rw1r_32x256_8     B headers     write at load, read candidate 2i        read candidate 2i + 1
+``u_snapshot0``   sky130_sram_2kbyte_1rw1r_32x512_8     channels 0,1  write at load, read the even channel    read the odd channel
+to                                                      to 6,7
+``u_snapshot3``
+================  ====================================  ============  ======================================  ======================
+
+Channel c of A record j is stored in ``u_snapshot{c/2}`` at address
+{j[7:0], c[0]}. The macros capture address and controls on the rising edge,
+and read data leaves after the falling edge. It is registered on the next
+rising edge, so a read has one cycle of latency. Loading and processing never
+use one macro together, and a macro is deselected (csb high) while idle.
+
+The macros have a typical Liberty view only. Their timing carries a 10%
+derate, and every figure that rests on it is an estimate.
+
+4. Algorithms
+=============
+
+All arithmetic below is exact integer arithmetic. ``x >> n`` is an arithmetic
+shift (floor division by 2^n) and ``x mod m`` is the non-negative remainder.
+The reference model and the RTL agree bit for bit.
+
+4.1 Fold hypotheses and agreement
+---------------------------------
+
+Velocities are in the Doppler bin unit of the CFAR stage. M_A and M_B (2 to
+255) are the fold moduli and T the tolerance (0 to 255). For an A detection
+with folded bin d_A the hypotheses are
+
+    v_k = d_A + k M_A, for k = -4 to 3,
+
+and their residues are r_k = v_k mod M_B. A B candidate with bin d_B < M_B
+agrees under hypothesis k when
+
+    e_k = | r_k - d_B |,   dist_k = min(e_k, M_B - e_k),   dist_k <= T.
+
+A candidate with d_B >= M_B never agrees, but it counts as a tested candidate.
+
+Within one candidate the agreeing hypothesis with the smallest distance wins.
+Ties go to the smaller |k|, and then to the positive k, so the order of
+preference is k = 0, 1, -1, 2, -2, 3, -3, -4.
+
+Across the candidates of one detection the best pair has the smallest
+distance, then the smallest range difference | range_A - range_B |, then the
+lowest B index. The result is resolved with v = v_k of the best pair.
+
+The detection is ambiguous when the agreeing (candidate, hypothesis) pairs at
+the best distance contain two different k, which are two different velocities.
+
+With no agreeing candidate the detection is unresolved. Its velocity is the
+centred fold, v = d_A when 2 d_A < M_A, and v = d_A - M_A otherwise.
+
+4.2 Range gate and sweep
+------------------------
+
+G is the gate half-width (0 to 63 bins). For an A detection of range bin r
+the gate is [lo, hi] with lo = max(r - G, 0) and hi = r + G.
+
+While the B list is loaded, the list writer builds a table of 64 entries, one
+for each block of 16 range bins (block = range >> 4). It keeps last_block,
+which is empty at the start of the list. For B header i with block b, when b
+is above last_block (or last_block is empty), every entry from
+last_block + 1 (or 0) to b is set to i, and last_block becomes b. The lookup
+of block k gives table[k] when k <= last_block and N_B otherwise. For an
+ordered list, table[k] is the first B index whose block is k or higher.
+
+The sweep of A detection j starts at
+
+    start_j = max(base_(j-1), lookup(lo >> 4)),   base_(-1) = 0.
+
+From start_j the sweep passes entries with range below lo. The first index
+reached whose range is lo or more, or N_B, is base_j. From base_j it goes on
+while the index is below N_B, the entry's range is at most hi and fewer than
+64 candidates have been tested. Each entry on the way whose range is lo or
+more is a candidate. An entry below lo on the way (only in a disordered list)
+is passed without test. If the sweep stops after 64 candidates while the next
+index is below N_B and its range is at most hi, the detection carries the
+gate-overflow quality bit.
+
+Carrying base forward works because lo never decreases along an ordered A
+list, so every B entry is passed below a gate at most once in a pair. The
+table bounds the first sweep and any jump across empty range blocks. A
+disordered A list is flagged, and its later gates may miss B entries that lie
+below the carried base.
+
+The engine tests two entries a cycle. The range compare on registered read
+data selects the next B read address in the same cycle, so the loop from read
+address to next read address takes two cycles. Entries read speculatively
+beyond the stop point are discarded. The passes below the gates cost at most
+N_B / 2 cycles in a whole pair, and a gate of 56 entries costs 28 cycles plus
+the sweep's start and stop, which the 4-entry queue absorbs.
+
+4.3 Sine and cosine
+-------------------
+
+Phases are 16-bit, in units of 1/65536 turn. The generator rounds a phase phi
+to 1,024 points a turn and reads a quarter-wave table of 257 entries:
+
+    p = ((phi + 32) >> 6) mod 1024,   q = p >> 8,   i = p mod 256
+    Q[n] = floor(2047 sin(pi n / 512) + 0.5), for n = 0 to 256
+
+================  ============  ============
+q                 sine          cosine
+================  ============  ============
+0                 Q[i]          Q[256 - i]
+1                 Q[256 - i]    -Q[i]
+2                 -Q[i]         -Q[256 - i]
+3                 -Q[256 - i]   Q[i]
+================  ============  ============
+
+Sine and cosine are 12-bit signed values from -2047 to 2047. The table is
+held as a constant in the RTL, generated from this formula. Q[128] is 1447.
+The twiddle of phase phi is W(phi) = C(phi) - j S(phi), and the product of a
+sample x = a + j b with it is
+
+    x W = (a C + b S) + j (b C - a S).
+
+4.4 Motion phase compensation
+-----------------------------
+
+P is the phase step register (16 bits unsigned, 8 fractional bits) and
+TX_SLOTS = 2^t with t from 0 to 3. Channel c (0 to 7) belongs to TX slot
+s(c) = c >> (3 - t). Its motion phase is
+
+    theta_c = ((s(c) v P) >> 8) mod 65536,
+
+with v the signed unfolded velocity. Each sample x_c = I + j Q (16 + 16 bits
+signed) is multiplied by W(theta_c), and both parts are rounded to 17 bits:
+
+    y_c = ((I C + Q S + 1024) >> 11) + j ((Q C - I S + 1024) >> 11).
+
+A full-scale sample grows by up to the square root of two under rotation, so
+17 bits are kept. The largest magnitude is 46,336, inside the 17-bit range.
+
+4.5 Coarse beam peak
+--------------------
+
+The coarse spectrum is an 8-point DFT of the compensated channels with the
+generator's twiddles, all sums in full precision:
+
+    Y_b = sum over c of y_c W(8192 ((b c) mod 8)),   for b = 0 to 7
+    PC_b = (Re(Y_b) >> 15)^2 + (Im(Y_b) >> 15)^2
+
+The coarse peak b* is the b with the largest PC_b, the lowest b on a tie. The
+twiddles take only the values 0, 1447 and 2047 in magnitude.
+
+4.6 Zoom DFT and interpolation
+------------------------------
+
+S is the zoom span register in units of 1/4096 turn (even, 2 to 4094, default
+768 = 3/16 turn) and h = S / 2. Fine bin f (0 to 15) lies at
+
+    u_f = (8192 b* + (2 f - 15) h) mod 65536,
+
+so the bins are centred on the coarse bin with a fine step of S/65536 turn
+(48/4096 turn by default). A target anywhere in the coarse bin then peaks in
+bins 1 to 14. The fine spectrum and powers are
+
+    F_f = sum over c of y_c W((c u_f) mod 65536)
+    PF_f = (Re(F_f) >> 15)^2 + (Im(F_f) >> 15)^2
+
+The fine maximum f* is the f with the largest PF_f, the lowest f on a tie.
+When f* is 0 or 15 the result is not interpolated, carries the edge quality
+bit, and u = u_f*. Otherwise, with Pm, P0 and Pp the powers of f* - 1, f* and
+f* + 1:
+
+    A = Pm - Pp,   B = 2 P0 - Pm - Pp
+    frac = floor(|A| 2048 / B)                      (0 when B = 0)
+    mag = min(floor(frac S / 4096), h)
+    offset = -mag when A > 0, +mag when A < 0, 0 when A = 0
+    u = (u_f* + offset) mod 65536
+
+Because P0 is the largest power, |A| <= B, so frac is at most 2048 and the
+offset at most half a fine step. The clip to h only guards that bound. The
+divide is done sequentially, one quotient bit a cycle.
+
+The azimuth is the spatial frequency u rounded to 1/4096 turn and read as a
+signed 12-bit value (from -1/2 to 1/2 turn):
+
+    azimuth = ((u + 8) >> 4) mod 4096.
+
+The magnitude of the result is PF_f* >> 15, which fits 16 bits.
+
+4.7 Quality bits
+----------------
+
+The quality field of each result holds the bits below.
+
+=======  ===============  ========================================================
+Bit      Name             Set when
+=======  ===============  ========================================================
+0        unresolved       no candidate agreed, and v is the centred fold
+1        ambiguous        two velocities agree at the best distance
+2        gate overflow    the sweep stopped at 64 candidates with more in the gate
+3        edge             the fine maximum is bin 0 or 15
+4        framing          the pair has any of trailer flags 0 to 6
+7:5      distance         min(best distance, 7), 0 when unresolved
+=======  ===============  ========================================================
+
+5. List loading and pairs
+=========================
+
+Each list is one AXI4-Stream packet on ``s_det_*``, the A list first.
+``s_det_tuser`` is high on the descriptor word, the first word of each list,
+and ``s_det_tlast`` marks the last word. The writer reads ``s_det_tuser`` only
+where a descriptor is due and ignores it inside a list.
+
+The writer waits for an A descriptor (``s_det_tuser`` high, bit 31 low).
+Every other word offered while it waits is accepted and dropped, so a list cut
+by a core reset, a B list where an A list is due, or stray words never yield
+results. The next word with the marker after the A list's last word is taken
+as the B descriptor, whatever its frame bit, and words without the marker
+before it are dropped.
+
+Records are stored while their index is below min(N, 256), with N the
+descriptor's count. The stored count of a list is the number of complete
+records stored. A record is complete when its header and, for frame A, all
+eight samples were received before ``s_det_tlast``. The working copies of the
+registers (section 6 of the interface specification) are captured when the A
+descriptor is accepted, and the Doppler checks of both lists use them.
+
+The writer drops ``s_det_tready`` in the cycle after it accepts the last word
+of the B list, and raises it again once the pair's trailer has entered the
+result FIFO. A pair whose A list is empty is therefore processed at once and
+gives a packet of the trailer alone.
+
+6. Clocks, resets and modes
+===========================
+
+The block has two clocks, asynchronous to each other. Their periods are given
+below.
+
+===========  ============  ================  =================  ============================  =============================
+Clock        Port          Period, func      Period, shift      Uncertainty (setup, hold)     Domain
+===========  ============  ================  =================  ============================  =============================
+Core         ``core_clk``  12.5 ns           40 ns              0.35 ns, 0.05 ns              every unit but the front end
+Register     ``reg_clk``   40 ns             40 ns              1.0 ns, 1.0 ns                register port front end
+===========  ============  ================  =================  ============================  =============================
+
+Each reset port, ``core_rst_n`` and ``reg_rst_n``, is asserted
+asynchronously and released through a two-flop ``reset_sync`` on its own
+clock, which ``test_mode`` bypasses. ``core_rst_n`` also has a ``reset_sync``
+on ``reg_clk``, which clears the front end's request state. What each reset
+alone does is given in the interface specification (section 7).
+
+The only crossings are in the register port. Each access is a toggle on
+``reg_clk`` passed to the core through a ``bit_sync``, with address, write
+flag and write data held in registers while the toggle is in flight. The core
+answers with a toggle of its own through another ``bit_sync``, with the read
+data held in a core register, and the front end registers the read data on
+``reg_clk`` with ``cfg_ack``. The request toggle, the held request and the
+answer synchronizer are cleared by the core reset alone, so a register-domain
+reset can neither tear a captured request nor start an access.
+
+The two modes are ``func`` (``test_mode`` 0, ``scan_en`` 0) and ``shift``
+(``test_mode`` 1, ``scan_en`` 1, both clocks at 40 ns). Capture uses the
+functional timing. Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind
+``clock_gate``, one for each unit and one for each lane, with the test enable
+driven by ``scan_en``. Every flip-flop is a scan flip-flop. Eight chains run
+on ``core_clk`` and one on ``reg_clk``, on ``scan_in[8:0]`` and
+``scan_out[8:0]``, stitched by location after global placement. No chain ends
+on the first stage of a synchronizer.
+
+7. Timing budget
+================
+
+Every budget holds at ss_100C_1v60 with 5% OCV on cells and nets, and hold is
+also judged at ff_n40C_1v95. The budgets are given below.
+
+==================================  ===========================================================================
+Item                                Budget
+==================================  ===========================================================================
+Core register to register           12.5 ns less 0.35 ns uncertainty, scan flop clock-to-output and setup and the
+                                    5% derate, about 10 ns of logic and wire
+Core inputs (``s_det_*``,           5.0 ns outside, about 6 ns inside. ``s_det_tvalid``, ``s_det_tlast``,
+``m_res_tready``)                   ``s_det_tuser`` and ``m_res_tready`` reach the handshake flops through a few
+                                    gates, and data is registered at once
+Core outputs (``m_res_*``,          6.25 ns outside, each output driven straight from a flip-flop
+``s_det_tready``)
+Register port                       18 ns in and out of 40 ns
+Scan ports in ``shift``             18 ns in and out of 40 ns
+Crossings and reset inputs          set_max_delay of 12.5 ns
+Macro read                          data about 0.5 ns after the falling edge (typical view), so about 4.3 ns to
+                                    the capturing register
+==================================  ===========================================================================
+
+A full adder takes about 1.2 ns at the slow corner, so about eight fit a
+cycle. Every 17 x 12 product is pipelined over two stages, every accumulate is
+a stage of its own, and every carry-propagate adder of 16 bits or more is a
+prefix adder.
+
+8. Floorplan
+============
+
+The outline is 1.4:1, wide east to west, sized for 46% starting utilization.
+Starting utilization is synthesized standard-cell area plus macro area over
+the core area less the keep-out, measured before scan, taps and buffering.
+The tools' measure, which counts the keep-out, reads lower for the same
+outline, and the floorplan check reports both. The outline is fixed at RTL
+freeze.
+
+A square keep-out of one eighth of the die width on a side lies at the
+north-east corner, with no rows, cells, routing or supply metal.
+
+The macros stand in two rows along the north and south edges, with their port
+0 edge facing the middle of the core and a channel on their port 1 edge. The
+header macros are at the west end of each row, next to the list writer and the
+association engine, and the snapshot macros follow to the east. The
+compensator sits between the snapshot macros, the lanes fill the east half of
+the middle band, and the result output lies on the east edge. Every macro pin
+edge faces a channel of 60 um or more, the west end of each row included.
+
+Signals use met1 to met4. VPWR and VGND use met1 rails, met4 vertical straps
+and met5 horizontal straps, with met5 crossing the macros to reach their met4
+rings. The block's supply pins are its met5 straps, and the IR drop is judged
+with feeds at the strap ends on the west and east edges, with 4 mW for each
+macro, against 3% of the supply for each rail.
+
+9. Verification
+===============
+
+The reference model computes every result and trailer word of a test case
+from the input words and register settings. The self-checking testbench
+compares the block's output with it word for word. Its workload run loads and
+resolves a full pair of 256 A and 256 B detections and prints
+``FIGURE pair_cycles N``, counted from the first input word accepted to the
+trailer accepted.
