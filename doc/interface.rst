@@ -117,6 +117,10 @@ Bit    Name                Set when
 7      dropped             a word was dropped while a descriptor of this pair was awaited
 =====  ==================  =====================================================================
 
+The length flags compare with the descriptor's full 9-bit count, also when it
+is above 256. The order and Doppler checks apply to every header whose record
+index is below min(N, 256), the header of an incomplete last record included.
+
 Every result of a pair with any of flags 0 to 6 carries the framing quality
 bit. Flag 7 alone leaves the results unflagged, because the pair itself was
 received whole.
@@ -147,7 +151,7 @@ Address  Name                Access  Reset    Fields
 0x08     GATE                RW      0x0104   [5:0] G, gate half-width in range bins; [15:8] T, tolerance
 0x0C     PHASE_STEP          RW      0x0100   [15:0] P, motion phase per slot and velocity bin, 8 fractional bits
 0x10     TX_SLOTS            RW      0x1      [1:0] t, TX_SLOTS = 2^t
-0x14     ZOOM_SPAN           RW      0x300    [11:1] S / 2; bit 0 reads 0, so S is even; S = 0 is stored as 2
+0x14     ZOOM_SPAN           RW      0x300    [11:1] S / 2; bit 0 reads 0, so S is even; bits 11:1 of 0 are stored as 2
 0x18     STATUS              W1C     0x0      [7:0] sticky error flags, the trailer's flag bits
 0x1C     PAIR_COUNT          RO      0x0      [31:0] trailers queued since the core reset
 0x20     RESOLVED_COUNT      RO      0x0      [31:0] resolved results queued
@@ -161,8 +165,10 @@ takes effect at the next pair. ENABLE is read when the writer waits for an A
 descriptor. With ENABLE at 0 ``s_det_tready`` stays low there.
 
 STATUS bits are set from the trailer's flags when the trailer enters the
-result FIFO, and the counters count at the same point. The sequence number of
-a trailer is PAIR_COUNT[15:0] before that count.
+result FIFO, and PAIR_COUNT counts at the same point. RESOLVED_COUNT and
+UNRESOLVED_COUNT count as each result enters the FIFO. The sequence number of
+a trailer is PAIR_COUNT[15:0] before its count. A core reset clears a dropped
+flag that is still waiting for its pair.
 
 Unused bits of the RW registers read zero.
 

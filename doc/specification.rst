@@ -144,6 +144,7 @@ lowest B index. The result is resolved with v = v_k of the best pair.
 
 The detection is ambiguous when the agreeing (candidate, hypothesis) pairs at
 the best distance contain two different k, which are two different velocities.
+Two hypotheses of one candidate at the best distance count as well.
 
 With no agreeing candidate the detection is unresolved. Its velocity is the
 centred fold, v = d_A when 2 d_A < M_A, and v = d_A - M_A otherwise.
@@ -173,7 +174,8 @@ while the index is below N_B, the entry's range is at most hi and fewer than
 more is a candidate. An entry below lo on the way (only in a disordered list)
 is passed without test. If the sweep stops after 64 candidates while the next
 index is below N_B and its range is at most hi, the detection carries the
-gate-overflow quality bit.
+gate-overflow quality bit. That next entry is looked at as it is, even when it
+lies below lo.
 
 Carrying base forward works because lo never decreases along an ordered A
 list, so every B entry is passed below a gate at most once in a pair. The
@@ -228,7 +230,8 @@ signed) is multiplied by W(theta_c), and both parts are rounded to 17 bits:
     y_c = ((I C + Q S + 1024) >> 11) + j ((Q C - I S + 1024) >> 11).
 
 A full-scale sample grows by up to the square root of two under rotation, so
-17 bits are kept. The largest magnitude is 46,336, inside the 17-bit range.
+17 bits are kept. The largest magnitude is 46,320 (|C| + |S| peaks at 2,895),
+inside the 17-bit range.
 
 4.5 Coarse beam peak
 --------------------
@@ -278,6 +281,13 @@ signed 12-bit value (from -1/2 to 1/2 turn):
     azimuth = ((u + 8) >> 4) mod 4096.
 
 The magnitude of the result is PF_f* >> 15, which fits 16 bits.
+
+For a single noiseless target of amplitude 2,000 or more and S = 768, the
+azimuth is within 1/4096 turn of the target's spatial frequency anywhere in
+the coarse bin, and no result carries the edge bit (``sweep`` case, 512 steps
+across one coarse bin). Weaker targets lose accuracy to the truncation of the
+powers, about 2/4096 turn at 1,200 and up to 6/4096 turn at 500. A span S
+below about 600 lets targets near the coarse bin's edge peak at an edge bin.
 
 4.7 Quality bits
 ----------------

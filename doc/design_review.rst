@@ -1,0 +1,77 @@
+.. ==========================================================================
+.. design_review.rst: review findings of the plan and their tests
+.. ==========================================================================
+
+=========================
+Fold Resolver Plan Review
+=========================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each finding that held is listed below with its fix and the test
+or run that covers it. Runs are the testbench's ``+test=`` runs, and cases are
+the generated inputs of the same name.
+
+=====  ========  ==================================================  ==================================================  ====================================
+ID     Severity  Failing case                                        Fix                                                 Test or run
+=====  ========  ==================================================  ==================================================  ====================================
+R1     serious   Fine bins at b/8 + (f - 8) S/16 with S = 1/8 turn   Bins at b/8 + (f - 7.5) S/16, default S = 3/16      ``sweep``: one noiseless target
+                 are off centre and too narrow, so about one         turn, so every target in the coarse bin peaks in    across a coarse bin in 1/4096 steps,
+                 target in eight peaks at an edge bin                bins 1 to 14                                        no edge flag, error within bound
+R2     serious   I = Q = 32,767 rotated by 1/8 turn gives 46,303,    Rotation keeps 17 bits, lanes multiply 17 x 12      ``fullscale``: +32,767 and -32,768
+                 which wraps in 16 bits                                                                                  on every channel at 1/8 and 3/8 turn
+R3     serious   Registered ready inputs send results twice or lose  Valid, last and ready reach the handshake flops     ``back_to_back``, ``backpressure``
+                 them, and a registered s_det_tready takes the next  through a few gates; s_det_tready falls in the      with AXI4-Stream assertions on
+                 descriptor with nowhere to store it                 cycle after the last B word                         every run
+R4     serious   A lane count picked by cell count gives 3 lanes     LANES = 4, the RTL takes only 2, 4 and 8            ``workload``: pair_cycles at most
+                 (about 14,950 cycles a pair) or idle extra lanes                                                        11,000; elaboration with LANES = 3
+                                                                                                                         stops
+R5     serious   Unresolved detections reported v = d_A, so a        Centred fold: d_A when 2 d_A < M_A, else d_A - M_A  ``fullscale``: no candidate,
+                 target at v = -5 is compensated half a turn wrong                                                       d_A = M_A - 5, TX_SLOTS = 2
+R6     serious   An empty A list gave no packet, so the tracker      Every pair ends with a trailer with tlast           ``back_to_back``: N_A = 0, 1, 256,
+                 loses a radar cycle                                                                                     0, 0; one tlast per pair
+R7     serious   The forward-only sweep pays for B entries below     Range-block table, carried base, G up to 63,        ``dense``: gates of 0, 1, 56, 57
+                 the gate, and a gate of 256 entries stalls          64-candidate cap with an overflow bit, run-ahead    and 256 entries, 200 entries ahead
+                                                                     queue                                               of the first gate
+R8     serious   A core reset in a register handshake acknowledges   Toggles both ways, core reset synchronized into     ``core_reset``, ``reg_reset``:  
+                 a wiped write, and later accesses get the previous  ``reg_clk``, read data registered with the          resets of 1, 2, 4 and 100 cycles at
+                 read's data                                         acknowledge, a cut access reissued                  handshake offsets, read-back checks
+R9     serious   A core reset in mid-list lets a header pass as a    Drop input after a core reset up to the next A      ``core_reset``: reset at every word
+                 descriptor, and invented results follow             descriptor marked by s_det_tuser                    offset of a record and at both list
+                                                                                                                         boundaries
+R10    minor     A phase step without a fraction biases the          P has 8 fractional bits                             ``fullscale``: M_A = 252,
+                 azimuth by about a fine step at v = 1000                                                                TX_SLOTS = 8, P = 32.508
+R11    minor     Hypothesis ties were open, so model and RTL could   Order by distance, then abs(k), then positive k,    ``fullscale``: M_A = 10, M_B = 20,
+                 differ                                              with an ambiguity bit                               v = 13 and -7
+R12    minor     Decreasing ranges and wrong frame bits passed       Order and frame checks with trailer flags           ``framing``
+                 silently
+R13    minor     Budgets overstated, a ripple 32-bit accumulate      Budgets corrected, prefix adders of 16 bits and     placed timing at ss with scan flops
+                 takes about 28 ns                                   more                                                and derates (runs record)
+R14    minor     A header macro flush with the west core edge        Every macro pin edge faces a channel of 60 um       floorplan check, global route with
+                 leaves its port 0 pins unroutable                   or more                                             no overflow at macro edges
+R15    minor     The compensator was underestimated                  Estimate corrected, cells reported by unit          first synthesis report by unit
+=====  ========  ==================================================  ==================================================  ====================================
+
+2. Second review
+================
+
+A second reading of the plan gave the cases below, which were settled in the
+specification before the RTL was written.
+
+=====  ========  ==================================================  ==================================================  ====================================
+ID     Severity  Failing case                                        Fix                                                 Test or run
+=====  ========  ==================================================  ==================================================  ====================================
+N1     serious   With G = 2, A detections in bins 40 to 47 and 200   The sweep start carries the previous gate's base    ``dense``: the case itself, with
+                 B entries in bin 32, every sweep re-reads the 200   forward, so each B entry is passed below a gate     ``FIGURE dense_pair_cycles``
+                 entries, over 25,600 cycles a pair                  at most once a pair
+N2     serious   With the output stalled, input reopened once the    s_det_tready rises only after the pair's trailer    ``back_to_back``: one detection,
+                 macros were free, so five empty pairs overran the   has entered the result FIFO                         five empty pairs, stalled tready
+                 4-entry FIFO and lost trailers
+N3     serious   A register-domain reset alone cleared the held      Request toggle, held request and answer             ``reg_reset``: reset at handshake
+                 request while the core captured it, and its toggle  synchronizer are reset by the core reset only; an   offsets with read-back of every
+                 reset looked like a new access                      access starts only when the toggles match           register
+N4     serious   Dropping through the next tlast after a core reset  ``s_det_tuser`` marks descriptors, and the writer    ``core_reset``: reset between pairs,
+                 discarded the first whole pair after power-up       drops words only until an A descriptor              then a whole pair that must match
+=====  ========  ==================================================  ==================================================  ====================================
