@@ -45,17 +45,28 @@
   "bench": {
     "top": "fold_resolver_tb",
     "files": [
+      "tb/stream_checker.sv",
+      "tb/register_checker.sv",
       "tb/fold_resolver_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=back_to_back",
+      "+test=backpressure +seed=2",
+      "+test=framing +seed=3",
+      "+test=dense",
+      "+test=fullscale +seed=4",
+      "+test=sweep +seed=5",
+      "+test=registers +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=reg_reset +seed=8",
+      "+test=edges +seed=9"
     ],
     "timescale": "1ns/1ps"
   },
