@@ -1,0 +1,103 @@
+# ============================================================================
+# fold_resolver.toml: sign-off configuration of the block
+# ============================================================================
+
+include  = "signoff/fold_resolver.limits.toml"
+design   = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/fold_resolver.v"
+def   = "build/pnr/final.def"
+gds   = "build/pnr/fold_resolver.gds"
+
+# ----------------------------------------------------------------------------
+# Corners on the approved cell list
+# ----------------------------------------------------------------------------
+
+[[corner]]
+name = "ss_100C_1v60"
+lib  = "build/kit/sky130_fd_sc_hd__ss_100C_1v60.lib"
+
+[[corner]]
+name = "tt_025C_1v80"
+lib  = "build/kit/sky130_fd_sc_hd__tt_025C_1v80.lib"
+
+[[corner]]
+name = "ff_n40C_1v95"
+lib  = "build/kit/sky130_fd_sc_hd__ff_n40C_1v95.lib"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The LEF copies add the antenna gate area that the kit's abstracts leave out.
+[[macro]]
+name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef   = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[macro]]
+name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef   = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[timing.macro_pin]]
+name   = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the typical-only SRAM view limits address and mask slew to 0.04 ns, which no cell of the library drives; the SDC's own limit holds there"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flip-flops are swapped to scan flip-flops after the floorplan and stitched by location after global placement"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset ports, released through a two-flop reset_sync on each clock"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "reg_rst_n"]
+modes  = ["shift"]
+reason = "test_mode routes the reset ports straight to the flip-flops so that scan controls them"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_register_port.request_toggle", "u_register_port.answer_toggle"]
+reason = "one toggle for each register access and one for each answer, each through a two-flop bit_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_port.held_write", "u_register_port.held_address", "u_register_port.held_wdata", "u_register_port.held_rdata"]
+reason = "held on their own clock while their toggle is in flight and read only after the toggle has passed its bit_sync"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+mode     = "func"
+workload = "test=workload"
