@@ -57,9 +57,13 @@ module fold_resolver #(
     .reset_n_out (core_reset_n)
   );
 
+  // The core reset also clears the acknowledge state of the register port,
+  // so it joins the register reset ahead of the synchronizer.
+  wire reg_side_reset_n = reg_rst_n & core_rst_n;
+
   reset_sync u_reg_reset_sync (
     .clock       (reg_clk),
-    .reset_n_in  (reg_rst_n),
+    .reset_n_in  (reg_side_reset_n),
     .test_mode   (test_mode),
     .reset_n_out (reg_reset_n)
   );

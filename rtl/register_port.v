@@ -32,9 +32,11 @@ module register_port (
   reg [31:0] held_wdata;
   reg        answer_seen;
   reg        armed;
+  wire       answer_synced;
+
+  // Core-side state that the front end reads
   reg        answer_toggle;
   reg [31:0] held_rdata;
-  wire       answer_synced;
 
   bit_sync u_answer_sync (
     .clock    (reg_clk),
@@ -73,10 +75,8 @@ module register_port (
   end
 
   // Acknowledge state, cleared by either reset
-  wire front_end_reset_n = reg_reset_n & core_reset_in_reg_n;
-
-  always @(posedge reg_clk or negedge front_end_reset_n) begin
-    if (!front_end_reset_n) begin
+  always @(posedge reg_clk or negedge reg_reset_n) begin
+    if (!reg_reset_n) begin
       armed     <= 1'b0;
       cfg_ack   <= 1'b0;
       cfg_rdata <= 32'd0;

@@ -33,16 +33,16 @@ module result_output (
   // Pair progress
   // ------------------------------------------------------------------------
 
-  reg        pair_active;
-  reg [8:0]  results_left;
+  reg             pair_active;
+  reg [8:0]       results_left;
   reg [DEPTH-1:0] entry_valid;
 
-  wire fifo_full     = entry_valid[DEPTH-1];
-  wire results_done  = (results_left == 9'd0);
-  wire push_trailer  = pair_active & results_done & ~fifo_full;
-  wire push_result   = result_valid & result_ready;
-  wire push          = push_result | push_trailer;
-  wire pop           = entry_valid[0] & m_res_tready;
+  wire fifo_full    = entry_valid[DEPTH-1];
+  wire results_done = (results_left == 9'd0);
+  wire push_trailer = pair_active & results_done & ~fifo_full;
+  wire push_result  = result_valid & result_ready;
+  wire push         = push_result | push_trailer;
+  wire pop          = entry_valid[0] & m_res_tready;
 
   assign result_ready    = pair_active & ~results_done & ~fifo_full;
   assign pair_done       = push_trailer;
@@ -100,7 +100,7 @@ module result_output (
   // down by one, and a push fills the lowest free entry after the shift.
   // The tail clears its last flag when it empties, so every free entry holds
   // a last flag of 0 and m_res_tlast is low whenever m_res_tvalid is.
-  reg [63:0] entry_data [0:DEPTH-1];
+  reg [63:0]      entry_data [0:DEPTH-1];
   reg [DEPTH-1:0] entry_last;
 
   wire [DEPTH-1:0] kept     = pop ? entry_valid >> 1 : entry_valid;
