@@ -1,0 +1,153 @@
+# ==============================================================================
+# Makefile: build of the fold resolver block
+# ==============================================================================
+
+.DEFAULT_GOAL := all
+SHELL := /bin/bash
+
+TOP      := fold_resolver
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
+
+STAMPS   := build/stamps
+KIT_DIR  := build/kit
+TECH_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+
+RTL_FILES := $(shell sed -e 's|//.*||' rtl/files.f 2>/dev/null)
+SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+
+SYNTH_DIR     := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_LIBERTY := $(KIT_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+                 $(KIT_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lib \
+                 $(KIT_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lib
+
+EQ_DIR := build/eqcheck
+
+include tools/tools.mk
+
+FLOW_KIT_DONE := $(STAMPS)/kit.done
+include flow/flow.mk
+include scripts/checks.mk
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# A stamp holds the checksums of a stage's inputs and is rewritten only when they change, so a stage
+# reruns on new content and never on a newer date alone.
+define input_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+.PHONY: stamp-force
+stamp-force:
+
+# ------------------------------------------------------------------------------
+# Approved kit
+# ------------------------------------------------------------------------------
+
+KIT_SOURCES := $(wildcard $(addprefix $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__, \
+                 ss_100C_1v60.lib tt_025C_1v80.lib ff_n40C_1v95.lib)) \
+               $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+               $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_*_32x*_8_TT_1p8V_25C.lib) \
+               $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_*_32x*_8.lef)
+kit_inputs := scripts/approved_cells.tcl $(KIT_SOURCES)
+
+$(STAMPS)/kit.sum: stamp-force
+	$(call input_stamp,$(kit_inputs))
+
+$(STAMPS)/kit.done: $(STAMPS)/kit.sum
+	@echo "kit: approved cell view in $(KIT_DIR)"
+	@rm -rf $(KIT_DIR)
+	@tclsh scripts/approved_cells.tcl $(KIT_DIR)
+	@touch $@
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+synth_inputs = rtl/files.f $(RTL_FILES) $(SDC_FILES) $(SYNTH_FILES) $(wildcard $(KIT_DIR)/*.lib $(KIT_DIR)/*.lef)
+
+$(STAMPS)/synth.sum: $(STAMPS)/kit.done stamp-force
+	$(call input_stamp,$(synth_inputs))
+
+# The unit pass keeps every module, so its counts stand beside the flat netlist and differ from it slightly.
+$(SYNTH_NETLIST): $(STAMPS)/synth.sum
+	@echo "synthesis: $(TOP)"
+	@rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)/logs
+	@$(call synthesize,flat,$(SYNTH_DIR),constraints/func.sdc,$(SYNTH_DIR)/logs/flat.log)
+	@$(call synthesize,units,$(SYNTH_DIR)/units,constraints/func.sdc,$(SYNTH_DIR)/logs/units.log)
+	@cp $(SYNTH_DIR)/units/cells_by_unit.txt $(SYNTH_DIR)/cells_by_unit.txt
+	@echo "flat netlist: $$(grep -c '^ *sky130_fd_sc_hd__' $@) standard cells" >> $(SYNTH_DIR)/cells_by_unit.txt
+	@cat $(SYNTH_DIR)/cells_by_unit.txt
+	@tclsh scripts/count_excluded.tcl $(KIT_DIR)/excluded_cells.txt $@ \
+	  || { mv $@ $@.rejected; echo "synthesis: netlist holds excluded cells, kept as $@.rejected"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+eqcheck_inputs = $(SYNTH_NETLIST) rtl/files.f $(RTL_FILES) $(EQCHECK_FILES) $(SYNTH_LIBERTY)
+
+$(STAMPS)/eqcheck.sum: $(SYNTH_NETLIST) stamp-force
+	$(call input_stamp,$(eqcheck_inputs))
+
+$(STAMPS)/eqcheck.done: $(STAMPS)/eqcheck.sum
+	@echo "equivalence: synthesized netlist against the RTL"
+	@$(call eq_reference,$(EQ_DIR)/reference/$(TOP).v,,$(EQ_DIR)/reference/$(TOP).log)
+	@$(call eq_run,synth,$(EQ_DIR)/synth,$(SYNTH_NETLIST),$(EQ_DIR)/reference/$(TOP).v,$(SYNTH_DIR)/stages)
+	@touch $@
+
+# A layout after scan stitching, compared with scan_en held at 0 and without scan_out.
+SCAN_DEF     ?= $(PNR_DIR)/place.def
+SCAN_NETLIST := $(EQ_DIR)/scan_netlist/$(TOP).v
+
+.PHONY: eqcheck-scan
+eqcheck-scan: $(SYNTH_NETLIST)
+	@test -f $(SCAN_DEF) || { echo "equivalence: no layout $(SCAN_DEF)"; exit 1; }
+	@echo "equivalence: $(SCAN_DEF) against the RTL"
+	@$(call layout_netlist,$(SCAN_DEF),$(SCAN_NETLIST),$(EQ_DIR)/scan_netlist/convert.log)
+	@$(call eq_reference,$(EQ_DIR)/reference_scan/$(TOP).v,--remove-port scan_out,$(EQ_DIR)/reference_scan/$(TOP).log)
+	@$(call eq_run,scan,$(EQ_DIR)/scan,$(SCAN_NETLIST),$(EQ_DIR)/reference_scan/$(TOP).v,$(SYNTH_DIR)/stages)
+
+# ------------------------------------------------------------------------------
+# Approved cells
+# ------------------------------------------------------------------------------
+
+CHECK_CELLS_FILES = $(SYNTH_NETLIST) $(wildcard $(PNR_DIR)/*.def $(PNR_DIR)/$(TOP).v)
+
+.PHONY: check-cells check-cells-selftest
+check-cells: $(SYNTH_NETLIST)
+	@status=0; for file in $(CHECK_CELLS_FILES); do \
+	  printf '%-40s ' $$file; tclsh scripts/count_excluded.tcl $(KIT_DIR)/excluded_cells.txt $$file 2>/dev/null || status=1; \
+	done; exit $$status
+
+# The case netlist holds one nand4_1, so the count must say 1 and fail; a missing file must fail too.
+check-cells-selftest: $(STAMPS)/kit.done
+	@output=$$(tclsh scripts/count_excluded.tcl $(KIT_DIR)/excluded_cells.txt tests/cases/excluded_cell_netlist.v 2>/dev/null); \
+	status=$$?; \
+	if [ $$status -eq 0 ] || [ "$$output" != "excluded_cells 1" ]; then \
+	  echo "check-cells-selftest: FAIL (exit $$status, '$$output' for a netlist with one excluded cell)"; exit 1; fi; \
+	echo "check-cells-selftest: excluded cell caught (exit $$status, '$$output')"; \
+	if tclsh scripts/count_excluded.tcl $(KIT_DIR)/excluded_cells.txt tests/cases/missing_netlist.v > /dev/null 2>&1; then \
+	  echo "check-cells-selftest: FAIL (a missing netlist passed)"; exit 1; fi; \
+	echo "check-cells-selftest: missing netlist refused"; \
+	echo "check-cells-selftest: PASS"
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+
+.PHONY: all kit synth eqcheck clean
+kit: $(STAMPS)/kit.done
+synth: $(SYNTH_NETLIST)
+eqcheck: $(STAMPS)/eqcheck.done
+
+all: kit synth eqcheck pnr
+	@$(MAKE) --no-print-directory check-cells
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,12 @@
+# ==============================================================================
+# shift.sdc: scan shift mode constraints
+# ==============================================================================
+
+set core_period 40.0
+
+# Shift mode bypasses the reset synchronizers, so the reset ports reach every flip-flop directly.
+set_case_analysis 1 [get_ports test_mode]
+# Shift mode holds every scan flip-flop on its scan input and every clock gate open.
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] common.sdc]
