@@ -59,6 +59,63 @@ name   = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
 reason = "the typical-only SRAM view limits address and mask slew to 0.04 ns, which no cell of the library drives; the SDC's own limit holds there"
 
 # ----------------------------------------------------------------------------
+# Ports outside the specification's modes
+# ----------------------------------------------------------------------------
+
+# The stream and register ports keep their functional budgets in shift, and
+# the scan ports keep their shift budgets in func, where case analysis holds
+# scan_en low.
+[[timing.port]]
+name      = "s_det_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 6.25]
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "m_res_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 6.25]
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "cfg_*"
+modes     = ["shift"]
+input_ns  = [0.0, 18.0]
+output_ns = [0.0, 18.0]
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 18.0]
+output_ns = [0.0, 18.0]
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "test_mode"
+input_ns  = [0.0, 18.0]
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 20
+
+# Resets are asynchronous and bounded by set_max_delay, so their delay is zero.
+[[timing.port]]
+name      = "*_rst_n"
+input_ns  = [0.0, 0.0]
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "*_clk"
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 20
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
