@@ -11,6 +11,9 @@ PNR     := laypnr
 SIM     := poppy
 EQCHECK := eqcheck
 
+# Layout commands that OpenROAD lacks, called by the flow's hook procedure
+PNR_HOOKS := tools/pnr_hooks.tcl
+
 SYNTH_THREADS   ?= 8
 EQCHECK_THREADS ?= 8
 EQCHECK_WALL_S  ?= 3600
