@@ -1,0 +1,151 @@
+# ============================================================================
+# flow.mk: layout stages from floorplan to GDS
+# ============================================================================
+
+# The top Makefile includes tools/tools.mk first, which defines PNR.
+ifeq ($(strip $(PNR)),)
+$(error PNR is not set: include tools/tools.mk before flow/flow.mk)
+endif
+
+# ----------------------------------------------------------------------------
+# Inputs and folders
+# ----------------------------------------------------------------------------
+
+FLOW_NETLIST  ?= build/synth/fold_resolver.v
+FLOW_SDC      ?= constraints/func.sdc
+FLOW_KIT      ?= build/kit
+FLOW_THREADS  ?= 8
+FLOW_KIT_DONE ?=
+PNR_HOOKS     ?=
+OPENROAD      ?= openroad
+
+PNR_DIR    ?= build/pnr
+PNR_LOGS   := $(PNR_DIR)/logs
+PNR_STAMPS := $(PNR_DIR)/stamps
+VIEW_DIR   := $(PNR_DIR)/views
+
+FLOW_ENV := FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_KIT=$(FLOW_KIT) \
+            FLOW_OUT=$(PNR_DIR) FLOW_THREADS=$(FLOW_THREADS) FLOW_HOOKS=$(PNR_HOOKS)
+
+kit_files = $(sort $(wildcard $(FLOW_KIT)/*.lib $(FLOW_KIT)/*.lef))
+sdc_files = $(sort $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc))
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+
+flow_common      = flow/settings.tcl $(PNR_HOOKS)
+floorplan_inputs = $(flow_common) flow/floorplan.tcl flow/scan_swap.tcl \
+                   $(FLOW_NETLIST) $(sdc_files) $(kit_files)
+pdn_inputs       = $(flow_common) flow/pdn.tcl $(PNR_DIR)/floorplan.odb
+place_inputs     = $(flow_common) flow/place.tcl flow/scan_stitch.tcl $(PNR_DIR)/pdn.odb
+cts_inputs       = $(flow_common) flow/cts.tcl $(PNR_DIR)/place.odb
+route_inputs     = $(flow_common) flow/route.tcl $(PNR_DIR)/cts.odb
+finish_inputs    = $(flow_common) flow/finish.tcl $(PNR_DIR)/route.odb
+view_inputs      = $(flow_common) flow/finish.tcl $(PNR_DIR)/final.odb
+
+PNR_STAGES := floorplan pdn place cts route
+VIEW_CORNERS := slow:ss_100C_1v60 typ:tt_025C_1v80 fast:ff_n40C_1v95
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp is rewritten only when the checksums of its inputs change, so a
+# stage reruns on new content and not on a newer date.
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+define run_stage
+	@mkdir -p $(PNR_LOGS)
+	@rm -f $(2)
+	@echo "pnr: $(1)"
+	@$(FLOW_ENV) $(3) $(PNR) -no_init -exit flow/$(1).tcl > $(PNR_LOGS)/$(4).log 2>&1 \
+	  || { tail -n 30 $(PNR_LOGS)/$(4).log; echo "pnr: $(4) failed, log in $(PNR_LOGS)/$(4).log"; exit 1; }
+endef
+
+.PHONY: flow-force
+flow-force:
+
+.SECONDARY: $(foreach stage,$(PNR_STAGES) finish view,$(PNR_STAMPS)/$(stage).sum) \
+            $(foreach stage,$(PNR_STAGES) final,$(PNR_DIR)/$(stage).odb)
+
+$(PNR_STAMPS)/floorplan.sum: $(floorplan_inputs) flow-force | $(FLOW_KIT_DONE)
+	$(call content_stamp,$(floorplan_inputs))
+
+$(PNR_STAMPS)/%.sum: flow-force
+	$(call content_stamp,$($*_inputs))
+
+$(PNR_STAMPS)/pdn.sum:    $(PNR_DIR)/floorplan.odb
+$(PNR_STAMPS)/place.sum:  $(PNR_DIR)/pdn.odb
+$(PNR_STAMPS)/cts.sum:    $(PNR_DIR)/place.odb
+$(PNR_STAMPS)/route.sum:  $(PNR_DIR)/cts.odb
+$(PNR_STAMPS)/finish.sum: $(PNR_DIR)/route.odb
+$(PNR_STAMPS)/view.sum:   $(PNR_DIR)/final.odb
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+$(PNR_DIR)/%.odb: $(PNR_STAMPS)/%.sum
+	$(call run_stage,$*,$@,,$*)
+
+# The finish stage writes the final layout under the name final.
+$(PNR_DIR)/final.odb: $(PNR_STAMPS)/finish.sum
+	$(call run_stage,finish,$@,,finish)
+
+VIEW_LIBS := $(foreach pair,$(VIEW_CORNERS),$(VIEW_DIR)/fold_resolver_$(word 2,$(subst :, ,$(pair))).lib)
+
+$(VIEW_DIR)/fold_resolver_%.lib: $(PNR_STAMPS)/view.sum
+	$(call run_stage,finish,$@,FLOW_VIEW_CORNER=$(word 1,$(subst :, ,$(filter %:$*,$(VIEW_CORNERS)))),view_$*)
+
+.PHONY: $(PNR_STAGES) finish views image pnr
+$(foreach stage,$(PNR_STAGES),$(eval $(stage): $(PNR_DIR)/$(stage).odb))
+finish: $(PNR_DIR)/final.odb $(VIEW_LIBS)
+views: $(VIEW_LIBS)
+pnr: finish
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+IMAGE_STAGE ?= final
+
+image: $(PNR_DIR)/$(IMAGE_STAGE).odb
+	@mkdir -p $(PNR_LOGS)
+	$(FLOW_ENV) FLOW_IMAGE_DEF=$(PNR_DIR)/$(IMAGE_STAGE).def QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/image.tcl > $(PNR_LOGS)/image.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Floorplan check
+# ----------------------------------------------------------------------------
+
+CHECK_DEF ?= $(PNR_DIR)/place.def
+
+.PHONY: check-floorplan check-floorplan-selftest
+check-floorplan: $(PNR_DIR)/place.odb
+	$(FLOW_ENV) CHECK_DEF=$(CHECK_DEF) $(PNR) -no_init -exit scripts/check_floorplan.tcl
+
+# The self-test moves one east result pin onto the west edge of a copy of
+# the placed DEF and expects the check to fail on it.
+SELFTEST_DIR := $(PNR_DIR)/selftest
+
+check-floorplan-selftest: $(PNR_DIR)/place.odb
+	@mkdir -p $(SELFTEST_DIR)
+	@awk 'BEGIN { moved = 0 } \
+	  /^ *- m_res_tvalid / { inside = 1 } \
+	  inside && /PLACED|FIXED/ && !moved { sub(/\( *-?[0-9]+ /, "( 0 "); moved = 1; inside = 0 } \
+	  { print } \
+	  END { if (!moved) exit 1 }' $(PNR_DIR)/place.def > $(SELFTEST_DIR)/pin_on_west.def
+	@if $(FLOW_ENV) CHECK_DEF=$(SELFTEST_DIR)/pin_on_west.def $(PNR) -no_init -exit scripts/check_floorplan.tcl \
+	    > $(SELFTEST_DIR)/pin_on_west.log 2>&1; then \
+	  echo "check-floorplan-selftest: FAIL (a pin on the wrong edge passed)"; exit 1; \
+	elif grep -q "^FAIL *pins" $(SELFTEST_DIR)/pin_on_west.log; then \
+	  echo "check-floorplan-selftest: PASS (the moved pin was caught)"; \
+	else \
+	  tail -n 20 $(SELFTEST_DIR)/pin_on_west.log; \
+	  echo "check-floorplan-selftest: FAIL (the check failed for another reason)"; exit 1; \
+	fi

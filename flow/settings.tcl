@@ -1,0 +1,215 @@
+# ============================================================================
+# settings.tcl: layout settings by stage
+# ============================================================================
+
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+set design_name      fold_resolver
+set netlist_file     [env_or FLOW_NETLIST  build/synth/fold_resolver.v]
+set sdc_file         [env_or FLOW_SDC      constraints/func.sdc]
+set kit_dir          [env_or FLOW_KIT      build/kit]
+set out_dir          [env_or FLOW_OUT      build/pnr]
+set thread_count     [env_or FLOW_THREADS  8]
+
+set pdk_ref          $::env(PDK_ROOT)/sky130A/libs.ref
+set tech_lef         $pdk_ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+set cell_gds         $pdk_ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+set sram_gds_dir     $pdk_ref/sky130_sram_macros/gds
+set rcx_dir          $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set klayout_tech     [env_or FLOW_HOME /opt/orfs/flow]/platforms/sky130hd/sky130hd.lyt
+
+# Corner name, Liberty corner, extraction rules
+set corners {
+  slow  ss_100C_1v60  max
+  typ   tt_025C_1v80  nom
+  fast  ff_n40C_1v95  min
+}
+
+set site_name        unithd
+set tap_master       sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_master       sky130_fd_sc_hd__conb_1
+set diode_master     sky130_fd_sc_hd__diode_2
+set filler_masters   {sky130_fd_sc_hd__fill_*}
+set header_master    sky130_sram_1kbyte_1rw1r_32x256_8
+set snapshot_master  sky130_sram_2kbyte_1rw1r_32x512_8
+set sram_pattern     sky130_sram_*
+set free_ports       {scan_en test_mode}
+set test_inputs      {scan_en test_mode scan_in[*]}
+set test_outputs     {scan_out[*]}
+
+# Cells the tools must never pick, on top of the approved kit. The lpflow
+# cells carry their own supply pins (KAPWR) that the grid does not serve.
+set flow_dont_use    {sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set start_util       0.46
+set die_aspect       1.4
+set core_margin      10.0
+set keepout_share    0.125
+set port1_channel    50.0
+set pin_channel      60.0
+set macro_halo       2.0
+set port0_band       10.0
+set row_min_width    14.0
+set tap_distance     14.0
+set sram_top_pitch   6.9
+set sram_top_offset  0.8
+set pin_hor_layer    met3
+set pin_ver_layer    met2
+set pin_corner_gap   20.0
+
+# Layer, x offset, x pitch, y offset, y pitch
+set track_grid {
+  li1   0.23  0.46  0.17  0.34
+  met1  0.17  0.34  0.17  0.34
+  met2  0.23  0.46  0.23  0.46
+  met3  0.34  0.68  0.34  0.68
+  met4  0.46  0.92  0.46  0.92
+  met5  1.70  3.40  1.70  3.40
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width       0.48
+set met4_width       1.6
+set met4_pitch       55.2
+set met4_offset      13.8
+set met5_width       3.2
+set met5_pitch       55.2
+set met5_offset      13.8
+set macro_grid_halo  {2.0 2.0 2.0 2.0}
+
+# ----------------------------------------------------------------------------
+# Placement and scan
+# ----------------------------------------------------------------------------
+
+set place_density    0.50
+set conb_padding     1
+set core_chains      8
+set reg_chains       1
+set scan_buffer      sky130_fd_sc_hd__buf_2
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+set cts_buffers      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+set cts_root_buffer  sky130_fd_sc_hd__clkbuf_8
+set cts_max_skew     0.25
+set setup_margin     0.05
+set hold_margin      0.15
+set slew_margin      20
+set cap_margin       20
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set signal_layers    met1-met4
+set bottom_layer     met1
+set top_layer        met4
+set layer_adjust {
+  met1  0.45
+  met2  0.35
+  met3  0.10
+  met4  0.10
+}
+set antenna_margin   30
+set antenna_rounds   5
+
+# ----------------------------------------------------------------------------
+# Wire estimates
+# ----------------------------------------------------------------------------
+
+set signal_rc_layer  met2
+set clock_rc_layer   met4
+set setup_rules      $rcx_dir/rules.openrcx.sky130A.max.calibre
+set hold_rules       $rcx_dir/rules.openrcx.sky130A.min.calibre
+
+# ----------------------------------------------------------------------------
+# Tool hooks
+# ----------------------------------------------------------------------------
+
+# FLOW_HOOKS names a Tcl file with what the layout tool offers beyond
+# OpenROAD. Each proc hook_NAME in it runs at its step and may return extra
+# options for that step's command.
+set hook_file        [env_or FLOW_HOOKS ""]
+if {$hook_file ne ""} {
+  source $hook_file
+}
+
+proc hook {name args} {
+  if {[info procs ::hook_$name] eq ""} { return {} }
+  return [::hook_$name {*}$args]
+}
+
+# ----------------------------------------------------------------------------
+# Session
+# ----------------------------------------------------------------------------
+
+proc kit_files {pattern} {
+  set files [lsort [glob -nocomplain -directory $::kit_dir $pattern]]
+  if {$files eq ""} {
+    error "no file $pattern in $::kit_dir"
+  }
+  return $files
+}
+
+proc read_kit {} {
+  read_lef $::tech_lef
+  foreach lef [kit_files sky130_fd_sc_hd*.lef] { read_lef $lef }
+  foreach lef [kit_files $::sram_pattern.lef] { read_lef $lef }
+  define_corners {*}[lmap {corner lib_corner rc} $::corners { set corner }]
+  foreach {corner lib_corner rc} $::corners {
+    foreach lib [kit_files *__$lib_corner*.lib] { read_liberty -corner $corner $lib }
+    foreach lib [kit_files $::sram_pattern.lib] { read_liberty -corner $corner $lib }
+  }
+}
+
+# Scan enable and test mode are left free in the layout even where the SDC
+# holds them by case analysis, so that shift paths are timed and get hold
+# repair. The budgets of the test ports belong to the 40 ns shift clock and
+# fail against core_clk by up to 10 ns, so only their hold is kept here.
+# Sign-off times both modes.
+proc read_timing {} {
+  read_sdc $::sdc_file
+  unset_case_analysis [get_ports $::free_ports]
+  set_false_path -setup -from [get_ports $::test_inputs]
+  set_false_path -setup -to   [get_ports $::test_outputs]
+  set_wire_rc -signal -layer $::signal_rc_layer
+  set_wire_rc -clock  -layer $::clock_rc_layer
+  hook estimates setup
+  set_dont_use $::flow_dont_use
+}
+
+proc open_stage {stage} {
+  set_thread_count $::thread_count
+  read_kit
+  read_db $::out_dir/$stage.odb
+  read_timing
+}
+
+proc save_stage {stage} {
+  global_connect
+  file mkdir $::out_dir
+  write_db  $::out_dir/$stage.odb
+  write_def $::out_dir/$stage.def
+}
+
+proc pad_tie_cells {} {
+  set_placement_padding -masters $::tie_master -left $::conb_padding -right $::conb_padding
+}
