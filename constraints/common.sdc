@@ -75,18 +75,21 @@ set_output_delay {*}$reg_outside -min 0.0  $cfg_outputs
 # Test pins, chains 0 to 7 on core_clk and chain 8 on reg_clk
 # ------------------------------------------------------------------------------
 
-set core_test_inputs  [get_ports {test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set test_inputs [get_ports {test_mode scan_en}]
+set_input_delay  {*}$core_outside -max 18.0 $test_inputs
+set_input_delay  {*}$core_outside -min 0.0  $test_inputs
+
+set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay  {*}$core_outside -max $scan_budget $core_scan_inputs
+set_input_delay  {*}$core_outside -min 0.0          $core_scan_inputs
+set_output_delay {*}$core_outside -max $scan_budget $core_scan_outputs
+set_output_delay {*}$core_outside -min 0.0          $core_scan_outputs
 
-set_input_delay  {*}$core_outside -max 18.0 $core_test_inputs
-set_input_delay  {*}$core_outside -min 0.0  $core_test_inputs
-set_output_delay {*}$core_outside -max 18.0 $core_scan_outputs
-set_output_delay {*}$core_outside -min 0.0  $core_scan_outputs
-
-set_input_delay  {*}$reg_outside  -max 18.0 [get_ports {scan_in[8]}]
-set_input_delay  {*}$reg_outside  -min 0.0  [get_ports {scan_in[8]}]
-set_output_delay {*}$reg_outside  -max 18.0 [get_ports {scan_out[8]}]
-set_output_delay {*}$reg_outside  -min 0.0  [get_ports {scan_out[8]}]
+set_input_delay  {*}$reg_outside  -max $scan_budget [get_ports {scan_in[8]}]
+set_input_delay  {*}$reg_outside  -min 0.0          [get_ports {scan_in[8]}]
+set_output_delay {*}$reg_outside  -max $scan_budget [get_ports {scan_out[8]}]
+set_output_delay {*}$reg_outside  -min 0.0          [get_ports {scan_out[8]}]
 
 # ------------------------------------------------------------------------------
 # Asynchronous reset inputs

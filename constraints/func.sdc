@@ -4,6 +4,9 @@
 
 set core_period 12.5
 
+# Scan pins are static in functional mode, so their budget only keeps the paths timed.
+set scan_budget 2.0
+
 # Functional mode runs without the test bypass of the reset synchronizers.
 set_case_analysis 0 [get_ports test_mode]
 # Functional mode and capture keep every scan flip-flop on its functional input.

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 set core_period 40.0
+set scan_budget 18.0
 
 # Shift mode bypasses the reset synchronizers, so the reset ports reach every flip-flop directly.
 set_case_analysis 1 [get_ports test_mode]

@@ -62,9 +62,9 @@ reason = "the typical-only SRAM view limits address and mask slew to 0.04 ns, wh
 # Ports outside the specification's modes
 # ----------------------------------------------------------------------------
 
-# The stream and register ports keep their functional budgets in shift, and
-# the scan ports keep their shift budgets in func, where case analysis holds
-# scan_en low.
+# The stream and register ports keep their functional budgets in shift. The
+# scan pins are static in func, where case analysis holds scan_en low, and a
+# short budget keeps them timed there.
 [[timing.port]]
 name      = "s_det_*"
 modes     = ["shift"]
@@ -92,8 +92,8 @@ load_ff   = 20
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 18.0]
-output_ns = [0.0, 18.0]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 driver    = "sky130_fd_sc_hd__buf_4"
 load_ff   = 20
 
