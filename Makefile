@@ -151,3 +151,40 @@ all: kit synth eqcheck pnr
 
 clean:
 	rm -rf build/*
+
+# ------------------------------------------------------------------------------
+# Sign-off and continuous integration
+# ------------------------------------------------------------------------------
+
+SIGNOFF        ?= signoff
+SIGNOFF_CONFIG := signoff/fold_resolver.toml
+
+.PHONY: model-check function early signoff ci
+model-check:
+	@python3 model/test_model.py
+	@python3 tests/gen_cases.py --check
+	@python3 scripts/gen_sine_table.py --check
+
+function:
+	@$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+early: place
+	@$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/place.def --out build/signoff/early
+
+# The whole sign-off on the routed layout, then the project's own checks of it.
+signoff: all
+	@$(MAKE) --no-print-directory check-scan SCAN_LAYOUT=$(PNR_DIR)/$(TOP).v SCAN_STAGE=$(PNR_DIR)/final.odb
+	@$(MAKE) --no-print-directory check-clocks check-floorplan CHECK_DEF=$(PNR_DIR)/final.def
+	@$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP)
+
+# Continuous integration: the function checks, the flow through placement,
+# equivalence of the placed netlist, the early constraint run and the own checks.
+CI_STEPS := model-check function kit check-cells-selftest synth eqcheck place eqcheck-scan \
+            check-cells check-floorplan check-floorplan-selftest check-scan check-scan-selftest \
+            check-x check-x-selftest early
+ci:
+	@passed=0; for step in $(CI_STEPS); do \
+	  echo "=== ci: $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; echo "$$passed passed, 1 failed"; exit 1; }; \
+	  passed=$$((passed + 1)); \
+	done; echo "$$passed passed, 0 failed"

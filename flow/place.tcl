@@ -46,6 +46,46 @@ pad_tie_cells
 detailed_placement
 check_placement
 
+# ----------------------------------------------------------------------------
+# Guards
+# ----------------------------------------------------------------------------
+
+# A macro outside the core or on another macro, or a supply pin left off the
+# grid, stops the flow here rather than at sign-off.
+set core [$block getCoreArea]
+set macros [lsearch -all -inline -exact -not [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] isBlock] ? $inst : ""}
+}] ""]
+foreach macro $macros {
+  set box [$macro getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "macro [$macro getName] lies outside the core"
+  }
+  foreach other $macros {
+    if {$other eq $macro} { continue }
+    set second [$other getBBox]
+    if {[$box xMin] < [$second xMax] && [$second xMin] < [$box xMax] &&
+        [$box yMin] < [$second yMax] && [$second yMin] < [$box yMax]} {
+      error "macros [$macro getName] and [$other getName] overlap"
+    }
+  }
+}
+
+global_connect
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      incr unconnected
+    }
+  }
+}
+if {$unconnected > 0} {
+  error "$unconnected supply pins are on no net"
+}
+
 report_design_area
 report_worst_slack -max -digits 3
 save_stage place
