@@ -134,7 +134,7 @@ module fold_resolver_tb;
   // Run state
   // ----------------------------------------------------------------------------
 
-  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_TOGGLE, READY_STALLS} ready_mode_t;
+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_TOGGLE, READY_STALLS, READY_BURSTS} ready_mode_t;
   typedef enum int {CHECK_CASE, CHECK_SELF, CHECK_RECORD, CHECK_REPLAY} check_mode_t;
 
   string       test_name      = "workload";
@@ -153,12 +153,19 @@ module fold_resolver_tb;
 
   always @(posedge core_clk) cycle++;
 
-  function automatic logic [31:0] next_random(inout logic [31:0] state);
-    state = state ^ (state << 13);
-    state = state ^ (state >> 17);
-    state = state ^ (state << 5);
-    return state;
+  // Draws are statements of their own. One Verilator build stalled the ready
+  // pattern for good while a draw was a side-effect function inside a condition.
+  function automatic logic [31:0] xorshift(input logic [31:0] value);
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
   endfunction
+
+  task automatic draw_test(output logic [31:0] value);
+    test_random = xorshift(test_random);
+    value       = test_random;
+  endtask
 
   function automatic int errors_total();
     return bench_errors + stream_errors + register_errors;
@@ -245,8 +252,8 @@ module fold_resolver_tb;
   always @(negedge core_clk) begin
     logic [33:0] word;
     if (!offering) begin
-      if (stream_queue.size() > 0 && (valid_percent >= 100 ||
-          next_random(input_random) % 100 < valid_percent)) begin
+      input_random = xorshift(input_random);
+      if (stream_queue.size() > 0 && (valid_percent >= 100 || input_random % 100 < valid_percent)) begin
         word         = stream_queue.pop_front();
         s_det_tdata  = word[31:0];
         s_det_tlast  = word[32];
@@ -295,6 +302,7 @@ module fold_resolver_tb;
   longint      words_received     = 0;
   int          stall_count        = 0;
   longint      stall_until        = 0;
+  int          burst_left         = 0;
   longint      trailers_since_reset   = 0;
   longint      resolved_since_reset   = 0;
   longint      unresolved_since_reset = 0;
@@ -411,19 +419,35 @@ module fold_resolver_tb;
     note_progress();
   endtask
 
-  function automatic logic next_ready();
+  task automatic update_ready();
+    logic [31:0] draw;
+    logic [31:0] length;
+    output_random = xorshift(output_random);
+    draw          = output_random;
+    output_random = xorshift(output_random);
+    length        = output_random;
     case (ready_mode)
-      READY_ALWAYS: return 1'b1;
-      READY_RANDOM: return next_random(output_random) % 100 < ready_percent;
-      READY_TOGGLE: begin
+      READY_ALWAYS: m_res_tready = 1'b1;
+      READY_RANDOM: m_res_tready = draw % 100 < ready_percent;
+      READY_TOGGLE:
         if (check_mode == CHECK_CASE && words_received * 2 < required_after[0])
-          return !m_res_tready;
-        return next_random(output_random) % 100 < ready_percent;
-      end
-      READY_STALLS: return cycle >= stall_until;
-      default: return 1'b1;
+          m_res_tready = !m_res_tready;
+        else
+          m_res_tready = draw % 100 < ready_percent;
+      READY_STALLS: m_res_tready = cycle >= stall_until;
+      READY_BURSTS:
+        if (burst_left > 0) begin
+          burst_left--;
+          m_res_tready = 1'b0;
+        end else if (draw % 1000 < 5) begin
+          burst_left   = 20 + int'(length % 400);
+          m_res_tready = 1'b0;
+        end else begin
+          m_res_tready = draw % 100 < ready_percent;
+        end
+      default: m_res_tready = 1'b1;
     endcase
-  endfunction
+  endtask
 
   always @(negedge core_clk) begin
     if (core_reset_event) begin
@@ -437,7 +461,7 @@ module fold_resolver_tb;
       replay_index           = 0;
       if (check_mode == CHECK_CASE) reset_positions();
     end
-    m_res_tready = next_ready();
+    update_ready();
     if (m_res_tvalid === 1'b1 && m_res_tready && core_rst_n === 1'b1)
       receive_word({m_res_tlast, m_res_tdata});
   end
@@ -485,6 +509,7 @@ module fold_resolver_tb;
   // ----------------------------------------------------------------------------
 
   bit      master_busy = 1'b0;
+  bit      park_junk   = 1'b1;
   realtime ack_time    = 0;
 
   function automatic string access_name(input bit write);
@@ -494,7 +519,8 @@ module fold_resolver_tb;
 
   task automatic register_access(input bit write, input logic [7:0] address,
                                  input logic [31:0] data, output logic [31:0] read_data);
-    int waited = 0;
+    int          waited = 0;
+    logic [31:0] junk;
     master_busy = 1'b1;
     if (write && address == STATUS) status_written = 1'b1;
 
@@ -515,10 +541,14 @@ module fold_resolver_tb;
       fail($sformatf("write of %h returned cfg_rdata %h", address, cfg_rdata));
 
     // Junk on the fields while cfg_req is low must start nothing
-    cfg_req   = 1'b0;
-    cfg_write = next_random(test_random) % 2;
-    cfg_addr  = next_random(test_random);
-    cfg_wdata = next_random(test_random);
+    cfg_req = 1'b0;
+    if (park_junk) begin
+      draw_test(junk);
+      cfg_write = junk[0];
+      cfg_addr  = junk[15:8];
+      draw_test(junk);
+      cfg_wdata = junk;
+    end
     waited    = 0;
     while (cfg_ack !== 1'b0 && waited < ACCESS_TIMEOUT) begin
       @(negedge reg_clk);
@@ -594,17 +624,20 @@ module fold_resolver_tb;
     for (int i = 0; i < 64; i++) shadow[i] = reset_value(8'(i * 4));
   endtask
 
-  function automatic logic [7:0] random_register();
-    logic [7:0] list [6] = '{CONTROL, MODULI, GATE, PHASE_STEP, TX_SLOTS, ZOOM_SPAN};
-    return list[next_random(test_random) % 6];
-  endfunction
+  task automatic pick_register(output logic [7:0] address);
+    logic [7:0]  list [5] = '{MODULI, GATE, PHASE_STEP, TX_SLOTS, ZOOM_SPAN};
+    logic [31:0] draw;
+    draw_test(draw);
+    address = list[draw % 5];
+  endtask
 
-  // CONTROL keeps ENABLE set so that the stream is never closed by accident
-  function automatic logic [31:0] random_data(input logic [7:0] address);
-    logic [31:0] data = next_random(test_random);
-    if (address == CONTROL) data[0] = 1'b1;
-    return data;
-  endfunction
+  // The value differs from the reset value and from the current one, so that
+  // a lost write, a repeated stale write and a missed reset all show.
+  task automatic pick_data(input logic [7:0] address, output logic [31:0] data);
+    do draw_test(data);
+    while (stored_value(address, data) == reset_value(address)
+           || stored_value(address, data) == shadow[address / 4]);
+  endtask
 
   // ----------------------------------------------------------------------------
   // Waits
@@ -772,9 +805,12 @@ module fold_resolver_tb;
 
     // Random values and the special encodings
     repeat (3) begin
-      for (int i = 0; i < 6; i++) begin
+      draw_test(data);
+      data[0] = 1'b1;
+      write_register(CONTROL, data);
+      for (int i = 1; i < 6; i++) begin
         address = 8'(i * 4);
-        data    = random_data(address);
+        pick_data(address, data);
         write_register(address, data);
         shadow[i] = stored_value(address, data);
       end
@@ -794,8 +830,14 @@ module fold_resolver_tb;
     shadow[ZOOM_SPAN / 4] = 32'h0000_0FFE;
 
     // Writes that must land nowhere
-    foreach (unmapped[i])  write_register(unmapped[i], next_random(test_random));
-    foreach (unaligned[i]) write_register(unaligned[i], next_random(test_random));
+    foreach (unmapped[i]) begin
+      draw_test(data);
+      write_register(unmapped[i], data);
+    end
+    foreach (unaligned[i]) begin
+      draw_test(data);
+      write_register(unaligned[i], data);
+    end
     write_register(PAIR_COUNT, 32'hFFFF_FFFF);
     write_register(RESOLVED_COUNT, 32'hFFFF_FFFF);
     write_register(UNRESOLVED_COUNT, 32'hFFFF_FFFF);
@@ -843,6 +885,42 @@ module fold_resolver_tb;
   // Core reset phase
   // ----------------------------------------------------------------------------
 
+  // cfg_req stays high after cfg_ack while the core reset hits, so the write
+  // must be carried out again and acknowledged a second time.
+  task automatic write_across_reset(input logic [7:0] address, input logic [31:0] data,
+                                    input int cycles);
+    int waited = 0;
+    wait_master_idle();
+    master_busy = 1'b1;
+    @(negedge reg_clk);
+    cfg_req   = 1'b1;
+    cfg_write = 1'b1;
+    cfg_addr  = address;
+    cfg_wdata = data;
+    while (cfg_ack !== 1'b1 && waited < ACCESS_TIMEOUT) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    repeat (2) @(negedge reg_clk);
+    pulse_core_reset(cycles);
+    waited = 0;
+    @(negedge reg_clk);
+    while (cfg_ack !== 1'b1 && waited < ACCESS_TIMEOUT) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    if (cfg_ack !== 1'b1)
+      fail($sformatf("write of %h held over a core reset was never acknowledged again", address));
+    cfg_req = 1'b0;
+    waited  = 0;
+    while (cfg_ack !== 1'b0 && waited < ACCESS_TIMEOUT) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    master_busy = 1'b0;
+    note_progress();
+  endtask
+
   task automatic core_reset_phase();
     int          lengths [4]  = '{1, 2, 4, 100};
     int          offsets [20] = '{0, 1, 2, 3, 4, 6, 8, 10, 12, 14, 16, 18, 20, 22, 24, 27, 30, 34,
@@ -855,13 +933,16 @@ module fold_resolver_tb;
     bit          write;
     bit          acked_first;
 
+    // The fields keep the last access, so that a request repeated after a
+    // reset lands on a register that is read back.
     start_self_phase("core reset");
+    park_junk = 1'b0;
     foreach (lengths[l]) begin
       foreach (offsets[o]) begin
         for (int kind = 0; kind < 2; kind++) begin
           write   = kind == 0;
-          address = random_register();
-          data    = random_data(address);
+          pick_register(address);
+          pick_data(address, data);
           if (!write) begin
             write_register(address, data);
             shadow[address / 4] = stored_value(address, data);
@@ -900,6 +981,34 @@ module fold_resolver_tb;
         end
       end
     end
+
+    foreach (lengths[l]) begin
+      pick_register(address);
+      pick_data(address, data);
+      write_across_reset(address, data, lengths[l]);
+      reset_shadow();
+      shadow[address / 4] = stored_value(address, data);
+      check_register(address, shadow[address / 4],
+                     $sformatf("write held over a %0d-cycle core reset", lengths[l]));
+    end
+
+    // Idle resets after an odd and an even count of accesses. A front end
+    // that kept its request toggle would repeat the last write after the reset.
+    for (int count = 1; count <= 4; count++) begin
+      repeat (count) begin
+        pick_register(address);
+        pick_data(address, data);
+        write_register(address, data);
+        shadow[address / 4] = stored_value(address, data);
+      end
+      repeat (3) @(negedge reg_clk);
+      pulse_core_reset(1 + count % 2);
+      repeat (20) @(negedge reg_clk);
+      reset_shadow();
+      check_register(address, reset_value(address),
+                     $sformatf("idle core reset after %0d writes", count));
+    end
+    park_junk = 1'b1;
     check_counters("core reset");
   endtask
 
@@ -916,14 +1025,16 @@ module fold_resolver_tb;
     words.delete();
     words.push_back({1'b1, 1'b0, 32'(detections)});
     for (int j = 0; j < detections; j++) begin
-      data = next_random(test_random);
+      draw_test(data);
       words.push_back({1'b0, 1'b0, 10'(100 + 4 * j), 8'(data[21:14] % 64), data[13:0]});
-      for (int c = 0; c < 8; c++)
-        words.push_back({1'b0, j == detections - 1 && c == 7, next_random(test_random)});
+      for (int c = 0; c < 8; c++) begin
+        draw_test(data);
+        words.push_back({1'b0, j == detections - 1 && c == 7, data});
+      end
     end
     words.push_back({1'b1, 1'b0, 32'h8000_0000 | 32'(detections)});
     for (int i = 0; i < detections; i++) begin
-      data = next_random(test_random);
+      draw_test(data);
       words.push_back({1'b0, i == detections - 1, 10'(100 + 4 * i + data[1:0]),
                        8'(data[21:14] % 56), data[13:0]});
     end
@@ -1006,8 +1117,8 @@ module fold_resolver_tb;
       for (int offset = 0; offset < 14; offset++) begin
         for (int kind = 0; kind < 2; kind++) begin
           write   = kind == 0;
-          address = random_register();
-          data    = random_data(address);
+          pick_register(address);
+          pick_data(address, data);
           fork
             register_access(write, address, data, read_data);
             begin
@@ -1026,16 +1137,19 @@ module fold_resolver_tb;
 
           // Idle reset with a write parked on the fields, then a request
           // raised in the first cycles after the release
-          junk_address = random_register();
-          junk_data    = ~shadow[junk_address / 4];
-          if (junk_address == CONTROL) junk_data = 32'h0;
+          pick_register(junk_address);
+          junk_data = ~shadow[junk_address / 4];
+          if (iteration % 3 == 0) begin
+            junk_address = CONTROL;
+            junk_data    = 32'h0;
+          end
           @(negedge reg_clk);
           cfg_write = 1'b1;
           cfg_addr  = junk_address;
           cfg_wdata = junk_data;
           pulse_reg_reset(lengths[l], 10.0);
           repeat (iteration % 4) @(negedge reg_clk);
-          address = random_register();
+          pick_register(address);
           check_register(address, shadow[address / 4], "request right after a register port reset");
           check_register(junk_address, shadow[junk_address / 4], "fields parked over a register port reset");
           iteration++;
@@ -1102,13 +1216,13 @@ module fold_resolver_tb;
 
     case (test_name)
       "workload":     begin valid_percent = 100; ready_mode = READY_ALWAYS;                     end
-      "random":       begin valid_percent = 75;  ready_mode = READY_RANDOM; ready_percent = 70; end
+      "random":       begin valid_percent = 75;  ready_mode = READY_BURSTS; ready_percent = 70; end
       "back_to_back": begin valid_percent = 100; ready_mode = READY_STALLS;                     end
       "backpressure": begin valid_percent = 100; ready_mode = READY_TOGGLE; ready_percent = 50; end
       "framing":      begin valid_percent = 80;  ready_mode = READY_ALWAYS;                     end
       "dense":        begin valid_percent = 100; ready_mode = READY_ALWAYS;                     end
-      "fullscale":    begin valid_percent = 100; ready_mode = READY_RANDOM; ready_percent = 80; end
-      "sweep":        begin valid_percent = 100; ready_mode = READY_RANDOM; ready_percent = 90; end
+      "fullscale":    begin valid_percent = 100; ready_mode = READY_BURSTS; ready_percent = 80; end
+      "sweep":        begin valid_percent = 100; ready_mode = READY_BURSTS; ready_percent = 90; end
       "registers":    begin valid_percent = 80;  ready_mode = READY_RANDOM; ready_percent = 80; end
       "core_reset":   begin valid_percent = 80;  ready_mode = READY_RANDOM; ready_percent = 60; end
       "reg_reset":    begin valid_percent = 100; ready_mode = READY_RANDOM; ready_percent = 75; end
