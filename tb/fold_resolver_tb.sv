@@ -313,6 +313,11 @@ module fold_resolver_tb;
 
   always @(negedge core_rst_n) core_reset_event = 1'b1;
 
+  // Outputs mean nothing until the first core reset, since a netlist starts
+  // from any state.
+  bit core_reset_applied = 1'b0;
+  always @(negedge core_rst_n) core_reset_applied = 1'b1;
+
   function automatic bit packet_start(input int index);
     return index == 0 || index >= expected_count || expected[index - 1][64] == 1'b1;
   endfunction
@@ -462,7 +467,7 @@ module fold_resolver_tb;
       if (check_mode == CHECK_CASE) reset_positions();
     end
     update_ready();
-    if (m_res_tvalid === 1'b1 && m_res_tready && core_rst_n === 1'b1)
+    if (core_reset_applied && m_res_tvalid === 1'b1 && m_res_tready && core_rst_n === 1'b1)
       receive_word({m_res_tlast, m_res_tdata});
   end
 
@@ -788,13 +793,35 @@ module fold_resolver_tb;
   // Register map phase
   // ----------------------------------------------------------------------------
 
+  // The A descriptor waits on s_det_* while ENABLE is 0 and must pass once
+  // ENABLE returns to 1.
+  task automatic hold_with_enable(input string context_name);
+    int     waited = 0;
+    bit     opened = 1'b0;
+    longint accepted_before;
+
+    write_register(CONTROL, 32'h0);
+    check_register(CONTROL, 32'h0, context_name);
+    repeat (20) @(negedge core_clk);
+    accepted_before = words_accepted;
+    send_empty_pair(32'h0, 8'h00);
+    while (waited < 400 && words_accepted == accepted_before) begin
+      @(negedge core_clk);
+      opened = opened | (s_det_tready !== 1'b0);
+      waited++;
+    end
+    if (opened) fail($sformatf("%s: s_det_tready high with ENABLE at 0", context_name));
+    if (words_accepted != accepted_before)
+      fail($sformatf("%s: A descriptor accepted with ENABLE at 0", context_name));
+    write_register(CONTROL, 32'h1);
+    wait_self_done();
+  endtask
+
   task automatic register_phase();
     logic [7:0]  address;
     logic [31:0] data;
     logic [7:0]  unmapped [5] = '{8'h28, 8'h2C, 8'h40, 8'h80, 8'hFC};
     logic [7:0]  unaligned [6] = '{8'h01, 8'h02, 8'h03, 8'h05, 8'h0E, 8'h1D};
-    int          waited;
-    longint      accepted_before;
 
     start_self_phase("register map");
 
@@ -847,18 +874,7 @@ module fold_resolver_tb;
     foreach (unaligned[i]) check_register(unaligned[i], 32'd0, "unaligned after write");
 
     // ENABLE closes the input at the pair boundary
-    write_register(CONTROL, 32'h0);
-    check_register(CONTROL, 32'h0, "ENABLE cleared");
-    accepted_before = words_accepted;
-    send_empty_pair(32'h0, 8'h00);
-    waited = 0;
-    while (waited < 400 && words_accepted == accepted_before) begin
-      @(negedge core_clk);
-      waited++;
-    end
-    if (words_accepted != accepted_before) fail("A descriptor accepted with ENABLE at 0");
-    write_register(CONTROL, 32'h1);
-    wait_self_done();
+    hold_with_enable("ENABLE cleared after the reset");
 
     // Sticky flags and write-one-to-clear
     send_empty_pair(32'h0000_0001, 8'h01);
@@ -876,6 +892,9 @@ module fold_resolver_tb;
     check_register(STATUS, 32'h00, "STATUS after clearing bit 6");
     repeat (5) send_empty_pair(32'h0, 8'h00);
     wait_self_done();
+
+    // The input stands open and idle after those pairs
+    hold_with_enable("ENABLE cleared with the input idle");
     status_written = 1'b0;
     flags_since_reset = '0;
     check_counters("register map");
@@ -1084,6 +1103,43 @@ module fold_resolver_tb;
   endtask
 
   // ----------------------------------------------------------------------------
+  // Reset bypass in test mode
+  // ----------------------------------------------------------------------------
+
+  // With test_mode at 1 the reset pin clears both domains directly. Each pulse
+  // falls between two reg_clk edges, so only the asynchronous clears act, and
+  // the read raised before the next edge must find the reset value.
+  task automatic bypass_reset_phase();
+    logic [7:0]  address;
+    logic [31:0] data;
+
+    $display("phase reset bypass in test mode");
+    wait_stream_drained(0);
+    wait_master_idle();
+    test_mode = 1'b1;
+    for (int count = 1; count <= 4; count++) begin
+      pick_register(address);
+      repeat (count) begin
+        pick_data(address, data);
+        write_register(address, data);
+        shadow[address / 4] = stored_value(address, data);
+      end
+      @(posedge reg_clk);
+      #2.0;
+      core_rst_n      = 1'b0;
+      core_reset_time = $realtime;
+      #5.0;
+      core_rst_n = 1'b1;
+      note_progress();
+      reset_shadow();
+      check_register(address, reset_value(address),
+                     $sformatf("read right after a bypassed core reset, %0d writes before", count));
+    end
+    repeat (4) @(negedge reg_clk);
+    test_mode = 1'b0;
+  endtask
+
+  // ----------------------------------------------------------------------------
   // Register port reset phase
   // ----------------------------------------------------------------------------
 
@@ -1277,6 +1333,7 @@ module fold_resolver_tb;
       "core_reset": begin
         core_reset_phase();
         processing_reset_phase();
+        bypass_reset_phase();
       end
       "reg_reset":  reg_reset_phase();
       default: ;
