@@ -188,3 +188,23 @@ ci:
 	  $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; echo "$$passed passed, 1 failed"; exit 1; }; \
 	  passed=$$((passed + 1)); \
 	done; echo "$$passed passed, 0 failed"
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+HANDOFF_DIR := build/handoff
+
+.PHONY: handoff
+handoff: pnr
+	@mkdir -p $(HANDOFF_DIR)
+	@cp $(PNR_DIR)/$(TOP).gds $(PNR_DIR)/$(TOP).v $(PNR_DIR)/views/$(TOP).lef $(HANDOFF_DIR)/
+	@cp $(PNR_DIR)/views/$(TOP)_*.lib $(PNR_DIR)/$(TOP)_*.spef $(HANDOFF_DIR)/
+	@for mode in func shift; do \
+	  { echo "# $(TOP) constraints, mode $$mode, from constraints/ in the repository"; \
+	    sed -n '/^source \[file join/!p' constraints/$$mode.sdc; \
+	    grep -v '^source /opt/signoff' constraints/common.sdc \
+	      | sed -e 's/\[at_mean_arrival \([a-z_]*\)\]/[list -clock \1]/'; } > $(HANDOFF_DIR)/$(TOP)_$$mode.sdc; \
+	done
+	@cp scripts/approved_cells.tcl $(HANDOFF_DIR)/
+	@ls $(HANDOFF_DIR)
