@@ -165,7 +165,8 @@ model-check:
 	@python3 tests/gen_cases.py --check
 	@python3 scripts/gen_sine_table.py --check
 
-function:
+# The corners name the approved Liberty, so every sign-off run needs the kit view.
+function: $(STAMPS)/kit.done
 	@$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 early: place
@@ -179,7 +180,7 @@ signoff: all
 
 # Continuous integration: the function checks, the flow through placement,
 # equivalence of the placed netlist, the early constraint run and the own checks.
-CI_STEPS := model-check function kit check-cells-selftest synth eqcheck place eqcheck-scan \
+CI_STEPS := model-check kit function check-cells-selftest synth eqcheck place eqcheck-scan \
             check-cells check-floorplan check-floorplan-selftest check-scan check-scan-selftest \
             check-x check-x-selftest early
 ci:
