@@ -99,6 +99,10 @@ set macro_grid_halo  {2.0 2.0 2.0 2.0}
 
 set place_density    0.50
 set conb_padding     1
+
+# npc.2 broke where and2_0 abutted o21ai_0 or a21boi_0 in the first sign-off
+# run, so and2_0 gets the tie cell's padding too.
+set padded_masters   {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 set core_chains      8
 set reg_chains       1
 set scan_buffer      sky130_fd_sc_hd__buf_2
@@ -128,7 +132,9 @@ set layer_adjust {
   met3  0.10
   met4  0.10
 }
-set antenna_margin   30
+# With a margin of 30 six met4 nets still broke the rule by up to 5% after
+# detailed routing, so the repair on global routes keeps 50% in hand.
+set antenna_margin   50
 set antenna_rounds   5
 
 # ----------------------------------------------------------------------------
@@ -211,5 +217,5 @@ proc save_stage {stage} {
 }
 
 proc pad_tie_cells {} {
-  set_placement_padding -masters $::tie_master -left $::conb_padding -right $::conb_padding
+  set_placement_padding -masters $::padded_masters -left $::conb_padding -right $::conb_padding
 }

@@ -167,3 +167,51 @@ reason = "no writable register field lies above bit 15, and the register port ke
 [power]
 mode     = "func"
 workload = "test=workload"
+
+# Feeds at the west and east ends of the met5 straps, as the SoC reaches
+# them. Straps under the keep-out end at its west side and are fed from the
+# west alone. The points are the strap ends of the frozen outline, as the
+# power grid stage lists them in build/pnr/ir_sources.txt.
+sources.VPWR = [
+  ["met5", 1.600, 24.680], ["met5", 2464.045, 24.680], ["met5", 1.600, 79.880],
+  ["met5", 2464.045, 79.880], ["met5", 1.600, 135.080], ["met5", 2464.045, 135.080],
+  ["met5", 1.600, 190.280], ["met5", 2464.045, 190.280], ["met5", 1.600, 245.480],
+  ["met5", 2464.045, 245.480], ["met5", 1.600, 300.680], ["met5", 2464.045, 300.680],
+  ["met5", 1.600, 355.880], ["met5", 2464.045, 355.880], ["met5", 1.600, 411.080],
+  ["met5", 2464.045, 411.080], ["met5", 1.600, 466.280], ["met5", 2464.045, 466.280],
+  ["met5", 1.600, 521.480], ["met5", 2464.045, 521.480], ["met5", 1.600, 576.680],
+  ["met5", 2464.045, 576.680], ["met5", 1.600, 631.880], ["met5", 2464.045, 631.880],
+  ["met5", 1.600, 687.080], ["met5", 2464.045, 687.080], ["met5", 1.600, 742.280],
+  ["met5", 2464.045, 742.280], ["met5", 1.600, 797.480], ["met5", 2464.045, 797.480],
+  ["met5", 1.600, 852.680], ["met5", 2464.045, 852.680], ["met5", 1.600, 907.880],
+  ["met5", 2464.045, 907.880], ["met5", 1.600, 963.080], ["met5", 2464.045, 963.080],
+  ["met5", 1.600, 1018.280], ["met5", 2464.045, 1018.280], ["met5", 1.600, 1073.480],
+  ["met5", 2464.045, 1073.480], ["met5", 1.600, 1128.680], ["met5", 2464.045, 1128.680],
+  ["met5", 1.600, 1183.880], ["met5", 2464.045, 1183.880], ["met5", 1.600, 1239.080],
+  ["met5", 2464.045, 1239.080], ["met5", 1.600, 1294.280], ["met5", 2464.045, 1294.280],
+  ["met5", 1.600, 1349.480], ["met5", 2464.045, 1349.480], ["met5", 1.600, 1404.680],
+  ["met5", 2464.045, 1404.680], ["met5", 1.600, 1459.880], ["met5", 1.600, 1515.080],
+  ["met5", 1.600, 1570.280], ["met5", 1.600, 1625.480], ["met5", 1.600, 1680.680],
+  ["met5", 1.600, 1735.880],
+]
+sources.VGND = [
+  ["met5", 1.600, 52.280], ["met5", 2464.045, 52.280], ["met5", 1.600, 107.480],
+  ["met5", 2464.045, 107.480], ["met5", 1.600, 162.680], ["met5", 2464.045, 162.680],
+  ["met5", 1.600, 217.880], ["met5", 2464.045, 217.880], ["met5", 1.600, 273.080],
+  ["met5", 2464.045, 273.080], ["met5", 1.600, 328.280], ["met5", 2464.045, 328.280],
+  ["met5", 1.600, 383.480], ["met5", 2464.045, 383.480], ["met5", 1.600, 438.680],
+  ["met5", 2464.045, 438.680], ["met5", 1.600, 493.880], ["met5", 2464.045, 493.880],
+  ["met5", 1.600, 549.080], ["met5", 2464.045, 549.080], ["met5", 1.600, 604.280],
+  ["met5", 2464.045, 604.280], ["met5", 1.600, 659.480], ["met5", 2464.045, 659.480],
+  ["met5", 1.600, 714.680], ["met5", 2464.045, 714.680], ["met5", 1.600, 769.880],
+  ["met5", 2464.045, 769.880], ["met5", 1.600, 825.080], ["met5", 2464.045, 825.080],
+  ["met5", 1.600, 880.280], ["met5", 2464.045, 880.280], ["met5", 1.600, 935.480],
+  ["met5", 2464.045, 935.480], ["met5", 1.600, 990.680], ["met5", 2464.045, 990.680],
+  ["met5", 1.600, 1045.880], ["met5", 2464.045, 1045.880], ["met5", 1.600, 1101.080],
+  ["met5", 2464.045, 1101.080], ["met5", 1.600, 1156.280], ["met5", 2464.045, 1156.280],
+  ["met5", 1.600, 1211.480], ["met5", 2464.045, 1211.480], ["met5", 1.600, 1266.680],
+  ["met5", 2464.045, 1266.680], ["met5", 1.600, 1321.880], ["met5", 2464.045, 1321.880],
+  ["met5", 1.600, 1377.080], ["met5", 2464.045, 1377.080], ["met5", 1.600, 1432.280],
+  ["met5", 2464.045, 1432.280], ["met5", 1.600, 1487.480], ["met5", 1.600, 1542.680],
+  ["met5", 1.600, 1597.880], ["met5", 1.600, 1653.080], ["met5", 1.600, 1708.280],
+]
