@@ -797,12 +797,13 @@ module fold_resolver_tb;
   // ENABLE returns to 1.
   task automatic hold_with_enable(input string context_name);
     int     waited = 0;
-    bit     opened = 1'b0;
+    bit     opened;
     longint accepted_before;
 
     write_register(CONTROL, 32'h0);
     check_register(CONTROL, 32'h0, context_name);
     repeat (20) @(negedge core_clk);
+    opened          = s_det_tready !== 1'b0;
     accepted_before = words_accepted;
     send_empty_pair(32'h0, 8'h00);
     while (waited < 400 && words_accepted == accepted_before) begin
@@ -893,7 +894,7 @@ module fold_resolver_tb;
     repeat (5) send_empty_pair(32'h0, 8'h00);
     wait_self_done();
 
-    // The input stands open and idle after those pairs
+    // Again with the input open and idle after those pairs
     hold_with_enable("ENABLE cleared with the input idle");
     status_written = 1'b0;
     flags_since_reset = '0;
@@ -1106,23 +1107,39 @@ module fold_resolver_tb;
   // Reset bypass in test mode
   // ----------------------------------------------------------------------------
 
-  // With test_mode at 1 the reset pin clears both domains directly. Each pulse
-  // falls between two reg_clk edges, so only the asynchronous clears act, and
-  // the read raised before the next edge must find the reset value.
+  // With test_mode at 1 the reset pin clears both domains directly. Every
+  // pulse here falls between two edges of the clock it is aimed at, so only
+  // the asynchronous clears act. A read raised before the next reg_clk edge
+  // must find the reset value, and a pair cut in any cycle must leave nothing
+  // behind in the core.
+  task automatic pulse_bypassed_reset();
+    @(posedge core_clk);
+    #(period_ns / 8.0);
+    core_rst_n      = 1'b0;
+    core_reset_time = $realtime;
+    #(period_ns / 4.0);
+    core_rst_n = 1'b1;
+    note_progress();
+  endtask
+
   task automatic bypass_reset_phase();
     logic [7:0]  address;
     logic [31:0] data;
+    logic [33:0] pair [$];
+    longint      drained;
+    int          latency;
 
     $display("phase reset bypass in test mode");
     wait_stream_drained(0);
     wait_master_idle();
     test_mode = 1'b1;
+
+    // Register reads
     for (int count = 1; count <= 4; count++) begin
       pick_register(address);
       repeat (count) begin
         pick_data(address, data);
         write_register(address, data);
-        shadow[address / 4] = stored_value(address, data);
       end
       @(posedge reg_clk);
       #2.0;
@@ -1131,12 +1148,45 @@ module fold_resolver_tb;
       #5.0;
       core_rst_n = 1'b1;
       note_progress();
-      reset_shadow();
       check_register(address, reset_value(address),
                      $sformatf("read right after a bypassed core reset, %0d writes before", count));
     end
-    repeat (4) @(negedge reg_clk);
+    reset_shadow();
+
+    // Pair cut at every cycle of its processing
+    build_pair(pair, 1);
+    pulse_bypassed_reset();
+    repeat (4) @(negedge core_clk);
+    reference.delete();
+    check_mode = CHECK_RECORD;
+    send_words(pair);
+    wait_stream_drained(0);
+    drained = cycle;
+    while (trailers_since_reset == 0) @(negedge core_clk);
+    latency = int'(cycle - drained);
+    repeat (50) @(negedge core_clk);
+    if (reference.size() != 2)
+      fail($sformatf("pair of one detection gave %0d words", reference.size()));
+
+    check_mode = CHECK_REPLAY;
+    for (int delay = 0; delay <= latency; delay++) begin
+      pulse_bypassed_reset();
+      repeat (4) @(negedge core_clk);
+      replay_index   = 0;
+      replay_context = $sformatf("before a bypassed core reset %0d cycles into processing", delay);
+      send_words(pair);
+      wait_stream_drained(0);
+      repeat (delay) @(negedge core_clk);
+      pulse_bypassed_reset();
+      repeat (4) @(negedge core_clk);
+      replay_context = $sformatf("after a bypassed core reset %0d cycles into processing", delay);
+      send_words(pair);
+      while (replay_index < reference.size()) @(negedge core_clk);
+      repeat (20) @(negedge core_clk);
+    end
     test_mode = 1'b0;
+    $display("bypassed resets over %0d cycles of processing", latency + 1);
+    check_counters("reset bypass");
   endtask
 
   // ----------------------------------------------------------------------------

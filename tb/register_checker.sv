@@ -20,6 +20,7 @@ module register_checker (
   logic        previous_ack     = 1'b0;
   logic        previous_req     = 1'b0;
   logic [31:0] previous_rdata   = '0;
+  int          request_edges    = 0;
 
   initial errors = 0;
 
@@ -30,6 +31,13 @@ module register_checker (
 
   always @(negedge core_rst_n) core_reset_seen = 1'b1;
   always @(negedge reg_rst_n)  reg_reset_seen  = 1'b1;
+
+  // The master drives cfg_req on the falling edge, so the rising edge reads
+  // it without a race.
+  always @(posedge reg_clk) begin
+    if (cfg_req === 1'b1) request_edges++;
+    else                  request_edges = 0;
+  end
 
   // Sample 1 ns after the falling edge, once the master has driven cfg_req
   always begin
@@ -57,6 +65,12 @@ module register_checker (
       // rising edge, which is the one driven before the previous sample.
       if (cfg_ack === 1'b1 && previous_ack !== 1'b1 && previous_req !== 1'b1)
         report("cfg_ack rose without cfg_req");
+
+      // The request toggle, the two answer synchronizer flops and cfg_ack
+      // each take a reg_clk edge, so no answer can be seen sooner.
+      if (cfg_ack === 1'b1 && previous_ack !== 1'b1 && request_edges < 4)
+        report($sformatf("cfg_ack rose %0d reg_clk edges after cfg_req, before the answer could cross",
+                         request_edges));
       if (previous_ack === 1'b1 && previous_req === 1'b1 && cfg_ack !== 1'b1
           && !core_reset_seen && !reg_reset_seen)
         report("cfg_ack fell while cfg_req was high");
