@@ -53,6 +53,27 @@ wrappers               ``sram_256x32``,        synchronizers                    
                        ``bit_sync``
 =====================  ======================  ============================================================  ============
 
+The synthesis of the frozen RTL (unit pass, which keeps every module) gives
+the cell counts below against the estimates. The compensator's rotation
+product trees and buffers, the interpolator's 36-bit powers and the writer's
+64-entry range-block table account for the growth. The flat netlist holds
+42,203 standard cells, within the specification's limit of 76,000 and 1.5
+times it for synthesis.
+
+=======================================  =========  ==========  =====
+Unit                                     Estimate   Synthesis   Ratio
+=======================================  =========  ==========  =====
+``list_writer``                          1,000      1,780       1.78
+``association_engine``                   6,000      5,271       0.88
+``phase_compensator``                    7,000      10,237      1.46
+``zoom_lane`` x 4                        20,000     18,247      0.91
+``peak_interpolator``                    2,000      3,833       1.92
+``result_output``                        800        1,070       1.34
+``register_port``, ``register_file``     2,000      1,033       0.52
+Wrappers and top level                   200        140         0.70
+Total                                    38,000     41,611      1.10
+=======================================  =========  ==========  =====
+
 ``LANES`` is the sizing parameter and is 4. The RTL accepts 2, 4 and 8 and
 stops elaboration on any other value. Lane l evaluates fine bins l, l + LANES
 and so on, so one detection takes 128 / LANES cycles in the lanes. Four is the
@@ -393,9 +414,14 @@ Macro read                          data about 0.5 ns after the falling edge (ty
 ==================================  ===========================================================================
 
 A full adder takes about 1.2 ns at the slow corner, so about eight fit a
-cycle. Every 17 x 12 product is pipelined over two stages, every accumulate is
-a stage of its own, and every carry-propagate adder of 16 bits or more is a
-prefix adder.
+cycle. Every 17 x 12 product is pipelined over two stages and every
+accumulate is a stage of its own. Synthesis maps the carry network of each
+adder to the slack of its path: the 32-bit accumulators and counters come out
+as prefix networks, while 16-bit sums with slack to spare (the lanes' bin
+phase, for example) stay carry chains. The RTL writes no adder structure by
+hand, so the plan's rule that every adder of 16 bits or more is a prefix
+adder holds only where timing asks for it. Placed and routed timing at the
+slow corner closes with more than 1 ns to spare on every path.
 
 8. Floorplan
 ============

@@ -68,6 +68,9 @@ set die_w_exact [expr {(-$qb + sqrt($qb * $qb - 4.0 * $qa * $qc)) / (2.0 * $qa)}
 # 5 nm grid. The core starts on the first whole site and row inside the
 # margin and holds as many whole sites and rows as fit.
 set die_h   [snap_up [expr {$die_w_exact / $a}] 0.025]
+if {$frozen_die_height ne ""} {
+  set die_h $frozen_die_height
+}
 set die_w   [grid [expr {$die_h * $a}]]
 set core_x0 [grid [snap_up $m $site_width]]
 set core_y0 [grid [snap_up $m $row_height]]

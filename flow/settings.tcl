@@ -56,9 +56,15 @@ set flow_dont_use    {sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe_p_* sky13
 
 set start_util       0.46
 set die_aspect       1.4
+
+# Outline frozen at RTL freeze: the height that the frozen netlist's 46% solve
+# gave (die 2,465.645 x 1,761.175 um). Empty lets the floorplan solve again.
+set frozen_die_height 1761.175
 set core_margin      10.0
 set keepout_share    0.125
-set port1_channel    50.0
+# Port 1 pins face the die edge, and every pin edge needs 60 um, so the
+# 50 um that the plan gives the port 1 edge is raised to match.
+set port1_channel    60.0
 set pin_channel      60.0
 set macro_halo       2.0
 set port0_band       10.0

@@ -34,7 +34,7 @@ set aspect_target   1.4
 set aspect_tolerance 0.005
 set keepout_share_target 0.125
 set channel_least   60.0
-set port1_least     50.0
+set port1_least     60.0
 set row_least       14.0
 set core_chain_count 8
 set reg_chain_count  1
