@@ -47,7 +47,7 @@ if {$view_corner ne ""} {
 # ----------------------------------------------------------------------------
 
 set ::clock_tree_built 1
-open_stage route
+open_stage eco
 set_propagated_clock [all_clocks]
 
 filler_placement $filler_masters

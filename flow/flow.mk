@@ -34,15 +34,17 @@ sdc_files = $(sort $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc))
 # Stage inputs
 # ----------------------------------------------------------------------------
 
-flow_common      = flow/settings.tcl $(PNR_HOOKS)
-floorplan_inputs = $(flow_common) flow/floorplan.tcl flow/scan_swap.tcl \
-                   $(FLOW_NETLIST) $(sdc_files) $(kit_files)
-pdn_inputs       = $(flow_common) flow/pdn.tcl $(PNR_DIR)/floorplan.odb
-place_inputs     = $(flow_common) flow/place.tcl flow/scan_stitch.tcl $(PNR_DIR)/pdn.odb
-cts_inputs       = $(flow_common) flow/cts.tcl $(PNR_DIR)/place.odb
-route_inputs     = $(flow_common) flow/route.tcl $(PNR_DIR)/cts.odb
-finish_inputs    = $(flow_common) flow/finish.tcl $(PNR_DIR)/route.odb
-view_inputs      = $(flow_common) flow/finish.tcl $(PNR_DIR)/final.odb
+flow_common          = flow/settings.tcl $(PNR_HOOKS)
+floorplan_inputs     = $(flow_common) flow/floorplan.tcl flow/scan_swap.tcl \
+                       $(FLOW_NETLIST) $(sdc_files) $(kit_files)
+pdn_inputs           = $(flow_common) flow/pdn.tcl $(PNR_DIR)/floorplan.odb
+place_inputs         = $(flow_common) flow/place.tcl flow/scan_stitch.tcl $(PNR_DIR)/pdn.odb
+cts_inputs           = $(flow_common) flow/cts.tcl $(PNR_DIR)/place.odb
+route_inputs         = $(flow_common) flow/route.tcl $(PNR_DIR)/cts.odb
+antenna_check_inputs = $(flow_common) flow/antenna_check.tcl $(PNR_DIR)/route.def
+eco_inputs           = $(flow_common) flow/antenna_eco.tcl $(PNR_DIR)/route.odb $(PNR_DIR)/antenna_nets.txt
+finish_inputs        = $(flow_common) flow/finish.tcl $(PNR_DIR)/eco.odb
+view_inputs          = $(flow_common) flow/finish.tcl $(PNR_DIR)/final.odb
 
 PNR_STAGES := floorplan pdn place cts route
 VIEW_CORNERS := slow:ss_100C_1v60 typ:tt_025C_1v80 fast:ff_n40C_1v95
@@ -70,21 +72,24 @@ endef
 .PHONY: flow-force
 flow-force:
 
-.SECONDARY: $(foreach stage,$(PNR_STAGES) finish view,$(PNR_STAMPS)/$(stage).sum) \
-            $(foreach stage,$(PNR_STAGES) final,$(PNR_DIR)/$(stage).odb)
+.SECONDARY: $(foreach stage,$(PNR_STAGES) antenna_check eco finish view,$(PNR_STAMPS)/$(stage).sum) \
+            $(foreach stage,$(PNR_STAGES) eco final,$(PNR_DIR)/$(stage).odb) \
+            $(PNR_DIR)/antenna_nets.txt
 
-$(PNR_STAMPS)/floorplan.sum: $(floorplan_inputs) flow-force | $(FLOW_KIT_DONE)
+$(PNR_STAMPS)/floorplan.sum:     $(floorplan_inputs) flow-force | $(FLOW_KIT_DONE)
 	$(call content_stamp,$(floorplan_inputs))
 
 $(PNR_STAMPS)/%.sum: flow-force
 	$(call content_stamp,$($*_inputs))
 
-$(PNR_STAMPS)/pdn.sum:    $(PNR_DIR)/floorplan.odb
-$(PNR_STAMPS)/place.sum:  $(PNR_DIR)/pdn.odb
-$(PNR_STAMPS)/cts.sum:    $(PNR_DIR)/place.odb
-$(PNR_STAMPS)/route.sum:  $(PNR_DIR)/cts.odb
-$(PNR_STAMPS)/finish.sum: $(PNR_DIR)/route.odb
-$(PNR_STAMPS)/view.sum:   $(PNR_DIR)/final.odb
+$(PNR_STAMPS)/pdn.sum:           $(PNR_DIR)/floorplan.odb
+$(PNR_STAMPS)/place.sum:         $(PNR_DIR)/pdn.odb
+$(PNR_STAMPS)/cts.sum:           $(PNR_DIR)/place.odb
+$(PNR_STAMPS)/route.sum:         $(PNR_DIR)/cts.odb
+$(PNR_STAMPS)/antenna_check.sum: $(PNR_DIR)/route.odb
+$(PNR_STAMPS)/eco.sum:           $(PNR_DIR)/route.odb $(PNR_DIR)/antenna_nets.txt
+$(PNR_STAMPS)/finish.sum:        $(PNR_DIR)/eco.odb
+$(PNR_STAMPS)/view.sum:          $(PNR_DIR)/final.odb
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -92,6 +97,22 @@ $(PNR_STAMPS)/view.sum:   $(PNR_DIR)/final.odb
 
 $(PNR_DIR)/%.odb: $(PNR_STAMPS)/%.sum
 	$(call run_stage,$*,$@,,$*)
+
+# The antenna check lists the nets that break a ratio in the routed DEF,
+# and the eco stage puts a diode on each of them.
+$(PNR_DIR)/antenna_nets.txt: $(PNR_STAMPS)/antenna_check.sum
+	$(call run_stage,antenna_check,$@,,antenna_check)
+
+# The eco layout is checked again in the same way and removed if a net
+# still breaks a ratio.
+ECO_CHECK_ENV := FLOW_ANTENNA_DEF=$(PNR_DIR)/eco.def FLOW_ANTENNA_NETS=$(PNR_DIR)/eco_antenna_nets.txt
+
+$(PNR_DIR)/eco.odb: $(PNR_STAMPS)/eco.sum
+	$(call run_stage,antenna_eco,$@,,eco)
+	$(call run_stage,antenna_check,$(PNR_DIR)/eco_antenna_nets.txt,$(ECO_CHECK_ENV),eco_antenna_check)
+	@if [ -s $(PNR_DIR)/eco_antenna_nets.txt ]; then \
+	  rm -f $@; echo "pnr: eco left antenna nets, list in $(PNR_DIR)/eco_antenna_nets.txt"; exit 1; \
+	fi
 
 # The finish stage writes the final layout under the name final.
 $(PNR_DIR)/final.odb: $(PNR_STAMPS)/finish.sum
@@ -102,8 +123,10 @@ VIEW_LIBS := $(foreach pair,$(VIEW_CORNERS),$(VIEW_DIR)/fold_resolver_$(word 2,$
 $(VIEW_DIR)/fold_resolver_%.lib: $(PNR_STAMPS)/view.sum
 	$(call run_stage,finish,$@,FLOW_VIEW_CORNER=$(word 1,$(subst :, ,$(filter %:$*,$(VIEW_CORNERS)))),view_$*)
 
-.PHONY: $(PNR_STAGES) finish views image pnr
+.PHONY: $(PNR_STAGES) antenna_check eco finish views image pnr
 $(foreach stage,$(PNR_STAGES),$(eval $(stage): $(PNR_DIR)/$(stage).odb))
+antenna_check: $(PNR_DIR)/antenna_nets.txt
+eco: $(PNR_DIR)/eco.odb
 finish: $(PNR_DIR)/final.odb $(VIEW_LIBS)
 views: $(VIEW_LIBS)
 pnr: finish

@@ -138,9 +138,7 @@ set layer_adjust {
   met3  0.10
   met4  0.10
 }
-# With a margin of 30 six met4 nets still broke the rule by up to 5% after
-# detailed routing, so the repair on global routes keeps 50% in hand.
-set antenna_margin   50
+set antenna_margin   30
 set antenna_rounds   5
 
 # ----------------------------------------------------------------------------
