@@ -1,0 +1,32 @@
+.. ==========================================================================
+.. runs.rst: table of layout and sign-off runs
+.. ==========================================================================
+
+=====================
+Fold Resolver Runs
+=====================
+
+1. Runs
+=======
+
+Every layout run of the full-size design is listed below. Slack is in ns at
+the sign-off corners with extracted parasitics where the stage reached them,
+else from the flow's own estimate at the stage named. Overflow is global
+routing overflow in tracks before repair on global routes, DRC is the count
+of the kit's deck, marked (r) where only the router's own count exists, and
+area is the standard-cell area from sign-off. Run 1 used the layout scripts
+before their first commit.
+
+=====  =======  ==============  ========  ======  ======  ========  =====  ==========  ======================================
+Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area (um2)  Record
+=====  =======  ==============  ========  ======  ======  ========  =====  ==========  ======================================
+1      d0d5321  GDS             +1.002    0       +0.141  19        0 (r)  n/a         `001_first_layout.rst`_
+2      f43e49b  sign-off        +1.105    0       +0.126  4         3      470,746     `002_first_signoff.rst`_
+3      37452d6  GDS             +1.186    0       +0.126  n/a       0      n/a         `003_npc_antenna.rst`_
+4      0032d13  sign-off PASS   +1.073    0       +0.126  14        0      476,615     `004_signoff_pass.rst`_
+=====  =======  ==============  ========  ======  ======  ========  =====  ==========  ======================================
+
+.. _001_first_layout.rst: 001_first_layout.rst
+.. _002_first_signoff.rst: 002_first_signoff.rst
+.. _003_npc_antenna.rst: 003_npc_antenna.rst
+.. _004_signoff_pass.rst: 004_signoff_pass.rst
