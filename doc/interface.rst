@@ -74,7 +74,10 @@ descriptor alone, with tlast.
 ======================
 
 Each pair gives one packet, a result word for each stored A detection in A
-order and then a trailer word with tlast. The result word is given below.
+order and then a trailer word with tlast. The first word of every packet has
+bit 0 (first) set, and every other word has it clear. This is the first result
+word, or the trailer of a pair without stored A detections. The result word is
+given below.
 
 =========  ===================  ===============================================================
 Bits       Field                Content
@@ -85,7 +88,8 @@ Bits       Field                Content
 40:29      azimuth              refined spatial frequency, signed, 1/4096 turn
 28:13      magnitude            fine peak power PF_f* >> 15
 12:5       quality              quality bits (Fold Resolver Specification, section 4.7)
-4:0        reserved             0
+4:1        reserved             0
+0          first                1 on the first word of a packet
 =========  ===================  ===============================================================
 
 The trailer word is given below.
@@ -98,7 +102,8 @@ Bits       Field                Content
 46:38      count A              stored count of the A list
 37:29      count B              stored count of the B list
 28:21      flags                error flags of the pair, below
-20:0       reserved             0
+20:1       reserved             0
+0          first                1 when the pair has no result words
 =========  ===================  ===============================================================
 
 The error flags are listed below. The same bits are sticky in the STATUS
@@ -124,6 +129,15 @@ index is below min(N, 256), the header of an incomplete last record included.
 Every result of a pair with any of flags 0 to 6 carries the framing quality
 bit. Flag 7 alone leaves the results unflagged, because the pair itself was
 received whole.
+
+A core reset can cut a packet after the tracker has taken some of its words
+(section 7). No trailer follows them, and the next word sent after the reset
+has the first bit set. A packet is open from a word with the first bit set
+until a word with ``m_res_tlast``. The tracker must discard an open packet
+when a word with the first bit set arrives, because those words belong to a
+pair that was lost. A complete packet therefore holds at most 257 words, and
+words of two pairs are never joined. Results of a cut packet must not be used
+before their trailer has arrived.
 
 5. Register port
 ================
@@ -197,7 +211,9 @@ A core reset (``core_rst_n`` low) alone has the effects below.
 - ``s_det_tready``, ``m_res_tvalid``, ``m_res_tlast`` and ``cfg_ack`` are low
   while it lasts, and ``m_res_tdata`` is zero.
 - The pair being loaded or processed is lost. It gives no further result
-  word and no trailer. Words already taken by the tracker stand.
+  word and no trailer. Words already taken by the tracker stand, and the
+  packet they began stays open until the next word with the first bit set
+  (section 4).
 - The registers return to their reset values, the counters and the sequence
   number to zero.
 - After it, the writer drops every word until an A descriptor, so a list cut

@@ -353,6 +353,12 @@ of the B list, and raises it again once the pair's trailer has entered the
 result FIFO. A pair whose A list is empty is therefore processed at once and
 gives a packet of the trailer alone.
 
+The result output marks the first word of each packet with bit 0, so that the
+tracker can find the start of the next packet after a core reset has cut one
+(Fold Resolver Interface, section 4). One register holds the mark. It is set
+when processing of a pair starts and cleared by the first word that enters
+the FIFO, whether a result or the trailer of an empty pair.
+
 6. Clocks, resets and modes
 ===========================
 

@@ -297,15 +297,15 @@ def refine(samples, velocity, settings):
 # Word formats
 # --------------------------------------------------------------------------
 
-def result_word(range_bin, velocity, azimuth, magnitude, quality):
+def result_word(range_bin, velocity, azimuth, magnitude, quality, first=0):
     return ((range_bin & 0x3FF) << 53 | (velocity & 0xFFF) << 41
             | (azimuth & 0xFFF) << 29 | (magnitude & 0xFFFF) << 13
-            | (quality & 0xFF) << 5)
+            | (quality & 0xFF) << 5 | (first & 1))
 
 
-def trailer_word(sequence, count_a, count_b, flags):
+def trailer_word(sequence, count_a, count_b, flags, first=0):
     return (1 << 63 | (sequence & 0xFFFF) << 47 | (count_a & 0x1FF) << 38
-            | (count_b & 0x1FF) << 29 | (flags & 0xFF) << 21)
+            | (count_b & 0x1FF) << 29 | (flags & 0xFF) << 21 | (first & 1))
 
 
 def decode_result(word):
@@ -316,6 +316,7 @@ def decode_result(word):
         "azimuth":   sign_extend(word >> 29, 12),
         "magnitude": (word >> 13) & 0xFFFF,
         "quality":   (word >> 5) & 0xFF,
+        "first":     word & 1,
     }
 
 
@@ -326,6 +327,7 @@ def decode_trailer(word):
         "count_a":  (word >> 38) & 0x1FF,
         "count_b":  (word >> 29) & 0x1FF,
         "flags":    (word >> 21) & 0xFF,
+        "first":    word & 1,
     }
 
 
@@ -562,11 +564,13 @@ class FoldResolver:
             else:
                 self.unresolved_count = (self.unresolved_count + 1) & 0xFFFFFFFF
             words.append((result_word(detection["range"], match.velocity,
-                                      angle.azimuth, angle.magnitude, quality), 0))
+                                      angle.azimuth, angle.magnitude, quality,
+                                      first=int(not words)), 0))
             if self.trace is not None:
                 self.trace.append((detection, match, angle))
 
-        words.append((trailer_word(self.pair_count, pair["stored_a"], count_b, flags), 1))
+        words.append((trailer_word(self.pair_count, pair["stored_a"], count_b, flags,
+                                   first=int(not words)), 1))
         self.status |= flags
         self.pair_count = (self.pair_count + 1) & 0xFFFFFFFF
         return words

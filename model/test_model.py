@@ -154,14 +154,16 @@ def check_framing(bad):
     records = [(5, 1, tone(0, 1, settings)), (6, 1, tone(0, 1, settings))]
     first = stream_pair(block, records, [(5, 1)], a_count=3)
     second = stream_pair(block, records, [(5, 1)])
-    wanted = {"kind": 1, "sequence": 0, "count_a": 2, "count_b": 1, "flags": frm.FLAG_LENGTH_A}
+    wanted = {"kind": 1, "sequence": 0, "count_a": 2, "count_b": 1, "flags": frm.FLAG_LENGTH_A,
+              "first": 0}
     if bad:
         wanted["flags"] = 0
     errors = compare("first trailer", frm.decode_trailer(first[-1][0]), wanted)
     errors += compare("framing bit", frm.decode_result(first[0][0])["quality"] & frm.Q_FRAMING,
                       frm.Q_FRAMING)
     errors += compare("second trailer", frm.decode_trailer(second[-1][0]),
-                      {"kind": 1, "sequence": 1, "count_a": 2, "count_b": 1, "flags": 0})
+                      {"kind": 1, "sequence": 1, "count_a": 2, "count_b": 1, "flags": 0,
+                       "first": 0})
     errors += compare("STATUS", block.read(frm.STATUS), 1)
     block.write(frm.STATUS, 1)
     errors += compare("STATUS after W1C", block.read(frm.STATUS), 0)
@@ -169,6 +171,19 @@ def check_framing(bad):
                                    (frm.PAIR_COUNT, frm.RESOLVED_COUNT, frm.UNRESOLVED_COUNT)],
                       [2, 4, 0])
     return errors
+
+
+def check_first(bad):
+    """The first bit marks the first word of each packet, an empty pair's trailer included."""
+    block = frm.FoldResolver()
+    settings = frm.Settings(block.registers)
+    records = [(5, 1, tone(0, 1, settings)), (6, 1, tone(0, 1, settings))]
+    full = stream_pair(block, records, [(5, 1)])
+    empty = stream_pair(block, [], [(5, 1)])
+    wanted = [1, 0, 0, 1]
+    if bad:
+        wanted = [0, 0, 0, 0]
+    return compare("first bits", [word & 1 for word, _ in full + empty], wanted)
 
 
 def check_registers(bad):
@@ -193,6 +208,7 @@ CHECKS = [
     ("unresolved",  check_unresolved),
     ("overflow",    check_overflow),
     ("framing",     check_framing),
+    ("first",       check_first),
     ("registers",   check_registers),
 ]
 

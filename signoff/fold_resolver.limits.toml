@@ -114,3 +114,13 @@ load_ff   = 20
 [[goal]]
 figure = "bench_pair_cycles"
 max    = 11000
+
+# ---------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ---------------------------------------------------------------------------
+
+# 2,465.645 x 1,761.175 um, 1.4:1 at 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 4342000
+max    = 4343000
