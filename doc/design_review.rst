@@ -75,3 +75,31 @@ N3     serious   A register-domain reset alone cleared the held      Request tog
 N4     serious   Dropping through the next tlast after a core reset  ``s_det_tuser`` marks descriptors, and the writer    ``core_reset``: reset between pairs,
                  discarded the first whole pair after power-up       drops words only until an A descriptor              then a whole pair that must match
 =====  ========  ==================================================  ==================================================  ====================================
+
+3. Change after RTL freeze
+==========================
+
+The case N5 changed the result interface after the RTL freeze. The change (a
+first bit in every result word and the tracker's rule for an open packet) was
+read against the requirements before the RTL was changed, and that reading
+gave N6 to N8. Each is settled in the Fold Resolver Interface, sections 4
+and 7.
+
+=====  ========  ==================================================  ==================================================  ====================================
+ID     Severity  Failing case                                        Fix                                                 Test or run
+=====  ========  ==================================================  ==================================================  ====================================
+N5     serious   The tracker has taken 100 of 256 result words when  Bit 0 of every result and trailer word marks the    ``cut_packet``: core reset at several
+                 core_rst_n falls alone. No trailer follows, and     first word of a packet, and the tracker drops an    word offsets of a packet under
+                 the next pair's 257 words join them into one        open packet on a word with the bit set              back-pressure, then a whole pair,
+                 packet of 357 words                                                                                     with a tracker model on m_res_*
+N6     serious   core_rst_n falls just before a core_clk edge while  The tracker takes no word on the edge at which      ``core_reset``, ``cut_packet``: the
+                 the trailer is taken. The outputs clear             core_rst_n is low or has fallen since the edge      testbench takes no word while
+                 asynchronously, so the tracker can capture tlast    before, and the SoC gives it core_rst_n for this    core_rst_n is low
+                 with the flag bits already zero
+N7     minor     A core reset while a finished pair's last words     Every word in the result FIFO is lost at a core     ``cut_packet``: reset with the
+                 wait in the FIFO loses them, though the text lost   reset, including the end of a pair already counted  trailer offered and not taken
+                 only the pair being loaded or processed
+N8     minor     The tracker rule did not order "first bit starts"   The rule is given per word in order: a first bit    ``cut_packet``: tracker model
+                 against "tlast ends", so a trailer-only packet      discards held words, a word with the bit clear and  applies the three rules in order
+                 after a cut could close the cut packet              no open packet is dropped, tlast ends the packet
+=====  ========  ==================================================  ==================================================  ====================================

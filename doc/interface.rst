@@ -132,12 +132,18 @@ received whole.
 
 A core reset can cut a packet after the tracker has taken some of its words
 (section 7). No trailer follows them, and the next word sent after the reset
-has the first bit set. A packet is open from a word with the first bit set
-until a word with ``m_res_tlast``. The tracker must discard an open packet
-when a word with the first bit set arrives, because those words belong to a
-pair that was lost. A complete packet therefore holds at most 257 words, and
-words of two pairs are never joined. Results of a cut packet must not be used
-before their trailer has arrived.
+has the first bit set. The tracker must apply the rules below to each word it
+takes, in this order.
+
+1. A word with the first bit set discards every word held since the last
+   trailer and starts a new packet.
+2. A word with the first bit clear while no packet is open is discarded.
+3. A word with ``m_res_tlast`` ends the packet. The trailer of a pair without
+   results both starts and ends its packet.
+
+No result may be used before the trailer of its packet has arrived. A complete
+packet therefore holds at most 257 words, and words of two pairs are never
+joined.
 
 5. Register port
 ================
@@ -211,9 +217,15 @@ A core reset (``core_rst_n`` low) alone has the effects below.
 - ``s_det_tready``, ``m_res_tvalid``, ``m_res_tlast`` and ``cfg_ack`` are low
   while it lasts, and ``m_res_tdata`` is zero.
 - The pair being loaded or processed is lost. It gives no further result
-  word and no trailer. Words already taken by the tracker stand, and the
-  packet they began stays open until the next word with the first bit set
-  (section 4).
+  word and no trailer. Every word still in the result FIFO is lost too, which
+  can include the last words and the trailer of a pair that PAIR_COUNT and
+  STATUS had already counted. Words already taken by the tracker stand, and
+  the tracker drops their packet by the rules of section 4.
+- The result outputs are cleared asynchronously, so a word offered when the
+  reset falls can change in the same cycle. The tracker must take no word on
+  the ``core_clk`` edge at which ``core_rst_n`` is low or has fallen since the
+  edge before. The SoC gives the tracker ``core_rst_n`` for this, which need
+  not reset the tracker's own state.
 - The registers return to their reset values, the counters and the sequence
   number to zero.
 - After it, the writer drops every word until an A descriptor, so a list cut
