@@ -82,6 +82,23 @@ module result_output (
   end
 
   // ------------------------------------------------------------------------
+  // First word of a packet
+  // ------------------------------------------------------------------------
+
+  // The mark lets the tracker drop a packet that a core reset has cut,
+  // because no trailer follows the words it has already taken.
+  reg first_pending;
+
+  always @(posedge gated_clock or negedge reset_n) begin
+    if (!reset_n)
+      first_pending <= 1'b0;
+    else if (process_start)
+      first_pending <= 1'b1;
+    else if (push)
+      first_pending <= 1'b0;
+  end
+
+  // ------------------------------------------------------------------------
   // Word formats
   // ------------------------------------------------------------------------
 
@@ -89,8 +106,9 @@ module result_output (
   wire [7:0] quality = result_quality | {3'd0, framing, 4'd0};
 
   wire [63:0] result_word  = {1'b0, result_range, result_velocity, result_azimuth,
-                              result_magnitude, quality, 5'd0};
-  wire [63:0] trailer_word = {1'b1, pair_sequence, count_a, count_b, pair_flags, 21'd0};
+                              result_magnitude, quality, 4'd0, first_pending};
+  wire [63:0] trailer_word = {1'b1, pair_sequence, count_a, count_b, pair_flags, 20'd0,
+                              first_pending};
 
   // ------------------------------------------------------------------------
   // FIFO
