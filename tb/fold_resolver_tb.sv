@@ -20,6 +20,7 @@ module fold_resolver_tb;
   localparam int STALL_LIMIT    = 8;
   localparam int QUIET_CYCLES   = 300;
   localparam int ERROR_LIMIT    = 20;
+  localparam int PACKET_LIMIT   = 257;
 
   localparam logic [7:0] CONTROL          = 8'h00;
   localparam logic [7:0] MODULI           = 8'h04;
@@ -189,6 +190,9 @@ module fold_resolver_tb;
   int          stimulus_count  = 0;
   int          expected_count  = 0;
   int          required_after [EXPECT_DEPTH + 1];
+  int          expected_packet_line     [$];
+  int          expected_packet_size     [$];
+  bit          expected_packet_optional [$];
 
   task automatic load_case();
     string input_path;
@@ -230,6 +234,15 @@ module fold_resolver_tb;
     required_after[expected_count] = 0;
     for (int i = expected_count - 1; i >= 0; i--)
       required_after[i] = required_after[i + 1] + (expected[i][79:76] == 4'h0 ? 1 : 0);
+
+    for (int i = 0; i < expected_count; i++) begin
+      if (i == 0 || expected[i - 1][64]) begin
+        expected_packet_line.push_back(i);
+        expected_packet_size.push_back(0);
+        expected_packet_optional.push_back(expected[i][79:76] == 4'h1);
+      end
+      expected_packet_size[$]++;
+    end
 
     $display("case %s: %0d input entries, %0d expected words (%0d required)",
              test_name, stimulus_count, expected_count, required_after[0]);
@@ -382,7 +395,7 @@ module fold_resolver_tb;
       fail($sformatf("unexpected output word %h", word));
       return;
     end
-    wanted = {1'b1, 1'b1, trailers_since_reset[15:0], 9'd0, 9'd0, self_flags.pop_front(), 21'd0};
+    wanted = {1'b1, 1'b1, trailers_since_reset[15:0], 9'd0, 9'd0, self_flags.pop_front(), 20'd0, 1'b1};
     if (word !== wanted)
       fail($sformatf("trailer %h, expected %h", word, wanted));
   endtask
@@ -420,6 +433,7 @@ module fold_resolver_tb;
       if (word[5]) unresolved_since_reset++;
       else         resolved_since_reset++;
     end
+    track_word(word);
     words_received++;
     note_progress();
   endtask
@@ -476,6 +490,125 @@ module fold_resolver_tb;
       stall_until = cycle + STALL_CYCLES;
       stall_count++;
     end
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Tracker model
+  // ----------------------------------------------------------------------------
+
+  // Packets are assembled from the words taken, from a word with the first
+  // bit set up to a word with tlast. An open packet is discarded when the
+  // next first word arrives, which is legal only after a core reset.
+
+  logic [64:0] packet_words [$];
+  bit          packet_open          = 1'b0;
+  bit          packet_cut           = 1'b0;
+  bit          packet_too_long      = 1'b0;
+  int          packet_cursor        = 0;
+  int          packets_complete     = 0;
+  int          packets_cut          = 0;
+  int          packets_discarded    = 0;
+  int          packets_joined       = 0;
+
+  always @(negedge core_rst_n) begin
+    if (packet_open && !packet_cut) begin
+      packet_cut = 1'b1;
+      packets_cut++;
+    end
+  end
+
+  task automatic open_packet();
+    packet_words.delete();
+    packet_open     = 1'b1;
+    packet_cut      = 1'b0;
+    packet_too_long = 1'b0;
+  endtask
+
+  function automatic bit packet_matches(input int index);
+    if (packet_words.size() != expected_packet_size[index]) return 1'b0;
+    foreach (packet_words[i])
+      if (packet_words[i] !== expected[expected_packet_line[index] + i][64:0]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Optional packets, cut in the model by a core reset, may be skipped. A
+  // required one may not.
+  task automatic match_packet();
+    int index = packet_cursor;
+    int line;
+    while (index < expected_packet_line.size() && expected_packet_optional[index]
+           && !packet_matches(index))
+      index++;
+    if (index < expected_packet_line.size() && packet_matches(index)) begin
+      packet_cursor = index + 1;
+      return;
+    end
+    if (index >= expected_packet_line.size()) begin
+      fail($sformatf("tracker: complete packet of %0d words, first %h, past the expected packets",
+                     packet_words.size(), packet_words[0]));
+      return;
+    end
+    line = expected_packet_line[index];
+    foreach (packet_words[i]) begin
+      if (i >= expected_packet_size[index] || packet_words[i] !== expected[line + i][64:0]) begin
+        fail($sformatf("tracker: complete packet of %0d words is not expected packet %0d (%0d words from line %0d), word %0d is %h, expected %h",
+                       packet_words.size(), index, expected_packet_size[index], line, i,
+                       packet_words[i], i < expected_packet_size[index] ? expected[line + i][64:0] : 65'd0));
+        break;
+      end
+    end
+    if (packet_words.size() < expected_packet_size[index])
+      fail($sformatf("tracker: complete packet of %0d words is a prefix of expected packet %0d (%0d words from line %0d)",
+                     packet_words.size(), index, expected_packet_size[index], line));
+    packet_cursor = index + 1;
+  endtask
+
+  task automatic track_word(input logic [64:0] word);
+    if (word[0]) begin
+      if (packet_open && packet_cut) begin
+        packets_discarded++;
+      end else if (packet_open) begin
+        fail($sformatf("tracker: word %0d of an open packet, %h, has the first bit set with no core reset since the packet opened",
+                       packet_words.size(), word));
+      end
+      open_packet();
+    end else if (!packet_open) begin
+      fail($sformatf("tracker: word %h has the first bit clear and no packet is open", word));
+      open_packet();
+    end else if (packet_cut) begin
+      fail($sformatf("tracker: word %h joins a packet cut by a core reset, but the first word after the reset must have the first bit set",
+                     word));
+      packets_joined++;
+      packet_cut = 1'b0;
+    end
+
+    packet_words.push_back(word);
+    if (packet_words.size() > PACKET_LIMIT && !packet_too_long) begin
+      fail($sformatf("tracker: packet longer than %0d words", PACKET_LIMIT));
+      packet_too_long = 1'b1;
+    end
+
+    if (word[64]) begin
+      packet_open = 1'b0;
+      packets_complete++;
+      if (check_mode == CHECK_CASE) match_packet();
+    end
+  endtask
+
+  // Every packet cut by a core reset must have been discarded by a first word
+  // since, and every required packet of the case received whole.
+  task automatic check_packets(input string context_name);
+    for (int index = packet_cursor; index < expected_packet_line.size(); index++)
+      if (!expected_packet_optional[index]) begin
+        fail($sformatf("%s: tracker never received expected packet %0d (line %0d) whole",
+                       context_name, index, expected_packet_line[index]));
+        break;
+      end
+    if (packets_cut != packets_discarded + packets_joined + (packet_cut ? 1 : 0))
+      fail($sformatf("%s: tracker has %0d packets cut by a core reset, %0d discarded and %0d joined",
+                     context_name, packets_cut, packets_discarded, packets_joined));
+    $display("%s: tracker received %0d packets whole, %0d cut by a core reset, %0d discarded, %0d joined",
+             context_name, packets_complete, packets_cut, packets_discarded, packets_joined);
   endtask
 
   // ----------------------------------------------------------------------------
@@ -767,6 +900,7 @@ module fold_resolver_tb;
     while (!expected_done()) @(negedge core_clk);
     repeat (QUIET_CYCLES) @(negedge core_clk);
     if (!expected_done()) fail("expected output incomplete");
+    check_packets("end of case");
     check_counters("end of case");
   endtask
 
@@ -1278,6 +1412,8 @@ module fold_resolver_tb;
     finishing = 1'b1;
     $display("%0d words accepted, %0d words received, %0d core cycles", words_accepted,
              words_received, cycle);
+    $display("tracker: %0d packets whole, %0d cut by a core reset, %0d discarded, %0d joined",
+             packets_complete, packets_cut, packets_discarded, packets_joined);
     if (test_name == "workload")
       $display("FIGURE pair_cycles %0d", first_pair_cycles);
     if (test_name == "dense")
