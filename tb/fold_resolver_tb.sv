@@ -20,6 +20,7 @@ module fold_resolver_tb;
   localparam int STALL_LIMIT    = 8;
   localparam int QUIET_CYCLES   = 300;
   localparam int ERROR_LIMIT    = 20;
+  localparam int CUT_TIMEOUT    = 20000;
   localparam int PACKET_LIMIT   = 257;
 
   localparam logic [7:0] CONTROL          = 8'h00;
@@ -311,6 +312,7 @@ module fold_resolver_tb;
   int          replay_index       = 0;
   string       replay_context     = "";
   int          positions [$];
+  int          cut_take           = -1;
   bit          core_reset_event   = 1'b0;
   longint      words_received     = 0;
   int          stall_count        = 0;
@@ -434,6 +436,7 @@ module fold_resolver_tb;
       else         resolved_since_reset++;
     end
     track_word(word);
+    if (cut_take > 0) cut_take--;
     words_received++;
     note_progress();
   endtask
@@ -466,6 +469,7 @@ module fold_resolver_tb;
         end
       default: m_res_tready = 1'b1;
     endcase
+    if (cut_take == 0) m_res_tready = 1'b0;
   endtask
 
   always @(negedge core_clk) begin
@@ -831,6 +835,63 @@ module fold_resolver_tb;
   endtask
 
   // ----------------------------------------------------------------------------
+  // Cut packets
+  // ----------------------------------------------------------------------------
+
+  // The reset starts while m_res_tready is held low, once the given number of
+  // words of the next packet has been taken under the run's back-pressure. A
+  // hold keeps the following word offered for that many cycles first.
+
+  int cuts_with_words = 0;
+
+  // The count starts at the sync or reset before the cut, because output of
+  // the pairs in between can begin before playback reaches the cut entry.
+  task automatic arm_cut(input int from);
+    for (int line = from; line < stimulus_count; line++) begin
+      if (stimulus[line][47:44] == 4'h3) return;
+      if (stimulus[line][47:44] == 4'h4) begin
+        if (stimulus[line][31]) cut_take = int'(stimulus[line][24:16]);
+        return;
+      end
+    end
+  endtask
+
+  task automatic cut_output(input int words, input int hold, input int cycles);
+    int    waited = 0;
+    string offered;
+
+    wait_stream_drained(0);
+    wait_master_idle();
+    while (cut_take > 0 && waited < CUT_TIMEOUT) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (cut_take > 0)
+      fail($sformatf("cut: %0d of %0d words taken in %0d cycles", words - cut_take, words, waited));
+
+    if (hold > 0) begin
+      waited = 0;
+      while (m_res_tvalid !== 1'b1 && waited < CUT_TIMEOUT) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      repeat (hold) @(negedge core_clk);
+      if (m_res_tvalid !== 1'b1)
+        fail($sformatf("cut: no word offered after %0d words taken", words));
+    end
+    offered = m_res_tvalid !== 1'b1 ? "no word" : m_res_tlast === 1'b1 ? "the trailer" : "a result word";
+
+    if (words > 0) begin
+      cuts_with_words++;
+      if (!packet_open) fail($sformatf("cut: no packet open after %0d words taken", words));
+    end
+    $display("cut: words taken %0d, %s offered for %0d cycles, core reset of %0d cycles",
+             words, offered, hold, cycles);
+    pulse_core_reset(cycles);
+    cut_take = -1;
+  endtask
+
+  // ----------------------------------------------------------------------------
   // Case playback
   // ----------------------------------------------------------------------------
 
@@ -842,6 +903,7 @@ module fold_resolver_tb;
     positions.delete();
     positions.push_back(0);
     start_stall();
+    arm_cut(0);
 
     for (int line = 0; line < stimulus_count; line++) begin
       entry  = stimulus[line];
@@ -868,11 +930,19 @@ module fold_resolver_tb;
           join_none
           @(negedge reg_clk);
         end
-        4'h3: wait_sync(line);
+        4'h3: begin
+          wait_sync(line);
+          arm_cut(line + 1);
+        end
         4'h4: begin
-          wait_stream_drained(DRAIN_TIMEOUT);
-          wait_master_idle();
-          pulse_core_reset(length);
+          if (entry[31]) begin
+            cut_output(int'(entry[24:16]), int'(entry[39:32]), length);
+          end else begin
+            wait_stream_drained(DRAIN_TIMEOUT);
+            wait_master_idle();
+            pulse_core_reset(length);
+          end
+          arm_cut(line + 1);
         end
         4'h5: begin
           wait_stream_drained(0);
@@ -901,6 +971,9 @@ module fold_resolver_tb;
     repeat (QUIET_CYCLES) @(negedge core_clk);
     if (!expected_done()) fail("expected output incomplete");
     check_packets("end of case");
+    if (cuts_with_words > 0 && packets_discarded < cuts_with_words)
+      fail($sformatf("end of case: %0d of %0d cut packets were discarded", packets_discarded,
+                     cuts_with_words));
     check_counters("end of case");
   endtask
 
@@ -1469,6 +1542,7 @@ module fold_resolver_tb;
       "core_reset":   begin valid_percent = 80;  ready_mode = READY_RANDOM; ready_percent = 60; end
       "reg_reset":    begin valid_percent = 100; ready_mode = READY_RANDOM; ready_percent = 75; end
       "edges":        begin valid_percent = 85;  ready_mode = READY_RANDOM; ready_percent = 50; end
+      "cut_packet":   begin valid_percent = 90;  ready_mode = READY_RANDOM; ready_percent = 40; end
       default: begin
         fail({"unknown test ", test_name});
         finish_run();
