@@ -1,46 +1,8 @@
 # ============================================================================
-# finish.tcl: fill, final views, parasitics and GDS
+# finish.tcl: fill, netlists, parasitics and GDS
 # ============================================================================
 
 source flow/settings.tcl
-
-set view_corner [env_or FLOW_VIEW_CORNER ""]
-set view_dir    $out_dir/views
-file mkdir $view_dir
-
-# ----------------------------------------------------------------------------
-# Timing view of one corner
-# ----------------------------------------------------------------------------
-
-# Each corner is written in a session of its own. With several corners
-# loaded the fast view takes the slow clock-to-output and hides hold.
-if {$view_corner ne ""} {
-  set index [lsearch -exact $corners $view_corner]
-  if {$index < 0 || $index % 3 != 0} {
-    error "unknown corner $view_corner"
-  }
-  set corners [lrange $corners $index [expr {$index + 2}]]
-  lassign $corners corner lib_corner rc
-
-  # set_driving_cell names the slow library and would be counted into every
-  # arc of the model, so it is skipped while the SDC is read.
-  set_thread_count $thread_count
-  read_kit
-  read_db $out_dir/final.odb
-  set ::clock_tree_built 1
-  rename set_driving_cell view_set_driving_cell
-  proc set_driving_cell {args} {}
-  read_timing
-  rename set_driving_cell {}
-  rename view_set_driving_cell set_driving_cell
-  set_propagated_clock [all_clocks]
-  read_spef -corner $corner $out_dir/${design_name}_$lib_corner.spef
-  write_timing_model -scene $corner -library_name ${design_name}_$lib_corner \
-    $view_dir/${design_name}_$lib_corner.lib
-  report_worst_slack -max -digits 3
-  report_worst_slack -min -digits 3
-  exit 0
-}
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -70,12 +32,6 @@ foreach {corner lib_corner rc} $corners {
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-
-# ----------------------------------------------------------------------------
-# Abstract
-# ----------------------------------------------------------------------------
-
-write_abstract_lef -bloat_occupied_layers $view_dir/$design_name.lef
 
 # ----------------------------------------------------------------------------
 # GDS merge

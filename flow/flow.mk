@@ -44,7 +44,7 @@ route_inputs         = $(flow_common) flow/route.tcl $(PNR_DIR)/cts.odb
 antenna_check_inputs = $(flow_common) flow/antenna_check.tcl $(PNR_DIR)/route.def
 eco_inputs           = $(flow_common) flow/antenna_eco.tcl $(PNR_DIR)/route.odb $(PNR_DIR)/antenna_nets.txt
 finish_inputs        = $(flow_common) flow/finish.tcl $(PNR_DIR)/eco.odb
-view_inputs          = $(flow_common) flow/finish.tcl $(PNR_DIR)/final.odb
+view_inputs          = $(flow_common) flow/views.tcl $(PNR_DIR)/final.odb $(sdc_files)
 
 PNR_STAGES := floorplan pdn place cts route
 VIEW_CORNERS := slow:ss_100C_1v60 typ:tt_025C_1v80 fast:ff_n40C_1v95
@@ -118,17 +118,35 @@ $(PNR_DIR)/eco.odb: $(PNR_STAMPS)/eco.sum
 $(PNR_DIR)/final.odb: $(PNR_STAMPS)/finish.sum
 	$(call run_stage,finish,$@,,finish)
 
-VIEW_LIBS := $(foreach pair,$(VIEW_CORNERS),$(VIEW_DIR)/fold_resolver_$(word 2,$(subst :, ,$(pair))).lib)
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
 
-$(VIEW_DIR)/fold_resolver_%.lib: $(PNR_STAMPS)/view.sum
-	$(call run_stage,finish,$@,FLOW_VIEW_CORNER=$(word 1,$(subst :, ,$(filter %:$*,$(VIEW_CORNERS)))),view_$*)
+VIEW_MODES := func shift
+VIEW_SDCS  := $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/fold_resolver_$(mode).sdc)
+VIEW_LIBS  := $(foreach pair,$(VIEW_CORNERS),$(VIEW_DIR)/fold_resolver_$(word 2,$(subst :, ,$(pair))).lib)
+VIEW_LEF   := $(VIEW_DIR)/fold_resolver.lef
+
+$(VIEW_DIR)/fold_resolver_%.sdc: $(PNR_STAMPS)/view.sum
+	$(call run_stage,views,$@,FLOW_VIEW_JOB=sdc FLOW_VIEW_MODE=$*,view_sdc_$*)
+
+# The timing views take the functional SDC without set_driving_cell, which
+# names the slow library and would be counted into every arc.
+$(VIEW_DIR)/timing_view.sdc: $(VIEW_DIR)/fold_resolver_func.sdc
+	@grep -v '^set_driving_cell' $< > $@
+
+$(VIEW_DIR)/fold_resolver_%.lib: $(PNR_STAMPS)/view.sum $(VIEW_DIR)/timing_view.sdc
+	$(call run_stage,views,$@,FLOW_VIEW_JOB=lib FLOW_VIEW_CORNER=$(word 1,$(subst :, ,$(filter %:$*,$(VIEW_CORNERS)))),view_$*)
+
+$(VIEW_LEF): $(PNR_STAMPS)/view.sum
+	$(call run_stage,views,$@,FLOW_VIEW_JOB=lef,view_lef)
 
 .PHONY: $(PNR_STAGES) antenna_check eco finish views image pnr
 $(foreach stage,$(PNR_STAGES),$(eval $(stage): $(PNR_DIR)/$(stage).odb))
 antenna_check: $(PNR_DIR)/antenna_nets.txt
 eco: $(PNR_DIR)/eco.odb
-finish: $(PNR_DIR)/final.odb $(VIEW_LIBS)
-views: $(VIEW_LIBS)
+finish: $(PNR_DIR)/final.odb views
+views: $(VIEW_SDCS) $(VIEW_LIBS) $(VIEW_LEF)
 pnr: finish
 
 # ----------------------------------------------------------------------------
