@@ -194,18 +194,59 @@ ci:
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-HANDOFF_DIR := build/handoff
+HANDOFF_DIR    := build/handoff
+HANDOFF_CHECKS := build/handoff_checks
+HANDOFF_MODES  := func shift
+HANDOFF_CORNERS := slow fast
 
-.PHONY: handoff
+.PHONY: handoff check-handoff check-handoff-selftest
 handoff: pnr
-	@mkdir -p $(HANDOFF_DIR)
-	@cp $(PNR_DIR)/$(TOP).gds $(PNR_DIR)/$(TOP).v $(PNR_DIR)/views/$(TOP).lef $(HANDOFF_DIR)/
-	@cp $(PNR_DIR)/views/$(TOP)_*.lib $(PNR_DIR)/$(TOP)_*.spef $(HANDOFF_DIR)/
-	@for mode in func shift; do \
-	  { echo "# $(TOP) constraints, mode $$mode, from constraints/ in the repository"; \
-	    sed -n '/^source \[file join/!p' constraints/$$mode.sdc; \
-	    grep -v '^source /opt/signoff' constraints/common.sdc \
-	      | sed -e 's/\[at_mean_arrival \([a-z_]*\)\]/[list -clock \1]/'; } > $(HANDOFF_DIR)/$(TOP)_$$mode.sdc; \
-	done
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	@cp $(PNR_DIR)/$(TOP).gds $(PNR_DIR)/$(TOP).v $(PNR_DIR)/$(TOP)_pg.v $(PNR_DIR)/$(TOP)_*.spef $(HANDOFF_DIR)/
+	@cp $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_DIR)/$(TOP)_*_clocks.rpt $(HANDOFF_DIR)/
 	@cp scripts/approved_cells.tcl $(HANDOFF_DIR)/
+	@$(MAKE) --no-print-directory check-handoff
 	@ls $(HANDOFF_DIR)
+
+# The port check runs in OpenROAD's timer, as sign-off does. The layout tool's
+# timer takes a reference pin's early arrival for setup and reads up to 0.4 ns
+# less on outputs at ss.
+# $(call port_check,HANDOFF,SDC,MODE,CORNER,LOG)
+port_check = $(FLOW_ENV) CHECK_HANDOFF=$(1) CHECK_SDC=$(2) CHECK_MODE=$(3) CHECK_CORNER=$(4) \
+	$(OPENROAD) -no_init -exit scripts/check_port_timing.tcl > $(5) 2>&1
+
+check-handoff:
+	@mkdir -p $(HANDOFF_CHECKS)
+	@status=0; \
+	$(FLOW_ENV) CHECK_LEF=$(HANDOFF_DIR)/$(TOP).lef $(PNR) -no_init -exit scripts/check_abstract.tcl \
+	  > $(HANDOFF_CHECKS)/abstract.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL)|passed' $(HANDOFF_CHECKS)/abstract.log; \
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  log=$(HANDOFF_CHECKS)/ports_$${mode}_$${corner}.log; \
+	  $(call port_check,$(HANDOFF_DIR),$(HANDOFF_DIR)/$(TOP)_$$mode.sdc,$$mode,$$corner,$$log) || status=1; \
+	  grep -E '^(PASS|FAIL)|passed' $$log || { tail -n 5 $$log; status=1; }; \
+	done; done; \
+	if [ $$status -ne 0 ]; then echo "check-handoff: FAIL, logs in $(HANDOFF_CHECKS)"; exit 1; fi; \
+	echo "check-handoff: PASS"
+
+# Each bad input must fail: the abstract before the keep-out is cut, the
+# functional SDC with its reference pins taken out (budgets from the clock
+# source), and an abstract that does not exist.
+check-handoff-selftest: handoff
+	@mkdir -p $(HANDOFF_CHECKS)/selftest
+	@if $(FLOW_ENV) CHECK_LEF=$(VIEW_DIR)/$(TOP)_bloated.lef $(PNR) -no_init -exit scripts/check_abstract.tcl \
+	    > $(HANDOFF_CHECKS)/selftest/bloated.log 2>&1; then \
+	  echo "check-handoff-selftest: FAIL (the obstructed keep-out passed)"; exit 1; fi
+	@grep -q '^FAIL  keepout' $(HANDOFF_CHECKS)/selftest/bloated.log \
+	  || { echo "check-handoff-selftest: FAIL (the abstract failed for another reason)"; exit 1; }
+	@echo "check-handoff-selftest: obstructed keep-out caught"
+	@sed -e 's/ -reference_pin \$$[a-z_]*//' $(HANDOFF_DIR)/$(TOP)_func.sdc > $(HANDOFF_CHECKS)/selftest/source_clock.sdc
+	@if $(call port_check,$(HANDOFF_DIR),$(HANDOFF_CHECKS)/selftest/source_clock.sdc,func,slow,$(HANDOFF_CHECKS)/selftest/source_clock.log); then \
+	  echo "check-handoff-selftest: FAIL (budgets from the clock source passed)"; exit 1; fi
+	@grep -E '^FAIL' $(HANDOFF_CHECKS)/selftest/source_clock.log
+	@echo "check-handoff-selftest: budgets from the clock source caught"
+	@if $(FLOW_ENV) CHECK_LEF=$(HANDOFF_CHECKS)/selftest/missing.lef $(PNR) -no_init -exit scripts/check_abstract.tcl \
+	    > $(HANDOFF_CHECKS)/selftest/missing.log 2>&1; then \
+	  echo "check-handoff-selftest: FAIL (a missing abstract passed)"; exit 1; fi
+	@echo "check-handoff-selftest: missing abstract refused"
+	@echo "check-handoff-selftest: PASS"

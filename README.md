@@ -72,7 +72,7 @@ counts as signed off.
 | `make` | approved cell view, synthesis, equivalence, layout to GDS and the excluded-cell count |
 | `make ci` | the test command: function sign-off group with mutants, flow through placement, equivalence of the placed netlist, the project's own checks and the early constraint run |
 | `make signoff` | everything above, then the whole sign-off and the project's checks on the routed layout |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC in `build/handoff/` |
+| `make handoff` | GDS, abstract, Liberty and SPEF per corner, netlists, SDC per mode and the approved-list script in `build/handoff/`, then the checks of the abstract and the port slack |
 
 `build/` holds every result and is never committed. Stages rerun when the
 content of their inputs changes.
