@@ -15,7 +15,8 @@ else from the flow's own estimate at the stage named. Overflow is global
 routing overflow in tracks before repair on global routes, DRC is the count
 of the kit's deck, marked (r) where only the router's own count exists, and
 area is the standard-cell area from sign-off. Run 1 used the layout scripts
-before their first commit.
+before their first commit, and run 6 is run 4's layout rebuilt at commit
+7f63f07, with sign-off's slack group only.
 
 =====  =======  ==============  ========  ======  ======  ========  =====  ==========  ======================================
 Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area (um2)  Record
@@ -24,9 +25,11 @@ Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area 
 2      f43e49b  sign-off        +1.105    0       +0.126  4         3      470,746     `002_first_signoff.rst`_
 3      37452d6  GDS             +1.186    0       +0.126  n/a       0      n/a         `003_npc_antenna.rst`_
 4      0032d13  sign-off PASS   +1.073    0       +0.126  14        0      476,615     `004_signoff_pass.rst`_
+6      6ecb516  hand-off views  +1.073    0       +0.126  n/a       n/a    n/a         `006_handoff_views.rst`_
 =====  =======  ==============  ========  ======  ======  ========  =====  ==========  ======================================
 
 .. _001_first_layout.rst: 001_first_layout.rst
 .. _002_first_signoff.rst: 002_first_signoff.rst
 .. _003_npc_antenna.rst: 003_npc_antenna.rst
 .. _004_signoff_pass.rst: 004_signoff_pass.rst
+.. _006_handoff_views.rst: 006_handoff_views.rst
