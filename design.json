@@ -64,7 +64,7 @@
       "+test=fullscale +seed=4",
       "+test=sweep +seed=5",
       "+test=registers +seed=6",
-      "+test=core_reset +seed=7",
+      "+test=core_reset +seed=7 +then=cut_packet",
       "+test=reg_reset +seed=8",
       "+test=edges +seed=9"
     ],

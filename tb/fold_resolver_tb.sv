@@ -140,6 +140,8 @@ module fold_resolver_tb;
   typedef enum int {CHECK_CASE, CHECK_SELF, CHECK_RECORD, CHECK_REPLAY} check_mode_t;
 
   string       test_name      = "workload";
+  string       case_name      = "workload";
+  string       next_name      = "";
   int          seed           = 1;
   int          valid_percent  = 100;
   int          ready_percent  = 100;
@@ -200,8 +202,13 @@ module fold_resolver_tb;
     string expect_path;
     int    file;
 
-    input_path  = {"tests/cases/", test_name, ".in.hex"};
-    expect_path = {"tests/cases/", test_name, ".exp.hex"};
+    input_path  = {"tests/cases/", case_name, ".in.hex"};
+    expect_path = {"tests/cases/", case_name, ".exp.hex"};
+    stimulus_count = 0;
+    expected_count = 0;
+    expected_packet_line.delete();
+    expected_packet_size.delete();
+    expected_packet_optional.delete();
     foreach (stimulus[i]) stimulus[i] = {4'hF, 44'd0};
     foreach (expected[i]) expected[i] = {4'hF, 76'd0};
 
@@ -246,7 +253,7 @@ module fold_resolver_tb;
     end
 
     $display("case %s: %0d input entries, %0d expected words (%0d required)",
-             test_name, stimulus_count, expected_count, required_after[0]);
+             case_name, stimulus_count, expected_count, required_after[0]);
   endtask
 
   // ----------------------------------------------------------------------------
@@ -970,11 +977,11 @@ module fold_resolver_tb;
     while (!expected_done()) @(negedge core_clk);
     repeat (QUIET_CYCLES) @(negedge core_clk);
     if (!expected_done()) fail("expected output incomplete");
-    check_packets("end of case");
+    check_packets({"end of case ", case_name});
     if (cuts_with_words > 0 && packets_discarded < cuts_with_words)
-      fail($sformatf("end of case: %0d of %0d cut packets were discarded", packets_discarded,
-                     cuts_with_words));
-    check_counters("end of case");
+      fail($sformatf("end of case %s: %0d of %0d cut packets were discarded", case_name,
+                     packets_discarded, cuts_with_words));
+    check_counters({"end of case ", case_name});
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1515,21 +1522,11 @@ module fold_resolver_tb;
   end
 
   // ----------------------------------------------------------------------------
-  // Test selection and sequence
+  // Case sequence
   // ----------------------------------------------------------------------------
 
-  initial begin
-    $timeformat(-9, 1, " ns", 0);
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    input_random  = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
-    output_random = 32'h6C07_8965 ^ (32'(seed) * 32'h85EB_CA6B);
-    test_random   = 32'h1B87_3593 ^ (32'(seed) * 32'hC2B2_AE35);
-    if (input_random == 0)  input_random  = 32'h1;
-    if (output_random == 0) output_random = 32'h1;
-    if (test_random == 0)   test_random   = 32'h1;
-
-    case (test_name)
+  task automatic select_case(input string name);
+    case (name)
       "workload":     begin valid_percent = 100; ready_mode = READY_ALWAYS;                     end
       "random":       begin valid_percent = 75;  ready_mode = READY_BURSTS; ready_percent = 70; end
       "back_to_back": begin valid_percent = 100; ready_mode = READY_STALLS;                     end
@@ -1544,19 +1541,18 @@ module fold_resolver_tb;
       "edges":        begin valid_percent = 85;  ready_mode = READY_RANDOM; ready_percent = 50; end
       "cut_packet":   begin valid_percent = 90;  ready_mode = READY_RANDOM; ready_percent = 40; end
       default: begin
-        fail({"unknown test ", test_name});
+        fail({"unknown test ", name});
         finish_run();
       end
     endcase
-    $display("test %s, seed %0d, core_clk %0.3f ns", test_name, seed, period_ns);
+    case_name = name;
+  endtask
 
-    load_case();
-    reset_shadow();
-
-    // Both resets start released and are then asserted, so that the falling
-    // edge reaches every flop. A reset held low from time zero gives no edge
-    // in a two-state simulator, and flops behind a closed clock gate would
-    // then keep their start values.
+  // Both resets start released and are then asserted, so that the falling
+  // edge reaches every flop. A reset held low from time zero gives no edge
+  // in a two-state simulator, and flops behind a closed clock gate would
+  // then keep their start values.
+  task automatic reset_both();
     repeat (4) @(posedge reg_clk);
     fork
       begin
@@ -1585,10 +1581,38 @@ module fold_resolver_tb;
     join
     repeat (4) @(negedge core_clk);
     note_progress();
+  endtask
+
+  // A case that follows another starts from both resets with an empty
+  // tracker, so a packet that the last phase left cut is dropped unseen.
+  task automatic clear_tracker();
+    packet_words.delete();
+    packet_open       = 1'b0;
+    packet_cut        = 1'b0;
+    packet_too_long   = 1'b0;
+    packet_cursor     = 0;
+    packets_complete  = 0;
+    packets_cut       = 0;
+    packets_discarded = 0;
+    packets_joined    = 0;
+    cuts_with_words   = 0;
+  endtask
+
+  task automatic run_case(input string name);
+    wait_stream_drained(0);
+    wait_master_idle();
+    select_case(name);
+    positions.delete();
+    check_mode = CHECK_CASE;
+    test_mode  = 1'b0;
+    load_case();
+    reset_shadow();
+    reset_both();
+    clear_tracker();
 
     play_case();
 
-    case (test_name)
+    case (name)
       "registers":  register_phase();
       "core_reset": begin
         core_reset_phase();
@@ -1598,6 +1622,28 @@ module fold_resolver_tb;
       "reg_reset":  reg_reset_phase();
       default: ;
     endcase
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Test selection
+  // ----------------------------------------------------------------------------
+
+  // +then names a second case, played after the first and its phases
+  initial begin
+    $timeformat(-9, 1, " ns", 0);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("then=%s", next_name));
+    void'($value$plusargs("seed=%d", seed));
+    input_random  = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
+    output_random = 32'h6C07_8965 ^ (32'(seed) * 32'h85EB_CA6B);
+    test_random   = 32'h1B87_3593 ^ (32'(seed) * 32'hC2B2_AE35);
+    if (input_random == 0)  input_random  = 32'h1;
+    if (output_random == 0) output_random = 32'h1;
+    if (test_random == 0)   test_random   = 32'h1;
+    $display("test %s, seed %0d, core_clk %0.3f ns", test_name, seed, period_ns);
+
+    run_case(test_name);
+    if (next_name != "") run_case(next_name);
 
     finish_run();
   end
