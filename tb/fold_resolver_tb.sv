@@ -142,6 +142,7 @@ module fold_resolver_tb;
   string       test_name      = "workload";
   string       case_name      = "workload";
   string       next_name      = "";
+  string       case_names [$];
   int          seed           = 1;
   int          valid_percent  = 100;
   int          ready_percent  = 100;
@@ -1628,7 +1629,9 @@ module fold_resolver_tb;
   // Test selection
   // ----------------------------------------------------------------------------
 
-  // +then names a second case, played after the first and its phases
+  // +then names a second case, played after the first and its phases. The
+  // cases share one call site, because the coverage build with split
+  // functions lost a fork's sync variable when run_case was inlined twice.
   initial begin
     $timeformat(-9, 1, " ns", 0);
     void'($value$plusargs("test=%s", test_name));
@@ -1642,8 +1645,9 @@ module fold_resolver_tb;
     if (test_random == 0)   test_random   = 32'h1;
     $display("test %s, seed %0d, core_clk %0.3f ns", test_name, seed, period_ns);
 
-    run_case(test_name);
-    if (next_name != "") run_case(next_name);
+    case_names.push_back(test_name);
+    if (next_name != "") case_names.push_back(next_name);
+    foreach (case_names[i]) run_case(case_names[i]);
 
     finish_run();
   end
