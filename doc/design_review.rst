@@ -88,10 +88,11 @@ and 7.
 =====  ========  ==================================================  ==================================================  ====================================
 ID     Severity  Failing case                                        Fix                                                 Test or run
 =====  ========  ==================================================  ==================================================  ====================================
-N5     serious   The tracker has taken 100 of 256 result words when  Bit 0 of every result and trailer word marks the    ``cut_packet``: core reset at several
-                 core_rst_n falls alone. No trailer follows, and     first word of a packet, and the tracker drops an    word offsets of a packet under
-                 the next pair's 257 words join them into one        open packet on a word with the bit set              back-pressure, then a whole pair,
-                 packet of 357 words                                                                                     with a tracker model on m_res_*
+N5     serious   The tracker has taken 100 of 256 result words when  Bit 0 of every result and trailer word marks the    ``cut_packet`` case, played after
+                 core_rst_n falls alone. No trailer follows, and     first word of a packet, and the tracker drops an    ``core_reset`` in one run: core
+                 the next pair's 257 words join them into one        open packet on a word with the bit set              reset at word offsets of a packet
+                 packet of 357 words                                                                                     under back-pressure, then a whole
+                                                                                                                         pair, with a tracker model
 N6     serious   core_rst_n falls just before a core_clk edge while  The tracker takes no word on the edge at which      ``core_reset``, ``cut_packet``: the
                  the trailer is taken. The outputs clear             core_rst_n is low or has fallen since the edge      testbench takes no word while
                  asynchronously, so the tracker can capture tlast    before, and the SoC gives it core_rst_n for this    core_rst_n is low
