@@ -9,17 +9,9 @@ open_stage place
 # Clock trees
 # ----------------------------------------------------------------------------
 
-# The SRAM clock pins are ordinary sinks of the core_clk tree, so they are
-# balanced against the flops through the clock gates. The skew bound comes
-# with the tool options. Non-default rules are left off the tree because
-# they set off GRT-0183 in later repair.
 estimate_parasitics -placement
 pad_tie_cells
-clock_tree_synthesis \
-  -root_buf  $cts_root_buffer \
-  -buf_list  $cts_buffers \
-  -apply_ndr none \
-  {*}[hook cts_options]
+source flow/clock_plan.tcl
 
 # ----------------------------------------------------------------------------
 # Constraints behind the tree

@@ -39,7 +39,7 @@ floorplan_inputs     = $(flow_common) flow/floorplan.tcl flow/scan_swap.tcl \
                        $(FLOW_NETLIST) $(sdc_files) $(kit_files)
 pdn_inputs           = $(flow_common) flow/pdn.tcl $(PNR_DIR)/floorplan.odb
 place_inputs         = $(flow_common) flow/place.tcl flow/scan_stitch.tcl $(PNR_DIR)/pdn.odb
-cts_inputs           = $(flow_common) flow/cts.tcl $(PNR_DIR)/place.odb
+cts_inputs           = $(flow_common) flow/cts.tcl flow/clock_plan.tcl $(PNR_DIR)/place.odb
 route_inputs         = $(flow_common) flow/route.tcl $(PNR_DIR)/cts.odb
 antenna_check_inputs = $(flow_common) flow/antenna_check.tcl $(PNR_DIR)/route.def
 eco_inputs           = $(flow_common) flow/antenna_eco.tcl $(PNR_DIR)/route.odb $(PNR_DIR)/antenna_nets.txt

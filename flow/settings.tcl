@@ -120,6 +120,17 @@ set scan_buffer      sky130_fd_sc_hd__buf_2
 set cts_buffers      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 set cts_root_buffer  sky130_fd_sc_hd__clkbuf_8
 set cts_max_skew     0.25
+set trunk_buffer     sky130_fd_sc_hd__clkbuf_8
+set trunk_step       700.0
+set trunk_inset      15.0
+set hub_gate_cell    sky130_fd_sc_hd__sdlclkp_4
+
+# A clkbuf_2 pad in front of a branch root adds about 0.2 ns at the slow
+# corner with placement estimates, which sets the rounding of the balance.
+set pad_buffer       sky130_fd_sc_hd__clkbuf_2
+set pad_delay        0.20
+set pad_rounds       4
+
 set setup_margin     0.05
 set hold_margin      0.15
 set slew_margin      20

@@ -1,0 +1,204 @@
+# ============================================================================
+# clock_plan.tcl: core_clk trunk, gate hub and branch balance
+# ============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc plan_buffer {name x y input_net} {
+  set master [[ord::get_db] findMaster $::trunk_buffer]
+  set inst [odb::dbInst_create $::block $master $name]
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  set output_net [odb::dbNet_create $::block ${name}_clock]
+  $output_net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm X] connect $output_net
+  return $inst
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  return $loads
+}
+
+proc move_to {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# Sinks below a net, through the buffers of the tree
+proc branch_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach current $nets {
+      foreach iterm [net_loads $current] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] in $::buffer_masters} {
+          lappend next [[$inst findITerm X] getNet]
+        } else {
+          lappend sinks $iterm
+        }
+      }
+    }
+    set nets $next
+  }
+  return $sinks
+}
+
+proc mean_arrival {iterms} {
+  set total 0.0
+  foreach iterm $iterms {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $iterms]}]
+}
+
+set buffer_masters [lsort -unique [lmap cell [get_lib_cells */sky130_fd_sc_hd__*buf_*] { get_name $cell }]]
+
+# ----------------------------------------------------------------------------
+# Hub at the register centroid
+# ----------------------------------------------------------------------------
+
+set sum_x 0.0
+set sum_y 0.0
+set registers [all_registers -clock [get_clocks core_clk] -clock_pins]
+foreach pin $registers {
+  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set hub_x [expr {$sum_x / [llength $registers] / $dbu}]
+set hub_y [expr {$sum_y / [llength $registers] / $dbu}]
+
+# ----------------------------------------------------------------------------
+# Trunk from the west pin
+# ----------------------------------------------------------------------------
+
+set clock_port [$block findBTerm core_clk]
+set port_net   [$clock_port getNet]
+set port_loads [net_loads $port_net]
+set port_box   [$clock_port getBBox]
+set port_x     [expr {[$port_box xMax] / double($dbu) + $trunk_inset}]
+set port_y     [expr {[$port_box yMin] / double($dbu)}]
+
+set trunk_length [expr {abs($hub_x - $port_x) + abs($hub_y - $port_y)}]
+set trunk_hops   [expr {int(ceil($trunk_length / $trunk_step))}]
+set trunk_net    $port_net
+for {set hop 0} {$hop <= $trunk_hops} {incr hop} {
+  set share [expr {double($hop) / $trunk_hops}]
+  set x [expr {$port_x + $share * ($hub_x - $port_x)}]
+  set y [expr {$port_y + $share * ($hub_y - $port_y)}]
+  set buffer [plan_buffer clock_trunk_$hop $x $y $trunk_net]
+  set trunk_net [[$buffer findITerm X] getNet]
+}
+set hub_net $trunk_net
+
+# ----------------------------------------------------------------------------
+# Gates and macros at the hub
+# ----------------------------------------------------------------------------
+
+# Every clock gate moves to the hub and takes its clock straight from the
+# last trunk buffer. Left beside their units, the gates were reached through
+# five to nine levels of two-way splits of the tree builder, most of them
+# stacked in one place. Each SRAM gets a buffer of its own at the hub for
+# its two clock pins, and the registers without a gate share one.
+set gate_master [[ord::get_db] findMaster $hub_gate_cell]
+set branches    {}
+set free_net    ""
+foreach iterm $port_loads {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[string match *__sdlclkp_* [$master getName]]} {
+    $inst swapMaster $gate_master
+    $inst setLocation [expr {round($hub_x * $dbu)}] [expr {round($hub_y * $dbu)}]
+    move_to $iterm $hub_net
+    lappend branches [list [$inst getName] $iterm [[$inst findITerm GCLK] getNet]]
+  } elseif {[$master isBlock]} {
+    set name [$inst getName]
+    if {![info exists macro_nets($name)]} {
+      set buffer [plan_buffer clock_[lindex [split $name .] 0] $hub_x $hub_y $hub_net]
+      set macro_nets($name) [[$buffer findITerm X] getNet]
+      lappend branches [list $name [$buffer findITerm A] $macro_nets($name)]
+    }
+    move_to $iterm $macro_nets($name)
+  } else {
+    if {$free_net eq ""} {
+      set buffer [plan_buffer clock_ungated $hub_x $hub_y $hub_net]
+      set free_net [[$buffer findITerm X] getNet]
+      lappend branches [list "registers without a gate" [$buffer findITerm A] $free_net]
+    }
+    move_to $iterm $free_net
+  }
+}
+
+pad_tie_cells
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Branch trees
+# ----------------------------------------------------------------------------
+
+# Non-default rules are left off the tree because they set off GRT-0183 in
+# later repair.
+set branch_nets [list reg_clk]
+foreach branch $branches {
+  lappend branch_nets [[lindex $branch 2] getName]
+}
+clock_tree_synthesis \
+  -clk_nets  $branch_nets \
+  -root_buf  $cts_root_buffer \
+  -buf_list  $cts_buffers \
+  -apply_ndr none \
+  {*}[hook cts_options]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Branch balance
+# ----------------------------------------------------------------------------
+
+# The tree builder balances each listed net alone, so the branches are
+# evened out here. Pad buffers go in front of each branch's root pin,
+# as many as its lag behind the latest branch calls for.
+set pad_count 0
+for {set round 0} {$round < $pad_rounds} {incr round} {
+  set latencies [lmap branch $branches { mean_arrival [branch_sinks [lindex $branch 2]] }]
+  if {$round == 0} { set unpadded $latencies }
+  set latest [tcl::mathfunc::max {*}$latencies]
+  set added 0
+  foreach branch $branches latency $latencies {
+    set root [lindex $branch 1]
+    set root_pin [get_pins [[$root getInst] getName]/[[$root getMTerm] getName]]
+    lassign [[$root getInst] getLocation] x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set count [expr {int(round(($latest - $latency) / $pad_delay))}]
+    for {set pad 0} {$pad < $count} {incr pad} {
+      insert_buffer -buffer_cell $pad_buffer -load_pins $root_pin -location $location \
+        -buffer_name clock_pad_$pad_count -net_name clock_pad_$pad_count
+      incr pad_count
+      incr added
+    }
+  }
+  if {$added == 0} { break }
+  pad_tie_cells
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
+# Branch record
+# ----------------------------------------------------------------------------
+
+puts [format "%-46s %6s %9s %9s" branch sinks "alone ns" "mean ns"]
+foreach branch $branches alone $unpadded {
+  set sinks [branch_sinks [lindex $branch 2]]
+  puts [format "%-46s %6d %9.3f %9.3f" [lindex $branch 0] [llength $sinks] $alone [mean_arrival $sinks]]
+}
+puts "clock plan: hub at [format %.1f,%.1f $hub_x $hub_y], [expr {$trunk_hops + 1}] trunk buffers, $pad_count pad buffers"
