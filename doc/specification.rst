@@ -396,6 +396,52 @@ on ``core_clk`` and one on ``reg_clk``, on ``scan_in[8:0]`` and
 ``scan_out[8:0]``, stitched by location after global placement. No chain ends
 on the first stage of a synchronizer.
 
+6.1 Core clock tree
+-------------------
+
+Nearly every ``core_clk`` register sits behind one of the eleven clock gates
+(5,835 of 5,839). The rest of the clock's sinks are the twelve SRAM clock
+pins, one on each long edge of every macro, and four synchronizer stages. The
+tree is therefore built around the gates. The ``core_clk`` pin stays on the
+west edge between the macro rows (at y = 773 um). A trunk of
+``clkbuf_8`` cells, at most 700 um apart, runs from it to a hub at the
+centroid of the registers (1,314, 820 um). All eleven gates are
+``sdlclkp_4`` cells placed at the hub and clocked by the last trunk buffer.
+
+Below the hub the clock divides into 18 branches, each grown by the tree
+builder on its own: one behind each gate, one for each SRAM's pair of clock
+pins, and one for the ungated registers. Their insertion delays differ by up
+to 1.7 ns. They are evened out by ``clkbuf_2`` pad buffers in front of
+each branch's root, about 0.2 ns each at the slow corner, up to the latest
+branch, which in run 5 is the branch of lane 0. The SRAM clock pins are
+balanced with the registers in the same way.
+
+The planned tree is given below. Insertion and skew are from placement
+estimates without derates (run 5), and they rest on the SRAMs' typical view
+for the macro pins, so they are estimates.
+
+==============================  ==========================================
+Item                            Plan
+==============================  ==========================================
+Entry                           ``core_clk``, west edge, y = 773 um
+Trunk                           3 ``clkbuf_8``, pin to hub, about 1.5 ns
+Hub                             register centroid, (1,314, 820) um
+Gates                           11 ``sdlclkp_4`` at the hub
+Branches                        11 gated, 6 SRAM, 1 ungated
+Branch cells                    ``clkbuf_4`` and ``clkbuf_8``
+Insertion, ss_100C_1v60         4.14 to 4.30 ns
+Insertion, ff_n40C_1v95         1.56 to 1.64 ns
+Skew, ss and ff                 0.16 ns and 0.07 ns
+==============================  ==========================================
+
+The tree of ``reg_clk`` (67 sinks) is built by the tree builder alone and
+adds about 1.0 ns at the slow corner.
+
+Because the gates stand at the hub, their clock arrives 1.5 to 2.7 ns ahead
+of their registers at the slow corner. The enable of each gate loses that
+time, so the path from the unit's control register to its gate, the wire to
+the hub included, has about 9.5 ns.
+
 7. Timing budget
 ================
 
