@@ -24,9 +24,11 @@ Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area 
 2      f43e49b  sign-off        +1.105    0       +0.126  4         3      470,746     `002_first_signoff.rst`_
 3      37452d6  GDS             +1.186    0       +0.126  n/a       0      n/a         `003_npc_antenna.rst`_
 4      0032d13  sign-off PASS   +1.073    0       +0.126  14        0      476,615     `004_signoff_pass.rst`_
+5      eaad624  antenna ECO     +1.921    0       +0.124  12        0 (r)  n/a         `005_clock_plan.rst`_
 =====  =======  ==============  ========  ======  ======  ========  =====  ==========  ======================================
 
 .. _001_first_layout.rst: 001_first_layout.rst
 .. _002_first_signoff.rst: 002_first_signoff.rst
 .. _003_npc_antenna.rst: 003_npc_antenna.rst
 .. _004_signoff_pass.rst: 004_signoff_pass.rst
+.. _005_clock_plan.rst: 005_clock_plan.rst
