@@ -1,5 +1,5 @@
 # ============================================================================
-# antenna_eco.tcl: diodes on the nets of the antenna check
+# antenna_eco.tcl: diodes and buffers on antenna nets
 # ============================================================================
 
 source flow/settings.tcl
@@ -50,10 +50,15 @@ foreach {layer adjustment} $layer_adjust {
 }
 global_route -start_incremental
 
-# One diode at the middle of each violating pin
-set master  [[ord::get_db] findMaster $diode_master]
+# A diode adds little to the allowed ratio beyond the first, so an SRAM input
+# at the end of a long wire gets a buffer beside its pin instead. The long wire
+# then ends on the buffer's larger gate, and only a short stub reaches the
+# SRAM. Every other violating pin gets one diode at its middle.
+set diode         [[ord::get_db] findMaster $diode_master]
+set buffer_master [[ord::get_db] findMaster $antenna_buffer]
 set touched {}
-set count   0
+set diodes  0
+set buffers 0
 foreach sink $sinks {
   lassign $sink net_name inst_name pin_name
   set net  [$block findNet $net_name]
@@ -61,18 +66,43 @@ foreach sink $sinks {
   if {$net eq "NULL" || $inst eq "NULL"} {
     error "antenna eco: no net $net_name or instance $inst_name"
   }
-  set box [[$inst findITerm $pin_name] getBBox]
-  set x [expr {([$box xMin] + [$box xMax] - [$master getWidth]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax] - [$master getHeight]) / 2}]
-
-  set diode [odb::dbInst_create $block $master antenna_eco_[incr count]]
-  $diode setLocation $x $y
-  $diode setPlacementStatus PLACED
-  [$diode findITerm DIODE] connect $net
+  set iterm [$inst findITerm $pin_name]
+  set box   [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   if {$net ni $touched} {
     lappend touched $net
   }
-  puts "antenna eco: [$diode getName] on $net_name at $inst_name/$pin_name"
+
+  if {[[$inst getMaster] isBlock]} {
+    set outline [$inst getBBox]
+    set width   [$buffer_master getWidth]
+    set height  [$buffer_master getHeight]
+    set gaps [list \
+      [expr {$pin_x - [$outline xMin]}] [list [expr {[$outline xMin] - 2 * $width}] [expr {$pin_y - $height / 2}]] \
+      [expr {[$outline xMax] - $pin_x}] [list [expr {[$outline xMax] + $width}] [expr {$pin_y - $height / 2}]] \
+      [expr {$pin_y - [$outline yMin]}] [list [expr {$pin_x - $width / 2}] [expr {[$outline yMin] - 2 * $height}]] \
+      [expr {[$outline yMax] - $pin_y}] [list [expr {$pin_x - $width / 2}] [expr {[$outline yMax] + $height}]]]
+    set nearest [lindex [lsort -integer -stride 2 -index 0 $gaps] 1]
+
+    set buffer [odb::dbInst_create $block $buffer_master antenna_eco_buffer_[incr buffers]]
+    $buffer setLocation {*}$nearest
+    $buffer setPlacementStatus PLACED
+    set stub [odb::dbNet_create $block antenna_eco_stub_$buffers]
+    $iterm disconnect
+    $iterm connect $stub
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $stub
+    lappend touched $stub
+    puts "antenna eco: [$buffer getName] on $net_name before $inst_name/$pin_name"
+    continue
+  }
+
+  set cell [odb::dbInst_create $block $diode antenna_eco_[incr diodes]]
+  $cell setLocation [expr {$pin_x - [$diode getWidth] / 2}] [expr {$pin_y - [$diode getHeight] / 2}]
+  $cell setPlacementStatus PLACED
+  [$cell findITerm DIODE] connect $net
+  puts "antenna eco: [$cell getName] on $net_name at $inst_name/$pin_name"
 }
 
 pad_tie_cells

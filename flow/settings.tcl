@@ -38,6 +38,7 @@ set site_name        unithd
 set tap_master       sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_master       sky130_fd_sc_hd__conb_1
 set diode_master     sky130_fd_sc_hd__diode_2
+set antenna_buffer   sky130_fd_sc_hd__buf_8
 set filler_masters   {sky130_fd_sc_hd__fill_*}
 set header_master    sky130_sram_1kbyte_1rw1r_32x256_8
 set snapshot_master  sky130_sram_2kbyte_1rw1r_32x512_8
