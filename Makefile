@@ -29,6 +29,7 @@ include tools/tools.mk
 FLOW_KIT_DONE := $(STAMPS)/kit.done
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/mutant_proof/mutant_proof.mk
 
 # ------------------------------------------------------------------------------
 # Content stamps

@@ -1,0 +1,17 @@
+# ==============================================================================
+# mutant_proof.mk: formal proofs of the surviving mutants
+# ==============================================================================
+
+MUTANT_PROOF_DIR := build/mutant_proof
+MUTANT_PROOFS    := 16 20 21 control
+
+.PHONY: prove-mutants
+
+# Runs outside CI. The control mutant changes an output, so its proof must
+# fail with a counterexample for the target to pass.
+prove-mutants:
+	@status=0; for mutant in $(MUTANT_PROOFS); do \
+	  tclsh scripts/mutant_proof/prove_mutant.tcl $$mutant $(MUTANT_PROOF_DIR)/$$mutant || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "prove-mutants: FAIL, logs in $(MUTANT_PROOF_DIR)"; exit 1; fi; \
+	echo "prove-mutants: PASS"

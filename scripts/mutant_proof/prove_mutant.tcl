@@ -1,0 +1,200 @@
+#!/usr/bin/env tclsh
+# ==============================================================================
+# prove_mutant.tcl: sequential miter of one association engine mutant
+# ==============================================================================
+
+lassign $argv name work_dir
+set script_dir [file dirname [file normalize [info script]]]
+set rtl_dir    [file normalize [file join $script_dir .. .. rtl]]
+
+# ------------------------------------------------------------------------------
+# Mutants
+# ------------------------------------------------------------------------------
+
+# A new pair starts only after the trailer of the last one, when every
+# detection has left the engine. Mutant 16 rests on that protocol, which is
+# assumed at start. The engine then stays idle while the moduli are divided,
+# and triple_a may differ only in that time.
+set start_protocol {
+  wire engine_idle = (ready_state == READY_EMPTY) && !sweep_active && !issue_valid_q && !pair_valid
+                     && !pipe_busy && !launch_delayed && (final_pointer == write_pointer);
+
+  always @(*) begin
+    if (start)
+      assume ((prep_state == PREP_IDLE) && engine_idle);
+    if (prep_state == PREP_PAIR)
+      assert (engine_idle);
+  end
+
+  (* keep *) wire [9:0] triple_a_settled = (prep_state == PREP_PAIR) ? 10'd0 : triple_a;
+}
+
+# Each edit must match the RTL exactly once. The registers under differ are
+# not compared, and the wires under compared are compared beside the outputs.
+set mutants [dict create \
+  16 [dict create \
+        from        "      prep_state <= PREP_PAIR;\n" \
+        to          "      prep_state <= PREP_PAIR;\n      triple_a\[0\] <= 1'b1;\n" \
+        differ      {triple_a} \
+        compared    {triple_a_settled} \
+        environment $start_protocol \
+        expect      PASS] \
+  20 [dict create \
+        from        "      final_overflow <= 1'b0;\n" \
+        to          "" \
+        differ      {final_overflow} \
+        compared    {} \
+        environment "" \
+        expect      PASS] \
+  21 [dict create \
+        from        "      pair_index <= 9'd0;\n" \
+        to          "" \
+        differ      {pair_index} \
+        compared    {} \
+        environment "" \
+        expect      PASS] \
+  control [dict create \
+        from        "assign detection_valid = (read_pointer != final_pointer);" \
+        to          "assign detection_valid = (read_pointer == final_pointer);" \
+        differ      {} \
+        compared    {} \
+        environment "" \
+        expect      FAIL] \
+]
+
+if {![dict exists $mutants $name] || $work_dir eq ""} {
+    puts stderr "usage: tclsh prove_mutant.tcl [join [dict keys $mutants] |] WORK_DIR"
+    exit 2
+}
+set mutant [dict get $mutants $name]
+
+proc read_file {path} {
+    set channel [open $path r]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+proc write_file {path text} {
+    set channel [open $path w]
+    puts -nonewline $channel $text
+    close $channel
+}
+
+# The proof steps every register once a cycle, so the gated clock becomes a
+# load enable. The gating cell samples its enable before the rising edge,
+# and a register behind it loads exactly in the cycles in which gate_enable
+# or scan_enable is high. An asynchronous reset keeps acting alone.
+proc enable_form {text environment} {
+    set lines {}
+    set reset_indent ""
+    set waiting 0
+    foreach line [split $text \n] {
+        if {[regexp {^(\s*)always @\(posedge gated_clock\) begin$} $line -> indent]} {
+            set line "${indent}always @(posedge clock) if (gate_open) begin"
+        } elseif {[regexp {^(\s*)always @\(posedge gated_clock or negedge reset_n\) begin$} $line -> indent]} {
+            set line "${indent}always @(posedge clock or negedge reset_n) begin"
+            set waiting 1
+        } elseif {$waiting == 1 && [regexp {^(\s*)if \(!reset_n\) begin$} $line -> reset_indent]} {
+            set waiting 2
+        } elseif {$waiting == 2 && [regexp "^${reset_indent}end else" $line]} {
+            lappend lines "${reset_indent}end else if (!gate_open) begin"
+            set waiting 0
+        }
+        lappend lines $line
+    }
+    set text [join $lines \n]
+    if {$waiting || [string first "posedge gated_clock" $text] >= 0} {
+        puts stderr "prove_mutant: a register block has an unexpected form"
+        exit 1
+    }
+    set ending "\n  wire gate_open = gate_enable | scan_enable;\n$environment\nendmodule"
+    return [string map [list "\nendmodule" $ending] $text]
+}
+
+# ------------------------------------------------------------------------------
+# Reference and mutant
+# ------------------------------------------------------------------------------
+
+file delete -force $work_dir
+file mkdir $work_dir
+set work_dir [file normalize $work_dir]
+
+set original [read_file $rtl_dir/association_engine.v]
+set from [dict get $mutant from]
+set first [string first $from $original]
+if {$first < 0 || [string first $from $original [expr {$first + 1}]] >= 0} {
+    puts stderr "prove_mutant: the edit of mutant $name does not match exactly one place"
+    exit 1
+}
+set changed [string replace $original $first [expr {$first + [string length $from] - 1}] [dict get $mutant to]]
+regsub {module association_engine \(} $changed {module association_engine_mutant (} changed
+
+set environment [dict get $mutant environment]
+write_file $work_dir/reference.v [enable_form $original $environment]
+write_file $work_dir/mutant.v [enable_form $changed $environment]
+file copy $rtl_dir/clock_gate.v $script_dir/gating_cell.v $work_dir
+
+# ------------------------------------------------------------------------------
+# Miter job
+# ------------------------------------------------------------------------------
+
+# Every register is compared beside the outputs, so that induction holds
+# from any pair of equal states. Both copies start at zero, as in the
+# sign-off mutant check.
+proc both {names} {
+    set selection {}
+    foreach name $names {
+        append selection " association_engine/w:$name association_engine_mutant/w:$name"
+    }
+    return [expr {$selection eq "" ? "none" : [string trim $selection]}]
+}
+
+set depth [expr {[info exists env(MUTANT_DEPTH)] ? $env(MUTANT_DEPTH) : 8}]
+set compared [dict get $mutant compared]
+set expose_wires [expr {[llength $compared] ? "expose [both $compared]" : ""}]
+
+write_file $work_dir/miter.sby "\[options\]
+mode prove
+depth $depth
+
+\[engines\]
+smtbmc yices
+
+\[script\]
+read_verilog -formal reference.v
+read_verilog -formal mutant.v
+read_verilog clock_gate.v gating_cell.v
+hierarchy -check
+proc
+flatten association_engine association_engine_mutant
+opt_clean
+select -set registers association_engine/w:* association_engine_mutant/w:*
+select -set differ [both [dict get $mutant differ]]
+expose -dff @registers @differ %d
+$expose_wires
+miter -equiv -flatten -make_assert association_engine association_engine_mutant miter
+hierarchy -top miter
+setundef -init -zero
+
+\[files\]
+reference.v
+mutant.v
+clock_gate.v
+gating_cell.v
+"
+
+# ------------------------------------------------------------------------------
+# Run and verdict
+# ------------------------------------------------------------------------------
+
+# Only the expected verdict passes: PASS for a proof, FAIL for the control.
+cd $work_dir
+catch {exec sby -f miter.sby > sby.log 2>@1}
+set status ERROR
+if {[file exists sby.log]} {
+    regexp {DONE \((PASS|FAIL|UNKNOWN|ERROR|TIMEOUT)} [read_file sby.log] -> status
+}
+set expect [dict get $mutant expect]
+puts [format "mutant %-8s %-8s expected %-5s depth %d" $name $status $expect $depth]
+exit [expr {$status eq $expect ? 0 : 1}]
