@@ -3,7 +3,7 @@
 # ==============================================================================
 
 MUTANT_PROOF_DIR := build/mutant_proof
-MUTANT_PROOFS    := 16 20 21 control
+MUTANT_PROOFS    := 16 21 22 102 control
 
 .PHONY: prove-mutants
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env tclsh
 # ==============================================================================
-# prove_mutant.tcl: sequential miter of one association engine mutant
+# prove_mutant.tcl: sequential miter of one surviving mutant
 # ==============================================================================
 
 lassign $argv name work_dir
@@ -33,27 +33,39 @@ set start_protocol {
 # not compared, and the wires under compared are compared beside the outputs.
 set mutants [dict create \
   16 [dict create \
+        module      association_engine \
         from        "      prep_state <= PREP_PAIR;\n" \
         to          "      prep_state <= PREP_PAIR;\n      triple_a\[0\] <= 1'b1;\n" \
         differ      {triple_a} \
         compared    {triple_a_settled} \
         environment $start_protocol \
         expect      PASS] \
-  20 [dict create \
+  21 [dict create \
+        module      association_engine \
         from        "      final_overflow <= 1'b0;\n" \
         to          "" \
         differ      {final_overflow} \
         compared    {} \
         environment "" \
         expect      PASS] \
-  21 [dict create \
+  22 [dict create \
+        module      association_engine \
         from        "      pair_index <= 9'd0;\n" \
         to          "" \
         differ      {pair_index} \
         compared    {} \
         environment "" \
         expect      PASS] \
+  102 [dict create \
+        module      peak_interpolator \
+        from        "      end else if (take_plus) begin\n        plus_power <= power;\n      end\n    end\n" \
+        to          "      end\n    end\n    if (!new_peak && take_plus)\n      plus_power <= power;\n" \
+        differ      {plus_power divisor remainder fraction scaled_fraction offset_down} \
+        compared    {} \
+        environment "" \
+        expect      PASS] \
   control [dict create \
+        module      association_engine \
         from        "assign detection_valid = (read_pointer != final_pointer);" \
         to          "assign detection_valid = (read_pointer == final_pointer);" \
         differ      {} \
@@ -120,7 +132,8 @@ file delete -force $work_dir
 file mkdir $work_dir
 set work_dir [file normalize $work_dir]
 
-set original [read_file $rtl_dir/association_engine.v]
+set module   [dict get $mutant module]
+set original [read_file $rtl_dir/$module.v]
 set from [dict get $mutant from]
 set first [string first $from $original]
 if {$first < 0 || [string first $from $original [expr {$first + 1}]] >= 0} {
@@ -128,7 +141,8 @@ if {$first < 0 || [string first $from $original [expr {$first + 1}]] >= 0} {
     exit 1
 }
 set changed [string replace $original $first [expr {$first + [string length $from] - 1}] [dict get $mutant to]]
-regsub {module association_engine \(} $changed {module association_engine_mutant (} changed
+regsub "module $module \\(" $changed "module ${module}_mutant (" changed
+regsub "module $module #\\(" $changed "module ${module}_mutant #(" changed
 
 set environment [dict get $mutant environment]
 write_file $work_dir/reference.v [enable_form $original $environment]
@@ -145,7 +159,7 @@ file copy $rtl_dir/clock_gate.v $script_dir/gating_cell.v $work_dir
 proc both {names} {
     set selection {}
     foreach name $names {
-        append selection " association_engine/w:$name association_engine_mutant/w:$name"
+        append selection " $::module/w:$name ${::module}_mutant/w:$name"
     }
     return [expr {$selection eq "" ? "none" : [string trim $selection]}]
 }
@@ -167,13 +181,14 @@ read_verilog -formal mutant.v
 read_verilog clock_gate.v gating_cell.v
 hierarchy -check
 proc
-flatten association_engine association_engine_mutant
+memory
+flatten $module ${module}_mutant
 opt_clean
-select -set registers association_engine/w:* association_engine_mutant/w:*
+select -set registers $module/w:* ${module}_mutant/w:*
 select -set differ [both [dict get $mutant differ]]
 expose -dff @registers @differ %d
 $expose_wires
-miter -equiv -flatten -make_assert association_engine association_engine_mutant miter
+miter -equiv -flatten -make_assert $module ${module}_mutant miter
 hierarchy -top miter
 setundef -init -zero
 

@@ -1,9 +1,9 @@
 .. ==========================================================================
-.. 005_equivalence_mutants.rst: product compare points and surviving mutants
+.. 007_equivalence_mutants.rst: product compare points and surviving mutants
 .. ==========================================================================
 
 =====================================================
-Run 5: Product Compare Points and Surviving Mutants
+Run 7: Product Compare Points and Surviving Mutants
 =====================================================
 
 This run looked at the two gaps that run 4 left in the function checks: the
@@ -90,17 +90,23 @@ Commit 25f4dfd fails every testbench run, because the model and the cases
 now set the first-word bit of the result words and the RTL does not yet. The
 mutant run was therefore made on a copy of commit 7f63f07, whose RTL and
 testbench are the same, with ``--only lock,design,bench,mutants``. It passed
-in 385 s and left the three survivors of run 4:
+in 385 s and left the three survivors of run 4, there numbered 16, 20 and
+21. The whole sign-off of run 8, on the RTL with the first bit, draws the same
+three as 16, 21 and 22, and one more in the control draw, 102. The numbers
+below are those of run 8.
 
 .. code-block:: text
 
    survivor 16 (all): rtl/association_engine.v:149: u_association_engine.triple_a[0]
      stuck at 1 in 'end else if (start) begin', in the logic of
      u_association_engine.triple_a (Yosys's $mux, pin B, bit 0 of 10)
-   survivor 20 (all): rtl/association_engine.v:644: u_association_engine.final_overflow
+   survivor 21 (all): rtl/association_engine.v:644: u_association_engine.final_overflow
      is never reset
-   survivor 21 (all): rtl/association_engine.v:378: u_association_engine.pair_index
+   survivor 22 (all): rtl/association_engine.v:378: u_association_engine.pair_index
      is never reset
+   survivor 102 (control): rtl/peak_interpolator.v:222: u_peak_interpolator.power_valid_3
+     stuck at 1 as the condition of 'if (power_valid_3) begin', in the logic of
+     u_peak_interpolator.plus_power
 
 Each mutant was proved with ``make prove-mutants``. The target writes the
 mutant as an edit of the association engine's RTL and builds a sequential
@@ -115,12 +121,16 @@ Mutant   Change                           Outcome                      Time
 =======  ===============================  ===========================  ======
 16       ``triple_a[0]`` set at start     proved, under the start      39 s
                                           protocol
-20       ``final_overflow`` not reset     proved                       26 s
-21       ``pair_index`` not reset         proved                       33 s
+21       ``final_overflow`` not reset     proved                       26 s
+22       ``pair_index`` not reset         proved                       33 s
+102      ``plus_power`` loads without     undecided: induction fails   3 s
+         ``power_valid_3``                at depth 8, and at depth 24
+                                          the base case fails on
+                                          internal registers
 control  ``detection_valid`` inverted     fails in step 3, as it must  1 s
 =======  ===============================  ===========================  ======
 
-Mutants 20 and 21 are equivalent outright. ``final_overflow`` is read only
+Mutants 21 and 22 are equivalent outright. ``final_overflow`` is read only
 through ``final_valid``, which is loaded in the same cycle from the same end
 mark, and ``pair_index`` only through ``pair_valid``, which is loaded with
 it. A reset clears both flags, so the stale value is never read.
@@ -138,6 +148,21 @@ argument rests on the RTL of three units and is not proved at the top
 level. While it holds, no testbench can reach the mutant, so no test was
 added.
 
+Mutant 102 lets ``plus_power`` load in a cycle without ``power_valid_3``
+while ``take_plus`` is set, which happens in the gaps between the groups of
+fine bins. Each later valid bin that is not a new peak loads it again, so it
+can keep the stale power only when every bin after the gap is a new peak up
+to bin 15. The peak is then at the edge, ``offset_zero`` is set and the
+interpolated offset is not used, so the azimuth does not change. The miter
+compares every register, and at depth 24 its base case fails after 5 minutes
+with ``divisor`` and ``remainder`` different in exactly that case (peak at
+bin 15), while every output is equal. With those registers, ``fraction``,
+``scaled_fraction`` and ``offset_down`` left out of the comparison, the
+induction at depth 8 fails, because it does not hold the link between the
+edge peak and ``offset_zero``. The mutant is therefore argued and not
+proved, and ``make prove-mutants`` fails on it as a listed miss. No test can
+catch it while the argument holds.
+
 The control mutant inverts ``detection_valid``. Its base case fails with a
 counterexample in step 3, and the target passes only when it does.
 
@@ -145,7 +170,7 @@ counterexample in step 3, and the target passes only when it does.
 ==============
 
 The start protocol behind mutant 16 is argued from the RTL and not proved on
-the full design. The base case of every proof starts from zeros, as the
+the full design, and mutant 102 is argued and not proved. The base case of every proof starts from zeros, as the
 sign-off mutant check does, while the induction step covers any pair of equal
 states. The gating cell is modelled as an ideal enable, so glitches are outside
 the proofs. The ``rtl`` check was run on two synthesized
