@@ -27,6 +27,8 @@ Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area 
 4      0032d13  sign-off PASS   +1.073    0       +0.126  14        0      476,615     `004_signoff_pass.rst`_
 5      eaad624  antenna ECO     +1.921    0       +0.124  12        0 (r)  n/a         `005_clock_plan.rst`_
 6      6ecb516  hand-off views  +1.073    0       +0.126  n/a       n/a    n/a         `006_handoff_views.rst`_
+7      25f4dfd  rtl, mutants    n/a       n/a     n/a     n/a       n/a    n/a         `007_equivalence_mutants.rst`_
+8      1a67dca  sign-off        +1.435    0       +0.126  30        0      477,103     `008_closure_signoff.rst`_
 =====  =======  ==============  ========  ======  ======  ========  =====  ==========  ======================================
 
 .. _001_first_layout.rst: 001_first_layout.rst
@@ -35,3 +37,5 @@ Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area 
 .. _004_signoff_pass.rst: 004_signoff_pass.rst
 .. _005_clock_plan.rst: 005_clock_plan.rst
 .. _006_handoff_views.rst: 006_handoff_views.rst
+.. _007_equivalence_mutants.rst: 007_equivalence_mutants.rst
+.. _008_closure_signoff.rst: 008_closure_signoff.rst

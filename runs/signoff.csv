@@ -1,16 +1,16 @@
 name,figure,value
 fold_resolver,bench_dense_pair_cycles,10941
 fold_resolver,bench_pair_cycles,10843
-fold_resolver,cell_area_um2,476615
+fold_resolver,cell_area_um2,477103
 fold_resolver,core_area_um2,4.25023e+06
 fold_resolver,die_area_um2,4.34243e+06
-fold_resolver,excepted_endpoints,6400
+fold_resolver,excepted_endpoints,6398
 fold_resolver,exceptions,12
-fold_resolver,hold_slack_ns,0.125594
+fold_resolver,hold_slack_ns,0.125593
 fold_resolver,max_delays_ns,12.5
 fold_resolver,period_ns,12.5
-fold_resolver,power_mw,86.3645
-fold_resolver,setup_slack_ns,1.07305
-fold_resolver,synth_cells,42203
-fold_resolver,timed_endpoints,33161
-fold_resolver,wire_length_um,2.39406e+06
+fold_resolver,power_mw,87.3998
+fold_resolver,setup_slack_ns,1.43494
+fold_resolver,synth_cells,42125
+fold_resolver,timed_endpoints,33165
+fold_resolver,wire_length_um,2.42339e+06
