@@ -53,25 +53,26 @@ wrappers               ``sram_256x32``,        synchronizers                    
                        ``bit_sync``
 =====================  ======================  ============================================================  ============
 
-The synthesis of the frozen RTL (unit pass, which keeps every module) gives
-the cell counts below against the estimates. The compensator's rotation
-product trees and buffers, the interpolator's 36-bit powers and the writer's
-64-entry range-block table account for the growth. The flat netlist holds
-42,203 standard cells, within the specification's limit of 76,000 and 1.5
-times it for synthesis.
+The synthesis of the RTL at commit b108332 (unit pass, which keeps every
+module) gives the cell counts below against the estimates. That RTL is the
+frozen RTL with the first bit of the result words added (plan review, case
+N5). The compensator's rotation product trees and buffers, the interpolator's
+36-bit powers and the writer's 64-entry range-block table account for the
+growth. The flat netlist holds 42,125 standard cells, within the
+specification's limit of 76,000 and 1.5 times it for synthesis.
 
 =======================================  =========  ==========  =====
 Unit                                     Estimate   Synthesis   Ratio
 =======================================  =========  ==========  =====
 ``list_writer``                          1,000      1,780       1.78
-``association_engine``                   6,000      5,271       0.88
-``phase_compensator``                    7,000      10,237      1.46
-``zoom_lane`` x 4                        20,000     18,247      0.91
-``peak_interpolator``                    2,000      3,833       1.92
-``result_output``                        800        1,070       1.34
-``register_port``, ``register_file``     2,000      1,033       0.52
-Wrappers and top level                   200        140         0.70
-Total                                    38,000     41,611      1.10
+``association_engine``                   6,000      5,252       0.88
+``phase_compensator``                    7,000      10,459      1.49
+``zoom_lane`` x 4                        20,000     18,437      0.92
+``peak_interpolator``                    2,000      3,913       1.96
+``result_output``                        800        1,084       1.35
+``register_port``, ``register_file``     2,000      1,044       0.52
+Wrappers and top level                   200        148         0.74
+Total                                    38,000     42,117      1.11
 =======================================  =========  ==========  =====
 
 ``LANES`` is the sizing parameter and is 4. The RTL accepts 2, 4 and 8 and

@@ -123,7 +123,7 @@ Mutant   Change                           Outcome                      Time
                                           protocol
 21       ``final_overflow`` not reset     proved                       26 s
 22       ``pair_index`` not reset         proved                       33 s
-102      ``plus_power`` loads without     undecided: induction fails   3 s
+102      ``plus_power`` loads without     undecided: induction fails   5 s
          ``power_valid_3``                at depth 8, and at depth 24
                                           the base case fails on
                                           internal registers
@@ -156,10 +156,13 @@ to bin 15. The peak is then at the edge, ``offset_zero`` is set and the
 interpolated offset is not used, so the azimuth does not change. The miter
 compares every register, and at depth 24 its base case fails after 5 minutes
 with ``divisor`` and ``remainder`` different in exactly that case (peak at
-bin 15), while every output is equal. With those registers, ``fraction``,
-``scaled_fraction`` and ``offset_down`` left out of the comparison, the
-induction at depth 8 fails, because it does not hold the link between the
-edge peak and ``offset_zero``. The mutant is therefore argued and not
+bin 15), while every output is equal. The proof therefore compares ``plus_power`` only while
+``take_plus`` is clear and the back-end registers only while ``offset_zero``
+is clear. Its induction at depth 8 still fails: from a start state with
+``take_plus`` set, a core reset clears ``take_plus`` but not ``plus_power``,
+which has no reset, so the stale value shows outside the mask. In the block
+the next detection rewrites it before the back end reads it, but the
+induction does not see that far. The mutant is therefore argued and not
 proved, and ``make prove-mutants`` fails on it as a listed miss. No test can
 catch it while the argument holds.
 

@@ -29,6 +29,16 @@ set start_protocol {
   (* keep *) wire [9:0] triple_a_settled = (prep_state == PREP_PAIR) ? 10'd0 : triple_a;
 }
 
+# Mutant 102 leaves a stale power in plus_power only while take_plus is set,
+# and the back end uses it only with a peak at bin 15, where offset_zero
+# drops the interpolated offset. The masks compare those registers outside
+# exactly these cases.
+set edge_peak_masks {
+  (* keep *) wire [35:0] plus_settled = take_plus ? 36'd0 : plus_power;
+  (* keep *) wire [98:0] back_settled = offset_zero ? 99'd0
+                                      : {divisor, remainder, fraction, scaled_fraction, offset_down};
+}
+
 # Each edit must match the RTL exactly once. The registers under differ are
 # not compared, and the wires under compared are compared beside the outputs.
 set mutants [dict create \
@@ -61,8 +71,8 @@ set mutants [dict create \
         from        "      end else if (take_plus) begin\n        plus_power <= power;\n      end\n    end\n" \
         to          "      end\n    end\n    if (!new_peak && take_plus)\n      plus_power <= power;\n" \
         differ      {plus_power divisor remainder fraction scaled_fraction offset_down} \
-        compared    {} \
-        environment "" \
+        compared    {plus_settled back_settled} \
+        environment $edge_peak_masks \
         expect      PASS] \
   control [dict create \
         module      association_engine \
