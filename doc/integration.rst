@@ -16,9 +16,10 @@ edge, a 64-bit result output on the east edge and the register port and test
 pins on the south edge. Ports and protocols are given in the Fold Resolver
 Interface (sections 2 to 7).
 
-The figures in these notes come from run 6, which is the layout of run 4's
-flow at commit 7f63f07 rebuilt, unless a row names another run. Section 10
-lists the figures that change with a new layout.
+The figures in these notes come from the layout of run 8, the whole sign-off
+of commit 1a67dca, which carries the clock plan and the first bit of the
+result words. The hand-off views and their port check were taken on that
+layout in run 9. The release run that follows is made on the same layout.
 
 2. Hand-off views
 =================
@@ -61,14 +62,17 @@ metal, and the abstract obstructs no layer there, so the SoC's process and
 temperature monitor can be placed in it. Everywhere else the abstract
 obstructs nwell, pwell, li1 and met1 to met5.
 
-Signal pins lie on the die edge, 0.14 x 0.485 um, as listed below.
+Signal pins lie on the die edge. The met3 pins are 0.3 um wide along the
+edge and reach 0.8 um into the block, and the met2 pins are 0.14 um wide and
+reach 0.485 um. The pins of run 8 are listed below, with each span given
+between pin centres.
 
 =========  ======  =====================================  ==============================
 Edge       Layer   Ports                                  Span (um)
 =========  ======  =====================================  ==============================
-West       met3    ``core_clk``, ``core_rst_n``,          y 511.7 to 772.8
+West       met3    ``core_clk``, ``core_rst_n``,          y 511.7 to 771.5
                    ``s_det_*`` (36)
-East       met3    ``m_res_*`` (67)                       y 530.7 to 665.4
+East       met3    ``m_res_*`` (67)                       y 522.6 to 653.1
 South      met2    ``reg_clk``, ``reg_rst_n``, ``cfg_*``  x 2,117.2 to 2,444.7
                    (75), ``test_mode``, ``scan_*`` (19)
 =========  ======  =====================================  ==============================
@@ -96,7 +100,7 @@ from the west alone. The grid was judged with exactly these feed points and
 ideal supplies there.
 
 The static drop inside the block is 0.35% of the supply (6.3 mV) on the worst
-rail, against the block's own limit of 3% (run 4, an estimate with 4 mW for
+rail, against the block's own limit of 3% (run 8, an estimate with 4 mW for
 each SRAM macro). The SoC's drop to the feed points adds to it, so the block's
 share of each rail's budget is 0.35%, and the SoC's grid has the rest of the
 chip budget up to the feed points.
@@ -106,29 +110,51 @@ chip budget up to the feed points.
 
 ``core_clk`` runs at 12.5 ns in the functional mode and 40 ns in scan shift,
 and ``reg_clk`` at 40 ns in both. They are asynchronous, and the block
-bounds every crossing internally. The insertion delay per corner is given
-below, read in each timing view's own session with an ideal edge at the clock
-port. The mean is taken over the rising-edge flip-flops and is the reference
-of the port budgets. Minimum, maximum and skew are over every sink, the SRAM
-clock pins included, with the 5% early and late derates.
+bounds every crossing internally. The ``core_clk`` tree follows the clock plan
+of the Fold Resolver Specification (section 6.1). Three trunk buffers carry
+the clock from the west pin to a hub at the register centroid, where the
+eleven clock gates stand, and padded branches below the hub reach the
+registers and the SRAM clock pins.
+
+The insertion delay per corner is given below, read in each timing view's own
+session with an ideal edge at the clock port (layout of run 8). The mean is
+taken over the rising-edge flip-flops and is the reference of the port
+budgets. Minimum, maximum and skew are over every sink, the SRAM clock pins
+included, with the 5% early and late derates.
 
 ==============  ==========  ==========  ==============  ==========  =========================
 Corner          Clock       Mean (ns)   Min, max (ns)   Skew (ns)   View min, max path (ns)
 ==============  ==========  ==========  ==============  ==========  =========================
-ss_100C_1v60    core_clk    5.521       5.184, 6.518    1.333       5.457, 6.207
-ss_100C_1v60    reg_clk     0.630       0.593, 0.667    0.075       0.624, 0.636
-tt_025C_1v80    core_clk    2.953       2.768, 3.492    0.724       2.914, 3.326
-tt_025C_1v80    reg_clk     0.350       0.328, 0.370    0.042       0.345, 0.353
-ff_n40C_1v95    core_clk    1.920       1.800, 2.262    0.462       1.894, 2.154
-ff_n40C_1v95    reg_clk     0.235       0.221, 0.249    0.029       0.232, 0.237
+ss_100C_1v60    core_clk    4.050       3.758, 4.577    0.818       3.956, 4.359
+ss_100C_1v60    reg_clk     0.616       0.578, 0.652    0.073       0.609, 0.621
+tt_025C_1v80    core_clk    2.177       2.016, 2.490    0.474       2.122, 2.371
+tt_025C_1v80    reg_clk     0.343       0.321, 0.363    0.041       0.338, 0.345
+ff_n40C_1v95    core_clk    1.419       1.317, 1.617    0.301       1.386, 1.540
+ff_n40C_1v95    reg_clk     0.231       0.217, 0.245    0.028       0.228, 0.233
 ==============  ==========  ==========  ==============  ==========  =========================
 
 The last column is the view's min_clock_tree_path and max_clock_tree_path at
-the smallest input slew, which the SoC's timer uses to balance the block. With
-the SDC's buf_4 driver on the clock port, sign-off's reference register for
-``core_clk`` is clocked at 5.786 ns at ss and 2.051 ns at ff (run 6, sign-off
-slack group). The skew
-between the registers of the port paths is 0.097 ns (run 4).
+the smallest input slew, which the SoC's timer uses to balance the block. The
+latest ``core_clk`` sink is an SRAM clock pin at every corner, and about half
+of the skew in the table is the derates.
+
+Sign-off times the block with the SDC's buf_4 driver on each clock port, so
+its arrivals are later than the means above. Its mean arrival at the
+registers and its port skew, the largest distance of a port register's clock
+from that mean, are given below for run 8. The port registers are 316 on
+``core_clk`` and 61 on ``reg_clk``.
+
+==============  =============  =============  ==============  ==============
+Corner          core_clk mean  reg_clk mean   core_clk port   reg_clk port
+                (ns)           (ns)           skew (ns)       skew (ns)
+==============  =============  =============  ==============  ==============
+ss_100C_1v60    4.181          0.958          0.100           0.007
+tt_025C_1v80    2.278          0.529          0.062           0.004
+ff_n40C_1v95    1.491          0.355          0.048           0.003
+==============  =============  =============  ==============  ==============
+
+Over all 5,840 ``core_clk`` registers, without the SRAM clock pins, sign-off
+gives 0.212 ns of skew at ss (run 8).
 
 6. Port timing
 ==============
@@ -149,15 +175,33 @@ Ports                            Budget outside          Clock           Modes
 ``scan_*``, both ways            18 ns of 40 ns          chain's clock   shift
 ===============================  ======================  ==============  ===========
 
-The minimum delay of every port is 0 ns. The reference pins of run 6 are
-``u_phase_compensator.product_low[2]$_DFFE_PP0P_/CLK`` for ``core_clk`` and
-``u_register_port.held_wdata[10]$_DFFE_PP0P_/CLK`` for ``reg_clk``. A flat
-timing run at the SoC must prefix them with the block's instance path.
+The minimum delay of every port is 0 ns. The reference pins of the layout of
+run 8 are ``g_lane[1].u_zoom_lane.sum_real[25]$_DFFE_PP_/CLK`` for
+``core_clk`` and ``u_register_port.cfg_rdata[31]$_DFFE_PP0P_/CLK`` for
+``reg_clk``, the same in both modes. A flat timing run at the SoC must prefix
+them with the block's instance path.
 
-Timed with the hand-off netlist, SPEF and SDC in OpenROAD's timer, every port
-has positive setup and hold slack at ss and ff in both modes. The worst are
-1.609 ns of setup (``m_res_tready`` at ss) and 0.152 ns of hold (``cfg_wdata``
-at ff), and each interface agrees with sign-off within 0.072 ns (run 6).
+The hand-off netlist, SPEF and SDC were timed in OpenROAD's timer, which is
+the one sign-off uses. Every port has positive setup and hold slack at ss and
+ff in both modes (run 9). The worst slack of each interface in the functional
+mode is given below.
+
+=========  =========  ==============  =============  ==============  =============
+Ports      Direction  Setup, ss (ns)  Hold, ss (ns)  Setup, ff (ns)  Hold, ff (ns)
+=========  =========  ==============  =============  ==============  =============
+s_det      in         2.226           0.876          5.608           0.232
+s_det      out        3.431           1.959          5.069           0.603
+m_res      in         2.519           0.752          5.630           0.226
+m_res      out        3.767           1.267          5.196           0.390
+cfg        in         15.990          2.364          19.288          0.158
+cfg        out        16.173          2.590          19.363          0.174
+=========  =========  ==============  =============  ==============  =============
+
+The worst are 2.226 ns of setup (``s_det_tvalid`` at ss) and 0.158 ns of hold
+(``cfg_wdata[1]`` at ff). Each figure agrees with the sign-off timing of run 8
+within 0.058 ns at ss and 0.028 ns at ff, and both timers find the same worst
+port and register except on the result outputs at ff. The shift mode gives
+the same ``cfg`` figures and 29.7 ns or more of setup on the stream ports.
 
 7. Resets
 =========
@@ -165,9 +209,18 @@ at ff), and each interface agrees with sign-off within 0.072 ns (run 6).
 ``core_rst_n`` and ``reg_rst_n`` are active low and may be asserted at any
 time without a clock. Each is released inside the block through a two-flop
 synchronizer on its own clock, so the domain leaves reset two cycles of its
-clock after the port rises. The SoC therefore needs no timing relation between
-a reset and either clock. Either domain can be reset alone, with the effects given in the Fold Resolver Interface (section 7).
-No port accepts a transfer while the logic behind it is in reset.
+clock after the port rises. For the block itself the SoC therefore needs no
+timing relation between a reset and either clock. Either domain can be reset
+alone, with the effects given in the Fold Resolver Interface (section 7), and
+no port accepts a transfer while the logic behind it is in reset.
+
+The result outputs are cleared asynchronously by ``core_rst_n``. The tracker
+must take no word on ``m_res_*`` at the ``core_clk`` edge at which
+``core_rst_n`` is low or has fallen since the edge before, so the SoC must
+bring ``core_rst_n`` to the tracker as well (Fold Resolver Interface,
+section 7, and Fold Resolver Plan Review, case N6). A core reset can cut a
+packet without a trailer, and the tracker must drop an open packet when it
+takes a word with the first bit set (Fold Resolver Interface, section 4).
 
 8. Scan test
 ============
@@ -177,13 +230,12 @@ Every flip-flop is a scan flip-flop, and the clock gates open while
 whole length, which routes the reset ports straight to the flip-flops and
 bypasses the synchronizers. ``scan_en`` at 1 shifts and at 0 captures. Shift
 runs with both clocks at 40 ns (25 MHz), and capture uses the functional
-timing. The chains are listed below.
+timing. The chains of run 8 are listed below.
 
 ==============  ==========  ================================  ======
 Chains          Clock       Ports                             Length
 ==============  ==========  ================================  ======
-0 to 3, 5 to 7  core_clk    ``scan_in[n]``, ``scan_out[n]``   730
-4               core_clk    ``scan_in[4]``, ``scan_out[4]``   729
+0 to 7          core_clk    ``scan_in[n]``, ``scan_out[n]``   730
 8               reg_clk     ``scan_in[8]``, ``scan_out[8]``   67
 ==============  ==========  ================================  ======
 
@@ -200,30 +252,18 @@ estimates.
 
 - Timing of every path into or out of an SRAM macro, in the sign-off runs and
   in the block's timing views.
-- Power, 86.4 mW on the workload (run 4).
+- Power, 87.4 mW on the workload (run 8).
 - IR drop, with 4 mW assumed for each macro (section 4).
 
 10. Open items
 ==============
 
-The clock plan is being revised. Once a new layout is built, ``make handoff``
-rewrites every view, and the figures below must be taken again from the new
-files.
-
-- The clock table of section 5, from ``fold_resolver_CORNER_clocks.rpt`` and
-  the clock pins of each timing view.
-- The reference pins of section 6, from the two SDC files, and the slacks
-  there, from the port check that ``make handoff`` prints.
-- The sign-off clock means and port skew of section 5, and the IR drop of
-  section 4, from a new sign-off run.
-- The chain lengths of section 8, if the stitching changes.
-
-The outline, keep-out, pin edges and supply straps are fixed by the frozen
-floorplan and do not change with the clock plan.
-
 The timing views cover the functional mode, in which ``test_mode`` and
 ``scan_en`` are held at 0, so they give the scan pins no arcs. Shift timing at
 the SoC needs the netlist, SPEF and shift SDC of the block. The views leave out
 the block's crossing bounds between its own two clocks, which lie inside it.
-Run 6 reran the sign-off slack group on the rebuilt layout (PASS) but not the
-whole sign-off.
+
+Run 8 passed every sign-off check except ``record``, which compares the main
+figures with the last recorded run. The figures of run 8 have been recorded
+since, and the block is signed off on this layout once the release run gives
+SIGNOFF PASS.
