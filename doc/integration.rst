@@ -19,7 +19,8 @@ Interface (sections 2 to 7).
 The figures in these notes come from the layout of run 8, the whole sign-off
 of commit 1a67dca, which carries the clock plan and the first bit of the
 result words. The hand-off views and their port check were taken on that
-layout in run 9. The release run that follows is made on the same layout.
+layout (run 8, hand-off check). The release run 9 builds the same
+layout from a clean checkout.
 
 2. Hand-off views
 =================
@@ -183,7 +184,7 @@ them with the block's instance path.
 
 The hand-off netlist, SPEF and SDC were timed in OpenROAD's timer, which is
 the one sign-off uses. Every port has positive setup and hold slack at ss and
-ff in both modes (run 9). The worst slack of each interface in the functional
+ff in both modes (run 8). The worst slack of each interface in the functional
 mode is given below.
 
 =========  =========  ==============  =============  ==============  =============

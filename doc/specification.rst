@@ -404,7 +404,7 @@ Nearly every ``core_clk`` register sits behind one of the eleven clock gates
 (5,835 of 5,839). The rest of the clock's sinks are the twelve SRAM clock
 pins, one on each long edge of every macro, and four synchronizer stages. The
 tree is therefore built around the gates. The ``core_clk`` pin stays on the
-west edge between the macro rows (at y = 773 um). A trunk of
+west edge between the macro rows (at y = 771.5 um). A trunk of
 ``clkbuf_8`` cells, at most 700 um apart, runs from it to a hub at the
 centroid of the registers (1,314, 820 um). All eleven gates are
 ``sdlclkp_4`` cells placed at the hub and clocked by the last trunk buffer.
@@ -424,7 +424,7 @@ for the macro pins, so they are estimates.
 ==============================  ==========================================
 Item                            Plan
 ==============================  ==========================================
-Entry                           ``core_clk``, west edge, y = 773 um
+Entry                           ``core_clk``, west edge, y = 771.5 um
 Trunk                           3 ``clkbuf_8``, pin to hub, about 1.5 ns
 Hub                             register centroid, (1,314, 820) um
 Gates                           11 ``sdlclkp_4`` at the hub

@@ -7,45 +7,79 @@ pairs each frame A detection with the frame B detection whose folded Doppler
 agrees under one of eight fold hypotheses, removes the TDM-MIMO motion phase
 for the unfolded velocity and refines the azimuth with a four-lane zoom DFT.
 It is one flat block, `fold_resolver`, on sky130hd with the yield-approved
-cell list: 80 MHz, about 42,700 cells, six SRAM macros, full scan and clock
-gating.
+cell list: 80 MHz, 42,125 synthesized cells, six SRAM macros, full scan and
+clock gating.
 
 ![Layout of the routed block](runs/layout.png)
 
+## Release 1.0
+
+RELEASE_PARAGRAPH
+
 ## Targets and results
 
-The block is signed off: the whole run of the `signoff` command on the
-layout of commit 0032d13 (run 4, [runs/004_signoff_pass.rst](runs/004_signoff_pass.rst))
-gave `SIGNOFF PASS` in both modes, and the project's own checks passed on
-the same layout. The RTL is frozen at that commit. The figures below come
-from that run unless the row names another source.
+The table gives the measured figures of run 8 (commit 1a67dca,
+[runs/008_closure_signoff.rst](runs/008_closure_signoff.rst)), the whole
+sign-off of the present layout, unless the row names another source. The
+release run builds the same layout from a clean checkout.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at ss_100C_1v60 with 5% OCV | 80 MHz, 0.35 ns uncertainty | +1.681 ns slack in func, +1.073 ns in shift | sign-off slack |
+| Core clock, setup at ss_100C_1v60 with 5% OCV | 80 MHz, 0.35 ns uncertainty | +1.831 ns slack in func, +1.435 ns in shift | sign-off slack |
 | Hold at ss and ff | 0.05 ns uncertainty | +0.126 ns at ff_n40C_1v95 | sign-off slack |
 | Register clock | 25 MHz, asynchronous, 1 ns uncertainty | met in both modes | sign-off slack |
-| Port budgets | 5.0 ns in, 6.25 ns out, 18 ns register and scan ports | held, port skew 0.097 ns | sign-off sdc, clocks |
+| Port budgets | 5.0 ns in, 6.25 ns out, 18 ns register and scan ports | held, port skew 0.100 ns | sign-off sdc, clocks |
 | Modes | func and scan shift at 25 MHz | both timed at three corners | sign-off slack, corners |
-| Full scan and clock gating | every flop a scan flop | 5,906 scan flops in 9 chains, 11 clock gates | floorplan check, scan shift simulation |
+| Full scan and clock gating | every flop a scan flop | 5,907 scan flops in 9 chains, 11 clock gates | floorplan check, scan shift simulation |
 | Approved cell list | 0 excluded instances | 0 in every netlist | `make check-cells` |
-| Outline | 1.4:1 at 46% starting utilization | 2,465.645 x 1,761.175 um, 46.08% (45.12% by the tools' measure) | floorplan check |
-| North-east keep-out | W/8 square, free of cells and metal | 308.2 um, empty | floorplan check |
+| Outline | 1.4:1 at 46% starting utilization, fixed at RTL freeze | 2,465.645 x 1,761.175 um (goal met), 46.08% (45.12% by the tools' measure) | sign-off goals, floorplan check |
+| North-east keep-out | W/8 square, free of cells and metal | 308.2 um, empty, and free in the abstract | floorplan check, hand-off check |
 | Pin sides | input west, results east, register port south | 202 pins, 0 on a wrong edge | floorplan check |
 | Layers | signals met1 to met4, power met4 and met5 | as required | sign-off routing, floorplan check |
-| Static IR drop (estimate, 4 mW per SRAM) | 3% per rail | 0.35% (6.3 mV) | sign-off ir |
-| Throughput | a 256/256 pair within 11,000 cycles | 10,843 cycles (dense gates 10,941) | testbench workload run |
-| Size | about 38,000 cells | 42,203 synthesized, 49,184 placed with taps and buffers | sign-off size, placement |
-| Power (estimate, typical SRAM view) | none stated | 86.4 mW on the workload | sign-off power |
+| Static IR drop (estimate, 4 mW per SRAM) | 3% per rail | 0.35% (6.3 mV), the block's share | sign-off ir |
+| Throughput | a 256/256 pair in about 11,000 cycles | 10,843 cycles (dense gates 10,941) | testbench workload run |
+| Size | about 38,000 cells (estimate) | 42,125 synthesized, 48,655 placed with taps and buffers | sign-off size, placement |
+| Clock tree (core_clk, ss, placement) | none stated | 4.15 ns insertion, 0.18 ns skew, 742 buffers | clock check, run 5 plan |
+| Power (estimate, typical SRAM view) | none stated | 87.4 mW on the workload | sign-off power |
 | DRC, LVS, antennas | clean | 0, clean, 0 | sign-off drc, lvs, antenna |
-| Testbench | coverage 90%, mutants 85% and 70% | 99.9% lines, 99.6% branches, 27/30 and 20/20 mutants | sign-off coverage, mutants |
+| Testbench | coverage 90%, mutants 85% and 70% | 99.9% lines, 99.6% branches, 27/30 and 19/20 mutants | sign-off coverage, mutants |
 
 Figures that rest on the SRAMs' typical-only Liberty (macro timing with its
-10% derate, power and IR drop) are estimates. The plan's rule that every
-adder of 16 bits or more is a prefix adder holds only where timing asked for
-it, because synthesis sizes each carry network to its path's slack
-(Fold Resolver Specification, section 7). The IR figure is the block's own
-share; the SoC's grid adds its drop.
+10% derate, power and IR drop) are estimates. The IR figure is the block's
+own share, and the SoC's grid adds its drop.
+
+## Closed and open
+
+Closed since the first sign-off (run 4):
+
+- A result packet cut by a core reset is marked: bit 0 of every result and
+  trailer word flags the first word of a packet, and the tracker drops an
+  open packet on it (plan review N5 to N8, Fold Resolver Interface,
+  sections 4 and 7). This is the only RTL change after the freeze.
+- The core clock is built from a trunk, a gate hub at the register centroid
+  and balanced branches (Fold Resolver Specification, section 6.1): insertion
+  at ss from 5.67 to 4.15 ns and skew from 0.50 to 0.18 ns (runs 5 and 8).
+- The hand-off SDC carries the sign-off port reference, the abstract leaves
+  the keep-out free on every layer, and the timing views are written one
+  corner a session (runs 6 and 9, [doc/integration.rst](doc/integration.rst)).
+
+Open:
+
+- Sign-off's RTL check leaves 500 of 18,171 compare points, the high bits of
+  the product registers in the zoom lanes, compensator and interpolator, on
+  20,000 random cycles, because synthesis builds each sum of products as one
+  radix-4 tree. No synthesis setting that keeps the period closes it (run 7).
+  The equivalence job after synthesis proves the netlist equal to the RTL,
+  and sign-off's equiv check proves the layout equal to the netlist.
+- Four mutants survive within the bars. Mutants 21 and 22 are proved
+  equivalent, 16 is proved under the start protocol of the association
+  engine, and 102 in the peak interpolator is argued and not proved, so
+  `make prove-mutants` fails on it (run 7).
+- The plan's rule that every adder of 16 bits or more is a prefix adder
+  holds only where timing asks for it, because synthesis sizes each carry
+  network to its path's slack (Fold Resolver Specification, section 7).
+- The timing views cover the functional mode only, and the cell count is
+  42,125 against the estimate of 38,000.
 
 ## Documents
 
@@ -72,6 +106,7 @@ counts as signed off.
 | `make` | approved cell view, synthesis, equivalence, layout to GDS and the excluded-cell count |
 | `make ci` | the test command: function sign-off group with mutants, flow through placement, equivalence of the placed netlist, the project's own checks and the early constraint run |
 | `make signoff` | everything above, then the whole sign-off and the project's checks on the routed layout |
+| `make prove-mutants` | the formal proofs of the surviving mutants, outside CI |
 | `make handoff` | GDS, abstract, Liberty and SPEF per corner, netlists, SDC per mode and the approved-list script in `build/handoff/`, then the checks of the abstract and the port slack |
 
 `build/` holds every result and is never committed. Stages rerun when the
