@@ -2,9 +2,9 @@
 .. specification.rst: fold resolver specification and plan
 .. ==========================================================================
 
-==========================================
-Fold Resolver with Angle Refinement (FRAR)
-==========================================
+===========================
+Fold Resolver Specification
+===========================
 
 1. Design
 =========

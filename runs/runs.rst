@@ -29,6 +29,7 @@ Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area 
 6      6ecb516  hand-off views  +1.073    0       +0.126  n/a       n/a    n/a         `006_handoff_views.rst`_
 7      25f4dfd  rtl, mutants    n/a       n/a     n/a     n/a       n/a    n/a         `007_equivalence_mutants.rst`_
 8      1a67dca  sign-off        +1.435    0       +0.126  30        0      477,103     `008_closure_signoff.rst`_
+9      a01d541  release PASS    +1.435    0       +0.126  30        0      477,103     `009_release.rst`_
 =====  =======  ==============  ========  ======  ======  ========  =====  ==========  ======================================
 
 .. _001_first_layout.rst: 001_first_layout.rst
@@ -39,3 +40,4 @@ Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area 
 .. _006_handoff_views.rst: 006_handoff_views.rst
 .. _007_equivalence_mutants.rst: 007_equivalence_mutants.rst
 .. _008_closure_signoff.rst: 008_closure_signoff.rst
+.. _009_release.rst: 009_release.rst

@@ -14,13 +14,20 @@ clock gating.
 
 ## Release 1.0
 
-RELEASE_PARAGRAPH
+Release 1.0 is commit a01d541 (run 9, see the
+[run 9 record](runs/009_release.rst)). From a clean checkout with an empty
+build folder, `make signoff` rebuilt every result from committed files and
+gave `SIGNOFF PASS` in both modes with 30 checks passed, and the project's
+own checks passed on the same layout. `make handoff` then built and checked
+the hand-off views, and `signoff run signoff/fold_resolver.toml --release`
+gave `SIGNOFF PASS` with nothing open. The block is signed off at its
+targets. Commits after a01d541 change documents and records only.
 
 ## Targets and results
 
-The table gives the measured figures of run 8 (commit 1a67dca,
-[runs/008_closure_signoff.rst](runs/008_closure_signoff.rst)), the whole
-sign-off of the present layout, unless the row names another source. The
+The table gives the measured figures of run 8 (commit 1a67dca, see the
+[run 8 record](runs/008_closure_signoff.rst)), the whole sign-off of the
+present layout, unless the row names another source. The
 release run builds the same layout from a clean checkout.
 
 | Target | Specification | Measured | Source |
@@ -61,7 +68,7 @@ Closed since the first sign-off (run 4):
   at ss from 5.67 to 4.15 ns and skew from 0.50 to 0.18 ns (runs 5 and 8).
 - The hand-off SDC carries the sign-off port reference, the abstract leaves
   the keep-out free on every layer, and the timing views are written one
-  corner a session (runs 6 and 9, [doc/integration.rst](doc/integration.rst)).
+  corner a session (runs 6 and 8, Fold Resolver Integration Notes).
 
 Open:
 
@@ -85,12 +92,12 @@ Open:
 
 | Document | Content |
 |---|---|
-| [doc/specification.rst](doc/specification.rst) | the plan and specification: units, pipeline, arithmetic, clocks, budgets, floorplan |
-| [doc/interface.rst](doc/interface.rst) | ports, word formats, registers, collisions and resets |
-| [doc/design_review.rst](doc/design_review.rst) | review findings of the plan and the tests that cover them |
-| [doc/integration.rst](doc/integration.rst) | hand-off views and notes for chip integration |
-| [runs/runs.rst](runs/runs.rst) | the table of layout and sign-off runs, with a record of each |
-| [tools/README.rst](tools/README.rst) | the tools of each step, their versions and settings |
+| [Fold Resolver Specification](doc/specification.rst) | the plan and specification: units, pipeline, arithmetic, clocks, budgets, floorplan |
+| [Fold Resolver Interface](doc/interface.rst) | ports, word formats, registers, collisions and resets |
+| [Fold Resolver Plan Review](doc/design_review.rst) | review findings of the plan and the tests that cover them |
+| [Fold Resolver Integration Notes](doc/integration.rst) | hand-off views and notes for chip integration |
+| [Fold Resolver Runs](runs/runs.rst) | the table of layout and sign-off runs, with a record of each |
+| [Tools of the build](tools/README.rst) | the tools of each step, their versions and settings |
 
 ## Building
 
