@@ -12,17 +12,6 @@ clock gating.
 
 ![Layout of the routed block](runs/layout.png)
 
-## Release 1.0
-
-Release 1.0 is commit a01d541 (run 9, see the
-[run 9 record](runs/009_release.rst)). From a clean checkout with an empty
-build folder, `make signoff` rebuilt every result from committed files and
-gave `SIGNOFF PASS` in both modes with 30 checks passed, and the project's
-own checks passed on the same layout. `make handoff` then built and checked
-the hand-off views, and `signoff run signoff/fold_resolver.toml --release`
-gave `SIGNOFF PASS` with nothing open. The block is signed off at its
-targets. Commits after a01d541 change documents and records only.
-
 ## Targets and results
 
 The table gives the measured figures of run 8 (commit 1a67dca, see the
@@ -54,6 +43,17 @@ release run builds the same layout from a clean checkout.
 Figures that rest on the SRAMs' typical-only Liberty (macro timing with its
 10% derate, power and IR drop) are estimates. The IR figure is the block's
 own share, and the SoC's grid adds its drop.
+
+## Release 1.0
+
+Release 1.0 is commit a01d541 (run 9, see the
+[run 9 record](runs/009_release.rst)). From a clean checkout with an empty
+build folder, `make signoff` rebuilt every result from committed files and
+gave `SIGNOFF PASS` in both modes with 30 checks passed, and the project's
+own checks passed on the same layout. `make handoff` then built and checked
+the hand-off views, and `signoff run signoff/fold_resolver.toml --release`
+gave `SIGNOFF PASS` with nothing open. The block is signed off at its
+targets. Commits after a01d541 change documents and records only.
 
 ## Closed and open
 
