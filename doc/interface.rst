@@ -176,6 +176,8 @@ Address  Name                Access  Reset    Fields
 0x1C     PAIR_COUNT          RO      0x0      [31:0] trailers queued since the core reset
 0x20     RESOLVED_COUNT      RO      0x0      [31:0] resolved results queued
 0x24     UNRESOLVED_COUNT    RO      0x0      [31:0] unresolved results queued
+0x28     AMBIGUOUS_COUNT     RO      0x0      [31:0] results queued with quality bit 1 (ambiguous) set
+0x2C     EDGE_COUNT          RO      0x0      [31:0] results queued with quality bit 3 (edge) set
 =======  ==================  ======  =======  ==================================================================
 
 The fields of MODULI, GATE, PHASE_STEP, TX_SLOTS and ZOOM_SPAN are copied to
@@ -185,10 +187,16 @@ takes effect at the next pair. ENABLE is read when the writer waits for an A
 descriptor. With ENABLE at 0 ``s_det_tready`` stays low there.
 
 STATUS bits are set from the trailer's flags when the trailer enters the
-result FIFO, and PAIR_COUNT counts at the same point. RESOLVED_COUNT and
-UNRESOLVED_COUNT count as each result enters the FIFO. The sequence number of
-a trailer is PAIR_COUNT[15:0] before its count. A core reset clears a dropped
-flag that is still waiting for its pair.
+result FIFO, and PAIR_COUNT counts at the same point. RESOLVED_COUNT,
+UNRESOLVED_COUNT, AMBIGUOUS_COUNT and EDGE_COUNT count as each result enters
+the FIFO, in the same cycle. A result with both quality bits 1 and 3 set
+counts in both AMBIGUOUS_COUNT and EDGE_COUNT. Every counter wraps from
+0xFFFFFFFF to zero. The sequence number of a trailer is PAIR_COUNT[15:0]
+before its count. A core reset clears a dropped flag that is still waiting
+for its pair.
+
+AMBIGUOUS_COUNT and EDGE_COUNT were added in release 1.1. In release 1.0
+both addresses read zero.
 
 Unused bits of the RW registers read zero.
 
@@ -206,7 +214,13 @@ Register written while a pair is processed               the pair keeps its work
                                                          the next A descriptor
 Register written close to an A descriptor                the write crosses from ``reg_clk``, so the master cannot tell
                                                          which pair it reaches first; that order is free
-Counter read in the cycle it counts                      the read returns the value before or after the count; free
+Counter read in the cycle it counts                      the read returns the value before that count, and a later read
+                                                         includes it; the master cannot choose the ``core_clk`` cycle
+                                                         of its access, so to it the two values are both allowed
+Counter read in the first cycle after a core reset ends  the read returns zero, because no result is queued before the
+                                                         first pair after the reset has been loaded
+Core reset while a result enters the FIFO                the result is lost and every counter reads zero after the reset,
+                                                         so no count of a lost result survives
 Word offered while a descriptor is due without the       accepted and dropped, with flag 7 in the next trailer
 descriptor marker, or a B descriptor where A is due      (and its list dropped up to the next A descriptor)
 A descriptor marker inside a list                        ignored; the word is read as data of the list

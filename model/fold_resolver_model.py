@@ -20,6 +20,8 @@ STATUS           = 0x18
 PAIR_COUNT       = 0x1C
 RESOLVED_COUNT   = 0x20
 UNRESOLVED_COUNT = 0x24
+AMBIGUOUS_COUNT  = 0x28
+EDGE_COUNT       = 0x2C
 
 RESET_VALUES = {
     CONTROL:    0x1,
@@ -41,6 +43,8 @@ REGISTER_NAMES = {
     PAIR_COUNT:       "PAIR_COUNT",
     RESOLVED_COUNT:   "RESOLVED_COUNT",
     UNRESOLVED_COUNT: "UNRESOLVED_COUNT",
+    AMBIGUOUS_COUNT:  "AMBIGUOUS_COUNT",
+    EDGE_COUNT:       "EDGE_COUNT",
 }
 
 # Trailer flags
@@ -362,6 +366,8 @@ class FoldResolver:
         self.pair_count = 0
         self.resolved_count = 0
         self.unresolved_count = 0
+        self.ambiguous_count = 0
+        self.edge_count = 0
         self.state = WAIT_A
         self.dropped = False
         self.pair = None
@@ -394,6 +400,8 @@ class FoldResolver:
             PAIR_COUNT:       self.pair_count,
             RESOLVED_COUNT:   self.resolved_count,
             UNRESOLVED_COUNT: self.unresolved_count,
+            AMBIGUOUS_COUNT:  self.ambiguous_count,
+            EDGE_COUNT:       self.edge_count,
         }.get(address, 0)
 
     # ---- detection input
@@ -563,6 +571,10 @@ class FoldResolver:
                 self.resolved_count = (self.resolved_count + 1) & 0xFFFFFFFF
             else:
                 self.unresolved_count = (self.unresolved_count + 1) & 0xFFFFFFFF
+            if quality & Q_AMBIGUOUS:
+                self.ambiguous_count = (self.ambiguous_count + 1) & 0xFFFFFFFF
+            if quality & Q_EDGE:
+                self.edge_count = (self.edge_count + 1) & 0xFFFFFFFF
             words.append((result_word(detection["range"], match.velocity,
                                       angle.azimuth, angle.magnitude, quality,
                                       first=int(not words)), 0))
