@@ -104,3 +104,27 @@ N8     minor     The tracker rule did not order "first bit starts"   The rule is
                  against "tlast ends", so a trailer-only packet      discards held words, a word with the bit clear and  applies the three rules in order
                  after a cut could close the cut packet              no open packet is dropped, tlast ends the packet
 =====  ========  ==================================================  ==================================================  ====================================
+
+4. Counters of release 1.1
+==========================
+
+Release 1.1 adds AMBIGUOUS_COUNT and EDGE_COUNT as an ECO on the release 1.0
+layout. Their interface text was read against the requirements before the
+RTL patch, and that reading gave N9 to N11, settled in the Fold Resolver
+Interface, sections 6 and 7.
+
+=====  ========  ==================================================  ==================================================  ====================================
+ID     Severity  Failing case                                        Fix                                                 Test or run
+=====  ========  ==================================================  ==================================================  ====================================
+N9     serious   With m_res_tready low, four ambiguous results wait  A read's outcome is stated at the ports: between     ``counters``: reads of the result
+                 in the FIFO, counted and not taken. A read returns  the count over words taken before cfg_req rose and  counters at random offsets, with
+                 4, which the text ("before or after that count")    the count over words taken before cfg_ack rose      the output stalled and free
+                 gave no way to judge from the ports                 plus the FIFO depth of four
+N10    serious   Two empty pairs offered right after a core reset    The zero rule is limited to the result counters,    ``counters``: reads in the first
+                 pass at once, so PAIR_COUNT read in the first       whose first count needs 43 cycles (540 ns) against  reg_clk cycle after a core reset,
+                 reg_clk cycle after the reset can read 1 or 2,      a read carried out within 240 ns; PAIR_COUNT falls  with empty pairs offered at once
+                 while the text said every counter reads zero        in the N9 range
+N11    minor     No port test reaches the wrap at 2^32 results       None in the interface. The wrap rests on the        open: not tested
+                 (about 10^11 simulated cycles)                      32-bit sum of the RTL
+=====  ========  ==================================================  ==================================================  ====================================
+

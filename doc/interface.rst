@@ -195,6 +195,14 @@ counts in both AMBIGUOUS_COUNT and EDGE_COUNT. Every counter wraps from
 before its count. A core reset clears a dropped flag that is still waiting
 for its pair.
 
+A read is carried out in one ``core_clk`` cycle between ``cfg_req`` rising
+and ``cfg_ack`` rising, and returns the counts of the results that entered
+the FIFO before that cycle. The result FIFO holds four words, its head
+driving ``m_res_*``, so at most four counted words wait behind the port. The
+range of a read seen at the ports is given in section 7. PAIR_COUNT read
+just after a core reset can already count trailers of empty pairs, which
+pass at once, and falls in the same range.
+
 AMBIGUOUS_COUNT and EDGE_COUNT were added in release 1.1. In release 1.0
 both addresses read zero.
 
@@ -215,11 +223,15 @@ Register written while a pair is processed               the pair keeps its work
 Register written close to an A descriptor                the write crosses from ``reg_clk``, so the master cannot tell
                                                          which pair it reaches first; that order is free
 Counter read in the cycle it counts                      the read returns the value before that count, and a later read
-                                                         includes it; the master cannot choose the ``core_clk`` cycle
-                                                         of its access, so to it the two values are both allowed
-Counter read in the first cycle after a core reset ends  the read returns zero, because no result is queued before the
-                                                         first pair after the reset has been loaded
-Core reset while a result enters the FIFO                the result is lost and every counter reads zero after the reset,
+                                                         includes it
+Counter read while results flow                          the value lies between the count over the words taken before
+                                                         ``cfg_req`` rose and the count over the words taken before
+                                                         ``cfg_ack`` rose plus four; any value in that range is
+                                                         allowed
+Result counter read in the first cycle after a core      the read returns zero, because the first result after a reset
+reset ends                                               needs at least 43 ``core_clk`` cycles of loading and processing
+                                                         (540 ns), and the read is carried out within 240 ns
+Core reset while a result enters the FIFO                the result is lost and every counter is zero when the reset ends,
                                                          so no count of a lost result survives
 Word offered while a descriptor is due without the       accepted and dropped, with flag 7 in the next trailer
 descriptor marker, or a B descriptor where A is due      (and its list dropped up to the next A descriptor)
