@@ -32,15 +32,23 @@ synthesize = KIT_DIR=$(KIT_DIR) TECH_LEF=$(TECH_LEF) SYNTH_THREADS=$(SYNTH_THREA
 	$(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(RTL_FILES) > $(4) 2>&1 \
 	|| { tail -n 20 $(4); echo "synthesis: $(1) pass failed, log in $(4)"; exit 1; }
 
+# A synthesis that follows the operator choices of an earlier run, for ECOs.
+ECO_SYNTH_FILES := tools/synth_eco.tcl tools/synth.tcl $(TOOL_FILES)
+
+# $(call synthesize_like,CHOICES_IN,CHOICES_OUT,PASS,OUT_DIR,SDC,LOG,RTL_FILES) with CHOICES_IN empty for a first run
+synthesize_like = KIT_DIR=$(KIT_DIR) TECH_LEF=$(TECH_LEF) SYNTH_THREADS=$(SYNTH_THREADS) \
+	$(SYNTH) tools/synth_eco.tcl "$(1)" $(2) $(3) $(4) $(5) $(7) > $(6) 2>&1 \
+	|| { tail -n 20 $(6); echo "synthesis: $(3) pass failed, log in $(6)"; exit 1; }
+
 # ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
 
 EQCHECK_FILES := tools/eqcheck/prepare.tcl tools/eqcheck/job.yaml.in tools/eqcheck/def_to_verilog.tcl $(TOOL_FILES)
 
-# $(call eq_reference,OUT,EXTRA_OPTIONS,LOG)
+# $(call eq_reference,OUT,EXTRA_OPTIONS,LOG[,RTL_FILES])
 eq_reference = mkdir -p $(dir $(1)) && $(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBERTY)) \
-	--findings $(1).findings $(2) -o $(1) $(RTL_FILES) > $(3) 2>&1 \
+	--findings $(1).findings $(2) -o $(1) $(or $(4),$(RTL_FILES)) > $(3) 2>&1 \
 	|| { tail -n 20 $(3); echo "equivalence: reference failed, log in $(3)"; exit 1; }
 
 # $(call layout_netlist,DEF,NETLIST,LOG)
