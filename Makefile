@@ -154,6 +154,81 @@ clean:
 	rm -rf build/*
 
 # ------------------------------------------------------------------------------
+# Release 1.1 ECO: patched sources, synthesis and equivalence
+# ------------------------------------------------------------------------------
+
+# The locked RTL and testbench are copied and patched under build/, so that the
+# release 1.0 database still rebuilds from the files as they stand.
+ECO1_DIR      := build/eco1
+ECO1_SRC      := $(ECO1_DIR)/src
+ECO1_PATCHES  := eco/eco1/rtl.patch $(wildcard eco/eco1/tb.patch)
+ECO1_RTL      := $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(RTL_FILES))
+ECO1_SYNTH    := $(ECO1_DIR)/synth
+ECO1_NETLIST  := $(ECO1_SYNTH)/$(TOP).v
+ECO1_EQ_DIR   := $(ECO1_DIR)/eqcheck
+locked_sources = $(sort $(wildcard rtl/* tb/*.sv tb/runs.txt tb/models/*))
+
+$(STAMPS)/eco1_src.sum: stamp-force
+	$(call input_stamp,$(locked_sources) $(ECO1_PATCHES))
+
+$(ECO1_SRC)/patched: $(STAMPS)/eco1_src.sum
+	@echo "eco1: patched copy of the RTL and testbench in $(ECO1_SRC)"
+	@rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)/tb
+	@cp -r rtl $(ECO1_SRC)/
+	@cp -r tb/*.sv tb/runs.txt tb/models $(ECO1_SRC)/tb/
+	@for patch in $(ECO1_PATCHES); do \
+	  patch -d $(ECO1_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch \
+	    || { echo "eco1: $$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
+
+# The release RTL is built again to write its operator choices, and must give
+# the release netlist byte for byte. The patched copy is then built with those
+# choices, so that the netlist outside the patch keeps its adders and products.
+ECO1_REFERENCE := $(ECO1_DIR)/synth_reference
+ECO1_CHOICES   := $(ECO1_REFERENCE)/choices.txt
+
+$(STAMPS)/eco1_reference.sum: $(SYNTH_NETLIST) stamp-force
+	$(call input_stamp,$(SYNTH_NETLIST) $(ECO_SYNTH_FILES) $(synth_inputs))
+
+$(ECO1_CHOICES): $(STAMPS)/eco1_reference.sum
+	@echo "synthesis: release 1.0 RTL again, for its operator choices"
+	@rm -rf $(ECO1_REFERENCE) && mkdir -p $(ECO1_REFERENCE)
+	@$(call synthesize_like,,$@.new,flat,$(ECO1_REFERENCE),constraints/func.sdc,$(ECO1_REFERENCE)/synth.log,$(RTL_FILES))
+	@cmp -s $(ECO1_REFERENCE)/$(TOP).v $(SYNTH_NETLIST) \
+	  || { echo "synthesis: the reference build differs from $(SYNTH_NETLIST)"; exit 1; }
+	@mv $@.new $@
+
+eco1_synth_inputs = $(STAMPS)/eco1_src.sum $(ECO1_CHOICES) $(SDC_FILES) $(ECO_SYNTH_FILES) \
+                    $(wildcard $(KIT_DIR)/*.lib $(KIT_DIR)/*.lef)
+
+$(STAMPS)/eco1_synth.sum: $(ECO1_SRC)/patched $(ECO1_CHOICES) stamp-force
+	$(call input_stamp,$(eco1_synth_inputs))
+
+$(ECO1_NETLIST): $(STAMPS)/eco1_synth.sum
+	@echo "synthesis: $(TOP) with the release 1.1 patch"
+	@rm -rf $(ECO1_SYNTH) && mkdir -p $(ECO1_SYNTH)/logs
+	@$(call synthesize_like,$(ECO1_CHOICES),$(ECO1_SYNTH)/choices.txt,flat,$(ECO1_SYNTH),constraints/func.sdc,$(ECO1_SYNTH)/logs/flat.log,$(ECO1_RTL))
+	@grep -h 'FLOW-063' $(ECO1_SYNTH)/logs/flat.log | cut -c1-120
+	@echo "flat netlist: $$(grep -c '^ *sky130_fd_sc_hd__' $@) standard cells"
+	@tclsh scripts/count_excluded.tcl $(KIT_DIR)/excluded_cells.txt $@ \
+	  || { mv $@ $@.rejected; echo "synthesis: netlist holds excluded cells, kept as $@.rejected"; exit 1; }
+
+$(STAMPS)/eco1_eqcheck.sum: $(ECO1_NETLIST) stamp-force
+	$(call input_stamp,$(ECO1_NETLIST) $(STAMPS)/eco1_src.sum $(EQCHECK_FILES) $(SYNTH_LIBERTY))
+
+$(STAMPS)/eco1_eqcheck.done: $(STAMPS)/eco1_eqcheck.sum
+	@echo "equivalence: release 1.1 netlist against the patched RTL"
+	@$(call eq_reference,$(ECO1_EQ_DIR)/reference/$(TOP).v,,$(ECO1_EQ_DIR)/reference/$(TOP).log,$(ECO1_RTL))
+	@$(call eq_run,synth,$(ECO1_EQ_DIR)/synth,$(ECO1_NETLIST),$(ECO1_EQ_DIR)/reference/$(TOP).v,$(ECO1_SYNTH)/stages)
+	@touch $@
+
+.PHONY: eco1-src eco1-synth eco1-eqcheck
+eco1-src: $(ECO1_SRC)/patched
+eco1-synth: $(ECO1_NETLIST)
+eco1-eqcheck: $(STAMPS)/eco1_eqcheck.done
+
+# ------------------------------------------------------------------------------
 # Sign-off and continuous integration
 # ------------------------------------------------------------------------------
 
