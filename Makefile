@@ -228,6 +228,8 @@ eco1-src: $(ECO1_SRC)/patched
 eco1-synth: $(ECO1_NETLIST)
 eco1-eqcheck: $(STAMPS)/eco1_eqcheck.done
 
+include flow/eco1.mk
+
 # ------------------------------------------------------------------------------
 # Sign-off and continuous integration
 # ------------------------------------------------------------------------------

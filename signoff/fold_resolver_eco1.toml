@@ -14,6 +14,25 @@ def   = "build/eco1/pnr/final.def"
 gds   = "build/eco1/pnr/fold_resolver.gds"
 
 # ----------------------------------------------------------------------------
+# Frozen release 1.0 layout
+# ----------------------------------------------------------------------------
+
+# The ECO adds cells and wires to the routed release database. Pins, their
+# order and the outline stay, and no released cell moves or goes.
+[frozen]
+start  = "build/pnr/final.def"
+keep   = ["pins", "pin_order", "outline", "placement"]
+reason = "release 1.1 is an ECO on the signed-off release 1.0 layout"
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+# ----------------------------------------------------------------------------
 # Corners on the approved cell list
 # ----------------------------------------------------------------------------
 
