@@ -231,6 +231,33 @@ eco1-eqcheck: $(STAMPS)/eco1_eqcheck.done
 include flow/eco1.mk
 
 # ------------------------------------------------------------------------------
+# Release 1.1 ECO: own checks of the layout
+# ------------------------------------------------------------------------------
+
+ECO1_CHECKS := $(ECO1_DIR)/checks
+ECO1_NETLISTS = $(ECO1_NETLIST) $(ECO1_PNR)/$(TOP).v $(ECO1_PNR)/final.def
+
+# Scan shift through every chain, clock trees at three corners, floorplan,
+# four-state outputs of the patched RTL and ECO netlist, and excluded cells.
+.PHONY: eco1-checks
+eco1-checks: $(ECO1_PNR)/final.odb $(ECO1_SRC)/patched
+	@status=0; \
+	$(MAKE) --no-print-directory check-scan CHECKS_DIR=$(ECO1_CHECKS) SCAN_STAGE=$(ECO1_PNR)/final.odb \
+	  SCAN_LAYOUT=$(ECO1_PNR)/$(TOP).v SCAN_CHAINS=$(ECO1_PNR)/scan_chains.txt || status=1; \
+	$(MAKE) --no-print-directory check-clocks CHECKS_DIR=$(ECO1_CHECKS) CLOCKS_STAGE=$(ECO1_PNR)/final.odb || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(ECO1_PNR)/final.def \
+	  CHECK_CHAINS=$(ECO1_PNR)/scan_chains.txt || status=1; \
+	XCHECK_RTL_ROOT=$(ECO1_SRC) $(MAKE) --no-print-directory check-x CHECKS_DIR=$(ECO1_CHECKS) \
+	  XCHECK_NETLIST=$(ECO1_NETLIST) || status=1; \
+	XCHECK_RTL_ROOT=$(ECO1_SRC) $(MAKE) --no-print-directory check-x CHECKS_DIR=$(ECO1_CHECKS)/layout \
+	  XCHECK_NETLIST=$(ECO1_PNR)/$(TOP).v XCHECK_NETLIST_DEFINES=XCHECK_SCAN_STITCHED || status=1; \
+	for file in $(ECO1_NETLISTS); do \
+	  printf '%-40s ' $$file; tclsh scripts/count_excluded.tcl $(KIT_DIR)/excluded_cells.txt $$file 2>/dev/null || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "eco1-checks: FAIL"; exit 1; fi; \
+	echo "eco1-checks: PASS"
+
+# ------------------------------------------------------------------------------
 # Sign-off and continuous integration
 # ------------------------------------------------------------------------------
 

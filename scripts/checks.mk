@@ -69,7 +69,10 @@ check-scan-selftest: $(SCAN_STAGE)
 # ------------------------------------------------------------------------------
 
 # The RTL always, and the synthesized netlist unless XCHECK_NETLIST is empty.
+# In a layout netlist scan_out shows the last flop of each chain, which need
+# not have a reset, so XCHECK_NETLIST_DEFINES = XCHECK_SCAN_STITCHED drops it.
 XCHECK_NETLIST ?= $(SYNTH_NETLIST)
+XCHECK_NETLIST_DEFINES ?=
 XCHECK_DIR     := $(CHECKS_DIR)/xcheck
 
 # $(call xcheck_run,NAME,rtl or NETLIST,DEFINES)
@@ -81,7 +84,7 @@ check-x: $(XCHECK_NETLIST)
 	@$(need_simulator)
 	@status=0; \
 	$(call xcheck_run,rtl,rtl) || status=1; \
-	$(if $(XCHECK_NETLIST),$(call xcheck_run,netlist,$(XCHECK_NETLIST)) || status=1;) \
+	$(if $(XCHECK_NETLIST),$(call xcheck_run,netlist,$(XCHECK_NETLIST),$(XCHECK_NETLIST_DEFINES)) || status=1;) \
 	exit $$status
 
 # The core reset is never applied, so the core outputs must show X.

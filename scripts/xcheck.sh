@@ -17,8 +17,11 @@ case $1 in
     list=$2 design=$3
     shift 3
     mkdir -p "$(dirname "$list")"
+    # XCHECK_RTL_ROOT names a patched copy that holds its own rtl/ folder.
+    root=${XCHECK_RTL_ROOT:-.}
     if [ "$design" = rtl ]; then
-      sources=$(sed -e 's|//.*||' rtl/files.f | grep -v '^ *$') || { echo "xcheck: no rtl/files.f"; exit 1; }
+      sources=$(sed -e 's|//.*||' -e '/^ *$/d' -e "s|^ *|$root/|" "$root/rtl/files.f") \
+        || { echo "xcheck: no $root/rtl/files.f"; exit 1; }
     else
       [ -f "$design" ] || { echo "xcheck: no netlist $design"; exit 1; }
       sources=$design

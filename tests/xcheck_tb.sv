@@ -109,7 +109,9 @@ module xcheck_tb;
       if ($isunknown(m_res_tvalid)) report_unknown("m_res_tvalid", $sformatf("%b", m_res_tvalid));
       if ($isunknown(m_res_tlast))  report_unknown("m_res_tlast",  $sformatf("%b", m_res_tlast));
       if ($isunknown(cfg_ack))      report_unknown("cfg_ack",      $sformatf("%b", cfg_ack));
+`ifndef XCHECK_SCAN_STITCHED
       if ($isunknown(scan_out))     report_unknown("scan_out",     $sformatf("%b", scan_out));
+`endif
     end
   end
 
