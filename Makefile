@@ -263,8 +263,9 @@ eco1-checks: $(ECO1_PNR)/final.odb $(ECO1_SRC)/patched
 
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/fold_resolver.toml
+SIGNOFF_ECO1   := signoff/fold_resolver_eco1.toml
 
-.PHONY: model-check function early signoff ci
+.PHONY: model-check function early eco1-function eco1-early signoff ci
 model-check:
 	@python3 model/test_model.py
 	@python3 tests/gen_cases.py --check
@@ -277,17 +278,33 @@ function: $(STAMPS)/kit.done
 early: place
 	@$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/place.def --out build/signoff/early
 
-# The whole sign-off on the routed layout, then the project's own checks of it.
-signoff: all
-	@$(MAKE) --no-print-directory check-scan SCAN_LAYOUT=$(PNR_DIR)/$(TOP).v SCAN_STAGE=$(PNR_DIR)/final.odb
-	@$(MAKE) --no-print-directory check-clocks check-floorplan CHECK_DEF=$(PNR_DIR)/final.def
-	@$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP)
+eco1-function: $(STAMPS)/kit.done $(ECO1_SRC)/patched
+	@$(SIGNOFF) run $(SIGNOFF_ECO1) --only lock,design,bench,mutants --out build/signoff/eco1_function
+
+eco1-early: $(ECO1_NETLIST)
+	@$(SIGNOFF) run $(SIGNOFF_ECO1) --early $(ECO1_NETLIST) --out build/signoff/eco1_early
+
+# Both levels from their sources: the release layout and its sign-off, then
+# the ECO on it and its sign-off, each with the project's own checks. Every
+# step runs, and the target fails if any of them failed.
+signoff: all eco1-pnr
+	@status=0; \
+	$(MAKE) --no-print-directory check-scan SCAN_LAYOUT=$(PNR_DIR)/$(TOP).v SCAN_STAGE=$(PNR_DIR)/final.odb || status=1; \
+	$(MAKE) --no-print-directory check-clocks check-floorplan CHECK_DEF=$(PNR_DIR)/final.def || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP) || status=1; \
+	$(MAKE) --no-print-directory eco1-checks || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_ECO1) --out build/signoff/$(TOP)_eco1 || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: a level or an own check failed"; exit 1; fi; \
+	echo "signoff: both levels and the own checks passed"
 
 # Continuous integration: the function checks, the flow through placement,
-# equivalence of the placed netlist, the early constraint run and the own checks.
+# equivalence of the placed netlist, the early constraint run and the own
+# checks; for the release 1.1 ECO the patched copy, its function checks, its
+# netlist and proof, and the early run on that netlist.
 CI_STEPS := model-check kit function check-cells-selftest synth eqcheck place eqcheck-scan \
             check-cells check-floorplan check-floorplan-selftest check-scan check-scan-selftest \
-            check-x check-x-selftest early
+            check-x check-x-selftest early \
+            eco1-src eco1-function eco1-synth eco1-eqcheck eco1-early
 ci:
 	@passed=0; for step in $(CI_STEPS); do \
 	  echo "=== ci: $$step"; \

@@ -512,3 +512,69 @@ compares the block's output with it word for word. Its workload run loads and
 resolves a full pair of 256 A and 256 B detections and prints
 ``FIGURE pair_cycles N``, counted from the first input word accepted to the
 trailer accepted.
+
+10. Release 1.1 ECO
+===================
+
+Release 1.1 adds AMBIGUOUS_COUNT and EDGE_COUNT (Fold Resolver Interface,
+section 6) to the signed-off release 1.0 layout as an ECO. The RTL and
+testbench of release 1.0 stay as they are, so that the release database
+still rebuilds. The change is a patch that is applied to a copy of the RTL.
+
+10.1 Logic
+----------
+
+The patched copy is synthesized with the operator choices of the release
+build, which is first built again and must match the release netlist byte
+for byte. The new logic is taken from that netlist. The new registers are
+the ones that only the patched build's register record holds (64 bits), and
+their fan-in cones are copied into the release database up to registers
+that it already has. The cones count 207 cells, and they repeat the result
+output's count condition rather than tap the release nets, since synthesis
+names those nets afresh in every build.
+
+The read path is patched by adding cells only. The release read multiplexer
+gives zero at 0x28 and 0x2C, so each bit of the captured read data gets an
+AND-OR cell in front of its D pin that adds the counter bit at those two
+addresses. The select is the core side's new request on a read at 0x28 or
+0x2C, built from the synchronized request toggle, the answer toggle, the
+held write bit and the held address (7 cells). The netlist of the ECO layout
+is proved against the patched netlist by the sign-off equivalence check.
+
+10.2 Layout
+-----------
+
+Every released cell is locked, and fill is taken out. Each new cell starts
+at the mean place of the cells it connects to and is legalized onto the
+nearest free site. The counters' neighbourhood is full, so the legalizer
+moves some new cells up to 130 um away. The 64 new flip-flops are scan flip
+flops. Each one joins the nearest leaf net of the register file's clock gate
+branch, at most four on a leaf, and takes its reset and scan enable from the
+nearest register file flop. They are cut into eight groups of eight in snake
+order, and each group is put into one core_clk chain behind that chain's
+nearest rising-edge flop, so the core chains stay equal at 738.
+
+The nets on the pins of new cells are routed again incrementally. Repair may
+size new cells and buffer their nets, and released cells are untouchable. The
+release stages then check antennas, add fill and write the GDS.
+
+10.3 Bounds
+-----------
+
+The ECO's own targets stand as goals in its sign-off configuration. No
+released cell moves or is removed. The bounds on added cells and rerouted
+nets are derived below.
+
+==========================  ======  ==================================================
+Item                        Bound   Derivation
+==========================  ======  ==================================================
+Patch cells                 310     64 flip-flops, 207 cone cells, 7 select cells and
+                                    32 AND-OR cells
+Repair cells                155     half the patch, because synthesis leaves the
+                                    buffering of the cone's wide nets to layout
+cells_added                 465     patch and repair cells
+Nets on new cells' pins     405     counted by the patch stage
+nets_rerouted               1,100   twice the nets on new cells and repair nets
+                                    (about 140), since the router moves neighbouring
+                                    wires aside where it adds wires
+==========================  ======  ==================================================

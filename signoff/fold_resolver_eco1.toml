@@ -32,6 +32,15 @@ max    = 0
 figure = "cells_removed"
 max    = 0
 
+# Bounds of the ECO plan (Fold Resolver Specification, section 10.3)
+[[goal]]
+figure = "cells_added"
+max    = 465
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 1100
+
 # ----------------------------------------------------------------------------
 # Corners on the approved cell list
 # ----------------------------------------------------------------------------
