@@ -214,8 +214,11 @@ for {set bit 0} {$bit < 32} {incr bit} {
 # ----------------------------------------------------------------------------
 
 # The register file's gate drives a tree whose leaf nets clock its flops.
-# Each new flop joins the nearest leaf of that tree, with at most a few new
-# loads a leaf, so that no leaf's delay moves far from its neighbours'.
+# The new flops get leaf buffers of their own, one for each group of eight
+# in the same snake groups as the scan chains, each driven from the net that
+# feeds the released leaf buffer nearest the group. A new leaf then sits at
+# the same depth as its neighbours and loads no released leaf, whose slew
+# the distant new flops broke when they were hung on it directly.
 set gate_inst [find_inst u_register_file.u_clock_gate.u_cell]
 set leaves {}
 set stack [list [[$gate_inst findITerm GCLK] getNet]]
@@ -238,8 +241,6 @@ while {[llength $stack]} {
 }
 puts "eco1: register file clock gate drives [llength $leaves] leaf nets"
 
-set per_leaf [env_or ECO_LEAF_LOADS 4]
-set leaf_added {}
 set register_file_flops {}
 foreach inst $released {
   if {[string match u_register_file.* [$inst getName]] && [$inst findITerm RESET_B] ne "NULL"} {
@@ -306,31 +307,73 @@ foreach inst $added {
   $inst setPlacementStatus PLACED
 }
 
+# Snake groups of the new flops, one for each core_clk chain
+proc snake_groups {names count} {
+  set ordered {}
+  foreach name $names {
+    lassign [dict get $::location [dict get $::new_registers $name]] x y
+    lappend ordered [list [expr {int($y / (20.0 * $::dbu))}] $x $name]
+  }
+  set ordered [lsort -integer -index 0 [lsort -real -index 1 $ordered]]
+  set names [lmap item $ordered { lindex $item 2 }]
+  set per_group [expr {int(ceil(double([llength $names]) / $count))}]
+  set groups {}
+  for {set first 0} {$first < [llength $names]} {incr first $per_group} {
+    lappend groups [lrange $names $first [expr {$first + $per_group - 1}]]
+  }
+  return $groups
+}
+set groups [snake_groups [dict keys $new_registers] $core_chains]
+
+# At most three new leaves on one net of the level above, so that no
+# released leaf's insertion moves far.
+set clock_buffer_master [$db findMaster $cts_root_buffer]
+set leaves_per_parent 3
+set parent_loads {}
+set group_index 0
+foreach group $groups {
+  set sum_x 0.0; set sum_y 0.0
+  foreach name $group {
+    lassign [dict get $location [dict get $new_registers $name]] x y
+    set sum_x [expr {$sum_x + $x}]; set sum_y [expr {$sum_y + $y}]
+  }
+  set here [list [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]]
+  set candidates {}
+  foreach leaf $leaves {
+    set parent [[[[net_driver [lindex $leaf 0]] getInst] findITerm A] getNet]
+    if {![dict exists $parent_loads [$parent getName]] || [dict get $parent_loads [$parent getName]] < $leaves_per_parent} {
+      lappend candidates [list [lindex $leaf 0] [lindex $leaf 1]]
+    }
+  }
+  set leaf [nearest $here $candidates]
+  set parent [[[[net_driver $leaf] getInst] findITerm A] getNet]
+  dict incr parent_loads [$parent getName]
+
+  set buffer [new_inst $cts_root_buffer "${name_tag}_clock_leaf_$group_index"]
+  set clock_net [new_net "${name_tag}_clock_leaf_$group_index"]
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm X] connect $clock_net
+  $clock_net setSigType CLOCK
+  foreach name $group {
+    [[dict get $new_registers $name] findITerm CLK] connect $clock_net
+  }
+  lassign $here x y
+  $buffer setLocation [expr {$x - [$clock_buffer_master getWidth] / 2}] [expr {$y - [$clock_buffer_master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  puts "eco1: leaf buffer [$buffer getName] from [$parent getName] for [llength $group] flops"
+  incr group_index
+}
+
 pad_tie_cells
 detailed_placement
 check_placement
 
-# Clock leaf, reset and scan enable by the legal place of each new flop
-set leaf_items [lmap leaf $leaves { list [lindex $leaf 0] [lindex $leaf 1] }]
+# Reset and scan enable by the legal place of each new flop
 foreach {name inst} $new_registers {
   set here [inst_center $inst]
-  set free {}
-  foreach item $leaf_items {
-    set net [lindex $item 0]
-    if {![dict exists $leaf_added [$net getName]] || [dict get $leaf_added [$net getName]] < $per_leaf} {
-      lappend free $item
-    }
-  }
-  set leaf [nearest $here $free]
-  dict incr leaf_added [$leaf getName]
-  [$inst findITerm CLK] connect $leaf
-
   set reference [nearest $here [lmap flop $register_file_flops { list $flop [inst_center $flop] }]]
   [$inst findITerm RESET_B] connect [[$reference findITerm RESET_B] getNet]
   [$inst findITerm SCE] connect [[$reference findITerm SCE] getNet]
-}
-dict for {leaf count} $leaf_added {
-  puts "eco1: $count new flops on leaf net $leaf"
 }
 
 # ----------------------------------------------------------------------------
@@ -355,18 +398,8 @@ dict for {chain members} $chains {
   if {[lindex $members 0 0] eq "core_clk"} { lappend core_chain_ids $chain }
 }
 set group_count [llength $core_chain_ids]
-
-set ordered {}
-foreach {name inst} $new_registers {
-  lassign [inst_center $inst] x y
-  lappend ordered [list [expr {int($y / (20.0 * $dbu))}] $x $name]
-}
-set ordered [lsort -integer -index 0 [lsort -real -index 1 $ordered]]
-set names [lmap item $ordered { lindex $item 2 }]
-set per_group [expr {int(ceil(double([llength $names]) / $group_count))}]
-set groups {}
-for {set first 0} {$first < [llength $names]} {incr first $per_group} {
-  lappend groups [lrange $names $first [expr {$first + $per_group - 1}]]
+if {[llength $groups] != $group_count} {
+  error "eco1: [llength $groups] flop groups for $group_count core_clk chains"
 }
 
 proc group_center {group} {
@@ -499,10 +532,28 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
   }
 }
+set new_nets {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { dict set new_nets [[$iterm getNet] getName] 1 }
+  }
+}
+set released_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && ![dict exists $new_nets [$net getName]]} {
+    lappend released_nets [$net getName]
+  }
+}
 set_dont_touch [get_cells $untouchable]
+set_dont_touch [get_nets $released_nets]
 
+# The new cells spread around a full neighbourhood, so their routed wires
+# run longer than the global routes say. Slew is repaired with twice the
+# release margin, after a first run left two D pins 57 ps over 1 ns. Released
+# nets are untouchable too, so the wider margin reaches new nets alone.
+set eco_slew_margin [expr {2 * $slew_margin}]
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again
 hook estimates hold
 estimate_parasitics -global_routing
@@ -515,6 +566,7 @@ foreach inst [$block getInsts] {
 }
 global_route -end_incremental
 unset_dont_touch [get_cells $untouchable]
+unset_dont_touch [get_nets $released_nets]
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
