@@ -122,26 +122,39 @@ $(PNR_DIR)/final.odb: $(PNR_STAMPS)/finish.sum
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-VIEW_MODES := func shift
-VIEW_SDCS  := $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/fold_resolver_$(mode).sdc)
-VIEW_LIBS  := $(foreach pair,$(VIEW_CORNERS),$(VIEW_DIR)/fold_resolver_$(word 2,$(subst :, ,$(pair))).lib)
-VIEW_LEF   := $(VIEW_DIR)/fold_resolver.lef
+VIEW_MODES  := func shift
+VIEW_SDCS   := $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/fold_resolver_$(mode).sdc)
+VIEW_NAMES  := $(foreach mode,$(VIEW_MODES),$(foreach pair,$(VIEW_CORNERS),fold_resolver_$(mode)_$(word 2,$(subst :, ,$(pair)))))
+VIEW_LIBS   := $(foreach name,$(VIEW_NAMES),$(VIEW_DIR)/$(name).lib)
+VIEW_CLOCKS := $(foreach name,$(VIEW_NAMES),$(VIEW_DIR)/$(name)_clocks.rpt)
+VIEW_LEF    := $(VIEW_DIR)/fold_resolver.lef
+
+view_corner = $(word 1,$(subst :, ,$(filter %:$(1),$(VIEW_CORNERS))))
 
 $(VIEW_DIR)/fold_resolver_%.sdc: $(PNR_STAMPS)/view.sum
 	$(call run_stage,views,$@,FLOW_VIEW_JOB=sdc FLOW_VIEW_MODE=$*,view_sdc_$*)
 
-# The timing views take the functional SDC without set_driving_cell, which
+# The timing views take the SDC of their mode without set_driving_cell, which
 # names the slow library and would be counted into every arc.
-$(VIEW_DIR)/timing_view.sdc: $(VIEW_DIR)/fold_resolver_func.sdc
+$(VIEW_DIR)/timing_view_%.sdc: $(VIEW_DIR)/fold_resolver_%.sdc
 	@grep -v '^set_driving_cell' $< > $@
 
-$(VIEW_DIR)/fold_resolver_%.lib: $(PNR_STAMPS)/view.sum $(VIEW_DIR)/timing_view.sdc
-	$(call run_stage,views,$@,FLOW_VIEW_JOB=lib FLOW_VIEW_CORNER=$(word 1,$(subst :, ,$(filter %:$*,$(VIEW_CORNERS)))),view_$*)
+define view_lib_rule
+$(VIEW_DIR)/fold_resolver_$(1)_%.lib: $(PNR_STAMPS)/view.sum $(VIEW_DIR)/timing_view_$(1).sdc
+	$$(call run_stage,views,$$@,FLOW_VIEW_JOB=lib FLOW_VIEW_MODE=$(1) FLOW_VIEW_CORNER=$$(call view_corner,$$*),view_$(1)_$$*)
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_lib_rule,$(mode))))
 
 $(VIEW_LEF): $(PNR_STAMPS)/view.sum
 	$(call run_stage,views,$@,FLOW_VIEW_JOB=lef,view_lef)
 
-.PHONY: $(PNR_STAGES) antenna_check eco finish views image pnr
+# Views of a layout that is already there, for one built outside these rules.
+# The layout file is taken as it is and no stage behind it is remade.
+views-only:
+	@test -f $(PNR_DIR)/final.odb || { echo "views: no layout $(PNR_DIR)/final.odb"; exit 1; }
+	@$(MAKE) --no-print-directory -o $(PNR_DIR)/final.odb views
+
+.PHONY: $(PNR_STAGES) antenna_check eco finish views views-only image pnr
 $(foreach stage,$(PNR_STAGES),$(eval $(stage): $(PNR_DIR)/$(stage).odb))
 antenna_check: $(PNR_DIR)/antenna_nets.txt
 eco: $(PNR_DIR)/eco.odb

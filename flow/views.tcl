@@ -106,27 +106,28 @@ if {$view_job eq "sdc"} {
 # view's SDC has no set_driving_cell, which names the slow library and would
 # be counted into every arc.
 if {$view_job eq "lib"} {
+  set mode [env_or FLOW_VIEW_MODE func]
   keep_corner [env_or FLOW_VIEW_CORNER slow]
   lassign $corners corner lib_corner rc
+  set view_name ${design_name}_${mode}_$lib_corner
 
   set_thread_count $thread_count
   read_kit
   read_db $out_dir/final.odb
   read_parasitics
-  read_sdc $view_dir/timing_view.sdc
+  read_sdc $view_dir/timing_view_$mode.sdc
 
-  write_timing_model -scene $corner -library_name ${design_name}_$lib_corner \
-    $view_dir/${design_name}_$lib_corner.lib
+  write_timing_model -scene $corner -library_name $view_name $view_dir/$view_name.lib
 
   # Insertion delay of the same session
   source /opt/signoff/sdc.tcl
   set ::clock_tree_built 1
-  set report [open $view_dir/${design_name}_${lib_corner}_clocks.rpt w]
+  set report [open $view_dir/${view_name}_clocks.rpt w]
   foreach clock {core_clk reg_clk} {
     puts $report [format "mean_arrival %-8s %-14s %.3f" $clock $lib_corner [mean_clock_arrival $clock]]
   }
   close $report
-  report_clock_latency -digits 3 >> $view_dir/${design_name}_${lib_corner}_clocks.rpt
+  report_clock_latency -digits 3 >> $view_dir/${view_name}_clocks.rpt
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   exit 0
