@@ -195,26 +195,47 @@ ci:
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-HANDOFF_DIR    := build/handoff
-HANDOFF_CHECKS := build/handoff_checks
-HANDOFF_MODES  := func shift
+HANDOFF_DIR     ?= build/handoff
+HANDOFF_CHECKS  ?= $(HANDOFF_DIR)_checks
+HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := slow fast
 
-.PHONY: handoff check-handoff check-handoff-selftest
-handoff: pnr
+# The view check compares each interface's worst slack with the block as one
+# cell against the netlist's. The largest difference seen was 0.050 ns (run
+# 10), and the bound is twice that.
+VIEW_TOLERANCE  ?= 0.1
+
+define collect_handoff
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	@cp $(PNR_DIR)/$(TOP).gds $(PNR_DIR)/$(TOP).v $(PNR_DIR)/$(TOP)_pg.v $(PNR_DIR)/$(TOP)_*.spef $(HANDOFF_DIR)/
-	@cp $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_DIR)/$(TOP)_*_clocks.rpt $(HANDOFF_DIR)/
+	@cp $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_CLOCKS) $(VIEW_SDCS) $(HANDOFF_DIR)/
 	@cp scripts/approved_cells.tcl $(HANDOFF_DIR)/
 	@$(MAKE) --no-print-directory check-handoff
 	@ls $(HANDOFF_DIR)
+endef
+
+.PHONY: handoff handoff-only check-handoff check-handoff-selftest
+handoff: pnr
+	$(collect_handoff)
+
+# The hand-off of a layout folder that these rules did not build, such as an
+# ECO layout, whose stages are taken as they are.
+handoff-only: views-only
+	$(collect_handoff)
 
 # The port check runs in OpenROAD's timer, as sign-off does. The layout tool's
 # timer takes a reference pin's early arrival for setup and reads up to 0.4 ns
 # less on outputs at ss.
-# $(call port_check,HANDOFF,SDC,MODE,CORNER,LOG)
-port_check = $(FLOW_ENV) CHECK_HANDOFF=$(1) CHECK_SDC=$(2) CHECK_MODE=$(3) CHECK_CORNER=$(4) \
+# $(call port_check,HANDOFF,SDC,MODE,CORNER,LOG,TABLE)
+port_check = $(FLOW_ENV) CHECK_HANDOFF=$(1) CHECK_SDC=$(2) CHECK_MODE=$(3) CHECK_CORNER=$(4) CHECK_TABLE=$(6) \
 	$(OPENROAD) -no_init -exit scripts/check_port_timing.tcl > $(5) 2>&1
+
+# $(call view_check,HANDOFF,MODE,CORNER,NETLIST_TABLE,LOG,VIEW)
+view_check = $(FLOW_ENV) CHECK_HANDOFF=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_NETLIST=$(4) \
+	CHECK_VIEW=$(6) CHECK_WORK=$(HANDOFF_CHECKS) CHECK_TOLERANCE=$(VIEW_TOLERANCE) \
+	$(OPENROAD) -no_init -exit scripts/check_view_timing.tcl > $(5) 2>&1
+
+view_file = $(HANDOFF_DIR)/$(TOP)_$(1)_$(word 2,$(subst :, ,$(filter $(2):%,$(VIEW_CORNERS)))).lib
 
 check-handoff:
 	@mkdir -p $(HANDOFF_CHECKS)
@@ -224,7 +245,11 @@ check-handoff:
 	grep -E '^(PASS|FAIL)|passed' $(HANDOFF_CHECKS)/abstract.log; \
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  log=$(HANDOFF_CHECKS)/ports_$${mode}_$${corner}.log; \
-	  $(call port_check,$(HANDOFF_DIR),$(HANDOFF_DIR)/$(TOP)_$$mode.sdc,$$mode,$$corner,$$log) || status=1; \
+	  table=$(HANDOFF_CHECKS)/ports_$${mode}_$${corner}.txt; \
+	  $(call port_check,$(HANDOFF_DIR),$(HANDOFF_DIR)/$(TOP)_$$mode.sdc,$$mode,$$corner,$$log,$$table) || status=1; \
+	  grep -E '^(PASS|FAIL)|passed' $$log || { tail -n 5 $$log; status=1; }; \
+	  log=$(HANDOFF_CHECKS)/view_$${mode}_$${corner}.log; \
+	  $(call view_check,$(HANDOFF_DIR),$$mode,$$corner,$$table,$$log,) || status=1; \
 	  grep -E '^(PASS|FAIL)|passed' $$log || { tail -n 5 $$log; status=1; }; \
 	done; done; \
 	if [ $$status -ne 0 ]; then echo "check-handoff: FAIL, logs in $(HANDOFF_CHECKS)"; exit 1; fi; \
@@ -232,7 +257,8 @@ check-handoff:
 
 # Each bad input must fail: the abstract before the keep-out is cut, the
 # functional SDC with its reference pins taken out (budgets from the clock
-# source), and an abstract that does not exist.
+# source), an abstract that does not exist, the slow shift view without its
+# scan arcs and the fast shift view in place of the slow one.
 check-handoff-selftest: handoff
 	@mkdir -p $(HANDOFF_CHECKS)/selftest
 	@if $(FLOW_ENV) CHECK_LEF=$(VIEW_DIR)/$(TOP)_bloated.lef $(PNR) -no_init -exit scripts/check_abstract.tcl \
@@ -250,4 +276,16 @@ check-handoff-selftest: handoff
 	    > $(HANDOFF_CHECKS)/selftest/missing.log 2>&1; then \
 	  echo "check-handoff-selftest: FAIL (a missing abstract passed)"; exit 1; fi
 	@echo "check-handoff-selftest: missing abstract refused"
+	@awk '/^    pin\("scan_(in|out)\[/ { scan = 1 } /^    (pin|bus)\(/ && !/"scan_/ { scan = 0 } \
+	  scan && /^      timing\(\)/ { skip = 1; cut++ } !skip { print } skip && /^      }$$/ { skip = 0 } \
+	  END { if (cut == 0) exit 1 }' $(call view_file,shift,slow) > $(HANDOFF_CHECKS)/selftest/no_scan_arcs.lib
+	@if $(call view_check,$(HANDOFF_DIR),shift,slow,$(HANDOFF_CHECKS)/ports_shift_slow.txt,$(HANDOFF_CHECKS)/selftest/no_scan_arcs.log,$(HANDOFF_CHECKS)/selftest/no_scan_arcs.lib); then \
+	  echo "check-handoff-selftest: FAIL (a shift view without scan arcs passed)"; exit 1; fi
+	@grep -E '^FAIL .*scan' $(HANDOFF_CHECKS)/selftest/no_scan_arcs.log \
+	  || { echo "check-handoff-selftest: FAIL (the view without scan arcs failed for another reason)"; exit 1; }
+	@echo "check-handoff-selftest: shift view without scan arcs caught"
+	@if $(call view_check,$(HANDOFF_DIR),shift,slow,$(HANDOFF_CHECKS)/ports_shift_slow.txt,$(HANDOFF_CHECKS)/selftest/fast_as_slow.log,$(call view_file,shift,fast)); then \
+	  echo "check-handoff-selftest: FAIL (the fast view passed at the slow corner)"; exit 1; fi
+	@grep -E '^FAIL .*difference' $(HANDOFF_CHECKS)/selftest/fast_as_slow.log | head -n 4
+	@echo "check-handoff-selftest: fast view at the slow corner caught"
 	@echo "check-handoff-selftest: PASS"
