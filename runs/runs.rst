@@ -16,7 +16,8 @@ routing overflow in tracks before repair on global routes, DRC is the count
 of the kit's deck, marked (r) where only the router's own count exists, and
 area is the standard-cell area from sign-off. Run 1 used the layout scripts
 before their first commit, and run 6 is run 4's layout rebuilt at commit
-7f63f07, with sign-off's slack group only.
+7f63f07, with sign-off's slack group only. Run 10 is run 8's layout with new
+hand-off views and sign-off's timing group only.
 
 =====  =======  ==============  ========  ======  ======  ========  =====  ==========  ======================================
 Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area (um2)  Record
@@ -30,6 +31,7 @@ Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area 
 7      25f4dfd  rtl, mutants    n/a       n/a     n/a     n/a       n/a    n/a         `007_equivalence_mutants.rst`_
 8      1a67dca  sign-off        +1.435    0       +0.126  30        0      477,103     `008_closure_signoff.rst`_
 9      a01d541  release PASS    +1.435    0       +0.126  30        0      477,103     `009_release.rst`_
+10     2b8e3b5  hand-off views  +1.435    0       +0.126  n/a       n/a    n/a         `010_shift_views.rst`_
 =====  =======  ==============  ========  ======  ======  ========  =====  ==========  ======================================
 
 .. _001_first_layout.rst: 001_first_layout.rst
@@ -41,3 +43,4 @@ Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area 
 .. _007_equivalence_mutants.rst: 007_equivalence_mutants.rst
 .. _008_closure_signoff.rst: 008_closure_signoff.rst
 .. _009_release.rst: 009_release.rst
+.. _010_shift_views.rst: 010_shift_views.rst
