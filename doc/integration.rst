@@ -19,39 +19,54 @@ Interface (sections 2 to 7).
 The figures in these notes come from the layout of run 8, the whole sign-off
 of commit 1a67dca, which carries the clock plan and the first bit of the
 result words. The hand-off views and their port check were taken on that
-layout (run 8, hand-off check). The release run 9 builds the same
-layout from a clean checkout.
+layout (run 8, hand-off check), and the shift-mode views and the view check
+on the same layout in run 10. The release run 9 builds the same layout from a
+clean checkout.
 
 2. Hand-off views
 =================
 
 ``make handoff`` builds every view from a clean checkout and places it in
-``build/handoff/``. It then reads the abstract back and times the hand-off
-netlist, SPEF and SDC (section 6). The views and their generators are listed
-below.
+``build/handoff/``. It then reads the abstract back, times the hand-off
+netlist, SPEF and SDC (section 6) and compares each timing view with that
+netlist. ``make handoff-only PNR_DIR=DIR HANDOFF_DIR=DIR`` does the same for a
+layout folder that holds its own ``final.odb``, SPEF, netlists and GDS, such
+as an ECO layout, without rebuilding its stages. The views and their
+generators are listed below.
 
-===================================  =======================================  ======================================
-File                                 Content                                  Generator
-===================================  =======================================  ======================================
-``fold_resolver.gds``                layout, pins on datatypes 16 and 20      ``flow/finish.tcl``
-``fold_resolver.lef``                abstract, keep-out free of obstructions  ``flow/views.tcl``
-``fold_resolver.v``                  routed netlist without supply pins       ``flow/finish.tcl``
-``fold_resolver_pg.v``               routed netlist with VPWR and VGND        ``flow/finish.tcl``
-``fold_resolver_CORNER.spef``        parasitics, one file a corner            ``flow/finish.tcl``
-``fold_resolver_CORNER.lib``         timing view, one file a corner           ``flow/views.tcl``
-``fold_resolver_CORNER_clocks.rpt``  insertion delay of the view's session    ``flow/views.tcl``
-``fold_resolver_func.sdc``           constraints of the functional mode       ``flow/views.tcl``
-``fold_resolver_shift.sdc``          constraints of the scan shift mode       ``flow/views.tcl``
-``approved_cells.tcl``               approved cell list applied to the kit    copy of ``scripts/approved_cells.tcl``
-===================================  =======================================  ======================================
+===========================================  =======================================  ======================================
+File                                         Content                                  Generator
+===========================================  =======================================  ======================================
+``fold_resolver.gds``                        layout, pins on datatypes 16 and 20      ``flow/finish.tcl``
+``fold_resolver.lef``                        abstract, keep-out free of obstructions  ``flow/views.tcl``
+``fold_resolver.v``                          routed netlist without supply pins       ``flow/finish.tcl``
+``fold_resolver_pg.v``                       routed netlist with VPWR and VGND        ``flow/finish.tcl``
+``fold_resolver_CORNER.spef``                parasitics, one file a corner            ``flow/finish.tcl``
+``fold_resolver_MODE_CORNER.lib``            timing view, one file a mode and corner  ``flow/views.tcl``
+``fold_resolver_MODE_CORNER_clocks.rpt``     insertion delay of the view's session    ``flow/views.tcl``
+``fold_resolver_func.sdc``                   constraints of the functional mode       ``flow/views.tcl``
+``fold_resolver_shift.sdc``                  constraints of the scan shift mode       ``flow/views.tcl``
+``approved_cells.tcl``                       approved cell list applied to the kit    copy of ``scripts/approved_cells.tcl``
+===========================================  =======================================  ======================================
 
-CORNER is ss_100C_1v60 (slow, maximum RC), tt_025C_1v80 (typical, nominal
-RC) or ff_n40C_1v95 (fast, minimum RC). Each timing view is written in a
-session with that corner alone, because with several corners loaded the fast
-view would take the slow clock-to-output delays and hide hold misses. The
-views are written from the functional SDC without its set_driving_cell line,
-so they take an ideal edge at every input and the SoC's own drivers are timed
-through the tables. The SDC files need no file beyond themselves.
+MODE is func or shift. CORNER is ss_100C_1v60 (slow, maximum RC),
+tt_025C_1v80 (typical, nominal RC) or ff_n40C_1v95 (fast, minimum RC). Each
+timing view is written in a session with that corner alone, because with
+several corners loaded the fast view would take the slow clock-to-output
+delays and hide hold misses. The views are written from the SDC of their mode
+without its set_driving_cell line, so they take an ideal edge at every input
+and the SoC's own drivers are timed through the tables. The SDC files need no
+file beyond themselves.
+
+Both modes give every ``scan_in`` pin a setup and a hold arc and every
+``scan_out`` pin a clock-to-output arc, on the clock of its chain (section 8).
+The shift views differ in the arcs of ``core_rst_n`` and ``reg_rst_n``, which
+reach every flip-flop directly while ``test_mode`` is 1, so the scan chains
+are timed at the SoC with the shift views and the shift SDC. ``test_mode``
+and ``scan_en`` are held constant in both modes and have no arcs. The delay
+arcs of a view (clock to output, clock tree paths) carry no derate, while its
+setup and hold arcs do, so the SoC applies its cell derates to the block as to
+any cell.
 
 3. Outline, keep-out and pins
 =============================
@@ -204,6 +219,15 @@ within 0.058 ns at ss and 0.028 ns at ff, and both timers find the same worst
 port and register except on the result outputs at ff. The shift mode gives
 the same ``cfg`` figures and 29.7 ns or more of setup on the stream ports.
 
+In the shift mode the scan ports have 15.860 ns or more of setup
+(``scan_out[8]`` at ss) and 0.158 ns or more of hold (``scan_in[8]`` at ff),
+and every shift figure agrees with sign-off within 0.058 ns (run 10). With the
+block as one cell, each timing view gives the worst slack of every interface
+within 0.050 ns of the netlist at ss and 0.010 ns at ff, in both modes
+(run 10). That comparison counts each budget from the clock at the block's
+pin plus the mean insertion of the view's clocks report, corrected for the
+slew at that pin with the view's clock tree paths.
+
 7. Resets
 =========
 
@@ -259,10 +283,10 @@ estimates.
 10. Open items
 ==============
 
-The timing views cover the functional mode, in which ``test_mode`` and
-``scan_en`` are held at 0, so they give the scan pins no arcs. Shift timing at
-the SoC needs the netlist, SPEF and shift SDC of the block. The views leave out
-the block's crossing bounds between its own two clocks, which lie inside it.
+The views leave out the block's crossing bounds between its own two clocks,
+which lie inside it. The reset ports are bounded by set_max_delay with
+-ignore_clock_latency, which a timing view can't hold, and their arcs were
+not compared with the netlist (run 10).
 
 Run 8 passed every sign-off check except ``record``, which compares the main
 figures with the last recorded run. The figures of run 8 have been recorded

@@ -53,7 +53,8 @@ gave `SIGNOFF PASS` in both modes with 30 checks passed, and the project's
 own checks passed on the same layout. `make handoff` then built and checked
 the hand-off views, and `signoff run signoff/fold_resolver.toml --release`
 gave `SIGNOFF PASS` with nothing open. The block is signed off at its
-targets. Commits after a01d541 change documents and records only.
+targets. Commits after a01d541 leave the layout as it is, and those of run 10
+add timing views of the shift mode.
 
 ## Closed and open
 
@@ -69,6 +70,9 @@ Closed since the first sign-off (run 4):
 - The hand-off SDC carries the sign-off port reference, the abstract leaves
   the keep-out free on every layer, and the timing views are written one
   corner a session (runs 6 and 8, Fold Resolver Integration Notes).
+- The timing views cover the shift mode as well as the functional one, and
+  each agrees with the routed netlist within 0.050 ns with the block as one
+  cell (run 10).
 
 Open:
 
@@ -85,8 +89,7 @@ Open:
 - The plan's rule that every adder of 16 bits or more is a prefix adder
   holds only where timing asks for it, because synthesis sizes each carry
   network to its path's slack (Fold Resolver Specification, section 7).
-- The timing views cover the functional mode only, and the cell count is
-  42,125 against the estimate of 38,000.
+- The cell count is 42,125 against the estimate of 38,000.
 
 ## Documents
 
@@ -114,7 +117,8 @@ counts as signed off.
 | `make ci` | the test command: function sign-off group with mutants, flow through placement, equivalence of the placed netlist, the project's own checks and the early constraint run |
 | `make signoff` | everything above, then the whole sign-off and the project's checks on the routed layout |
 | `make prove-mutants` | the formal proofs of the surviving mutants, outside CI |
-| `make handoff` | GDS, abstract, Liberty and SPEF per corner, netlists, SDC per mode and the approved-list script in `build/handoff/`, then the checks of the abstract and the port slack |
+| `make handoff` | GDS, abstract, Liberty per mode and corner, SPEF per corner, netlists, SDC per mode and the approved-list script in `build/handoff/`, then the checks of the abstract, the port slack and the timing views |
+| `make handoff-only PNR_DIR=DIR HANDOFF_DIR=DIR` | the same for a layout folder built elsewhere, such as an ECO layout, without rebuilding its stages |
 
 `build/` holds every result and is never committed. Stages rerun when the
 content of their inputs changes.
