@@ -109,8 +109,11 @@ global_route -start_incremental
 # New registers and their cones
 # ----------------------------------------------------------------------------
 
-# Register names follow the patched netlist. Cone cells and nets take the
-# tag as a prefix, because synthesis numbers them afresh in every build.
+# Register names follow the patched netlist. Cone cells and nets take a
+# prefix of their own, because synthesis numbers them afresh in every build,
+# and a cell and a net of one name stop netlist readers.
+set name_tag_cell ${name_tag}_cell
+set name_tag_net  ${name_tag}_net
 proc register_net {name} {
   regsub {\$_[A-Z0-9_]+$} $name {} base
   return [new_net $base]
@@ -128,7 +131,7 @@ foreach entry $eco_registers {
 proc source_net {source} {
   switch -- [lindex $source 0] {
     cone {
-      return [new_net "$::name_tag[lindex $source 1]"]
+      return [new_net "$::name_tag_net[lindex $source 1]"]
     }
     port {
       set bterm [$::block findBTerm [lindex $source 1]]
@@ -148,7 +151,7 @@ proc source_net {source} {
 
 foreach entry $eco_cells {
   lassign $entry name master pins
-  set inst [new_inst $master "$name_tag$name"]
+  set inst [new_inst $master "$name_tag_cell$name"]
   foreach {pin source} $pins {
     [$inst findITerm $pin] connect [source_net $source]
   }
@@ -350,7 +353,7 @@ foreach group $groups {
   dict incr parent_loads [$parent getName]
 
   set buffer [new_inst $cts_root_buffer "${name_tag}_clock_leaf_$group_index"]
-  set clock_net [new_net "${name_tag}_clock_leaf_$group_index"]
+  set clock_net [new_net "${name_tag}_clock_leaf_net_$group_index"]
   [$buffer findITerm A] connect $parent
   [$buffer findITerm X] connect $clock_net
   $clock_net setSigType CLOCK
@@ -368,12 +371,42 @@ pad_tie_cells
 detailed_placement
 check_placement
 
-# Reset and scan enable by the legal place of each new flop
-foreach {name inst} $new_registers {
-  set here [inst_center $inst]
+# Reset and scan enable come from the nets of the nearest register file
+# flop, through one buffer for each group, so that no released driver gains
+# more than one load for eight flops.
+set buffer_master [$db findMaster $scan_buffer]
+set group_index 0
+foreach group $groups {
+  set sum_x 0.0; set sum_y 0.0
+  foreach name $group {
+    lassign [inst_center [dict get $new_registers $name]] x y
+    set sum_x [expr {$sum_x + $x}]; set sum_y [expr {$sum_y + $y}]
+  }
+  set here [list [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]]
   set reference [nearest $here [lmap flop $register_file_flops { list $flop [inst_center $flop] }]]
-  [$inst findITerm RESET_B] connect [[$reference findITerm RESET_B] getNet]
-  [$inst findITerm SCE] connect [[$reference findITerm SCE] getNet]
+  foreach pin {RESET_B SCE} kind {reset scan_enable} {
+    set buffer [new_inst $scan_buffer "${name_tag}_${kind}_$group_index"]
+    set net [new_net "${name_tag}_${kind}_net_$group_index"]
+    [$buffer findITerm A] connect [[$reference findITerm $pin] getNet]
+    [$buffer findITerm X] connect $net
+    foreach name $group {
+      [[dict get $new_registers $name] findITerm $pin] connect $net
+    }
+    lassign $here x y
+    $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] [expr {$y - [$buffer_master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+  }
+  incr group_index
+}
+foreach inst $released {
+  if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+}
+foreach {name inst} $new_registers {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach {name inst} $new_registers {
+  $inst setPlacementStatus PLACED
 }
 
 # ----------------------------------------------------------------------------
@@ -540,8 +573,9 @@ foreach inst $added {
 }
 set released_nets {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && ![dict exists $new_nets [$net getName]]} {
-    lappend released_nets [$net getName]
+  set name [$net getName]
+  if {[$net getSigType] ni {POWER GROUND} && ![dict exists $new_nets $name] && ![dict exists $touched $name]} {
+    lappend released_nets $name
   }
 }
 set_dont_touch [get_cells $untouchable]
@@ -550,7 +584,8 @@ set_dont_touch [get_nets $released_nets]
 # The new cells spread around a full neighbourhood, so their routed wires
 # run longer than the global routes say. Slew is repaired with twice the
 # release margin, after a first run left two D pins 57 ps over 1 ns. Released
-# nets are untouchable too, so the wider margin reaches new nets alone.
+# nets are untouchable too, but for those that reach new cells, which are
+# rerouted anyway, so the wider margin reaches those nets alone.
 set eco_slew_margin [expr {2 * $slew_margin}]
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
