@@ -228,7 +228,12 @@ eco1-src: $(ECO1_SRC)/patched
 eco1-synth: $(ECO1_NETLIST)
 eco1-eqcheck: $(STAMPS)/eco1_eqcheck.done
 
+# A recursive call that names the ECO folder as PNR_DIR, such as its views,
+# takes the release stage rules for that folder and leaves these out.
+ECO1_PNR := $(ECO1_DIR)/pnr
+ifneq ($(abspath $(PNR_DIR)),$(abspath $(ECO1_PNR)))
 include flow/eco1.mk
+endif
 
 # ------------------------------------------------------------------------------
 # Release 1.1 ECO: own checks of the layout
@@ -335,9 +340,18 @@ define collect_handoff
 	@ls $(HANDOFF_DIR)
 endef
 
-.PHONY: handoff handoff-only check-handoff check-handoff-selftest
-handoff: pnr
-	$(collect_handoff)
+.PHONY: handoff handoff-1.0 handoff-selftest handoff-only check-handoff check-handoff-selftest
+
+# The block as released in 1.1 is the ECO layout. The release 1.0 views can
+# still be built from the release layout, in a folder of their own.
+handoff: eco1-pnr
+	@$(MAKE) --no-print-directory handoff-only PNR_DIR=$(ECO1_PNR) HANDOFF_DIR=build/handoff
+
+handoff-1.0: pnr
+	@$(MAKE) --no-print-directory handoff-only HANDOFF_DIR=build/handoff_1.0
+
+handoff-selftest: handoff
+	@$(MAKE) --no-print-directory check-handoff-selftest PNR_DIR=$(ECO1_PNR) HANDOFF_DIR=build/handoff
 
 # The hand-off of a layout folder that these rules did not build, such as an
 # ECO layout, whose stages are taken as they are.
@@ -380,7 +394,7 @@ check-handoff:
 # functional SDC with its reference pins taken out (budgets from the clock
 # source), an abstract that does not exist, the slow shift view without its
 # scan arcs and the fast shift view in place of the slow one.
-check-handoff-selftest: handoff
+check-handoff-selftest:
 	@mkdir -p $(HANDOFF_CHECKS)/selftest
 	@if $(FLOW_ENV) CHECK_LEF=$(VIEW_DIR)/$(TOP)_bloated.lef $(PNR) -no_init -exit scripts/check_abstract.tcl \
 	    > $(HANDOFF_CHECKS)/selftest/bloated.log 2>&1; then \

@@ -547,16 +547,28 @@ is proved against the patched netlist by the sign-off equivalence check.
 Every released cell is locked, and fill is taken out. Each new cell starts
 at the mean place of the cells it connects to and is legalized onto the
 nearest free site. The counters' neighbourhood is full, so the legalizer
-moves some new cells up to 130 um away. The 64 new flip-flops are scan flip
-flops. Each one joins the nearest leaf net of the register file's clock gate
-branch, at most four on a leaf, and takes its reset and scan enable from the
-nearest register file flop. They are cut into eight groups of eight in snake
-order, and each group is put into one core_clk chain behind that chain's
-nearest rising-edge flop, so the core chains stay equal at 738.
+spreads the new cells up to 130 um from their start.
+
+The 64 new flip-flops are scan flip-flops on the register file's clock gate
+branch. They are clustered by their legal places into ten groups, and each
+group gets a clkbuf_8 leaf driven from the net one level above the nearest
+released leaf buffer, with at most three new leaves on such a net. A new
+leaf then sits at the depth of its neighbours, and no released leaf gains a
+load. Reset and scan enable come from the nets of the nearest register file
+flop, through one buf_2 for each group of eight, so that no released driver
+gains more than one load.
+
+The new flops are cut into eight groups of eight in snake order, and each
+group is put into one core_clk chain behind that chain's nearest rising-edge
+flop that is not a synchronizer first stage, so the core chains stay equal
+at 738.
 
 The nets on the pins of new cells are routed again incrementally. Repair may
-size new cells and buffer their nets, and released cells are untouchable. The
-release stages then check antennas, add fill and write the GDS.
+size new cells and buffer new nets and the released nets that reach new
+cells, with twice the release slew margin, since those wires run longer
+after routing than their global routes. Every other released cell and net
+is untouchable. The release stages then check antennas, add fill and write
+the GDS.
 
 10.3 Bounds
 -----------
@@ -568,13 +580,13 @@ nets are derived below.
 ==========================  ======  ==================================================
 Item                        Bound   Derivation
 ==========================  ======  ==================================================
-Patch cells                 310     64 flip-flops, 207 cone cells, 7 select cells and
-                                    32 AND-OR cells
-Repair cells                155     half the patch, because synthesis leaves the
-                                    buffering of the cone's wide nets to layout
-cells_added                 465     patch and repair cells
-Nets on new cells' pins     405     counted by the patch stage
-nets_rerouted               1,100   twice the nets on new cells and repair nets
-                                    (about 140), since the router moves neighbouring
+Patch cells                 336     64 flip-flops, 207 cone cells, 7 select cells,
+                                    32 AND-OR cells, 10 clock leaf buffers and 16
+                                    reset and scan enable buffers
+Nets on new cells' pins     412     counted by the patch stage
+Repair cells                412     one buffer at most for each of those nets
+cells_added                 750     patch and repair cells, rounded up
+nets_rerouted               1,650   twice the nets on new cells and on repair
+                                    buffers, since the router moves neighbouring
                                     wires aside where it adds wires
 ==========================  ======  ==================================================

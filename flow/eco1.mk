@@ -5,19 +5,19 @@
 # The ECO reads the release database as the stages of flow.mk build it and
 # writes only under ECO1_PNR, so the release layout stays as it is. The
 # antenna, fill and GDS stages are the release ones, run on this folder.
-ECO1_PNR    := build/eco1/pnr
+ECO1_START  := build/pnr
 ECO1_LOGS   := $(ECO1_PNR)/logs
 ECO1_STAMPS := $(ECO1_PNR)/stamps
 
 ECO1_ENV := FLOW_NETLIST=$(ECO1_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_KIT=$(FLOW_KIT) \
             FLOW_OUT=$(ECO1_PNR) FLOW_THREADS=$(FLOW_THREADS) FLOW_HOOKS=$(PNR_HOOKS)
 
-release_spefs = $(wildcard $(PNR_DIR)/fold_resolver_*.spef)
+release_spefs = $(wildcard $(ECO1_START)/fold_resolver_*.spef)
 
 eco1_cone_inputs    = $(flow_common) flow/eco1_cone.tcl $(ECO1_NETLIST) \
                       $(SYNTH_DIR)/registers.tsv $(ECO1_SYNTH)/registers.tsv $(kit_files)
 eco1_patch_inputs   = $(flow_common) flow/eco1_patch.tcl $(ECO1_PNR)/eco1_cone.tcl \
-                      $(PNR_DIR)/final.odb $(PNR_DIR)/scan_chains.txt $(release_spefs) $(sdc_files)
+                      $(ECO1_START)/final.odb $(ECO1_START)/scan_chains.txt $(release_spefs) $(sdc_files)
 eco1_antenna_inputs = $(flow_common) flow/antenna_check.tcl $(ECO1_PNR)/route.def
 eco1_eco_inputs     = $(flow_common) flow/antenna_eco.tcl $(ECO1_PNR)/route.odb $(ECO1_PNR)/antenna_nets.txt
 eco1_finish_inputs  = $(flow_common) flow/finish.tcl $(ECO1_PNR)/eco.odb
@@ -37,7 +37,7 @@ endef
 
 $(ECO1_STAMPS)/cone.sum: $(ECO1_NETLIST) flow-force
 	$(call content_stamp,$(eco1_cone_inputs))
-$(ECO1_STAMPS)/patch.sum: $(ECO1_PNR)/eco1_cone.tcl $(PNR_DIR)/final.odb flow-force
+$(ECO1_STAMPS)/patch.sum: $(ECO1_PNR)/eco1_cone.tcl $(ECO1_START)/final.odb flow-force
 	$(call content_stamp,$(eco1_patch_inputs))
 $(ECO1_STAMPS)/antenna.sum: $(ECO1_PNR)/route.odb flow-force
 	$(call content_stamp,$(eco1_antenna_inputs))

@@ -310,11 +310,16 @@ foreach inst $added {
   $inst setPlacementStatus PLACED
 }
 
-# Snake groups of the new flops, one for each core_clk chain
+pad_tie_cells
+detailed_placement
+check_placement
+
+# Snake groups of the new flops by their legal places, one for each
+# core_clk chain
 proc snake_groups {names count} {
   set ordered {}
   foreach name $names {
-    lassign [dict get $::location [dict get $::new_registers $name]] x y
+    lassign [inst_center [dict get $::new_registers $name]] x y
     lappend ordered [list [expr {int($y / (20.0 * $::dbu))}] $x $name]
   }
   set ordered [lsort -integer -index 0 [lsort -real -index 1 $ordered]]
@@ -328,19 +333,55 @@ proc snake_groups {names count} {
 }
 set groups [snake_groups [dict keys $new_registers] $core_chains]
 
+proc group_center {group} {
+  set sum_x 0.0; set sum_y 0.0
+  foreach name $group {
+    lassign [inst_center [dict get $::new_registers $name]] x y
+    set sum_x [expr {$sum_x + $x}]; set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]]
+}
+
+# Clusters of the legal places by k-means, for the clock leaves. Legalizing
+# spreads the new flops over 130 um or so, and leaves cut from the snake
+# groups broke the clock slew limit at tt (208 ps against 150).
+proc place_clusters {names count} {
+  set centers {}
+  set step [expr {double([llength $names]) / $count}]
+  for {set k 0} {$k < $count} {incr k} {
+    lappend centers [inst_center [dict get $::new_registers [lindex $names [expr {int($k * $step)}]]]]
+  }
+  for {set round 0} {$round < 30} {incr round} {
+    set members [lrepeat $count {}]
+    foreach name $names {
+      set here [inst_center [dict get $::new_registers $name]]
+      set best 0
+      set best_distance 1e18
+      for {set k 0} {$k < $count} {incr k} {
+        set d [distance $here [lindex $centers $k]]
+        if {$d < $best_distance} { set best $k; set best_distance $d }
+      }
+      lset members $best [concat [lindex $members $best] [list $name]]
+    }
+    for {set k 0} {$k < $count} {incr k} {
+      if {[llength [lindex $members $k]]} { lset centers $k [group_center [lindex $members $k]] }
+    }
+  }
+  return [lsearch -all -inline -not -exact $members {}]
+}
+
+set clock_leaf_count 10
+set ordered_names [concat {*}$groups]
+set clusters [place_clusters $ordered_names $clock_leaf_count]
+
 # At most three new leaves on one net of the level above, so that no
 # released leaf's insertion moves far.
 set clock_buffer_master [$db findMaster $cts_root_buffer]
 set leaves_per_parent 3
 set parent_loads {}
-set group_index 0
-foreach group $groups {
-  set sum_x 0.0; set sum_y 0.0
-  foreach name $group {
-    lassign [dict get $location [dict get $new_registers $name]] x y
-    set sum_x [expr {$sum_x + $x}]; set sum_y [expr {$sum_y + $y}]
-  }
-  set here [list [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]]
+set cluster_index 0
+foreach cluster $clusters {
+  set here [group_center $cluster]
   set candidates {}
   foreach leaf $leaves {
     set parent [[[[net_driver [lindex $leaf 0]] getInst] findITerm A] getNet]
@@ -352,24 +393,20 @@ foreach group $groups {
   set parent [[[[net_driver $leaf] getInst] findITerm A] getNet]
   dict incr parent_loads [$parent getName]
 
-  set buffer [new_inst $cts_root_buffer "${name_tag}_clock_leaf_$group_index"]
-  set clock_net [new_net "${name_tag}_clock_leaf_net_$group_index"]
+  set buffer [new_inst $cts_root_buffer "${name_tag}_clock_leaf_$cluster_index"]
+  set clock_net [new_net "${name_tag}_clock_leaf_net_$cluster_index"]
   [$buffer findITerm A] connect $parent
   [$buffer findITerm X] connect $clock_net
   $clock_net setSigType CLOCK
-  foreach name $group {
+  foreach name $cluster {
     [[dict get $new_registers $name] findITerm CLK] connect $clock_net
   }
   lassign $here x y
   $buffer setLocation [expr {$x - [$clock_buffer_master getWidth] / 2}] [expr {$y - [$clock_buffer_master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
-  puts "eco1: leaf buffer [$buffer getName] from [$parent getName] for [llength $group] flops"
-  incr group_index
+  puts "eco1: leaf buffer [$buffer getName] from [$parent getName] for [llength $cluster] flops"
+  incr cluster_index
 }
-
-pad_tie_cells
-detailed_placement
-check_placement
 
 # Reset and scan enable come from the nets of the nearest register file
 # flop, through one buffer for each group, so that no released driver gains
@@ -377,12 +414,7 @@ check_placement
 set buffer_master [$db findMaster $scan_buffer]
 set group_index 0
 foreach group $groups {
-  set sum_x 0.0; set sum_y 0.0
-  foreach name $group {
-    lassign [inst_center [dict get $new_registers $name]] x y
-    set sum_x [expr {$sum_x + $x}]; set sum_y [expr {$sum_y + $y}]
-  }
-  set here [list [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]]
+  set here [group_center $group]
   set reference [nearest $here [lmap flop $register_file_flops { list $flop [inst_center $flop] }]]
   foreach pin {RESET_B SCE} kind {reset scan_enable} {
     set buffer [new_inst $scan_buffer "${name_tag}_${kind}_$group_index"]
@@ -435,14 +467,6 @@ if {[llength $groups] != $group_count} {
   error "eco1: [llength $groups] flop groups for $group_count core_clk chains"
 }
 
-proc group_center {group} {
-  set sum_x 0.0; set sum_y 0.0
-  foreach name $group {
-    lassign [inst_center [dict get $::new_registers $name]] x y
-    set sum_x [expr {$sum_x + $x}]; set sum_y [expr {$sum_y + $y}]
-  }
-  return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
-}
 
 proc chain_inst {name} {
   return [find_inst [string map {[ \\[ ] \\]} $name]]

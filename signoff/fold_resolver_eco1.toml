@@ -35,11 +35,11 @@ max    = 0
 # Bounds of the ECO plan (Fold Resolver Specification, section 10.3)
 [[goal]]
 figure = "cells_added"
-max    = 465
+max    = 750
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 1100
+max    = 1650
 
 # ----------------------------------------------------------------------------
 # Corners on the approved cell list
