@@ -244,6 +244,20 @@ ECO1_NETLISTS = $(ECO1_NETLIST) $(ECO1_PNR)/$(TOP).v $(ECO1_PNR)/final.def
 
 # Scan shift through every chain, clock trees at three corners, floorplan,
 # four-state outputs of the patched RTL and ECO netlist, and excluded cells.
+# Pictures of the ECO layout: the whole die, and the register file's
+# neighbourhood with the added cells highlighted. The small copies are the
+# pictures in runs/ and the README.
+.PHONY: eco1-image
+eco1-image: $(ECO1_PNR)/final.odb
+	@$(FLOW_ENV) FLOW_IMAGE_DEF=$(ECO1_PNR)/final.def FLOW_IMAGE_PNG=$(ECO1_PNR)/final.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/image.tcl > $(ECO1_LOGS)/image.log 2>&1
+	@$(FLOW_ENV) FLOW_IMAGE_DEF=$(ECO1_PNR)/final.def FLOW_IMAGE_PNG=$(ECO1_PNR)/added_cells.png \
+	  FLOW_IMAGE_HIGHLIGHT=$(ECO1_PNR)/eco1_added.txt FLOW_IMAGE_AREA="1200 560 1800 860" QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -no_init -exit flow/image.tcl > $(ECO1_LOGS)/image_added.log 2>&1 < /dev/null
+	@convert $(ECO1_PNR)/final.png -resize 900x -colors 256 PNG8:$(ECO1_PNR)/layout_small.png
+	@convert $(ECO1_PNR)/added_cells.png -resize 900x -colors 256 PNG8:$(ECO1_PNR)/added_cells_small.png
+	@ls $(ECO1_PNR)/*.png
+
 .PHONY: eco1-checks
 eco1-checks: $(ECO1_PNR)/final.odb $(ECO1_SRC)/patched
 	@status=0; \

@@ -68,6 +68,7 @@ $(ECO1_PNR)/eco.odb: $(ECO1_STAMPS)/eco.sum
 	@if [ -s $(ECO1_PNR)/eco_antenna_nets.txt ]; then \
 	  rm -f $@; echo "eco1: antenna nets left, list in $(ECO1_PNR)/eco_antenna_nets.txt"; exit 1; \
 	fi
+	@touch $@
 
 $(ECO1_PNR)/final.odb: $(ECO1_STAMPS)/finish.sum
 	$(call eco1_stage,finish,$@,,finish)

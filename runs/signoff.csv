@@ -14,3 +14,18 @@ fold_resolver,setup_slack_ns,1.43494
 fold_resolver,synth_cells,42125
 fold_resolver,timed_endpoints,33165
 fold_resolver,wire_length_um,2.42339e+06
+fold_resolver_eco1,bench_dense_pair_cycles,10941
+fold_resolver_eco1,bench_pair_cycles,10843
+fold_resolver_eco1,cell_area_um2,481773
+fold_resolver_eco1,core_area_um2,4.25023e+06
+fold_resolver_eco1,die_area_um2,4.34243e+06
+fold_resolver_eco1,excepted_endpoints,6526
+fold_resolver_eco1,exceptions,12
+fold_resolver_eco1,hold_slack_ns,0.117089
+fold_resolver_eco1,max_delays_ns,12.5
+fold_resolver_eco1,period_ns,12.5
+fold_resolver_eco1,power_mw,87.3152
+fold_resolver_eco1,setup_slack_ns,1.35247
+fold_resolver_eco1,synth_cells,43048
+fold_resolver_eco1,timed_endpoints,33549
+fold_resolver_eco1,wire_length_um,2.48372e+06
