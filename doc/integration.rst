@@ -13,21 +13,24 @@ The fold resolver is delivered to the SoC as one hardened macro,
 ``fold_resolver``, on sky130hd. It has two asynchronous clocks, ``core_clk``
 at 80 MHz and ``reg_clk`` at 25 MHz, a 32-bit detection input on the west
 edge, a 64-bit result output on the east edge and the register port and test
-pins on the south edge. Ports and protocols are given in the Fold Resolver
-Interface (sections 2 to 7).
+pins on the south edge. Ports, protocols and registers are given in the Fold
+Resolver Interface (sections 2 to 7). Release 1.1 adds the read-only
+registers AMBIGUOUS_COUNT (0x28) and EDGE_COUNT (0x2C), which read zero in
+release 1.0 (Interface, section 6). Ports, pins and outline are the same in
+both releases.
 
-The figures in these notes come from the layout of run 8, the whole sign-off
-of commit 1a67dca, which carries the clock plan and the first bit of the
-result words. The hand-off views and their port check were taken on that
-layout (run 8, hand-off check), and the shift-mode views and the view check
-on the same layout in run 10. The release run 9 builds the same layout from a
-clean checkout.
+The block as released in 1.1 is the layout of run 12: the release 1.0
+layout (run 8, rebuilt in run 9) with the counter ECO of run 11, which adds
+514 cells and moves, resizes or removes none. The figures in these notes come
+from that layout, its sign-off (run 12) and its hand-off views, unless a
+figure names another run. The release 1.0 views can still be built with
+``make handoff-1.0``.
 
 2. Hand-off views
 =================
 
-``make handoff`` builds every view from a clean checkout and places it in
-``build/handoff/``. It then reads the abstract back, times the hand-off
+``make handoff`` builds every view of the ECO layout from a clean checkout and
+places it in ``build/handoff/``. It then reads the abstract back, times the hand-off
 netlist, SPEF and SDC (section 6) and compares each timing view with that
 netlist. ``make handoff-only PNR_DIR=DIR HANDOFF_DIR=DIR`` does the same for a
 layout folder that holds its own ``final.odb``, SPEF, netlists and GDS, such
@@ -80,7 +83,7 @@ obstructs nwell, pwell, li1 and met1 to met5.
 
 Signal pins lie on the die edge. The met3 pins are 0.3 um wide along the
 edge and reach 0.8 um into the block, and the met2 pins are 0.14 um wide and
-reach 0.485 um. The pins of run 8 are listed below, with each span given
+reach 0.485 um. The pins of run 12, the same as in run 8, are listed below, with each span given
 between pin centres.
 
 =========  ======  =====================================  ==============================
@@ -116,7 +119,7 @@ from the west alone. The grid was judged with exactly these feed points and
 ideal supplies there.
 
 The static drop inside the block is 0.35% of the supply (6.3 mV) on the worst
-rail, against the block's own limit of 3% (run 8, an estimate with 4 mW for
+rail, against the block's own limit of 3% (run 12, an estimate with 4 mW for
 each SRAM macro). The SoC's drop to the feed points adds to it, so the block's
 share of each rail's budget is 0.35%, and the SoC's grid has the rest of the
 chip budget up to the feed points.
@@ -133,7 +136,7 @@ eleven clock gates stand, and padded branches below the hub reach the
 registers and the SRAM clock pins.
 
 The insertion delay per corner is given below, read in each timing view's own
-session with an ideal edge at the clock port (layout of run 8). The mean is
+session with an ideal edge at the clock port (layout of run 12). The mean is
 taken over the rising-edge flip-flops and is the reference of the port
 budgets. Minimum, maximum and skew are over every sink, the SRAM clock pins
 included, with the 5% early and late derates.
@@ -141,12 +144,12 @@ included, with the 5% early and late derates.
 ==============  ==========  ==========  ==============  ==========  =========================
 Corner          Clock       Mean (ns)   Min, max (ns)   Skew (ns)   View min, max path (ns)
 ==============  ==========  ==========  ==============  ==========  =========================
-ss_100C_1v60    core_clk    4.050       3.758, 4.577    0.818       3.956, 4.359
-ss_100C_1v60    reg_clk     0.616       0.578, 0.652    0.073       0.609, 0.621
-tt_025C_1v80    core_clk    2.177       2.016, 2.490    0.474       2.122, 2.371
-tt_025C_1v80    reg_clk     0.343       0.321, 0.363    0.041       0.338, 0.345
-ff_n40C_1v95    core_clk    1.419       1.317, 1.617    0.301       1.386, 1.540
-ff_n40C_1v95    reg_clk     0.231       0.217, 0.245    0.028       0.228, 0.233
+ss_100C_1v60    core_clk    4.073       3.758, 4.577    0.818       3.956, 4.359
+ss_100C_1v60    reg_clk     0.618       0.580, 0.654    0.073       0.611, 0.622
+tt_025C_1v80    core_clk    2.189       2.016, 2.490    0.474       2.122, 2.371
+tt_025C_1v80    reg_clk     0.343       0.322, 0.364    0.041       0.339, 0.346
+ff_n40C_1v95    core_clk    1.426       1.317, 1.617    0.301       1.386, 1.540
+ff_n40C_1v95    reg_clk     0.232       0.217, 0.246    0.028       0.229, 0.234
 ==============  ==========  ==========  ==============  ==========  =========================
 
 The last column is the view's min_clock_tree_path and max_clock_tree_path at
@@ -156,21 +159,23 @@ of the skew in the table is the derates.
 
 Sign-off times the block with the SDC's buf_4 driver on each clock port, so
 its arrivals are later than the means above. Its mean arrival at the
-registers and its port skew, the largest distance of a port register's clock
-from that mean, are given below for run 8. The port registers are 316 on
-``core_clk`` and 61 on ``reg_clk``.
+registers is given below for run 12.
 
-==============  =============  =============  ==============  ==============
-Corner          core_clk mean  reg_clk mean   core_clk port   reg_clk port
-                (ns)           (ns)           skew (ns)       skew (ns)
-==============  =============  =============  ==============  ==============
-ss_100C_1v60    4.181          0.958          0.100           0.007
-tt_025C_1v80    2.278          0.529          0.062           0.004
-ff_n40C_1v95    1.491          0.355          0.048           0.003
-==============  =============  =============  ==============  ==============
+==============  =============  =============
+Corner          core_clk mean  reg_clk mean
+                (ns)           (ns)
+==============  =============  =============
+ss_100C_1v60    4.206          0.959
+tt_025C_1v80    2.291          0.530
+ff_n40C_1v95    1.498          0.355
+==============  =============  =============
 
-Over all 5,840 ``core_clk`` registers, without the SRAM clock pins, sign-off
-gives 0.212 ns of skew at ss (run 8).
+The worst port skew, the largest distance of a port register's clock from
+that mean, is 0.134 ns at ss (0.100 ns in release 1.0). Over all ``core_clk``
+registers, without the SRAM clock pins, sign-off gives 0.340 ns of skew at ss
+(0.212 ns in release 1.0). The ECO's 64 flops hang on ten new leaf buffers
+one level below the register file's clock gate, which arrive up to 0.09 ns
+after the released leaves (run 11).
 
 6. Port timing
 ==============
@@ -192,41 +197,39 @@ Ports                            Budget outside          Clock           Modes
 ===============================  ======================  ==============  ===========
 
 The minimum delay of every port is 0 ns. The reference pins of the layout of
-run 8 are ``g_lane[1].u_zoom_lane.sum_real[25]$_DFFE_PP_/CLK`` for
+run 12 are ``u_result_output.entry_data[1][1]$_DFFE_PP0P_/CLK`` for
 ``core_clk`` and ``u_register_port.cfg_rdata[31]$_DFFE_PP0P_/CLK`` for
 ``reg_clk``, the same in both modes. A flat timing run at the SoC must prefix
 them with the block's instance path.
 
 The hand-off netlist, SPEF and SDC were timed in OpenROAD's timer, which is
 the one sign-off uses. Every port has positive setup and hold slack at ss and
-ff in both modes (run 8). The worst slack of each interface in the functional
-mode is given below.
+ff in both modes (layout of run 12). The worst slack of each interface in the
+functional mode is given below.
 
 =========  =========  ==============  =============  ==============  =============
 Ports      Direction  Setup, ss (ns)  Hold, ss (ns)  Setup, ff (ns)  Hold, ff (ns)
 =========  =========  ==============  =============  ==============  =============
-s_det      in         2.226           0.876          5.608           0.232
-s_det      out        3.431           1.959          5.069           0.603
-m_res      in         2.519           0.752          5.630           0.226
-m_res      out        3.767           1.267          5.196           0.390
-cfg        in         15.990          2.364          19.288          0.158
-cfg        out        16.173          2.590          19.363          0.174
+s_det      in         2.205           0.895          5.600           0.239
+s_det      out        3.452           1.940          5.077           0.596
+m_res      in         2.543           0.722          5.634           0.220
+m_res      out        3.738           1.292          5.191           0.394
+cfg        in         15.991          2.364          19.288          0.158
+cfg        out        16.179          2.590          19.363          0.174
 =========  =========  ==============  =============  ==============  =============
 
-The worst are 2.226 ns of setup (``s_det_tvalid`` at ss) and 0.158 ns of hold
-(``cfg_wdata[1]`` at ff). Each figure agrees with the sign-off timing of run 8
-within 0.058 ns at ss and 0.028 ns at ff, and both timers find the same worst
-port and register except on the result outputs at ff. The shift mode gives
-the same ``cfg`` figures and 29.7 ns or more of setup on the stream ports.
-
-In the shift mode the scan ports have 15.860 ns or more of setup
-(``scan_out[8]`` at ss) and 0.158 ns or more of hold (``scan_in[8]`` at ff),
-and every shift figure agrees with sign-off within 0.058 ns (run 10). With the
-block as one cell, each timing view gives the worst slack of every interface
-within 0.050 ns of the netlist at ss and 0.010 ns at ff, in both modes
-(run 10). That comparison counts each budget from the clock at the block's
-pin plus the mean insertion of the view's clocks report, corrected for the
-slew at that pin with the view's clock tree paths.
+The worst are 2.205 ns of setup (``s_det_tvalid`` at ss) and 0.158 ns of hold
+(``cfg_wdata[1]`` at ff). In the shift mode the scan ports have 15.858 ns or
+more of setup (``scan_out[8]`` at ss) and 0.158 ns or more of hold
+(``scan_in[8]`` at ff), and the stream ports 29.7 ns or more of setup. Every
+figure of both modes agrees with the sign-off timing of run 12 within
+0.054 ns at ss and 0.036 ns at ff (``runs/012_handoff_ports.txt``, written by
+``scripts/handoff_port_table.py``). With the block as one cell, each timing
+view gives the worst slack of every interface within 0.1 ns of the netlist
+in both modes, which ``make check-handoff`` requires. That comparison counts
+each budget from the clock at the block's pin plus the mean insertion of the
+view's clocks report, corrected for the slew at that pin with the view's
+clock tree paths (run 10).
 
 7. Resets
 =========
@@ -255,18 +258,19 @@ Every flip-flop is a scan flip-flop, and the clock gates open while
 whole length, which routes the reset ports straight to the flip-flops and
 bypasses the synchronizers. ``scan_en`` at 1 shifts and at 0 captures. Shift
 runs with both clocks at 40 ns (25 MHz), and capture uses the functional
-timing. The chains of run 8 are listed below.
+timing. The chains of run 12 are listed below. The ECO put eight new flops
+into each ``core_clk`` chain.
 
 ==============  ==========  ================================  ======
 Chains          Clock       Ports                             Length
 ==============  ==========  ================================  ======
-0 to 7          core_clk    ``scan_in[n]``, ``scan_out[n]``   730
+0 to 7          core_clk    ``scan_in[n]``, ``scan_out[n]``   738
 8               reg_clk     ``scan_in[8]``, ``scan_out[8]``   67
 ==============  ==========  ================================  ======
 
 Outputs change on the rising edge of the chain's clock. The chain on
 ``reg_clk`` must be shifted with that clock, and the eight others with
-``core_clk``. The longest chain needs 730 shift cycles for a full load.
+``core_clk``. The longest chain needs 738 shift cycles for a full load.
 
 9. Estimates
 ============
@@ -277,18 +281,14 @@ estimates.
 
 - Timing of every path into or out of an SRAM macro, in the sign-off runs and
   in the block's timing views.
-- Power, 87.4 mW on the workload (run 8).
+- Power, 87.3 mW on the workload (run 12).
 - IR drop, with 4 mW assumed for each macro (section 4).
 
 10. Open items
 ==============
 
 The views leave out the block's crossing bounds between its own two clocks,
-which lie inside it. The reset ports are bounded by set_max_delay with
--ignore_clock_latency, which a timing view can't hold, and their arcs were
-not compared with the netlist (run 10).
-
-Run 8 passed every sign-off check except ``record``, which compares the main
-figures with the last recorded run. The figures of run 8 have been recorded
-since, and the block is signed off on this layout once the release run gives
-SIGNOFF PASS.
+which lie inside it, and the reset ports' bounds, which a view cannot carry.
+A functional view given in place of a shift view passes the view check,
+because their scan arcs are the same (run 10). Release 1.1 is signed off on
+the layout of run 12, with the status given in the README.
