@@ -17,7 +17,10 @@ of the kit's deck, marked (r) where only the router's own count exists, and
 area is the standard-cell area from sign-off. Run 1 used the layout scripts
 before their first commit, and run 6 is run 4's layout rebuilt at commit
 7f63f07, with sign-off's slack group only. Run 10 is run 8's layout with new
-hand-off views and sign-off's timing group only.
+hand-off views and sign-off's timing group only. Runs 11 and 12 are the
+release 1.1 ECO on the routed layout of run 9's flow, judged with the ECO's
+own configuration; run 11 used sign-off groups only, and its attempts are
+listed in its record.
 
 =====  =======  ==============  ========  ======  ======  ========  =====  ==========  ======================================
 Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area (um2)  Record
@@ -32,6 +35,8 @@ Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area 
 8      1a67dca  sign-off        +1.435    0       +0.126  30        0      477,103     `008_closure_signoff.rst`_
 9      a01d541  release PASS    +1.435    0       +0.126  30        0      477,103     `009_release.rst`_
 10     2b8e3b5  hand-off views  +1.435    0       +0.126  n/a       n/a    n/a         `010_shift_views.rst`_
+11     a86cadd  ECO, groups     +1.352    0       +0.117  n/a       0 (r)  n/a         `011_eco_counters.rst`_
+12     a86cadd  ECO sign-off    +1.352    0       +0.117  n/a       0      481,773     `012_eco_signoff.rst`_
 =====  =======  ==============  ========  ======  ======  ========  =====  ==========  ======================================
 
 .. _001_first_layout.rst: 001_first_layout.rst
@@ -44,3 +49,5 @@ Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area 
 .. _008_closure_signoff.rst: 008_closure_signoff.rst
 .. _009_release.rst: 009_release.rst
 .. _010_shift_views.rst: 010_shift_views.rst
+.. _011_eco_counters.rst: 011_eco_counters.rst
+.. _012_eco_signoff.rst: 012_eco_signoff.rst
