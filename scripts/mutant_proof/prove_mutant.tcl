@@ -41,6 +41,10 @@ set edge_peak_masks {
 
 # Each edit must match the RTL exactly once. The registers under differ are
 # not compared, and the wires under compared are compared beside the outputs.
+# Invariants read the registers under shared from the reference copy and
+# those under paired from both, as gold_NAME and gate_NAME. A wire under
+# borrowed takes the reference value in the mutant copy while borrow_NAME
+# is high.
 set mutants [dict create \
   16 [dict create \
         module      association_engine \
@@ -175,15 +179,55 @@ proc both {names} {
 }
 
 set depth [expr {[info exists env(MUTANT_DEPTH)] ? $env(MUTANT_DEPTH) : 8}]
+set engine [expr {[dict exists $mutant engine] ? [dict get $mutant engine] : "smtbmc yices"}]
 set compared [dict get $mutant compared]
 set expose_wires [expr {[llength $compared] ? "expose [both $compared]" : ""}]
+
+# Invariants sit in a wrapper around the miter, which brings the registers
+# they read out as ports. The miter's own inputs stay open and are free.
+set top miter
+set invariant_steps ""
+set invariant_files ""
+if {[dict exists $mutant invariants]} {
+    set ports {}
+    set connections {}
+    foreach register [dict get $mutant shared] {
+        lappend ports miter/w:gold.$register
+        lappend connections "    .\\gold.$register ($register)"
+    }
+    foreach register [dict get $mutant paired] {
+        lappend ports miter/w:gold.$register miter/w:gate.$register
+        lappend connections "    .\\gold.$register (gold_$register)" "    .\\gate.$register (gate_$register)"
+    }
+    set cuts {}
+    foreach wire [dict get $mutant borrowed] {
+        lappend ports miter/w:gold.$wire
+        lappend cuts miter/w:gate.$wire
+        lappend connections "    .\\gold.$wire (gold_$wire)" "    .\\gate.$wire (gate_$wire)" \
+            "    .\\gate.$wire.i (borrow_$wire ? gold_$wire : gate_$wire)"
+    }
+    write_file $work_dir/invariants.v "module proof;\n[dict get $mutant invariants]
+  miter pair (
+[join $connections ",\n"]
+  );
+
+endmodule
+"
+    set top proof
+    set invariant_steps "opt_clean\nexpose $ports\n"
+    if {[llength $cuts]} {
+        append invariant_steps "expose -cut $cuts\n"
+    }
+    append invariant_steps "read_verilog -formal invariants.v\nproc\n"
+    set invariant_files "invariants.v\n"
+}
 
 write_file $work_dir/miter.sby "\[options\]
 mode prove
 depth $depth
 
 \[engines\]
-smtbmc yices
+$engine
 
 \[script\]
 read_verilog -formal reference.v
@@ -199,7 +243,8 @@ select -set differ [both [dict get $mutant differ]]
 expose -dff @registers @differ %d
 $expose_wires
 miter -equiv -flatten -make_assert $module ${module}_mutant miter
-hierarchy -top miter
+${invariant_steps}hierarchy -top $top
+flatten
 setundef -init -zero
 
 \[files\]
@@ -207,7 +252,7 @@ reference.v
 mutant.v
 clock_gate.v
 gating_cell.v
-"
+$invariant_files"
 
 # ------------------------------------------------------------------------------
 # Run and verdict
@@ -221,5 +266,5 @@ if {[file exists sby.log]} {
     regexp {DONE \((PASS|FAIL|UNKNOWN|ERROR|TIMEOUT)} [read_file sby.log] -> status
 }
 set expect [dict get $mutant expect]
-puts [format "mutant %-8s %-8s expected %-5s depth %d" $name $status $expect $depth]
+puts [format "mutant %-12s %-8s expected %-5s depth %d" $name $status $expect $depth]
 exit [expr {$status eq $expect ? 0 : 1}]
