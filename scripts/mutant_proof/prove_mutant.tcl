@@ -29,15 +29,72 @@ set start_protocol {
   (* keep *) wire [9:0] triple_a_settled = (prep_state == PREP_PAIR) ? 10'd0 : triple_a;
 }
 
-# Mutant 102 leaves a stale power in plus_power only while take_plus is set,
-# and the back end uses it only with a peak at bin 15, where offset_zero
-# drops the interpolated offset. The masks compare those registers outside
-# exactly these cases.
-set edge_peak_masks {
-  (* keep *) wire [35:0] plus_settled = take_plus ? 36'd0 : plus_power;
-  (* keep *) wire [98:0] back_settled = offset_zero ? 99'd0
-                                      : {divisor, remainder, fraction, scaled_fraction, offset_down};
+# Mutant 102 loads plus_power in the gaps between groups of fine bins while
+# take_plus is set. The stale power outlives the next valid bin only when
+# that bin and every later one is a new peak, so it reaches the back end
+# only with the peak at bin 15, where offset_zero drops the offset. A core
+# reset clears take_plus but not plus_power, and the first bin after it is
+# bin 0, a new peak. The invariants state this across the two copies and
+# are asserted beside the compared registers, so the induction proves them
+# with the rest.
+set edge_peak_invariants {
+  wire        take_plus, record_ready, offset_zero;
+  wire        power_valid_1, power_valid_2, power_valid_3;
+  wire [3:0]  fine_index, fine_1, fine_2, fine_3, peak_index, back_step;
+  wire [35:0] gold_plus_power, gate_plus_power;
+  wire [37:0] gold_remainder, gate_remainder;
+  wire [36:0] gold_divisor, gate_divisor;
+  wire [11:0] gold_fraction, gate_fraction;
+  wire [10:0] gold_scaled_fraction, gate_scaled_fraction;
+  wire        gold_offset_down, gate_offset_down;
+  wire [21:0] gold_fraction_product, gate_fraction_product;
+
+  wire        stale_plus    = (gold_plus_power != gate_plus_power);
+  wire [3:0]  next_fine     = power_valid_3 ? fine_3 : power_valid_2 ? fine_2
+                            : power_valid_1 ? fine_1 : fine_index;
+  wire [11:0] fraction_done = (12'd1 << (back_step - 4'd1)) - 12'd1;
+  wire        borrow_fraction_product = !offset_zero && (back_step == 4'd13);
+
+  always @(*) begin
+    // stale plus power
+    if (stale_plus)
+      assert (take_plus || (next_fine == 4'd0));
+    if (stale_plus && record_ready)
+      assert (take_plus);
+    if (record_ready && take_plus)
+      assert (peak_index == 4'd15);
+
+    // divider and offset
+    if (!offset_zero) begin
+      assert (gold_remainder == gate_remainder);
+      assert (gold_divisor == gate_divisor);
+      assert (gold_offset_down == gate_offset_down);
+    end
+    if (!offset_zero && (back_step != 4'd0) && (back_step <= 4'd13))
+      assert (((gold_fraction ^ gate_fraction) & fraction_done) == 12'd0);
+    if (!offset_zero && (back_step == 4'd14)) begin
+      assert (gold_fraction == gate_fraction);
+      assert (gold_scaled_fraction == gate_scaled_fraction);
+    end
+  end
 }
+
+# The back end's divider copies differ while offset_zero is set, and the
+# solver can't prove the two copies of fraction_product equal from equal
+# fractions in any useful time. The mutant copy therefore takes the
+# reference product while the invariants hold its fraction equal (back
+# step 13 with offset_zero clear), which changes no reachable state.
+set edge_peak_proof [dict create \
+    module      peak_interpolator \
+    differ      {plus_power divisor remainder fraction scaled_fraction offset_down} \
+    compared    {} \
+    environment "" \
+    invariants  $edge_peak_invariants \
+    shared      {take_plus record_ready offset_zero power_valid_1 power_valid_2 power_valid_3
+                 fine_index fine_1 fine_2 fine_3 peak_index back_step} \
+    paired      {plus_power remainder divisor fraction scaled_fraction offset_down} \
+    borrowed    {fraction_product} \
+    engine      "smtbmc z3"]
 
 # Each edit must match the RTL exactly once. The registers under differ are
 # not compared, and the wires under compared are compared beside the outputs.
@@ -70,14 +127,10 @@ set mutants [dict create \
         compared    {} \
         environment "" \
         expect      PASS] \
-  102 [dict create \
-        module      peak_interpolator \
+  102 [dict merge $edge_peak_proof [dict create \
         from        "      end else if (take_plus) begin\n        plus_power <= power;\n      end\n    end\n" \
         to          "      end\n    end\n    if (!new_peak && take_plus)\n      plus_power <= power;\n" \
-        differ      {plus_power divisor remainder fraction scaled_fraction offset_down} \
-        compared    {plus_settled back_settled} \
-        environment $edge_peak_masks \
-        expect      PASS] \
+        expect      PASS]] \
   control [dict create \
         module      association_engine \
         from        "assign detection_valid = (read_pointer != final_pointer);" \
