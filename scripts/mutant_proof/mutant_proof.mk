@@ -3,12 +3,12 @@
 # ==============================================================================
 
 MUTANT_PROOF_DIR := build/mutant_proof
-MUTANT_PROOFS    := 16 21 22 102 control
+MUTANT_PROOFS    := 16 21 22 102 control edge_control
 
 .PHONY: prove-mutants
 
-# Runs outside CI. The control mutant changes an output, so its proof must
-# fail with a counterexample for the target to pass.
+# Runs outside CI. The two controls are caught by their miters, so their
+# proofs must fail with a counterexample for the target to pass.
 prove-mutants:
 	@status=0; for mutant in $(MUTANT_PROOFS); do \
 	  tclsh scripts/mutant_proof/prove_mutant.tcl $$mutant $(MUTANT_PROOF_DIR)/$$mutant || status=1; \

@@ -101,7 +101,8 @@ set edge_peak_proof [dict create \
 # Invariants read the registers under shared from the reference copy and
 # those under paired from both, as gold_NAME and gate_NAME. A wire under
 # borrowed takes the reference value in the mutant copy while borrow_NAME
-# is high.
+# is high. The edge control loads plus_power while take_plus is clear,
+# which the first invariant rejects within a few cycles.
 set mutants [dict create \
   16 [dict create \
         module      association_engine \
@@ -139,6 +140,10 @@ set mutants [dict create \
         compared    {} \
         environment "" \
         expect      FAIL] \
+  edge_control [dict merge $edge_peak_proof [dict create \
+        from        "      end else if (take_plus) begin\n        plus_power <= power;\n      end\n    end\n" \
+        to          "      end\n    end\n    if (!new_peak && !take_plus)\n      plus_power <= power;\n" \
+        expect      FAIL]] \
 ]
 
 if {![dict exists $mutants $name] || $work_dir eq ""} {
