@@ -164,7 +164,8 @@ which has no reset, so the stale value shows outside the mask. In the block
 the next detection rewrites it before the back end reads it, but the
 induction does not see that far. The mutant is therefore argued and not
 proved, and ``make prove-mutants`` fails on it as a listed miss. No test can
-catch it while the argument holds.
+catch it while the argument holds. Run 13 later proved it with invariants
+that relate the two copies.
 
 The control mutant inverts ``detection_valid``. Its base case fails with a
 counterexample in step 3, and the target passes only when it does.

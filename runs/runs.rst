@@ -37,6 +37,7 @@ Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area 
 10     2b8e3b5  hand-off views  +1.435    0       +0.126  n/a       n/a    n/a         `010_shift_views.rst`_
 11     a86cadd  ECO, groups     +1.352    0       +0.117  n/a       0 (r)  n/a         `011_eco_counters.rst`_
 12     a86cadd  ECO sign-off    +1.352    0       +0.117  n/a       0      481,773     `012_eco_signoff.rst`_
+13     771f8c2  mutant proof    n/a       n/a     n/a     n/a       n/a    n/a         `013_mutant_102.rst`_
 =====  =======  ==============  ========  ======  ======  ========  =====  ==========  ======================================
 
 .. _001_first_layout.rst: 001_first_layout.rst
@@ -51,3 +52,4 @@ Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area 
 .. _010_shift_views.rst: 010_shift_views.rst
 .. _011_eco_counters.rst: 011_eco_counters.rst
 .. _012_eco_signoff.rst: 012_eco_signoff.rst
+.. _013_mutant_102.rst: 013_mutant_102.rst

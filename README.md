@@ -82,10 +82,10 @@ Open:
   radix-4 tree. No synthesis setting that keeps the period closes it (run 7).
   The equivalence job after synthesis proves the netlist equal to the RTL,
   and sign-off's equiv check proves the layout equal to the netlist.
-- Four mutants survive within the bars. Mutants 21 and 22 are proved
-  equivalent, 16 is proved under the start protocol of the association
-  engine, and 102 in the peak interpolator is argued and not proved, so
-  `make prove-mutants` fails on it (run 7).
+- Four mutants survive sign-off within the bars. Mutants 21, 22 and 102
+  are proved equivalent, and 16 is proved under the start protocol of the
+  association engine (runs 7 and 13). Sign-off's own check gives up on
+  them, so they stay survivors there.
 - The plan's rule that every adder of 16 bits or more is a prefix adder
   holds only where timing asks for it, because synthesis sizes each carry
   network to its path's slack (Fold Resolver Specification, section 7).
