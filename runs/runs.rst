@@ -38,6 +38,7 @@ Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area 
 11     a86cadd  ECO, groups     +1.352    0       +0.117  n/a       0 (r)  n/a         `011_eco_counters.rst`_
 12     a86cadd  ECO sign-off    +1.352    0       +0.117  n/a       0      481,773     `012_eco_signoff.rst`_
 13     771f8c2  mutant proof    n/a       n/a     n/a     n/a       n/a    n/a         `013_mutant_102.rst`_
+14     369b5cb  release PASS    +1.352    0       +0.117  n/a       0      481,773     `014_release.rst`_
 =====  =======  ==============  ========  ======  ======  ========  =====  ==========  ======================================
 
 .. _001_first_layout.rst: 001_first_layout.rst
@@ -53,3 +54,4 @@ Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area 
 .. _011_eco_counters.rst: 011_eco_counters.rst
 .. _012_eco_signoff.rst: 012_eco_signoff.rst
 .. _013_mutant_102.rst: 013_mutant_102.rst
+.. _014_release.rst: 014_release.rst
