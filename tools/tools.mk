@@ -44,7 +44,7 @@ synthesize_like = KIT_DIR=$(KIT_DIR) TECH_LEF=$(TECH_LEF) SYNTH_THREADS=$(SYNTH_
 # Equivalence
 # ------------------------------------------------------------------------------
 
-EQCHECK_FILES := tools/eqcheck/prepare.tcl tools/eqcheck/job.yaml.in tools/eqcheck/def_to_verilog.tcl $(TOOL_FILES)
+EQUIVALENCE_FILES := tools/eqcheck/prepare.tcl tools/eqcheck/job.yaml.in tools/eqcheck/def_to_verilog.tcl $(TOOL_FILES)
 
 # $(call eq_reference,OUT,EXTRA_OPTIONS,LOG[,RTL_FILES])
 eq_reference = mkdir -p $(dir $(1)) && $(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBERTY)) \
