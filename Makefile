@@ -22,7 +22,7 @@ SYNTH_LIBERTY := $(KIT_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
                  $(KIT_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lib \
                  $(KIT_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lib
 
-EQ_DIR := build/eqcheck
+EQ_DIR := build/equivalence
 
 include tools/tools.mk
 
@@ -91,12 +91,12 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sum
 # Equivalence
 # ------------------------------------------------------------------------------
 
-eqcheck_inputs = $(SYNTH_NETLIST) rtl/files.f $(RTL_FILES) $(EQCHECK_FILES) $(SYNTH_LIBERTY)
+equivalence_inputs = $(SYNTH_NETLIST) rtl/files.f $(RTL_FILES) $(EQUIVALENCE_FILES) $(SYNTH_LIBERTY)
 
-$(STAMPS)/eqcheck.sum: $(SYNTH_NETLIST) stamp-force
-	$(call input_stamp,$(eqcheck_inputs))
+$(STAMPS)/equivalence.sum: $(SYNTH_NETLIST) stamp-force
+	$(call input_stamp,$(equivalence_inputs))
 
-$(STAMPS)/eqcheck.done: $(STAMPS)/eqcheck.sum
+$(STAMPS)/equivalence.done: $(STAMPS)/equivalence.sum
 	@echo "equivalence: synthesized netlist against the RTL"
 	@$(call eq_reference,$(EQ_DIR)/reference/$(TOP).v,,$(EQ_DIR)/reference/$(TOP).log)
 	@$(call eq_run,synth,$(EQ_DIR)/synth,$(SYNTH_NETLIST),$(EQ_DIR)/reference/$(TOP).v,$(SYNTH_DIR)/stages)
@@ -106,8 +106,8 @@ $(STAMPS)/eqcheck.done: $(STAMPS)/eqcheck.sum
 SCAN_DEF     ?= $(PNR_DIR)/place.def
 SCAN_NETLIST := $(EQ_DIR)/scan_netlist/$(TOP).v
 
-.PHONY: eqcheck-scan
-eqcheck-scan: $(SYNTH_NETLIST)
+.PHONY: equivalence-scan
+equivalence-scan: $(SYNTH_NETLIST)
 	@test -f $(SCAN_DEF) || { echo "equivalence: no layout $(SCAN_DEF)"; exit 1; }
 	@echo "equivalence: $(SCAN_DEF) against the RTL"
 	@$(call layout_netlist,$(SCAN_DEF),$(SCAN_NETLIST),$(EQ_DIR)/scan_netlist/convert.log)
@@ -142,12 +142,12 @@ check-cells-selftest: $(STAMPS)/kit.done
 # Targets
 # ------------------------------------------------------------------------------
 
-.PHONY: all kit synth eqcheck clean
+.PHONY: all kit synth equivalence clean
 kit: $(STAMPS)/kit.done
 synth: $(SYNTH_NETLIST)
-eqcheck: $(STAMPS)/eqcheck.done
+equivalence: $(STAMPS)/equivalence.done
 
-all: kit synth eqcheck pnr
+all: kit synth equivalence pnr
 	@$(MAKE) --no-print-directory check-cells
 
 clean:
@@ -165,7 +165,7 @@ ECO1_PATCHES  := eco/eco1/rtl.patch $(wildcard eco/eco1/tb.patch)
 ECO1_RTL      := $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(RTL_FILES))
 ECO1_SYNTH    := $(ECO1_DIR)/synth
 ECO1_NETLIST  := $(ECO1_SYNTH)/$(TOP).v
-ECO1_EQ_DIR   := $(ECO1_DIR)/eqcheck
+ECO1_EQ_DIR   := $(ECO1_DIR)/equivalence
 locked_sources = $(sort $(wildcard rtl/* tb/*.sv tb/runs.txt tb/models/*))
 
 $(STAMPS)/eco1_src.sum: stamp-force
@@ -214,19 +214,19 @@ $(ECO1_NETLIST): $(STAMPS)/eco1_synth.sum
 	@tclsh scripts/count_excluded.tcl $(KIT_DIR)/excluded_cells.txt $@ \
 	  || { mv $@ $@.rejected; echo "synthesis: netlist holds excluded cells, kept as $@.rejected"; exit 1; }
 
-$(STAMPS)/eco1_eqcheck.sum: $(ECO1_NETLIST) stamp-force
-	$(call input_stamp,$(ECO1_NETLIST) $(STAMPS)/eco1_src.sum $(EQCHECK_FILES) $(SYNTH_LIBERTY))
+$(STAMPS)/eco1_equivalence.sum: $(ECO1_NETLIST) stamp-force
+	$(call input_stamp,$(ECO1_NETLIST) $(STAMPS)/eco1_src.sum $(EQUIVALENCE_FILES) $(SYNTH_LIBERTY))
 
-$(STAMPS)/eco1_eqcheck.done: $(STAMPS)/eco1_eqcheck.sum
+$(STAMPS)/eco1_equivalence.done: $(STAMPS)/eco1_equivalence.sum
 	@echo "equivalence: release 1.1 netlist against the patched RTL"
 	@$(call eq_reference,$(ECO1_EQ_DIR)/reference/$(TOP).v,,$(ECO1_EQ_DIR)/reference/$(TOP).log,$(ECO1_RTL))
 	@$(call eq_run,synth,$(ECO1_EQ_DIR)/synth,$(ECO1_NETLIST),$(ECO1_EQ_DIR)/reference/$(TOP).v,$(ECO1_SYNTH)/stages)
 	@touch $@
 
-.PHONY: eco1-src eco1-synth eco1-eqcheck
+.PHONY: eco1-src eco1-synth eco1-equivalence
 eco1-src: $(ECO1_SRC)/patched
 eco1-synth: $(ECO1_NETLIST)
-eco1-eqcheck: $(STAMPS)/eco1_eqcheck.done
+eco1-equivalence: $(STAMPS)/eco1_equivalence.done
 
 # A recursive call that names the ECO folder as PNR_DIR, such as its views,
 # takes the release stage rules for that folder and leaves these out.
@@ -320,10 +320,10 @@ signoff: all eco1-pnr
 # equivalence of the placed netlist, the early constraint run and the own
 # checks; for the release 1.1 ECO the patched copy, its function checks, its
 # netlist and proof, and the early run on that netlist.
-CI_STEPS := model-check kit function check-cells-selftest synth eqcheck place eqcheck-scan \
+CI_STEPS := model-check kit function check-cells-selftest synth equivalence place equivalence-scan \
             check-cells check-floorplan check-floorplan-selftest check-scan check-scan-selftest \
             check-x check-x-selftest early \
-            eco1-src eco1-function eco1-synth eco1-eqcheck eco1-early
+            eco1-src eco1-function eco1-synth eco1-equivalence eco1-early
 ci:
 	@passed=0; for step in $(CI_STEPS); do \
 	  echo "=== ci: $$step"; \
