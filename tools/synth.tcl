@@ -69,7 +69,7 @@ puts "clock gates kept: [llength $clock_gates]"
 # At the given clock every sum is built just fast enough for its path, so the 32-bit accumulators came out as
 # carry chains. A free period at a low trade-off, with sums and products planned as at a high one, gave prefix
 # networks on the accumulators and counters and a period of 9.5 ns on the first full RTL, for 7% more cells.
-set core_period 12.5
+set core_period [get_property [get_clocks core_clk] period]
 set options {-tradeoff 0.1 -plan_tradeoff 1000}
 if {$pass eq "flat"} {
     synthesize {*}$options -stages $out_dir/stages
