@@ -115,7 +115,7 @@ set_false_path -hold -from [get_ports reg_rst_n]
 # ------------------------------------------------------------------------------
 
 # Requests cross as a toggle through bit_sync with address, data and write flag held on reg_clk, so every path settles within one core period.
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay $request_bound -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # reg_clk and core_clk are asynchronous, so no hold relation exists between them.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 set core_period 12.5
+set request_bound $core_period
 
 # Scan pins are static in functional mode, so their budget only keeps the paths timed.
 set scan_budget 2.0
