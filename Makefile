@@ -277,6 +277,87 @@ eco1-checks: $(ECO1_PNR)/final.odb $(ECO1_SRC)/patched
 	echo "eco1-checks: PASS"
 
 # ------------------------------------------------------------------------------
+# Release 1.2: the 100 MHz grade
+# ------------------------------------------------------------------------------
+
+# The grade is the release 1.1 function, synthesized afresh from the patched
+# copy with the release's settings and laid out whole in its own folder, on
+# the release outline, pins and macro places.
+GRADE          := fold_resolver_100mhz
+GRADE_DIR      := build/$(GRADE)
+GRADE_SDC      := constraints/func_100mhz.sdc
+GRADE_SETTINGS := flow/grade_100mhz.tcl
+GRADE_SYNTH    := $(GRADE_DIR)/synth
+GRADE_NETLIST  := $(GRADE_SYNTH)/$(TOP).v
+GRADE_EQ_DIR   := $(GRADE_DIR)/equivalence
+GRADE_PNR      := $(GRADE_DIR)/pnr
+GRADE_CHECKS   := $(GRADE_DIR)/checks
+
+grade_synth_inputs = $(STAMPS)/eco1_src.sum $(SDC_FILES) $(GRADE_SDC) $(ECO_SYNTH_FILES) \
+                     $(wildcard $(KIT_DIR)/*.lib $(KIT_DIR)/*.lef)
+
+$(STAMPS)/grade_synth.sum: $(ECO1_SRC)/patched stamp-force
+	$(call input_stamp,$(grade_synth_inputs))
+
+$(GRADE_NETLIST): $(STAMPS)/grade_synth.sum
+	@echo "synthesis: $(TOP) at the 100 MHz grade"
+	@rm -rf $(GRADE_SYNTH) && mkdir -p $(GRADE_SYNTH)/logs
+	@$(call synthesize_like,,$(GRADE_SYNTH)/choices.txt,flat,$(GRADE_SYNTH),$(GRADE_SDC),$(GRADE_SYNTH)/logs/flat.log,$(ECO1_RTL))
+	@grep -h 'period found\|^area\|^cells' $(GRADE_SYNTH)/results_flat.txt
+	@tclsh scripts/count_excluded.tcl $(KIT_DIR)/excluded_cells.txt $@ \
+	  || { mv $@ $@.rejected; echo "synthesis: netlist holds excluded cells, kept as $@.rejected"; exit 1; }
+
+$(STAMPS)/grade_equivalence.sum: $(GRADE_NETLIST) stamp-force
+	$(call input_stamp,$(GRADE_NETLIST) $(STAMPS)/eco1_src.sum $(EQUIVALENCE_FILES) $(SYNTH_LIBERTY))
+
+$(STAMPS)/grade_equivalence.done: $(STAMPS)/grade_equivalence.sum
+	@echo "equivalence: 100 MHz grade netlist against the patched RTL"
+	@$(call eq_reference,$(GRADE_EQ_DIR)/reference/$(TOP).v,,$(GRADE_EQ_DIR)/reference/$(TOP).log,$(ECO1_RTL))
+	@$(call eq_run,synth,$(GRADE_EQ_DIR)/synth,$(GRADE_NETLIST),$(GRADE_EQ_DIR)/reference/$(TOP).v,$(GRADE_SYNTH)/stages)
+	@touch $@
+
+# The layout stages are the release ones, run on the grade's folder with its
+# netlist, constraints and settings.
+GRADE_FLOW := PNR_DIR=$(GRADE_PNR) FLOW_NETLIST=$(GRADE_NETLIST) FLOW_SDC=$(GRADE_SDC) FLOW_GRADE=$(GRADE_SETTINGS)
+
+.PHONY: grade-synth grade-equivalence grade-place grade-pnr grade-views grade-image
+grade-synth: $(GRADE_NETLIST)
+grade-equivalence: $(STAMPS)/grade_equivalence.done
+
+grade-place: $(GRADE_NETLIST)
+	@$(MAKE) --no-print-directory place $(GRADE_FLOW)
+
+grade-pnr: $(GRADE_NETLIST)
+	@$(MAKE) --no-print-directory pnr $(GRADE_FLOW)
+
+grade-image: grade-pnr
+	@$(MAKE) --no-print-directory image $(GRADE_FLOW)
+
+# Scan shift through every chain, clock trees at three corners, floorplan,
+# four-state outputs of the patched RTL, the grade's netlist and its layout
+# netlist, and excluded cells.
+GRADE_NETLISTS = $(GRADE_NETLIST) $(GRADE_PNR)/$(TOP).v $(GRADE_PNR)/final.def
+
+.PHONY: grade-checks
+grade-checks: grade-pnr $(ECO1_SRC)/patched
+	@status=0; \
+	$(MAKE) --no-print-directory check-scan $(GRADE_FLOW) CHECKS_DIR=$(GRADE_CHECKS) \
+	  SCAN_STAGE=$(GRADE_PNR)/final.odb SCAN_LAYOUT=$(GRADE_PNR)/$(TOP).v || status=1; \
+	$(MAKE) --no-print-directory check-clocks $(GRADE_FLOW) CHECKS_DIR=$(GRADE_CHECKS) \
+	  CLOCKS_STAGE=$(GRADE_PNR)/final.odb || status=1; \
+	$(MAKE) --no-print-directory check-floorplan $(GRADE_FLOW) CHECK_DEF=$(GRADE_PNR)/final.def \
+	  CHECK_CHAINS=$(GRADE_PNR)/scan_chains.txt || status=1; \
+	XCHECK_RTL_ROOT=$(ECO1_SRC) $(MAKE) --no-print-directory check-x CHECKS_DIR=$(GRADE_CHECKS) \
+	  XCHECK_NETLIST=$(GRADE_NETLIST) || status=1; \
+	XCHECK_RTL_ROOT=$(ECO1_SRC) $(MAKE) --no-print-directory check-x CHECKS_DIR=$(GRADE_CHECKS)/layout \
+	  XCHECK_NETLIST=$(GRADE_PNR)/$(TOP).v XCHECK_NETLIST_DEFINES=XCHECK_SCAN_STITCHED || status=1; \
+	for file in $(GRADE_NETLISTS); do \
+	  printf '%-48s ' $$file; tclsh scripts/count_excluded.tcl $(KIT_DIR)/excluded_cells.txt $$file 2>/dev/null || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "grade-checks: FAIL"; exit 1; fi; \
+	echo "grade-checks: PASS"
+
+# ------------------------------------------------------------------------------
 # Sign-off and continuous integration
 # ------------------------------------------------------------------------------
 

@@ -24,8 +24,11 @@ PNR_LOGS   := $(PNR_DIR)/logs
 PNR_STAMPS := $(PNR_DIR)/stamps
 VIEW_DIR   := $(PNR_DIR)/views
 
+FLOW_GRADE    ?=
+
 FLOW_ENV := FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_KIT=$(FLOW_KIT) \
-            FLOW_OUT=$(PNR_DIR) FLOW_THREADS=$(FLOW_THREADS) FLOW_HOOKS=$(PNR_HOOKS)
+            FLOW_OUT=$(PNR_DIR) FLOW_THREADS=$(FLOW_THREADS) FLOW_HOOKS=$(PNR_HOOKS) \
+            FLOW_GRADE=$(FLOW_GRADE)
 
 kit_files = $(sort $(wildcard $(FLOW_KIT)/*.lib $(FLOW_KIT)/*.lef))
 sdc_files = $(sort $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc))
@@ -34,7 +37,7 @@ sdc_files = $(sort $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc))
 # Stage inputs
 # ----------------------------------------------------------------------------
 
-flow_common          = flow/settings.tcl $(PNR_HOOKS)
+flow_common          = flow/settings.tcl $(FLOW_GRADE) $(PNR_HOOKS)
 floorplan_inputs     = $(flow_common) flow/floorplan.tcl flow/scan_swap.tcl \
                        $(FLOW_NETLIST) $(sdc_files) $(kit_files)
 pdn_inputs           = $(flow_common) flow/pdn.tcl $(PNR_DIR)/floorplan.odb

@@ -163,6 +163,17 @@ set setup_rules      $rcx_dir/rules.openrcx.sky130A.max.calibre
 set hold_rules       $rcx_dir/rules.openrcx.sky130A.min.calibre
 
 # ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# A speed grade's own file sets the values in which it differs from the
+# release, so the release keeps every setting above.
+set grade_file       [env_or FLOW_GRADE ""]
+if {$grade_file ne ""} {
+  source $grade_file
+}
+
+# ----------------------------------------------------------------------------
 # Tool hooks
 # ----------------------------------------------------------------------------
 
