@@ -338,6 +338,10 @@ grade-image: grade-pnr
 # netlist, and excluded cells.
 GRADE_NETLISTS = $(GRADE_NETLIST) $(GRADE_PNR)/$(TOP).v $(GRADE_PNR)/final.def
 
+.PHONY: grade-floorplan
+grade-floorplan: grade-place
+	@$(MAKE) --no-print-directory check-floorplan $(GRADE_FLOW) CHECK_DEF=$(GRADE_PNR)/place.def
+
 .PHONY: grade-checks
 grade-checks: grade-pnr $(ECO1_SRC)/patched
 	@status=0; \
@@ -364,8 +368,12 @@ grade-checks: grade-pnr $(ECO1_SRC)/patched
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/fold_resolver.toml
 SIGNOFF_ECO1   := signoff/fold_resolver_eco1.toml
+SIGNOFF_GRADE  := signoff/$(GRADE).toml
 
-.PHONY: model-check function early eco1-function eco1-early signoff ci
+# A release run passes --release, which also compares the lock and the record.
+SIGNOFF_FLAGS  ?=
+
+.PHONY: model-check function early eco1-function eco1-early grade-function grade-early signoff ci
 model-check:
 	@python3 model/test_model.py
 	@python3 tests/gen_cases.py --check
@@ -384,27 +392,41 @@ eco1-function: $(STAMPS)/kit.done $(ECO1_SRC)/patched
 eco1-early: $(ECO1_NETLIST)
 	@$(SIGNOFF) run $(SIGNOFF_ECO1) --early $(ECO1_NETLIST) --out build/signoff/eco1_early
 
-# Both levels from their sources: the release layout and its sign-off, then
-# the ECO on it and its sign-off, each with the project's own checks. Every
-# step runs, and the target fails if any of them failed.
-signoff: all eco1-pnr
+grade-function: $(STAMPS)/kit.done $(ECO1_SRC)/patched
+	@$(SIGNOFF) run $(SIGNOFF_GRADE) --only lock,design,bench --out build/signoff/grade_function
+
+grade-early: grade-place
+	@$(SIGNOFF) run $(SIGNOFF_GRADE) --early $(GRADE_PNR)/place.def --out build/signoff/grade_early
+
+# All three levels from their sources: the release layout and its sign-off,
+# the ECO on it and its sign-off, and the 100 MHz grade and its sign-off, each
+# with the project's own checks. Every step runs, and the target fails if any
+# of them failed.
+signoff: all eco1-pnr grade-pnr
 	@status=0; \
 	$(MAKE) --no-print-directory check-scan SCAN_LAYOUT=$(PNR_DIR)/$(TOP).v SCAN_STAGE=$(PNR_DIR)/final.odb || status=1; \
 	$(MAKE) --no-print-directory check-clocks check-floorplan CHECK_DEF=$(PNR_DIR)/final.def || status=1; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP) || status=1; \
+	$(MAKE) --no-print-directory check-x CHECKS_DIR=build/checks/layout \
+	  XCHECK_NETLIST=$(PNR_DIR)/$(TOP).v XCHECK_NETLIST_DEFINES=XCHECK_SCAN_STITCHED || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || status=1; \
 	$(MAKE) --no-print-directory eco1-checks || status=1; \
-	$(SIGNOFF) run $(SIGNOFF_ECO1) --out build/signoff/$(TOP)_eco1 || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_ECO1) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_eco1 || status=1; \
+	$(MAKE) --no-print-directory grade-checks || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_GRADE) $(SIGNOFF_FLAGS) --out build/signoff/$(GRADE) || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a level or an own check failed"; exit 1; fi; \
-	echo "signoff: both levels and the own checks passed"
+	echo "signoff: all three levels and the own checks passed"
 
 # Continuous integration: the function checks, the flow through placement,
 # equivalence of the placed netlist, the early constraint run and the own
 # checks; for the release 1.1 ECO the patched copy, its function checks, its
-# netlist and proof, and the early run on that netlist.
+# netlist and proof, and the early run on that netlist; for the 100 MHz grade
+# its function checks, netlist and proof, and the early run on its placed
+# layout with the floorplan check.
 CI_STEPS := model-check kit function check-cells-selftest synth equivalence place equivalence-scan \
             check-cells check-floorplan check-floorplan-selftest check-scan check-scan-selftest \
             check-x check-x-selftest early \
-            eco1-src eco1-function eco1-synth eco1-equivalence eco1-early
+            eco1-src eco1-function eco1-synth eco1-equivalence eco1-early \
+            grade-function grade-synth grade-equivalence grade-early grade-floorplan
 ci:
 	@passed=0; for step in $(CI_STEPS); do \
 	  echo "=== ci: $$step"; \
