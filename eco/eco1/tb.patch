@@ -488,3 +488,450 @@ index 4262c84..67631c2 100644
  +test=core_reset +seed=7 +then=cut_packet
  +test=reg_reset +seed=8
  +test=edges +seed=9
+diff --git a/tb/counter_wrap_tb.sv b/tb/counter_wrap_tb.sv
+new file mode 100644
+index 0000000..8daad99
+--- /dev/null
++++ b/tb/counter_wrap_tb.sv
+@@ -0,0 +1,441 @@
++// ==============================================================================
++// counter_wrap_tb.sv   Result counters across the wrap at 2^32
++// ==============================================================================
++`timescale 1ns / 1ps
++
++module counter_wrap_tb;
++
++  // ----------------------------------------------------------------------------
++  // Sizes and limits
++  // ----------------------------------------------------------------------------
++
++  localparam int INPUT_DEPTH    = 1 << 12;
++  localparam int EXPECT_DEPTH   = 1 << 10;
++  localparam int ACCESS_TIMEOUT = 400;
++  localparam int PAIR_TIMEOUT   = 20000;
++  localparam int CYCLE_LIMIT    = 100000;
++  localparam int QUIET_CYCLES   = 50;
++  localparam int PAIRS          = 2;
++  localparam int COUNTERS       = 5;
++
++  localparam longint WRAP = 64'd1 << 32;
++
++  // ----------------------------------------------------------------------------
++  // Clocks
++  // ----------------------------------------------------------------------------
++
++  real  period_ns = 12.5;
++  logic core_clk  = 1'b0;
++  logic reg_clk   = 1'b0;
++
++  initial begin
++    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 12.5;
++    forever #(period_ns / 2.0) core_clk = ~core_clk;
++  end
++
++  initial begin
++    #3.7;
++    forever #20.0 reg_clk = ~reg_clk;
++  end
++
++  // ----------------------------------------------------------------------------
++  // Design under test
++  // ----------------------------------------------------------------------------
++
++  logic        core_rst_n   = 1'b1;
++  logic        reg_rst_n    = 1'b1;
++  logic [31:0] s_det_tdata  = '0;
++  logic        s_det_tvalid = 1'b0;
++  logic        s_det_tlast  = 1'b0;
++  logic        s_det_tuser  = 1'b0;
++  wire         s_det_tready;
++  wire  [63:0] m_res_tdata;
++  wire         m_res_tvalid;
++  wire         m_res_tlast;
++  logic        m_res_tready = 1'b0;
++  logic        cfg_req      = 1'b0;
++  logic        cfg_write    = 1'b0;
++  logic [7:0]  cfg_addr     = '0;
++  logic [31:0] cfg_wdata    = '0;
++  wire         cfg_ack;
++  wire  [31:0] cfg_rdata;
++  logic        test_mode    = 1'b0;
++  logic        scan_en      = 1'b0;
++  logic [8:0]  scan_in      = '0;
++  wire  [8:0]  scan_out;
++
++  fold_resolver dut (
++    .core_clk     (core_clk),
++    .core_rst_n   (core_rst_n),
++    .s_det_tdata  (s_det_tdata),
++    .s_det_tvalid (s_det_tvalid),
++    .s_det_tlast  (s_det_tlast),
++    .s_det_tuser  (s_det_tuser),
++    .s_det_tready (s_det_tready),
++    .m_res_tdata  (m_res_tdata),
++    .m_res_tvalid (m_res_tvalid),
++    .m_res_tlast  (m_res_tlast),
++    .m_res_tready (m_res_tready),
++    .reg_clk      (reg_clk),
++    .reg_rst_n    (reg_rst_n),
++    .cfg_req      (cfg_req),
++    .cfg_write    (cfg_write),
++    .cfg_addr     (cfg_addr),
++    .cfg_wdata    (cfg_wdata),
++    .cfg_ack      (cfg_ack),
++    .cfg_rdata    (cfg_rdata),
++    .test_mode    (test_mode),
++    .scan_en      (scan_en),
++    .scan_in      (scan_in),
++    .scan_out     (scan_out)
++  );
++
++  int stream_errors;
++  int register_errors;
++
++  stream_checker u_stream_checker (
++    .core_clk     (core_clk),
++    .core_rst_n   (core_rst_n),
++    .s_det_tready (s_det_tready),
++    .m_res_tdata  (m_res_tdata),
++    .m_res_tvalid (m_res_tvalid),
++    .m_res_tlast  (m_res_tlast),
++    .m_res_tready (m_res_tready),
++    .errors       (stream_errors)
++  );
++
++  register_checker u_register_checker (
++    .reg_clk    (reg_clk),
++    .reg_rst_n  (reg_rst_n),
++    .core_rst_n (core_rst_n),
++    .cfg_req    (cfg_req),
++    .cfg_ack    (cfg_ack),
++    .cfg_rdata  (cfg_rdata),
++    .errors     (register_errors)
++  );
++
++  // ----------------------------------------------------------------------------
++  // Run state
++  // ----------------------------------------------------------------------------
++
++  longint cycle        = 0;
++  int     bench_errors = 0;
++  bit     finishing    = 1'b0;
++
++  always @(posedge core_clk) cycle++;
++
++  task automatic fail(input string message);
++    bench_errors++;
++    $display("ERROR %0t cycle %0d: %s", $realtime, cycle, message);
++  endtask
++
++  task automatic finish_run();
++    int errors = bench_errors + stream_errors + register_errors;
++    finishing = 1'b1;
++    if (errors == 0) $display("BENCH PASS");
++    else             $display("BENCH FAIL (%0d errors)", errors);
++    $finish;
++  endtask
++
++  always @(posedge core_clk) begin
++    if (!finishing && cycle > longint'(CYCLE_LIMIT)) begin
++      fail($sformatf("watchdog: run longer than %0d cycles", CYCLE_LIMIT));
++      finish_run();
++    end
++  end
++
++  // ----------------------------------------------------------------------------
++  // Counters
++  // ----------------------------------------------------------------------------
++
++  // Each counter starts a few counts short of 2^32, so that it wraps within
++  // the first pair and counts on from zero in the second.
++  function automatic logic [7:0] counter_address(input int index);
++    case (index)
++      0:       return 8'h1C;
++      1:       return 8'h20;
++      2:       return 8'h24;
++      3:       return 8'h28;
++      default: return 8'h2C;
++    endcase
++  endfunction
++
++  function automatic string counter_name(input int index);
++    case (index)
++      0:       return "PAIR_COUNT";
++      1:       return "RESOLVED_COUNT";
++      2:       return "UNRESOLVED_COUNT";
++      3:       return "AMBIGUOUS_COUNT";
++      default: return "EDGE_COUNT";
++    endcase
++  endfunction
++
++  function automatic logic [31:0] counter_preset(input int index);
++    case (index)
++      0:       return 32'hFFFF_FFFF;
++      1:       return 32'hFFFF_FFFB;
++      2:       return 32'hFFFF_FFFE;
++      3:       return 32'hFFFF_FFFD;
++      default: return 32'hFFFF_FFFC;
++    endcase
++  endfunction
++
++  // Quality bits 0 (unresolved), 1 (ambiguous) and 3 (edge) are word bits 5, 6 and 8.
++  function automatic bit counts_word(input int index, input logic [64:0] word);
++    case (index)
++      0:       return word[63];
++      1:       return !word[63] && !word[5];
++      2:       return !word[63] && word[5];
++      3:       return !word[63] && word[6];
++      default: return !word[63] && word[8];
++    endcase
++  endfunction
++
++  // The bench reaches into the design only here. The registers are read-only
++  // at the port, and reaching the wrap by counting takes about 10^11 cycles.
++  task automatic preset_counters();
++    @(negedge core_clk);
++    dut.u_register_file.pair_count       = counter_preset(0);
++    dut.u_register_file.resolved_count   = counter_preset(1);
++    dut.u_register_file.unresolved_count = counter_preset(2);
++    dut.u_register_file.ambiguous_count  = counter_preset(3);
++    dut.u_register_file.edge_count       = counter_preset(4);
++  endtask
++
++  // ----------------------------------------------------------------------------
++  // Case
++  // ----------------------------------------------------------------------------
++
++  // The first pair of the counters case, with the writes ahead of it, is sent
++  // twice. Its model output is expected each time, with the trailer's
++  // sequence number taken from PAIR_COUNT.
++  logic [47:0] stimulus [INPUT_DEPTH];
++  logic [79:0] expected [EXPECT_DEPTH];
++  logic [39:0] case_writes  [$];
++  logic [33:0] case_pair    [$];
++  logic [64:0] pair_output  [$];
++
++  task automatic load_case();
++    string input_path  = "tests/cases/counters.in.hex";
++    string expect_path = "tests/cases/counters.exp.hex";
++    int    line  = 0;
++    int    lasts = 0;
++    int    file;
++
++    foreach (stimulus[i]) stimulus[i] = {4'hF, 44'd0};
++    foreach (expected[i]) expected[i] = {4'hF, 76'd0};
++    file = $fopen(input_path, "r");
++    if (file == 0) begin
++      fail({"cannot open ", input_path});
++      finish_run();
++    end
++    $fclose(file);
++    file = $fopen(expect_path, "r");
++    if (file == 0) begin
++      fail({"cannot open ", expect_path});
++      finish_run();
++    end
++    $fclose(file);
++    $readmemh(input_path, stimulus);
++    $readmemh(expect_path, expected);
++
++    for (; line < INPUT_DEPTH && stimulus[line][47:44] == 4'h1; line++)
++      case_writes.push_back(stimulus[line][39:0]);
++    for (; line < INPUT_DEPTH && stimulus[line][47:44] == 4'h0 && lasts < 2; line++) begin
++      case_pair.push_back(stimulus[line][33:0]);
++      if (stimulus[line][32]) lasts++;
++    end
++    if (lasts < 2) fail({input_path, " does not start with writes and a whole pair"});
++
++    for (int i = 0; i < EXPECT_DEPTH && expected[i][79:76] == 4'h0; i++) begin
++      pair_output.push_back(expected[i][64:0]);
++      if (expected[i][63]) break;
++    end
++    if (pair_output.size() == 0 || !pair_output[$][63])
++      fail({expect_path, " does not start with the output of a whole pair"});
++    $display("counters case: %0d writes, first pair of %0d words giving %0d", case_writes.size(),
++             case_pair.size(), pair_output.size());
++  endtask
++
++  // ----------------------------------------------------------------------------
++  // Streams
++  // ----------------------------------------------------------------------------
++
++  // Bench inputs change and handshakes are judged on the falling edge.
++  logic [33:0] stream_queue [$];
++  bit          offering       = 1'b0;
++  longint      words_received = 0;
++  int          pair_index     = 0;
++  int          word_index     = 0;
++  longint      counted [COUNTERS];
++
++  always @(negedge core_clk) begin
++    logic [33:0] word;
++    if (!offering) begin
++      if (stream_queue.size() > 0) begin
++        word         = stream_queue.pop_front();
++        s_det_tdata  = word[31:0];
++        s_det_tlast  = word[32];
++        s_det_tuser  = word[33];
++        s_det_tvalid = 1'b1;
++        offering     = 1'b1;
++      end else begin
++        s_det_tvalid = 1'b0;
++      end
++    end
++    if (offering && s_det_tready === 1'b1 && core_rst_n === 1'b1) offering = 1'b0;
++  end
++
++  task automatic receive_word(input logic [64:0] word);
++    logic [64:0] wanted;
++    if (word_index >= pair_output.size()) begin
++      fail($sformatf("pair %0d: output word %h beyond the %0d words of the pair", pair_index + 1,
++                     word, pair_output.size()));
++      return;
++    end
++    wanted = pair_output[word_index];
++    if (wanted[63]) wanted[62:47] = 16'(counter_preset(0) + 32'(pair_index));
++    if (word !== wanted)
++      fail($sformatf("pair %0d: word %0d is %h, expected %h", pair_index + 1, word_index, word,
++                     wanted));
++    for (int i = 0; i < COUNTERS; i++) counted[i] += counts_word(i, word);
++    words_received++;
++    word_index++;
++    if (word[63]) begin
++      word_index = 0;
++      pair_index++;
++    end
++  endtask
++
++  always @(negedge core_clk) begin
++    if (m_res_tvalid === 1'b1 && m_res_tready === 1'b1 && core_rst_n === 1'b1)
++      receive_word({m_res_tlast, m_res_tdata});
++  end
++
++  // ----------------------------------------------------------------------------
++  // Register port master
++  // ----------------------------------------------------------------------------
++
++  task automatic register_access(input bit write, input logic [7:0] address,
++                                 input logic [31:0] data, output logic [31:0] read_data);
++    int waited = 0;
++    @(negedge reg_clk);
++    cfg_req   = 1'b1;
++    cfg_write = write;
++    cfg_addr  = address;
++    cfg_wdata = data;
++    while (cfg_ack !== 1'b1 && waited < ACCESS_TIMEOUT) begin
++      @(negedge reg_clk);
++      waited++;
++    end
++    if (cfg_ack !== 1'b1) fail($sformatf("access of %h was never acknowledged", address));
++    read_data = cfg_rdata;
++    cfg_req   = 1'b0;
++    waited    = 0;
++    while (cfg_ack !== 1'b0 && waited < ACCESS_TIMEOUT) begin
++      @(negedge reg_clk);
++      waited++;
++    end
++    if (cfg_ack !== 1'b0) fail($sformatf("cfg_ack stayed high after the access of %h", address));
++  endtask
++
++  task automatic write_register(input logic [7:0] address, input logic [31:0] data);
++    logic [31:0] ignored;
++    register_access(1'b1, address, data, ignored);
++  endtask
++
++  // ----------------------------------------------------------------------------
++  // Checks
++  // ----------------------------------------------------------------------------
++
++  task automatic check_counters(input string context_name);
++    logic [31:0] value;
++    logic [31:0] wanted;
++    longint      total;
++    string       span;
++    for (int i = 0; i < COUNTERS; i++) begin
++      register_access(1'b0, counter_address(i), 32'd0, value);
++      total  = longint'(counter_preset(i)) + counted[i];
++      wanted = 32'(total);
++      if (total >= WRAP) span = "across the wrap at 2^32";
++      else               span = "before the wrap";
++      if (value !== wanted)
++        fail($sformatf("%s: %s reads %h, expected %h (%h plus %0d counted, %s)", context_name,
++                       counter_name(i), value, wanted, counter_preset(i), counted[i], span));
++      $display("%s: %s reads %h, %h plus %0d counted", context_name, counter_name(i), value,
++               counter_preset(i), counted[i]);
++    end
++  endtask
++
++  task automatic wait_pair(input int pairs);
++    int waited = 0;
++    while (pair_index < pairs && waited < PAIR_TIMEOUT) begin
++      @(negedge core_clk);
++      waited++;
++    end
++    if (pair_index < pairs) fail($sformatf("pair %0d: no trailer after %0d cycles", pairs, waited));
++    repeat (QUIET_CYCLES) @(negedge core_clk);
++  endtask
++
++  // Both resets start released and are then asserted, so that their falling
++  // edge reaches every flop in a two-state simulator.
++  task automatic reset_both();
++    repeat (4) @(posedge reg_clk);
++    fork
++      begin
++        @(posedge core_clk);
++        #(period_ns / 4.0);
++        core_rst_n = 1'b0;
++      end
++      begin
++        @(posedge reg_clk);
++        #10.0;
++        reg_rst_n = 1'b0;
++      end
++    join
++    repeat (4) @(posedge reg_clk);
++    fork
++      begin
++        @(posedge core_clk);
++        #(period_ns / 4.0);
++        core_rst_n = 1'b1;
++      end
++      begin
++        @(posedge reg_clk);
++        #10.0;
++        reg_rst_n = 1'b1;
++      end
++    join
++    repeat (4) @(negedge core_clk);
++  endtask
++
++  // ----------------------------------------------------------------------------
++  // Run
++  // ----------------------------------------------------------------------------
++
++  initial begin
++    $timeformat(-9, 1, " ns", 0);
++    $display("counter wrap, core_clk %0.3f ns", period_ns);
++    load_case();
++    reset_both();
++    m_res_tready = 1'b1;
++    foreach (case_writes[i]) write_register(case_writes[i][39:32], case_writes[i][31:0]);
++
++    preset_counters();
++    check_counters("after the preset");
++
++    for (int pair = 1; pair <= PAIRS; pair++) begin
++      foreach (case_pair[i]) stream_queue.push_back(case_pair[i]);
++      wait_pair(pair);
++      check_counters($sformatf("after pair %0d", pair));
++    end
++
++    for (int i = 0; i < COUNTERS; i++)
++      if (longint'(counter_preset(i)) + counted[i] < WRAP)
++        fail($sformatf("%s: %h plus %0d counted does not reach the wrap", counter_name(i),
++                       counter_preset(i), counted[i]));
++    $display("%0d words received, %0d core cycles", words_received, cycle);
++    finish_run();
++  end
++
++endmodule
