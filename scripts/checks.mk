@@ -1,5 +1,5 @@
 # ==============================================================================
-# checks.mk   Scan shift, four-state and clock tree checks
+# checks.mk   Scan shift, four-state, clock tree and counter wrap checks
 # ==============================================================================
 
 PNR_DIR       ?= build/pnr
@@ -11,7 +11,8 @@ CHECKS_DIR    ?= build/checks
 # A check that has no simulator fails instead of passing empty.
 need_simulator = $(if $(value simulate),:,echo "$@: tools/tools.mk defines no simulate"; exit 1)
 
-.PHONY: check-scan check-scan-selftest check-x check-x-selftest check-clocks check-clocks-selftest
+.PHONY: check-scan check-scan-selftest check-x check-x-selftest check-clocks check-clocks-selftest \
+        eco1-wrap
 
 # ------------------------------------------------------------------------------
 # Scan shift
@@ -130,3 +131,32 @@ check-clocks-selftest: $(CLOCKS_BAD_STAGE)
 	  tail -n 5 $(CLOCKS_DIR)/no_tree.log; echo "check-clocks-selftest: FAIL (it failed for another reason)"; exit 1; fi
 	@grep 'no clock tree' $(CLOCKS_DIR)/no_tree.log
 	@echo "check-clocks-selftest: PASS (no tree before the clock tree stage)"
+
+# ------------------------------------------------------------------------------
+# Counter wrap
+# ------------------------------------------------------------------------------
+
+# The test presets the result counters inside the design. The sign-off bench
+# may not reach into the design, and a netlist has no such names, so the test
+# runs here on the release 1.1 RTL, in the simulator and in Verilator as
+# sign-off builds its bench.
+WRAP_SRC   ?= build/eco1/src
+WRAP_DIR   ?= build/eco1/checks/wrap
+
+# $(call wrap_verilate,WORK_DIR,LOG)
+wrap_verilate = verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 8 --top-module counter_wrap_tb \
+	--Mdir $(1)/verilator -f $(1)/files.f > $(1)/verilate.log 2>&1 \
+	&& $(1)/verilator/Vcounter_wrap_tb +period_ns=12.5 > $(2) 2>&1
+
+# $(call wrap_runs,WORK_DIR,VERDICT)
+wrap_runs = status=0; \
+	$(call simulate,$(1)/files.f,counter_wrap_tb,1,$(1)/simulator.log); \
+	scripts/counter_wrap.sh $(2) simulator $$? $(1)/simulator.log || status=1; \
+	$(call wrap_verilate,$(1),$(1)/verilator.log); \
+	scripts/counter_wrap.sh $(2) verilator $$? $(1)/verilator.log || status=1; \
+	exit $$status
+
+eco1-wrap: $(WRAP_SRC)/patched
+	@$(need_simulator)
+	@PDK_ROOT=$(PDK_ROOT) scripts/counter_wrap.sh list $(WRAP_DIR)/files.f $(WRAP_SRC)
+	@$(call wrap_runs,$(WRAP_DIR),pass)
