@@ -12,7 +12,7 @@ CHECKS_DIR    ?= build/checks
 need_simulator = $(if $(value simulate),:,echo "$@: tools/tools.mk defines no simulate"; exit 1)
 
 .PHONY: check-scan check-scan-selftest check-x check-x-selftest check-clocks check-clocks-selftest \
-        eco1-wrap
+        eco1-wrap eco1-wrap-selftest
 
 # ------------------------------------------------------------------------------
 # Scan shift
@@ -142,6 +142,7 @@ check-clocks-selftest: $(CLOCKS_BAD_STAGE)
 # sign-off builds its bench.
 WRAP_SRC   ?= build/eco1/src
 WRAP_DIR   ?= build/eco1/checks/wrap
+WRAP_FAULT := tests/faults/counter_stops.patch
 
 # $(call wrap_verilate,WORK_DIR,LOG)
 wrap_verilate = verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 8 --top-module counter_wrap_tb \
@@ -160,3 +161,16 @@ eco1-wrap: $(WRAP_SRC)/patched
 	@$(need_simulator)
 	@PDK_ROOT=$(PDK_ROOT) scripts/counter_wrap.sh list $(WRAP_DIR)/files.f $(WRAP_SRC)
 	@$(call wrap_runs,$(WRAP_DIR),pass)
+
+# A copy whose new counters stop at 0xFFFFFFFF must fail in both simulators,
+# on those counters alone.
+eco1-wrap-selftest: $(WRAP_SRC)/patched
+	@$(need_simulator)
+	@rm -rf $(WRAP_DIR)/selftest && mkdir -p $(WRAP_DIR)/selftest
+	@cp -r $(WRAP_SRC)/rtl $(WRAP_SRC)/tb $(WRAP_DIR)/selftest/
+	@patch -d $(WRAP_DIR)/selftest -p1 --quiet --no-backup-if-mismatch < $(WRAP_FAULT) \
+	  || { echo "eco1-wrap-selftest: FAIL ($(WRAP_FAULT) does not apply)"; exit 1; }
+	@PDK_ROOT=$(PDK_ROOT) scripts/counter_wrap.sh list $(WRAP_DIR)/selftest/files.f $(WRAP_DIR)/selftest
+	@$(call wrap_runs,$(WRAP_DIR)/selftest,caught) \
+	  || { echo "eco1-wrap-selftest: FAIL"; exit 1; }
+	@echo "eco1-wrap-selftest: PASS (counters that stop at 0xFFFFFFFF caught)"

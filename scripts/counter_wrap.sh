@@ -5,7 +5,7 @@
 set -o pipefail
 
 usage() {
-  echo "usage: $0 list FILE_LIST ROOT | pass NAME STATUS LOG" >&2
+  echo "usage: $0 list FILE_LIST ROOT | pass NAME STATUS LOG | caught NAME STATUS LOG" >&2
   exit 2
 }
 
@@ -47,6 +47,34 @@ case $1 in
       exit 1
     fi
     echo "counter_wrap: $name PASS"
+    ;;
+
+  # A faulty copy must end in BENCH FAIL, with every error a counter read
+  # across the wrap, and AMBIGUOUS_COUNT and EDGE_COUNT both among them.
+  caught)
+    [ $# -eq 4 ] || usage
+    name=$2 status=$3 log=$4
+    errors=$(grep '^ERROR' "$log")
+    if [ "$(verdict "$log")" = "BENCH PASS" ]; then
+      echo "counter_wrap: $name FAIL (the faulty copy passed, log in $log)"
+      exit 1
+    fi
+    if [ -z "$errors" ] || [ "$(verdict "$log")" = "" ]; then
+      tail -n 5 "$log"
+      echo "counter_wrap: $name FAIL (no verdict or no error line, exit $status, log in $log)"
+      exit 1
+    fi
+    if grep -v 'across the wrap at 2^32' <<< "$errors" | grep -q .; then
+      grep -v 'across the wrap at 2^32' <<< "$errors" | head -n 4
+      echo "counter_wrap: $name FAIL (the faulty copy failed for another reason)"
+      exit 1
+    fi
+    for counter in AMBIGUOUS_COUNT EDGE_COUNT; do
+      grep -q ": $counter reads" <<< "$errors" \
+        || { echo "counter_wrap: $name FAIL ($counter was not caught)"; exit 1; }
+    done
+    head -n 4 <<< "$errors"
+    echo "counter_wrap: $name caught the counters that stop at 0xFFFFFFFF"
     ;;
 
   *)
