@@ -124,7 +124,13 @@ N10    serious   Two empty pairs offered right after a core reset    The zero ru
                  pass at once, so PAIR_COUNT read in the first       whose first count needs 43 cycles (540 ns) against  reg_clk cycle after a core reset,
                  reg_clk cycle after the reset can read 1 or 2,      a read carried out within 240 ns; PAIR_COUNT falls  with empty pairs offered at once
                  while the text said every counter reads zero        in the N9 range
-N11    minor     No port test reaches the wrap at 2^32 results       None in the interface. The wrap rests on the        open: not tested
-                 (about 10^11 simulated cycles)                      32-bit sum of the RTL
+N11    minor     No port test reaches the wrap at 2^32 results       Every counter wraps from 0xFFFFFFFF to zero, and    ``counter_wrap_tb``: counters preset
+                 (about 10^11 simulated cycles)                      the trailer carries PAIR_COUNT[15:0]. A separate    1 to 5 short of 2^32, two pairs of
+                                                                     bench presets the counters close to the wrap        ``counters``, reads at the port
 =====  ========  ==================================================  ==================================================  ====================================
+
+The N11 bench presets the counters inside the design. The sign-off testbench
+may not reach into the design, and the bench therefore runs as an own check
+on the release 1.1 RTL, in both the simulator and Verilator. A copy whose new
+counters stop at 0xFFFFFFFF fails it on AMBIGUOUS_COUNT and EDGE_COUNT alone.
 
