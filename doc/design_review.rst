@@ -134,3 +134,49 @@ may not reach into the design, and the bench therefore runs as an own check
 on the release 1.1 RTL, in both the simulator and Verilator. A copy whose new
 counters stop at 0xFFFFFFFF fails it on AMBIGUOUS_COUNT and EDGE_COUNT alone.
 
+
+5. The 100 MHz grade of release 1.2
+===================================
+
+The grade's section of the Fold Resolver Specification (section 11) was
+reviewed twice before its first layout. The plan's own review gave G1 to
+G5, and a reading against the requirements and the release 1.1 records, by
+a reader with no part in the section, gave G6 to G9.
+
+=====  ========  ==================================================  ==================================================  ====================================
+ID     Severity  Failing case                                        Fix                                                 Test or run
+=====  ========  ==================================================  ==================================================  ====================================
+G1     serious   A 10.0 ns bound on core_rst_n: in shift, test_mode  Both reset ports keep 12.5 ns in both modes, and    Grade sign-off timing in both modes
+                 takes the port straight to about 5,900 flops, and   only the reg_clk to core_clk crossings take 10.0    at ss (run 17): reset and crossing
+                 release 1.1's worst slack under 12.5 ns is +1.35    ns (func_100mhz.sdc, each bound with its reason)    paths positive
+                 ns, so about -1.15 ns with no design reason
+G2     serious   s_det_tvalid to u_list_writer.word_user misses      Both paths named in the closure plan with their     Input port slacks of s_det_* and
+                 10.0 ns by about 0.25 ns as placed in release 1.1,  figures, and the list writer's handshake flops and  m_res_tready at ss in runs 16 and
+                 and m_res_tready to the FIFO keeps +0.04 ns         enable fan-out are closed by placement and repair   17, and in CI's early run
+                                                                     at 10.0 ns; a registered input stage is the third
+                                                                     attempt
+G3     serious   Starting utilization above 46% in the fixed         Synthesis keeps the release settings, and the       Floorplan check of the grade's
+                 outline relaxes a target (at 46.5% about 415,700    speed comes from the stages after the starting      layout: CI (grade-floorplan) and
+                 um2 of cells)                                       measure                                             make signoff (grade-checks)
+G4     serious   OCV on the uncommon tree is about 0.27 ns, not      OCV corrected, and a row for the gate enables       Gate enable slacks at ss named in
+                 0.15, and the hub gates see the clock about 2.7 ns  added to the budgets (about 5.7 ns)                 the run records (runs 16, 17);
+                 early, so their enables have far less than                                                              clock check at three corners
+                 register to register
+G5     minor     Only the header macro's SRAM figures were quoted;   Both macros quoted, and snapshot reads budgeted     Macro read slacks of the grade's
+                 the 512x32 snapshot macros give 1.96 ns minimum     with 0.58 ns derated data                           sign-off (run 17), marked as
+                 period and data 0.38 to 0.53 ns after the falling                                                       estimates in the README
+                 edge
+G6     serious   The bench runs core_clk at 12.5 ns unless           Every bench run of the grade passes                 Grade sign-off bench and power
+                 +period_ns is given, so the grade's workload and    +period_ns=10 (design_100mhz.json), and the         checks (run 17); the interface's
+                 crossing cases ran at 12.5 ns and sign-off's power  interface gives the grade's 430 ns                  counter note
+                 check fails on the workload's clock
+G7     minor     The budget table quoted the flow's extraction as    The table takes both periods from the sign-off      Run 15
+                 sign-off figures; the answer crossing row was a     extraction, lists the real answer crossing and the
+                 reset path, and the ECO counter path was missing    ECO counter, and the insertion range is corrected
+G8     minor     The input budget left out the capture clock's OCV   Inputs budgeted as 10.0 less 5.0, 0.35, setup and   Port skew and input slacks of the
+                 (about 0.42 ns) and any port skew, and the output   0.42 ns OCV with the capture register at the mean,  grade's sign-off (run 17)
+                 budget took 0.62 ns clock-to-output for 0.79 ns     and outputs with 0.79 ns
+G9     minor     Power was put at 105 mW, but nearly all of          About 109 mW, an estimate                           Power figure of the grade's
+                 release 1.1's 87.3 mW, the macros' clock pin                                                            sign-off (run 17)
+                 energy included, scales with the clock
+=====  ========  ==================================================  ==================================================  ====================================

@@ -230,7 +230,8 @@ Counter read while results flow                          the value lies between 
                                                          allowed
 Result counter read in the first cycle after a core      the read returns zero, because the first result after a reset
 reset ends                                               needs at least 43 ``core_clk`` cycles of loading and processing
-                                                         (540 ns), and the read is carried out within 240 ns
+                                                         (540 ns, or 430 ns at the 100 MHz grade), and the read is
+                                                         carried out within 240 ns
 Core reset while a result enters the FIFO                the result is lost and every counter is zero when the reset ends,
                                                          so no count of a lost result survives
 Word offered while a descriptor is due without the       accepted and dropped, with flag 7 in the next trailer

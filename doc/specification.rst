@@ -590,3 +590,173 @@ nets_rerouted               1,650   twice the nets on new cells and on repair
                                     buffers, since the router moves neighbouring
                                     wires aside where it adds wires
 ==========================  ======  ==================================================
+
+11. Release 1.2: the 100 MHz grade
+==================================
+
+Release 1.2 is a second speed grade of the release 1.1 block for the SoC's
+fastest product variant, which clocks the core at 100 MHz and places the
+block in the same slot. The function is that of release 1.1, counters
+included, built from the same patched copy of the RTL. The grade keeps the
+outline, the keep-out, every pin with its shape, edge and order, the port
+list and the macro places of release 1.1. Synthesis, scan, placement, clock
+tree and routing are done afresh in a folder of its own. Releases 1.0 and 1.1
+are not changed by it and still rebuild as released.
+
+11.1 Clocks
+-----------
+
+Only the functional period of the core clock changes. The register clock,
+the shift mode and every port budget keep their values in nanoseconds,
+because the SoC's sources and sinks of those ports do not change with the
+grade. The clocks of both grades are given below.
+
+============  ======================  ======================  ================  ==============================
+Clock         Release 1.1, func       Grade, func             Shift, both       Uncertainty (setup, hold)
+============  ======================  ======================  ================  ==============================
+``core_clk``  12.5 ns (80 MHz)        10.0 ns (100 MHz)       40 ns             0.35 ns, 0.05 ns
+``reg_clk``   40 ns                   40 ns                   40 ns             1.0 ns, 1.0 ns
+============  ======================  ======================  ================  ==============================
+
+11.2 Budgets
+------------
+
+The budgets below hold at ss_100C_1v60 with 5% OCV on cells and nets. The
+slacks are those of the release 1.1 routed layout with the sign-off
+command's extraction, timed with the release constraints at 12.5 ns and again
+with the grade's at 10.0 ns (run 15). The budget is what remains for logic
+and wire inside the block at 10.0 ns.
+
+=============================  ===========================  ========  ========  ============================================
+Item                           Worst path, release 1.1      12.5 ns   10.0 ns   Budget at 10.0 ns
+=============================  ===========================  ========  ========  ============================================
+Core register to register      lane ``sine`` to             +2.08     -0.42     10.0 less 0.35 uncertainty, 0.27 OCV on the
+                               ``real_high``                                    uncommon tree, 0.62 clock-to-output and
+                                                                                0.65 scan flop setup, about 8.1 ns
+Clock gate enables             core reset synchronizer      +1.78     -0.72     gates see the clock up to 2.9 ns before the
+                               (``stage2``) to the                              register that launches the enable, and their
+                               association engine's gate                        setup is 0.54 ns, so about 5.7 ns
+Stream inputs, 5.0 ns outside  ``s_det_tvalid`` to          +2.25     -0.25     10.0 less 5.0, 0.35, 0.65 setup and 0.42 OCV
+                               ``u_list_writer.word_user``                      on the capture clock, about 3.6 ns with the
+                                                                                capture register at the mean arrival
+Stream outputs, 6.25 ns        ``u_list_writer.ready_q``    +3.47     +0.97     10.0 less 6.25, 0.35 and 0.79 clock-to-output
+outside                        to ``s_det_tready``                              with its OCV, about 2.6 ns
+Macro read, falling edge to    snapshot macro to the        +2.52     +1.27     5.0 half period less 0.58 derated data, 0.35
+rising edge                    compensator's ``samples``                        and setup, about 3.4 ns
+Macro write (address, data,    ``entry1`` to header B       +3.41     +0.91     as register to register, into the macro's
+enables)                       address                                          setup at the rising edge
+Association loop               ``prep_low`` to              +3.03     +0.53     three cycles from read data to next address,
+                               ``prep_start``                                   each as register to register
+``reg_clk`` to ``core_clk``    ``held_address`` to          +4.23     +1.73     set_max_delay 10.0 ns, one core period
+crossings                      ``held_rdata``               (12.5)    (10.0)
+``core_clk`` to ``reg_clk``    ``held_rdata`` to            +9.27     +9.27     set_max_delay 12.5 ns
+crossings                      ``cfg_rdata``
+``core_rst_n``, ``reg_rst_n``  ``core_rst_n`` to a clear    +4.18     +4.18     set_max_delay 12.5 ns in both modes
+Shift mode, both clocks        reset ports under the        +1.35     +1.35     40 ns, as released
+                               12.5 ns bound
+=============================  ===========================  ========  ========  ============================================
+
+The request crossing takes one core period because the held address, data
+and write flag are read by the core two core edges after the first
+synchronizer stage, so any bound up to about 20 ns less the toggle's own
+delay would be safe. The reset bounds stay at 12.5 ns. In shift,
+``test_mode`` routes each reset port straight to about 5,900 flip-flops, and
+release 1.1's worst shift slack of +1.35 ns sits under that bound, so a
+10.0 ns bound would fail by about 1.15 ns without any design reason. The
+release of each reset passes a two-flop ``reset_sync``, which makes it
+independent of the core period.
+
+The input budget assumes the capture register's clock at the mean arrival,
+from which the port delays count. Each 0.1 ns by which a port register's
+clock runs ahead of the mean comes off it, so the port registers of
+``s_det_*`` and ``m_res_tready`` are held within about 0.05 ns ahead of the
+mean, although sign-off allows 0.5 ns of port skew with macros in the block.
+
+11.3 Closure plan
+-----------------
+
+The release 1.1 layout timed at 10.0 ns (section 11.2) names the paths that
+are expected to be tightest, before any placement of the grade. They are
+listed below with their slack at 10.0 ns. The list writer's gate and
+``m_res_tready`` are from the flow's own extraction, the rest from the
+sign-off extraction.
+
+==========================================================  ========  =====================================================
+Path                                                        Slack     Cause in the release layout
+==========================================================  ========  =====================================================
+``u_core_reset_sync.stage2`` to the association engine's    -0.72     the synchronized reset feeds every gate's enable
+gate enable                                                           through the buffer tree of its 5,900-load net,
+                                                                      launched on the late ungated branch (4.56 ns) and
+                                                                      captured at the hub (1.67 ns)
+Result output gate enable                                   -0.55     as the association engine's
+Lane register to register (``sine`` to ``real_high``)       -0.42     17 x 12 product stage, sized for 12.5 ns
+``u_result_output.results_left`` to ``edge_count``          -0.38     the ECO's counter, on its late clock leaves
+``s_det_tvalid`` to ``u_list_writer.word_user``             -0.25     16-load enable net, a 1.17 ns hold delay cell on the
+                                                                      shared segment, capture clock 0.39 ns early with
+                                                                      its OCV
+List writer gate enable                                     0.00      as the association engine's
+``m_res_tready`` to ``u_result_output.entry_last``          +0.04     the FIFO's pop logic, twelve loads
+Association loop (``prep_low`` to ``prep_start``, and       +0.53,    range compare and next address
+``entry1`` to header B address)                             +0.91
+Snapshot macro read to the compensator                      +1.27     falling-edge data, half a period
+==========================================================  ========  =====================================================
+
+The first layout of the grade runs the release flow with the grade's
+constraints, so every repair step works against 10.0 ns. If it misses,
+three different attempts follow, each judged at placement or global route
+from the worst paths, the congestion map and the layout picture: placement
+and sizing (the list writer's handshake flops and enable fan-out at the west
+pins, and the reset net's buffer tree), the clock tree (insertion, where
+branches part, gate placement and skew toward the worst endpoints), and a
+change of the worst stage's RTL as a patch on the release 1.1 copy (for
+example a registered input stage on ``s_det_*``, which costs about two
+cycles a pair against 157 cycles of margin below 11,000). Such a patch is
+reviewed as this section was and tested by the testbench.
+
+Every bench run of the grade, the workload that gives its power included,
+runs ``core_clk`` at 10.0 ns (``+period_ns=10``), so the crossing and reset
+cases see the grade's clock ratio of four.
+
+11.4 Clock tree
+---------------
+
+The grade's tree is built whole with the release plan (section 6.1): a
+``clkbuf_8`` trunk from the west pin to a hub at the register centroid, the
+eleven gates at the hub, and 18 branches grown by the tree builder and
+evened out by pad buffers. The figures that the plan expects are given
+below. Insertion and skew are estimates for the macro pins, which rest on
+the SRAMs' typical view.
+
+==============================  =============================================================
+Item                            Plan
+==============================  =============================================================
+Insertion, ss_100C_1v60         about 4.0 to 4.4 ns (release 1.1: 3.96 to 4.36 ns, mean 4.07 ns)
+Insertion, ff_n40C_1v95         about 1.5 ns
+Branches part                   at the hub, about 1.5 ns below the pin at ss, so about 2.7 ns
+                                of each path's clock is not shared
+OCV on the uncommon part        about 0.27 ns (5% on each side of 2.7 ns)
+Skew at port registers          within 0.3 ns of the mean arrival (release 1.1: 0.134 ns)
+Skew, all registers             under 0.34 ns (release 1.1, whose ECO leaves were late)
+==============================  =============================================================
+
+The register file's flip-flops are placed and clocked with the rest, so the
+late leaves of the release 1.1 ECO do not recur.
+
+11.5 Utilization, power and IR drop
+-----------------------------------
+
+Starting utilization stays at 46% within the floorplan check's tolerance
+of 0.5 points, on the release outline. Synthesis keeps the release's
+settings, a free period at a low area trade-off, and the speed comes from
+placement, sizing, buffering and the clock tree, which come after the
+starting measure. The grade's netlist has 401,913 um2 of cells against
+402,769 um2 for release 1.1, and the most the outline takes at 46.5% is
+about 415,700 um2.
+
+The throughput in cycles does not change, so a 256/256 pair takes about
+108 us against 136 us at 80 MHz. Nearly all of release 1.1's 87.3 mW on the
+workload is switching and internal power, the macros' clock pin energy
+included, and leakage is 0.09 mW, so power rises with the clock to about
+109 mW. The IR drop rises with it, to about 0.45% against the limit of 3%
+for each rail. Both rest on
+the typical-only SRAM model and are estimates.
