@@ -375,9 +375,9 @@ handoff-only: views-only
 # The port check runs in OpenROAD's timer, as sign-off does. The layout tool's
 # timer takes a reference pin's early arrival for setup and reads up to 0.4 ns
 # less on outputs at ss.
-# $(call port_check,HANDOFF,SDC,MODE,CORNER,LOG,TABLE)
+# $(call port_check,HANDOFF,SDC,MODE,CORNER,LOG,TABLE,ARCS)
 port_check = $(FLOW_ENV) CHECK_HANDOFF=$(1) CHECK_SDC=$(2) CHECK_MODE=$(3) CHECK_CORNER=$(4) CHECK_TABLE=$(6) \
-	$(OPENROAD) -no_init -exit scripts/check_port_timing.tcl > $(5) 2>&1
+	CHECK_ARCS=$(7) $(OPENROAD) -no_init -exit scripts/check_port_timing.tcl > $(5) 2>&1
 
 # $(call view_check,HANDOFF,MODE,CORNER,NETLIST_TABLE,LOG,VIEW)
 view_check = $(FLOW_ENV) CHECK_HANDOFF=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_NETLIST=$(4) \
@@ -395,7 +395,8 @@ check-handoff:
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  log=$(HANDOFF_CHECKS)/ports_$${mode}_$${corner}.log; \
 	  table=$(HANDOFF_CHECKS)/ports_$${mode}_$${corner}.txt; \
-	  $(call port_check,$(HANDOFF_DIR),$(HANDOFF_DIR)/$(TOP)_$$mode.sdc,$$mode,$$corner,$$log,$$table) || status=1; \
+	  arcs=$(HANDOFF_CHECKS)/arcs_$${mode}_$${corner}.txt; \
+	  $(call port_check,$(HANDOFF_DIR),$(HANDOFF_DIR)/$(TOP)_$$mode.sdc,$$mode,$$corner,$$log,$$table,$$arcs) || status=1; \
 	  grep -E '^(PASS|FAIL)|passed' $$log || { tail -n 5 $$log; status=1; }; \
 	  log=$(HANDOFF_CHECKS)/view_$${mode}_$${corner}.log; \
 	  $(call view_check,$(HANDOFF_DIR),$$mode,$$corner,$$table,$$log,) || status=1; \
