@@ -379,9 +379,12 @@ handoff-only: views-only
 port_check = $(FLOW_ENV) CHECK_HANDOFF=$(1) CHECK_SDC=$(2) CHECK_MODE=$(3) CHECK_CORNER=$(4) CHECK_TABLE=$(6) \
 	CHECK_ARCS=$(7) $(OPENROAD) -no_init -exit scripts/check_port_timing.tcl > $(5) 2>&1
 
-# $(call view_check,HANDOFF,MODE,CORNER,NETLIST_TABLE,LOG,VIEW)
+# Besides the slacks, the port arcs of the view must be exactly those that the
+# mode's SDC times in the netlist. The modes differ there in the reset ports,
+# whose falling edge reaches clocked pins only while test_mode is 1.
+# $(call view_check,HANDOFF,MODE,CORNER,NETLIST_TABLE,LOG,VIEW,NETLIST_ARCS)
 view_check = $(FLOW_ENV) CHECK_HANDOFF=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_NETLIST=$(4) \
-	CHECK_VIEW=$(6) CHECK_WORK=$(HANDOFF_CHECKS) CHECK_TOLERANCE=$(VIEW_TOLERANCE) \
+	CHECK_VIEW=$(6) CHECK_ARCS=$(7) CHECK_WORK=$(HANDOFF_CHECKS) CHECK_TOLERANCE=$(VIEW_TOLERANCE) \
 	$(OPENROAD) -no_init -exit scripts/check_view_timing.tcl > $(5) 2>&1
 
 view_file = $(HANDOFF_DIR)/$(TOP)_$(1)_$(word 2,$(subst :, ,$(filter $(2):%,$(VIEW_CORNERS)))).lib
@@ -399,7 +402,7 @@ check-handoff:
 	  $(call port_check,$(HANDOFF_DIR),$(HANDOFF_DIR)/$(TOP)_$$mode.sdc,$$mode,$$corner,$$log,$$table,$$arcs) || status=1; \
 	  grep -E '^(PASS|FAIL)|passed' $$log || { tail -n 5 $$log; status=1; }; \
 	  log=$(HANDOFF_CHECKS)/view_$${mode}_$${corner}.log; \
-	  $(call view_check,$(HANDOFF_DIR),$$mode,$$corner,$$table,$$log,) || status=1; \
+	  $(call view_check,$(HANDOFF_DIR),$$mode,$$corner,$$table,$$log,,$$arcs) || status=1; \
 	  grep -E '^(PASS|FAIL)|passed' $$log || { tail -n 5 $$log; status=1; }; \
 	done; done; \
 	if [ $$status -ne 0 ]; then echo "check-handoff: FAIL, logs in $(HANDOFF_CHECKS)"; exit 1; fi; \
@@ -408,7 +411,8 @@ check-handoff:
 # Each bad input must fail: the abstract before the keep-out is cut, the
 # functional SDC with its reference pins taken out (budgets from the clock
 # source), an abstract that does not exist, the slow shift view without its
-# scan arcs and the fast shift view in place of the slow one.
+# scan arcs, the fast shift view in place of the slow one, and the slow
+# functional and shift views each in place of the other.
 check-handoff-selftest:
 	@mkdir -p $(HANDOFF_CHECKS)/selftest
 	@if $(FLOW_ENV) CHECK_LEF=$(VIEW_DIR)/$(TOP)_bloated.lef $(PNR) -no_init -exit scripts/check_abstract.tcl \
@@ -429,13 +433,23 @@ check-handoff-selftest:
 	@awk '/^    pin\("scan_(in|out)\[/ { scan = 1 } /^    (pin|bus)\(/ && !/"scan_/ { scan = 0 } \
 	  scan && /^      timing\(\)/ { skip = 1; cut++ } !skip { print } skip && /^      }$$/ { skip = 0 } \
 	  END { if (cut == 0) exit 1 }' $(call view_file,shift,slow) > $(HANDOFF_CHECKS)/selftest/no_scan_arcs.lib
-	@if $(call view_check,$(HANDOFF_DIR),shift,slow,$(HANDOFF_CHECKS)/ports_shift_slow.txt,$(HANDOFF_CHECKS)/selftest/no_scan_arcs.log,$(HANDOFF_CHECKS)/selftest/no_scan_arcs.lib); then \
+	@if $(call view_check,$(HANDOFF_DIR),shift,slow,$(HANDOFF_CHECKS)/ports_shift_slow.txt,$(HANDOFF_CHECKS)/selftest/no_scan_arcs.log,$(HANDOFF_CHECKS)/selftest/no_scan_arcs.lib,$(HANDOFF_CHECKS)/arcs_shift_slow.txt); then \
 	  echo "check-handoff-selftest: FAIL (a shift view without scan arcs passed)"; exit 1; fi
 	@grep -E '^FAIL .*scan' $(HANDOFF_CHECKS)/selftest/no_scan_arcs.log \
 	  || { echo "check-handoff-selftest: FAIL (the view without scan arcs failed for another reason)"; exit 1; }
 	@echo "check-handoff-selftest: shift view without scan arcs caught"
-	@if $(call view_check,$(HANDOFF_DIR),shift,slow,$(HANDOFF_CHECKS)/ports_shift_slow.txt,$(HANDOFF_CHECKS)/selftest/fast_as_slow.log,$(call view_file,shift,fast)); then \
+	@if $(call view_check,$(HANDOFF_DIR),shift,slow,$(HANDOFF_CHECKS)/ports_shift_slow.txt,$(HANDOFF_CHECKS)/selftest/fast_as_slow.log,$(call view_file,shift,fast),$(HANDOFF_CHECKS)/arcs_shift_slow.txt); then \
 	  echo "check-handoff-selftest: FAIL (the fast view passed at the slow corner)"; exit 1; fi
 	@grep -E '^FAIL .*difference' $(HANDOFF_CHECKS)/selftest/fast_as_slow.log | head -n 4
 	@echo "check-handoff-selftest: fast view at the slow corner caught"
+	@if $(call view_check,$(HANDOFF_DIR),shift,slow,$(HANDOFF_CHECKS)/ports_shift_slow.txt,$(HANDOFF_CHECKS)/selftest/func_as_shift.log,$(call view_file,func,slow),$(HANDOFF_CHECKS)/arcs_shift_slow.txt); then \
+	  echo "check-handoff-selftest: FAIL (the functional view passed as the shift view)"; exit 1; fi
+	@grep -E '^FAIL +shift +arcs +(core|reg)_rst_n .*netlist only' $(HANDOFF_CHECKS)/selftest/func_as_shift.log \
+	  || { echo "check-handoff-selftest: FAIL (the functional view failed for another reason)"; exit 1; }
+	@echo "check-handoff-selftest: functional view as the shift view caught"
+	@if $(call view_check,$(HANDOFF_DIR),func,slow,$(HANDOFF_CHECKS)/ports_func_slow.txt,$(HANDOFF_CHECKS)/selftest/shift_as_func.log,$(call view_file,shift,slow),$(HANDOFF_CHECKS)/arcs_func_slow.txt); then \
+	  echo "check-handoff-selftest: FAIL (the shift view passed as the functional view)"; exit 1; fi
+	@grep -E '^FAIL +func +arcs +(core|reg)_rst_n .*view only' $(HANDOFF_CHECKS)/selftest/shift_as_func.log \
+	  || { echo "check-handoff-selftest: FAIL (the shift view failed for another reason)"; exit 1; }
+	@echo "check-handoff-selftest: shift view as the functional view caught"
 	@echo "check-handoff-selftest: PASS"

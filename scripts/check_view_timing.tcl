@@ -9,6 +9,7 @@ set mode          [env_or CHECK_MODE      shift]
 set corner        [env_or CHECK_CORNER    slow]
 set work_dir      [env_or CHECK_WORK      build/handoff_checks]
 set netlist_table [env_or CHECK_NETLIST   $work_dir/ports_${mode}_$corner.txt]
+set netlist_arcs  [env_or CHECK_ARCS      $work_dir/arcs_${mode}_$corner.txt]
 set tolerance     [env_or CHECK_TOLERANCE 0.1]
 
 set index [lsearch -exact $corners $corner]
@@ -156,6 +157,61 @@ proc view_insertion {clock side} {
 }
 
 # ----------------------------------------------------------------------------
+# Arcs of the view
+# ----------------------------------------------------------------------------
+
+# The view's timing groups in the lines of the port check's arc table. Delay
+# arcs are kept once for their early and late groups, and the clock pin's own
+# groups are left out.
+proc group_arcs {pin related type tables} {
+  set clock_edge [expr {[string match *falling* $type] ? "fall" : "rise"}]
+  switch -glob -- $type {
+    setup_* - recovery_* { set check setup; set table %s_constraint }
+    hold_* - removal_*   { set check hold;  set table %s_constraint }
+    rising_edge - falling_edge { set check delay; set table cell_%s }
+    combinational { set check delay; set table cell_%s; set clock_edge - }
+    min_pulse_width - minimum_period - m*_clock_tree_path { return {} }
+    default { return [list "$pin - $type $related -"] }
+  }
+  set arcs {}
+  foreach edge {rise fall} {
+    if {[format $table $edge] in $tables} {
+      lappend arcs "$pin $edge $check $related $clock_edge"
+    }
+  }
+  return $arcs
+}
+
+proc view_arcs {view} {
+  set arcs {}
+  set depth 0
+  set pin ""
+  set group_depth -1
+  foreach line [split [read_text $view] \n] {
+    regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+    if {[regexp {^\s*timing\(\)} $line]} {
+      set group_depth $depth
+      set related ""
+      set type combinational
+      set tables {}
+    }
+    if {$group_depth >= 0} {
+      regexp {^\s*related_pin\s*:\s*"([^"]*)"} $line -> related
+      regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type
+      if {[regexp {^\s*(\w+)\(\w*\)\s*\{} $line -> table]} { lappend tables $table }
+    }
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$group_depth >= 0 && $depth == $group_depth} {
+      foreach name [split $related] {
+        lappend arcs {*}[group_arcs $pin $name $type $tables]
+      }
+      set group_depth -1
+    }
+  }
+  return [lsort -unique $arcs]
+}
+
+# ----------------------------------------------------------------------------
 # Netlist slacks and view
 # ----------------------------------------------------------------------------
 
@@ -168,6 +224,12 @@ if {[catch {
   if {[dict size $expected] == 0} {
     error "$netlist_table holds no slack"
   }
+
+  set expected_arcs [lsort -unique [split [string trim [read_text $netlist_arcs]] \n]]
+  if {[llength $expected_arcs] == 0} {
+    error "$netlist_arcs holds no arc"
+  }
+  set arcs [view_arcs $view]
 
   set insertions [dict create]
   foreach {- clock value} [regexp -all -inline -line {^mean_arrival\s+(\w+)\s+\S+\s+(\S+)} [read_text $clocks]] {
@@ -225,6 +287,27 @@ foreach row [port_slacks] {
     incr passed
   }
 }
+
+# Port arcs against the netlist's, one line a port and side
+set differences [dict create]
+foreach arc $expected_arcs {
+  if {$arc ni $arcs} { dict lappend differences "[lindex $arc 0] {netlist only}" [lrange $arc 1 end] }
+}
+foreach arc $arcs {
+  if {$arc ni $expected_arcs} { dict lappend differences "[lindex $arc 0] {view only}" [lrange $arc 1 end] }
+}
+dict for {key list} $differences {
+  lassign $key port side
+  puts [format "FAIL  %-8s %-9s %-16s %-14s %-13s %s" $mode arcs $port $lib_corner $side [join $list ", "]]
+  incr failed
+}
+if {[dict size $differences] == 0} {
+  set ports [lsort -unique [lmap arc $arcs { lindex $arc 0 }]]
+  puts [format "PASS  %-8s %-9s %-16s %-14s %d arcs on %d ports agree" $mode arcs all $lib_corner \
+    [llength $arcs] [llength $ports]]
+  incr passed
+}
+
 puts [format "tolerance %.3f ns" $tolerance]
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]
