@@ -229,7 +229,10 @@ view gives the worst slack of every interface within 0.1 ns of the netlist
 in both modes, which ``make check-handoff`` requires. That comparison counts
 each budget from the clock at the block's pin plus the mean insertion of the
 view's clocks report, corrected for the slew at that pin with the view's
-clock tree paths (run 10).
+clock tree paths (run 10). Every port arc of a view, by port edge, check,
+clock and clock edge, must also be one that the mode's SDC times in the
+netlist, and every such arc must be in the view, so a functional view given
+as a shift view fails on the falling-edge arcs of the reset ports.
 
 7. Resets
 =========
@@ -289,6 +292,5 @@ estimates.
 
 The views leave out the block's crossing bounds between its own two clocks,
 which lie inside it, and the reset ports' bounds, which a view cannot carry.
-A functional view given in place of a shift view passes the view check,
-because their scan arcs are the same (run 10). Release 1.1 is signed off on
-the layout of run 12, with the status given in the README.
+Release 1.1 is signed off on the layout of run 12, with the status given in
+the README.
