@@ -318,16 +318,18 @@ $(STAMPS)/grade_equivalence.done: $(STAMPS)/grade_equivalence.sum
 
 # The layout stages are the release ones, run on the grade's folder with its
 # netlist, constraints and settings.
-GRADE_FLOW := PNR_DIR=$(GRADE_PNR) FLOW_NETLIST=$(GRADE_NETLIST) FLOW_SDC=$(GRADE_SDC) FLOW_GRADE=$(GRADE_SETTINGS)
+GRADE_FLOW := PNR_DIR=$(GRADE_PNR) FLOW_NETLIST=$(GRADE_NETLIST) FLOW_SDC=$(GRADE_SDC) FLOW_GRADE=$(GRADE_SETTINGS) \
+              FLOW_PIN_SOURCE=$(PNR_DIR)/floorplan.def
 
 .PHONY: grade-synth grade-equivalence grade-place grade-pnr grade-views grade-image
 grade-synth: $(GRADE_NETLIST)
 grade-equivalence: $(STAMPS)/grade_equivalence.done
 
-grade-place: $(GRADE_NETLIST)
+# The release floorplan gives the pins, which release 1.1 kept.
+grade-place: $(GRADE_NETLIST) $(PNR_DIR)/floorplan.odb
 	@$(MAKE) --no-print-directory place $(GRADE_FLOW)
 
-grade-pnr: $(GRADE_NETLIST)
+grade-pnr: $(GRADE_NETLIST) $(PNR_DIR)/floorplan.odb
 	@$(MAKE) --no-print-directory pnr $(GRADE_FLOW)
 
 grade-image: grade-pnr
@@ -425,7 +427,7 @@ signoff: all eco1-pnr grade-pnr
 CI_STEPS := model-check kit function check-cells-selftest synth equivalence place equivalence-scan \
             check-cells check-floorplan check-floorplan-selftest check-scan check-scan-selftest \
             check-x check-x-selftest early \
-            eco1-src eco1-function eco1-synth eco1-equivalence eco1-early \
+            eco1-src eco1-wrap eco1-wrap-selftest eco1-function eco1-synth eco1-equivalence eco1-early \
             grade-function grade-synth grade-equivalence grade-early grade-floorplan
 ci:
 	@passed=0; for step in $(CI_STEPS); do \

@@ -228,10 +228,42 @@ set east_hi  [expr {$ko_y0 - $pin_corner_gap}]
 set south_lo [expr {[lindex $south_band 0] + $pin_corner_gap}]
 set south_hi [expr {$die_w - $pin_corner_gap}]
 
-set_io_pin_constraint -pin_names $west_ports  -region left:$west_lo-$west_hi
-set_io_pin_constraint -pin_names $east_ports  -region right:$east_lo-$east_hi
-set_io_pin_constraint -pin_names $south_ports -region bottom:$south_lo-$south_hi
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance $pin_corner_gap
+if {$pin_source eq ""} {
+  set_io_pin_constraint -pin_names $west_ports  -region left:$west_lo-$west_hi
+  set_io_pin_constraint -pin_names $east_ports  -region right:$east_lo-$east_hi
+  set_io_pin_constraint -pin_names $south_ports -region bottom:$south_lo-$south_hi
+  place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance $pin_corner_gap
+}
+
+# A layout for the same SoC slot takes every pin of the release floorplan
+# with its exact shape, since the pin placer's choice follows the netlist.
+if {$pin_source ne ""} {
+  set def_file [open $pin_source r]
+  set def_text [read $def_file]
+  close $def_file
+  if {![regexp {\nPINS \d+ ;\n(.*?)\nEND PINS} $def_text -> pin_text]} {
+    error "no PINS section in $pin_source"
+  }
+  set tech [$db getTech]
+  set copied 0
+  foreach {- name layer rx0 ry0 rx1 ry1 x y orient} [regexp -all -inline -- \
+      {- (\S+) \+ NET \S+[^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s*\+ PLACED \( (-?\d+) (-?\d+) \) (\S+) ;} $pin_text] {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || $orient ne "N"} {
+      error "pin $name of $pin_source has no port or is not in N orientation"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] \
+      [expr {$x + $rx0}] [expr {$y + $ry0}] [expr {$x + $rx1}] [expr {$y + $ry1}]
+    $bpin setPlacementStatus PLACED
+    incr copied
+  }
+  set ports [llength [$block getBTerms]]
+  if {$copied != $ports} {
+    error "$copied pins copied from $pin_source for $ports ports"
+  }
+  puts "pins: $copied copied from $pin_source"
+}
 
 # ----------------------------------------------------------------------------
 # Taps

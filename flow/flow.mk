@@ -25,10 +25,11 @@ PNR_STAMPS := $(PNR_DIR)/stamps
 VIEW_DIR   := $(PNR_DIR)/views
 
 FLOW_GRADE    ?=
+FLOW_PIN_SOURCE ?=
 
 FLOW_ENV := FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_KIT=$(FLOW_KIT) \
             FLOW_OUT=$(PNR_DIR) FLOW_THREADS=$(FLOW_THREADS) FLOW_HOOKS=$(PNR_HOOKS) \
-            FLOW_GRADE=$(FLOW_GRADE)
+            FLOW_GRADE=$(FLOW_GRADE) FLOW_PIN_SOURCE=$(FLOW_PIN_SOURCE)
 
 kit_files = $(sort $(wildcard $(FLOW_KIT)/*.lib $(FLOW_KIT)/*.lef))
 sdc_files = $(sort $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc))
@@ -39,7 +40,7 @@ sdc_files = $(sort $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc))
 
 flow_common          = flow/settings.tcl $(FLOW_GRADE) $(PNR_HOOKS)
 floorplan_inputs     = $(flow_common) flow/floorplan.tcl flow/scan_swap.tcl \
-                       $(FLOW_NETLIST) $(sdc_files) $(kit_files)
+                       $(FLOW_NETLIST) $(sdc_files) $(kit_files) $(FLOW_PIN_SOURCE)
 pdn_inputs           = $(flow_common) flow/pdn.tcl $(PNR_DIR)/floorplan.odb
 place_inputs         = $(flow_common) flow/place.tcl flow/scan_stitch.tcl $(PNR_DIR)/pdn.odb
 cts_inputs           = $(flow_common) flow/cts.tcl flow/clock_plan.tcl $(PNR_DIR)/place.odb

@@ -21,6 +21,19 @@ global_placement -density $place_density
 source flow/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
+# Hub anchors
+# ----------------------------------------------------------------------------
+
+# The clock gates and the root of the core reset go to the register centroid,
+# where the clock tree stage puts its hub, and stay there while the rest is
+# placed again. The reset tree and the gates' enable cones are then built
+# from the middle of the core rather than from wherever the placer left the
+# reset synchronizer.
+if {$hub_anchors} {
+  source flow/hub_anchors.tcl
+}
+
+# ----------------------------------------------------------------------------
 # Timing-driven placement
 # ----------------------------------------------------------------------------
 
@@ -42,6 +55,9 @@ if {$scan_en_loads > 64} {
 # Detailed placement
 # ----------------------------------------------------------------------------
 
+if {$hub_anchors} {
+  foreach inst $anchored { $inst setPlacementStatus PLACED }
+}
 pad_tie_cells
 detailed_placement
 check_placement

@@ -77,6 +77,10 @@ set pin_hor_layer    met3
 set pin_ver_layer    met2
 set pin_corner_gap   20.0
 
+# Floorplan DEF whose pins are copied as they are, for a layout of the same
+# slot. Empty lets the pin placer choose.
+set pin_source       [env_or FLOW_PIN_SOURCE ""]
+
 # Layer, x offset, x pitch, y offset, y pitch
 set track_grid {
   li1   0.23  0.46  0.17  0.34
@@ -110,6 +114,7 @@ set conb_padding     1
 # npc.2 broke where and2_0 abutted o21ai_0 or a21boi_0 in the first sign-off
 # run, so and2_0 gets the tie cell's padding too.
 set padded_masters   {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
+set hub_anchors      0
 set core_chains      8
 set reg_chains       1
 set scan_buffer      sky130_fd_sc_hd__buf_2

@@ -1,0 +1,72 @@
+# ============================================================================
+# hub_anchors.tcl: clock gates and reset root at the register centroid
+# ============================================================================
+
+set dbu [$block getDbUnitsPerMicron]
+
+# Register centroid
+set sum_x 0.0
+set sum_y 0.0
+set registers [all_registers -clock [get_clocks core_clk] -clock_pins]
+foreach pin $registers {
+  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set hub_x [expr {round($sum_x / [llength $registers])}]
+set hub_y [expr {round($sum_y / [llength $registers])}]
+
+# Widest reset net and the cells back to the synchronizer
+set reset_net ""
+set reset_loads 0
+foreach net [$block getNets] {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "RESET_B"} { incr loads }
+  }
+  if {$loads > $reset_loads} {
+    set reset_net $net
+    set reset_loads $loads
+  }
+}
+if {$reset_net eq ""} {
+  error "no net drives a RESET_B pin"
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+# The reset select sits behind at most one inverter or buffer.
+set anchored {}
+set driver [net_driver $reset_net]
+if {$driver eq ""} {
+  error "the reset net [$reset_net getName] has no driving cell"
+}
+lappend anchored $driver
+set inputs [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] ? [$iterm getNet] : ""} }]
+set inputs [lsearch -all -inline -exact -not $inputs ""]
+if {[llength $inputs] == 1} {
+  set select [net_driver [lindex $inputs 0]]
+  if {$select ne ""} { lappend anchored $select }
+}
+
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match "u_core_reset_sync.stage*" $name] || [string match "*sdlclkp*" [[$inst getMaster] getName]]} {
+    lappend anchored $inst
+  }
+}
+
+foreach inst $anchored {
+  $inst setLocation $hub_x $hub_y
+  $inst setPlacementStatus FIRM
+}
+puts [format "hub anchors: %d cells at %.1f, %.1f um, reset net %s with %d RESET_B loads" \
+  [llength $anchored] [expr {$hub_x / double($dbu)}] [expr {$hub_y / double($dbu)}] [$reset_net getName] $reset_loads]
+foreach inst $anchored {
+  puts "  anchored [$inst getName] ([[$inst getMaster] getName])"
+}
