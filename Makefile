@@ -463,14 +463,29 @@ endef
 
 # The block as released in 1.1 is the ECO layout. The release 1.0 views can
 # still be built from the release layout, in a folder of their own.
-handoff: eco1-pnr
+GRADE_HANDOFF := build/handoff_100mhz
+
+# The 100 MHz grade's views sit beside release 1.1's, and its abstract must
+# match the release 1.1 slot in outline, pin shapes and keep-out.
+handoff: eco1-pnr grade-pnr
 	@$(MAKE) --no-print-directory handoff-only PNR_DIR=$(ECO1_PNR) HANDOFF_DIR=build/handoff
+	@$(MAKE) --no-print-directory handoff-only $(GRADE_FLOW) HANDOFF_DIR=$(GRADE_HANDOFF)
+	@python3 scripts/compare_abstract.py $(GRADE_HANDOFF)/$(TOP).lef build/handoff/$(TOP).lef
 
 handoff-1.0: pnr
 	@$(MAKE) --no-print-directory handoff-only HANDOFF_DIR=build/handoff_1.0
 
+# The grade's abstract with one pin moved by 10 um must fail the slot check.
 handoff-selftest: handoff
 	@$(MAKE) --no-print-directory check-handoff-selftest PNR_DIR=$(ECO1_PNR) HANDOFF_DIR=build/handoff
+	@mkdir -p $(GRADE_HANDOFF)_checks/selftest
+	@awk '/^  PIN core_clk$$/ { inside = 1 } inside && /RECT/ && !moved { $$3 += 10; $$5 += 10; moved = 1 } \
+	  { print } END { if (!moved) exit 1 }' $(GRADE_HANDOFF)/$(TOP).lef > $(GRADE_HANDOFF)_checks/selftest/moved_pin.lef
+	@if python3 scripts/compare_abstract.py $(GRADE_HANDOFF)_checks/selftest/moved_pin.lef build/handoff/$(TOP).lef \
+	    > $(GRADE_HANDOFF)_checks/selftest/moved_pin.log; then \
+	  echo "handoff-selftest: FAIL (a moved pin passed the slot check)"; exit 1; fi
+	@grep '^FAIL  pins' $(GRADE_HANDOFF)_checks/selftest/moved_pin.log
+	@echo "handoff-selftest: moved pin of the grade caught"
 
 # The hand-off of a layout folder that these rules did not build, such as an
 # ECO layout, whose stages are taken as they are.
