@@ -185,7 +185,7 @@ reason = "no writable register field lies above bit 15, and the register port ke
 
 [power]
 mode     = "func"
-workload = "test=workload"
+workload = "test=workload,period_ns=10"
 
 # Feeds at the west and east ends of the met5 straps, as the SoC reaches
 # them. Straps under the keep-out end at its west side and are fed from the
