@@ -66,16 +66,7 @@ set buffer_masters [lsort -unique [lmap cell [get_lib_cells */sky130_fd_sc_hd__*
 # Hub at the register centroid
 # ----------------------------------------------------------------------------
 
-set sum_x 0.0
-set sum_y 0.0
-set registers [all_registers -clock [get_clocks core_clk] -clock_pins]
-foreach pin $registers {
-  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-  set sum_x [expr {$sum_x + $x}]
-  set sum_y [expr {$sum_y + $y}]
-}
-set hub_x [expr {$sum_x / [llength $registers] / $dbu}]
-set hub_y [expr {$sum_y / [llength $registers] / $dbu}]
+lassign [register_centroid] hub_x hub_y
 
 # ----------------------------------------------------------------------------
 # Trunk from the west pin

@@ -5,16 +5,9 @@
 set dbu [$block getDbUnitsPerMicron]
 
 # Register centroid
-set sum_x 0.0
-set sum_y 0.0
-set registers [all_registers -clock [get_clocks core_clk] -clock_pins]
-foreach pin $registers {
-  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-  set sum_x [expr {$sum_x + $x}]
-  set sum_y [expr {$sum_y + $y}]
-}
-set hub_x [expr {round($sum_x / [llength $registers])}]
-set hub_y [expr {round($sum_y / [llength $registers])}]
+lassign [register_centroid] hub_x_um hub_y_um
+set hub_x [expr {round($hub_x_um * $dbu)}]
+set hub_y [expr {round($hub_y_um * $dbu)}]
 
 # Widest reset net and the cells back to the synchronizer
 set reset_net ""

@@ -248,6 +248,20 @@ proc save_stage {stage} {
   write_def $::out_dir/$stage.def
 }
 
+# Mean place of the core_clk registers in um, where the clock hub stands
+proc register_centroid {} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set sum_x 0.0
+  set sum_y 0.0
+  set registers [all_registers -clock [get_clocks core_clk] -clock_pins]
+  foreach pin $registers {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $registers] / $dbu}] [expr {$sum_y / [llength $registers] / $dbu}]]
+}
+
 proc pad_tie_cells {} {
   set_placement_padding -masters $::padded_masters -left $::conb_padding -right $::conb_padding
 }
