@@ -332,8 +332,11 @@ grade-place: $(GRADE_NETLIST) $(PNR_DIR)/floorplan.odb
 grade-pnr: $(GRADE_NETLIST) $(PNR_DIR)/floorplan.odb
 	@$(MAKE) --no-print-directory pnr $(GRADE_FLOW)
 
+# The small copy is the picture in the README.
 grade-image: grade-pnr
 	@$(MAKE) --no-print-directory image $(GRADE_FLOW)
+	@convert $(GRADE_PNR)/final.png -resize 900x -colors 256 PNG8:$(GRADE_PNR)/layout_small.png
+	@ls $(GRADE_PNR)/*.png
 
 # Scan shift through every chain, clock trees at three corners, floorplan,
 # four-state outputs of the patched RTL, the grade's netlist and its layout

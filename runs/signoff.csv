@@ -14,6 +14,21 @@ fold_resolver,setup_slack_ns,1.43494
 fold_resolver,synth_cells,42125
 fold_resolver,timed_endpoints,33165
 fold_resolver,wire_length_um,2.42339e+06
+fold_resolver_100mhz,bench_dense_pair_cycles,10941
+fold_resolver_100mhz,bench_pair_cycles,10843
+fold_resolver_100mhz,cell_area_um2,482268
+fold_resolver_100mhz,core_area_um2,4.25023e+06
+fold_resolver_100mhz,die_area_um2,4.34243e+06
+fold_resolver_100mhz,excepted_endpoints,6526
+fold_resolver_100mhz,exceptions,12
+fold_resolver_100mhz,hold_slack_ns,0.130634
+fold_resolver_100mhz,max_delays_ns,22.5
+fold_resolver_100mhz,period_ns,10
+fold_resolver_100mhz,power_mw,102.51
+fold_resolver_100mhz,setup_slack_ns,0.502426
+fold_resolver_100mhz,synth_cells,42832
+fold_resolver_100mhz,timed_endpoints,33549
+fold_resolver_100mhz,wire_length_um,2.44887e+06
 fold_resolver_eco1,bench_dense_pair_cycles,10941
 fold_resolver_eco1,bench_pair_cycles,10843
 fold_resolver_eco1,cell_area_um2,481773
