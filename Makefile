@@ -482,7 +482,7 @@ handoff-1.0: pnr
 handoff-selftest: handoff
 	@$(MAKE) --no-print-directory check-handoff-selftest PNR_DIR=$(ECO1_PNR) HANDOFF_DIR=build/handoff
 	@mkdir -p $(GRADE_HANDOFF)_checks/selftest
-	@awk '/^  PIN core_clk$$/ { inside = 1 } inside && /RECT/ && !moved { $$3 += 10; $$5 += 10; moved = 1 } \
+	@awk '/^  PIN core_clk$$/ { inside = 1 } inside && $$1 == "RECT" && !moved { $$3 += 10; $$5 += 10; moved = 1 } \
 	  { print } END { if (!moved) exit 1 }' $(GRADE_HANDOFF)/$(TOP).lef > $(GRADE_HANDOFF)_checks/selftest/moved_pin.lef
 	@if python3 scripts/compare_abstract.py $(GRADE_HANDOFF)_checks/selftest/moved_pin.lef build/handoff/$(TOP).lef \
 	    > $(GRADE_HANDOFF)_checks/selftest/moved_pin.log; then \

@@ -152,9 +152,9 @@ G1     serious   A 10.0 ns bound on core_rst_n: in shift, test_mode  Both reset 
                  ns, so about -1.15 ns with no design reason
 G2     serious   s_det_tvalid to u_list_writer.word_user misses      Both paths named in the closure plan with their     Input port slacks of s_det_* and
                  10.0 ns by about 0.25 ns as placed in release 1.1,  figures, and the list writer's handshake flops and  m_res_tready at ss in runs 16 and
-                 and m_res_tready to the FIFO keeps +0.04 ns         enable fan-out are closed by placement and repair   17, and in CI's early run
-                                                                     at 10.0 ns; a registered input stage is the third
-                                                                     attempt
+                 and m_res_tready to the FIFO keeps +0.04 ns         enable fan-out are closed by placement and repair   17 (+0.502 and +0.849 ns); CI's
+                                                                     at 10.0 ns; a registered input stage is the third   early run holds their budgets, not
+                                                                     attempt                                             their slack
 G3     serious   Starting utilization above 46% in the fixed         Synthesis keeps the release settings, and the       Floorplan check of the grade's
                  outline relaxes a target (at 46.5% about 415,700    speed comes from the stages after the starting      layout: CI (grade-floorplan) and
                  um2 of cells)                                       measure                                             make signoff (grade-checks)

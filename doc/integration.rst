@@ -17,7 +17,8 @@ pins on the south edge. Ports, protocols and registers are given in the Fold
 Resolver Interface (sections 2 to 7). Release 1.1 adds the read-only
 registers AMBIGUOUS_COUNT (0x28) and EDGE_COUNT (0x2C), which read zero in
 release 1.0 (Interface, section 6). Ports, pins and outline are the same in
-both releases.
+both releases. Release 1.2 adds a 100 MHz grade of the same block for the
+same slot (section 10).
 
 The block as released in 1.1 is the layout of run 12: the release 1.0
 layout (run 8, rebuilt in run 9) with the counter ECO of run 11, which adds
@@ -287,10 +288,94 @@ estimates.
 - Power, 87.3 mW on the workload (run 12).
 - IR drop, with 4 mW assumed for each macro (section 4).
 
-10. Open items
+10. The 100 MHz grade
+=====================
+
+Release 1.2 adds a second speed grade of the release 1.1 block for the SoC's
+100 MHz variant. It has the release 1.1 function, counters included, and the
+same outline, keep-out, pins (shape, edge and order), ports, macros and
+supply straps, so it drops into the same slot. Its cells, clock tree and
+wiring are built afresh (Fold Resolver Specification, section 11). The
+figures below are from the grade's sign-off (run 17) and its hand-off views,
+which ``make handoff`` places in ``build/handoff_100mhz/`` beside release
+1.1's, with the same file names and checks. The grade's abstract is also
+compared with release 1.1's (``scripts/compare_abstract.py``): the outline,
+all 204 pin shapes and the 308.2 um keep-out are equal.
+
+What differs from release 1.1 at the SoC is listed below.
+
+===============================  ==========================  ==========================
+Item                             Release 1.1                 100 MHz grade
+===============================  ==========================  ==========================
+``core_clk``, func               12.5 ns (80 MHz)            10.0 ns (100 MHz)
+Port budgets outside             5.0 ns in, 6.25 ns out      unchanged, of 10.0 ns
+Request crossing bound           12.5 ns                     10.0 ns (inside the block)
+Reset and answer bounds          12.5 ns                     12.5 ns
+Shift mode                       both clocks at 40 ns        unchanged
+Sign-off setup slack, ss         +1.352 ns (shift)           +0.502 ns (func)
+Sign-off hold slack, ff          +0.117 ns                   +0.131 ns
+core_clk mean arrival, ss        4.206 ns                    3.961 ns
+core_clk skew, ss, sign-off      0.340 ns                    0.252 ns
+Port skew, ss                    0.134 ns                    0.118 ns
+Chains                           8 x 738 + 67                8 x 738 + 67
+Power, workload (estimate)       87.3 mW                     102.5 mW
+IR drop (estimate)               0.35% (6.3 mV)              0.40% (7.2 mV)
+Placed cells                     49,169                      49,481
+===============================  ==========================  ==========================
+
+The grade's ``core_clk`` tree follows the release plan: a trunk from the
+west pin to a hub at the register centroid, the eleven clock gates at the
+hub and padded branches below it. The gates, the core reset synchronizer and
+its select are held at the hub during placement, so that the reset tree and
+the gate enables start from the middle of the core. The insertion per corner
+is given below, read in each timing view's own session as in section 5.
+
+==============  ==========  ==========  ==============  ==========  =========================
+Corner          Clock       Mean (ns)   Min, max (ns)   Skew (ns)   View min, max path (ns)
+==============  ==========  ==========  ==============  ==========  =========================
+ss_100C_1v60    core_clk    3.788       3.499, 4.187    0.687       3.684, 3.987
+ss_100C_1v60    reg_clk     0.666       0.629, 0.703    0.074       0.663, 0.670
+tt_025C_1v80    core_clk    2.035       1.878, 2.278    0.400       1.977, 2.169
+tt_025C_1v80    reg_clk     0.367       0.347, 0.388    0.041       0.365, 0.369
+ff_n40C_1v95    core_clk    1.325       1.220, 1.482    0.262       1.284, 1.412
+ff_n40C_1v95    reg_clk     0.246       0.232, 0.261    0.028       0.245, 0.248
+==============  ==========  ==========  ==============  ==========  =========================
+
+Sign-off's mean arrival at the registers, with the buf_4 driver on the clock
+ports, is 3.961, 2.165 and 1.417 ns for ``core_clk`` at ss, tt and ff, and
+1.042, 0.579 and 0.385 ns for ``reg_clk``. The reference pins of the grade's
+SDC are ``u_phase_compensator.working_real[62]$_DFFE_PP0P_/CLK`` for
+``core_clk`` and ``u_register_port.answer_seen$_DFF_PP0_/CLK`` for
+``reg_clk``.
+
+The worst port slack of each interface of the grade in the functional mode
+is given below, from the hand-off netlist, SPEF and SDC.
+
+=========  =========  ==============  =============  ==============  =============
+Ports      Direction  Setup, ss (ns)  Hold, ss (ns)  Setup, ff (ns)  Hold, ff (ns)
+=========  =========  ==============  =============  ==============  =============
+s_det      in         0.520           0.701          3.231           0.164
+s_det      out        1.427           1.514          2.746           0.460
+m_res      in         0.751           0.669          3.412           0.183
+m_res      out        1.092           1.296          2.617           0.423
+cfg        in         16.125          2.367          19.332          0.164
+cfg        out        15.971          2.639          19.327          0.182
+=========  =========  ==============  =============  ==============  =============
+
+The worst input is ``s_det_tvalid`` to the list writer's clock gate enable.
+In the shift mode the scan ports have 16.132 ns or more of setup and
+0.172 ns or more of hold. Every figure of both modes agrees with the grade's
+sign-off within 0.098 ns (``runs/017_handoff_ports.txt``), and each timing
+view agrees with the netlist within the view check's 0.1 ns.
+
+The grade's power, 102.5 mW on the workload at 10.0 ns, and its IR drop
+rest on the SRAMs' typical view and are estimates, as are its macro path
+slacks (section 9).
+
+11. Open items
 ==============
 
 The views leave out the block's crossing bounds between its own two clocks,
 which lie inside it, and the reset ports' bounds, which a view cannot carry.
-Release 1.1 is signed off on the layout of run 12, with the status given in
-the README.
+Release 1.1 is signed off on the layout of run 12 and the 100 MHz grade on
+the layout of run 17, with the status given in the README.

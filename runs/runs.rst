@@ -20,7 +20,10 @@ before their first commit, and run 6 is run 4's layout rebuilt at commit
 hand-off views and sign-off's timing group only. Runs 11 and 12 are the
 release 1.1 ECO on the routed layout of run 9's flow, judged with the ECO's
 own configuration; run 11 used sign-off groups only, and its attempts are
-listed in its record.
+listed in its record. Run 15 times the release 1.1 layout at 10.0 ns with
+sign-off's parasitics, and its WNS is that layout's. Runs 16 and 17 are the
+100 MHz grade, judged with its own configuration at 10.0 ns; run 16's
+figures are those of its attempt c, with sign-off's timing group.
 
 =====  =======  ==============  ========  ======  ======  ========  =====  ==========  ======================================
 Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area (um2)  Record
@@ -39,6 +42,9 @@ Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area 
 12     a86cadd  ECO sign-off    +1.352    0       +0.117  n/a       0      481,773     `012_eco_signoff.rst`_
 13     771f8c2  mutant proof    n/a       n/a     n/a     n/a       n/a    n/a         `013_mutant_102.rst`_
 14     369b5cb  release PASS    +1.352    0       +0.117  n/a       0      481,773     `014_release.rst`_
+15     5f9df9f  timing, 10 ns   -0.720    n/a     n/a     n/a       n/a    n/a         `015_grade_plan.rst`_
+16     3a62821  grade, timing   +0.502    0       +0.131  19        0 (r)  n/a         `016_grade_layout.rst`_
+17     98fbc2e  grade sign-off  +0.502    0       +0.131  19        0      482,268     `017_grade_signoff.rst`_
 =====  =======  ==============  ========  ======  ======  ========  =====  ==========  ======================================
 
 .. _001_first_layout.rst: 001_first_layout.rst
@@ -55,3 +61,6 @@ Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area 
 .. _012_eco_signoff.rst: 012_eco_signoff.rst
 .. _013_mutant_102.rst: 013_mutant_102.rst
 .. _014_release.rst: 014_release.rst
+.. _015_grade_plan.rst: 015_grade_plan.rst
+.. _016_grade_layout.rst: 016_grade_layout.rst
+.. _017_grade_signoff.rst: 017_grade_signoff.rst

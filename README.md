@@ -7,121 +7,115 @@ pairs each frame A detection with the frame B detection whose folded Doppler
 agrees under one of eight fold hypotheses, removes the TDM-MIMO motion phase
 for the unfolded velocity and refines the azimuth with a four-lane zoom DFT.
 It is one flat block, `fold_resolver`, on sky130hd with the yield-approved
-cell list: 80 MHz, six SRAM macros, full scan and clock gating.
+cell list: six SRAM macros, full scan and clock gating.
 
-As released in 1.1, the block is the signed-off release 1.0 layout with an
-ECO that adds two read-only counters, AMBIGUOUS_COUNT and EDGE_COUNT, to the
-register port. The ECO is a script on the routed release database, with the
-RTL and testbench changes as patches in `eco/` (Fold Resolver Specification,
-section 10). The picture shows the ECO layout.
+The block comes in two speed grades for the same SoC slot. Release 1.1 runs
+the core at 80 MHz: it is the signed-off release 1.0 layout with an ECO that
+adds the read-only counters AMBIGUOUS_COUNT and EDGE_COUNT (Fold Resolver
+Specification, section 10). Release 1.2 adds the 100 MHz grade: the release
+1.1 function built afresh from the same patched RTL and laid out whole at a
+10.0 ns core period, with release 1.1's outline, keep-out, pins, ports and
+macros (section 11). The picture shows the 100 MHz grade.
 
-![Layout of the release 1.1 block](runs/layout.png)
+![Layout of the 100 MHz grade](runs/layout.png)
 
 ## Targets and results
 
-The table gives the measured figures of the ECO layout from its whole
-sign-off, run 12 (commit a86cadd's layout, see the
-[run 11](runs/011_eco_counters.rst) and [run 12](runs/012_eco_signoff.rst)
-records), unless the row names another source. Release 1.0 figures are in
-parentheses where they differ. The release run (run 14, commit 369b5cb) built both
-layouts from a clean checkout with every figure the same.
+The table gives the measured figures of each grade from its whole sign-off:
+release 1.1 from run 12 (the ECO layout of commit a86cadd, released at commit
+369b5cb in run 14) and the 100 MHz grade from run 17 (its layout of commit
+3a62821, signed off at commit 98fbc2e). A row that names another source
+takes its figures from there. Figures marked (estimate) rest on the SRAMs' typical-only Liberty.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Core clock, setup at ss_100C_1v60 with 5% OCV | 80 MHz, 0.35 ns uncertainty | +1.352 ns slack (release 1.0: +1.435) | sign-off slack |
-| Hold at ss and ff | 0.05 ns uncertainty | +0.117 ns at ff_n40C_1v95 (+0.126) | sign-off slack |
-| Register clock | 25 MHz, asynchronous, 1 ns uncertainty | met in both modes | sign-off slack |
-| Port budgets | 5.0 ns in, 6.25 ns out, 18 ns register and scan ports | held, port skew 0.134 ns (0.100) | sign-off sdc, clocks |
-| Modes | func and scan shift at 25 MHz | both timed at three corners | sign-off slack, corners |
-| Full scan and clock gating | every flop a scan flop | 5,971 scan flops in 9 chains (8 x 738 + 67), 11 clock gates | floorplan check, scan shift simulation |
-| Approved cell list | 0 excluded instances | 0 in every netlist of both releases | `make check-cells`, `make eco1-checks` |
-| Outline | 1.4:1 at 46% starting utilization, fixed at RTL freeze | 2,465.645 x 1,761.175 um (goal met), 46.08% (45.12% by the tools' measure) | sign-off goals, floorplan check |
-| North-east keep-out | W/8 square, free of cells and metal | 308.2 um, empty, and free in the abstract | floorplan check, hand-off check |
-| Pin sides | input west, results east, register port south | 202 pins, 0 on a wrong edge, unchanged by the ECO | floorplan check, sign-off frozen |
-| Layers | signals met1 to met4, power met4 and met5 | as required | sign-off routing, floorplan check |
-| Static IR drop (estimate, 4 mW per SRAM) | 3% per rail | 0.35% (6.3 mV), the block's share | sign-off ir |
-| Throughput | a 256/256 pair in about 11,000 cycles | 10,843 cycles (dense gates 10,941) | testbench workload run |
-| Size | about 38,000 cells (estimate) | 43,048 synthesized (42,125), 49,169 placed with taps and buffers | sign-off size, placement |
-| Power (estimate, typical SRAM view) | none stated | 87.3 mW on the workload (87.4) | sign-off power |
-| DRC, LVS, antennas | clean | 0, clean, 0 | sign-off drc, lvs, antenna |
-| Testbench | coverage 90%, mutants 85% and 70% | 99.9% lines, 99.6% branches, 27/30 and 19/20 mutants | sign-off coverage, mutants |
-| ECO: cells moved, removed, resized | 0, 0 (ECO goals) | 0, 0, 0 | sign-off frozen, goals |
-| ECO: cells added | at most 750 (plan, section 10.3) | 514: 64 flops, 207 cone cells, 39 read-path cells, 26 clock, reset and scan-enable buffers, 178 repair cells | sign-off goals, run 11 |
-| ECO: nets rerouted | at most 1,650 (plan, section 10.3) | 1,004 | sign-off goals |
-| ECO: clock tree | new flops on the register file's branch | 10 new leaf buffers; core_clk skew 0.340 ns at ss (0.212) | sign-off clocks, run 11 |
+| Target | Specification | 80 MHz, release 1.1 (run 12) | 100 MHz, release 1.2 (run 17) | Source |
+|---|---|---|---|---|
+| Core clock | 80 MHz; the grade's own goal 10.0 ns | 12.5 ns | 10.0 ns (goal met) | sign-off sdc, goals |
+| Setup at ss_100C_1v60 with 5% OCV | 0.35 ns uncertainty | +1.352 ns (shift), +1.778 ns (func) | +0.502 ns (func), +1.169 ns (shift) | sign-off slack |
+| Hold at ss and ff | 0.05 ns uncertainty | +0.117 ns at ff | +0.131 ns at ff | sign-off slack |
+| Register clock | 25 MHz, asynchronous, 1 ns uncertainty | met in both modes | met in both modes | sign-off slack |
+| Port budgets | 5.0 ns in, 6.25 ns out, 18 ns register and scan ports | held, port skew 0.134 ns | held, port skew 0.118 ns | sign-off sdc, clocks |
+| Crossing and reset bounds | at most 12.5 ns | 12.5 ns | 10.0 ns on requests, 12.5 ns on answers and resets | sign-off sdc, constrained |
+| Modes | func and scan shift at 25 MHz | both timed at three corners | both timed at three corners | sign-off slack, corners |
+| Full scan and clock gating | every flop a scan flop | 5,971 scan flops in 9 chains (8 x 738 + 67), 11 clock gates | the same | scan shift simulation, floorplan check |
+| Approved cell list | 0 excluded instances | 0 in every netlist | 0 in every netlist | `make eco1-checks`, `make grade-checks` |
+| Outline | 1.4:1 at 46% starting utilization, fixed at RTL freeze | 2,465.645 x 1,761.175 um, 46.19% | the same outline, 46.17% | sign-off goals, floorplan check |
+| North-east keep-out | W/8 square, free of cells and metal | 308.2 um, empty | the same, equal in the abstract | floorplan check, hand-off checks |
+| Pin sides and slot | input west, results east, register port south | 202 pins, 0 on a wrong edge | release 1.1's pins, shapes and order | floorplan check, sign-off frozen |
+| Layers | signals met1 to met4, power met4 and met5 | as required | as required | sign-off routing, floorplan check |
+| Static IR drop (estimate, 4 mW per SRAM) | 3% per rail | 0.35% (6.3 mV) | 0.40% (7.2 mV) | sign-off ir |
+| Throughput | a 256/256 pair in about 11,000 cycles | 10,843 cycles, 136 us | 10,843 cycles, 108 us | testbench workload run |
+| Size | about 38,000 cells (estimate) | 43,048 synthesized, 49,169 placed | 42,832 synthesized, 49,481 placed | sign-off size, placement |
+| Power (estimate) | none stated | 87.3 mW on the workload | 102.5 mW on the workload | sign-off power |
+| Clock tree, core_clk at ss | none stated | mean 4.206 ns, skew 0.340 ns | mean 3.961 ns, skew 0.252 ns | sign-off clocks |
+| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | sign-off drc, lvs, antenna |
+| Testbench | coverage 90%, mutants 85% and 70% | 99.9% lines, 99.6% branches, 90% and 95% | the same, with the bench at 10.0 ns | sign-off coverage, mutants |
+| Release 1.1 ECO | no released cell moved or removed; at most 750 added, 1,650 nets rerouted | 0 moved, 0 removed, 514 added, 1,004 rerouted | not an ECO | sign-off frozen, goals |
 
-Figures that rest on the SRAMs' typical-only Liberty (macro timing with its
-10% derate, power and IR drop) are estimates. The IR figure is the block's
-own share, and the SoC's grid adds its drop.
+Every path into or out of an SRAM macro, the power and the IR drop rest on
+the typical-only SRAM view and are estimates in both grades. The IR figure
+is the block's own share, and the SoC's grid adds its drop.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 369b5cb (run 14, see the
-[run 14 record](runs/014_release.rst)). From a clean checkout with an empty
-build folder, `make signoff` rebuilt the release 1.0 layout (its DEF byte for
-byte as in run 9) and the ECO on it (its DEF and netlists byte for byte as in
-run 12), and gave `SIGNOFF PASS` at both levels, release 1.0 with its record
-(29 checks passed) and the ECO with its frozen table and goals (30 passed),
-and every own check passed on both layouts. `make handoff` then built and
-checked the views of the ECO layout, and `signoff run --release` gave
-`SIGNOFF PASS` with nothing open on both configurations (30 checks
-passed at the release 1.0 level and 31 at the ECO level, the lock and the
-record among them). The block is signed off at its targets in both releases.
-Commits after 369b5cb change documents and records, and the mutant proofs,
-which run outside the build.
+The 100 MHz grade is signed off: run 17 gave `SIGNOFF PASS` with 30 checks
+passed, the frozen table against the release 1.1 slot and the 10.0 ns period
+goal among them, and every own check passes on its layout (scan shift through
+nine chains, four-state outputs on its netlist and layout netlist, floorplan,
+clocks at three corners, no excluded cell). Its hand-off views agree with
+its sign-off within 0.098 ns in both modes (run 17).
 
-Release 1.0 is commit a01d541 (run 9, see the
-[run 9 record](runs/009_release.rst)). The frozen RTL, testbench and layout
-scripts of that release are unchanged, and `make` still rebuilds its
-database; in run 11 its stages were rebuilt and gave the release DEF and
-netlist byte for byte.
+The 100 MHz grade closed at its first layout with the slot's pins and the
+hub anchors (run 16), so none of the three further attempts that the
+specification plans for a miss was needed. Its worst path is `s_det_tvalid`
+to the list writer's clock gate enable at +0.502 ns, and the gate enables
+that the plan expected to be tightest (-0.72 ns on the release 1.1 layout
+at 10.0 ns, run 15) are at +0.52 ns or more.
+
+Release 1.1 is commit 369b5cb (run 14) and release 1.0 commit a01d541
+(run 9). Their RTL, testbench and layout scripts are unchanged in what they
+build: after every change to a shared script, their DEF files and netlists
+came out byte for byte and their GDS files equal apart from time stamps
+(run 16).
 
 ## Closed and open
 
-Closed in release 1.1:
+Closed in release 1.2:
 
-- AMBIGUOUS_COUNT and EDGE_COUNT (Fold Resolver Interface, sections 6 and 7),
-  with plan review cases N9 and N10 settled before the RTL patch. The
-  testbench patch adds the `counters` case, played after `registers`: it
-  failed on the release 1.0 RTL (10 of 12 runs) and passes on the patched
-  copy.
-- The ECO on the routed database: no released cell moved, removed or
-  resized, scan chains balanced at 738, the new flops on ten new leaves of
-  the register file's clock branch (runs 11 and 12).
-- Timing views of both modes at every corner: the shift views time the scan
-  ports, and a view check compares every view with the routed netlist
-  (run 10). The hand-off port slacks of the ECO layout agree with its
-  sign-off within 0.054 ns at ss and 0.036 ns at ff in both modes.
+- The 100 MHz grade, signed off at 10.0 ns with its frozen table against the
+  release 1.1 slot, with specification section 11 reviewed before its first
+  layout (review rows G1 to G9 in the plan review).
+- The counters' wrap at 2^32 (review N11): a bench presets the counters short
+  of the wrap and reads them across it through the register port; it fails
+  on a copy whose counters stop at 0xFFFFFFFF (`make eco1-wrap-selftest`).
+- The view check tells a functional view from a shift view by the port arcs
+  that each mode times, and fails on a swapped view in both directions.
+- The equivalence targets are named in the project's terms
+  (`make equivalence`, `equivalence-scan`, `eco1-equivalence`,
+  `grade-equivalence`).
 
 Open:
 
-- Sign-off's RTL check rests some compare points on 20,000 random cycles:
-  the high bits of the product registers in the zoom lanes, compensator and
-  interpolator, because synthesis builds each sum of products as one radix-4
-  tree (run 7). The count is a figure of each run, not of the design. It was
-  500 of 18,171 in runs 8 and 9 on the build machine, 835 on another machine
-  for commit 620977e with every other figure equal, and 497 of 18,363 for the
-  ECO layout in run 12 (the same in the release run 14, where the release 1.0
-  layout again gave 500). How many points the check's solver
-  settles within its bounds moves with the host and its load. The equivalence
-  job after synthesis proves each netlist equal to its RTL, and sign-off's
-  equiv check proves each layout equal to its netlist.
-- Four mutants survive sign-off within the bars, the same in both releases.
-  Mutants 21, 22 and 102 are proved equivalent by `make prove-mutants`, and
-  16 is proved under the start protocol of the association engine (runs 7
-  and 13). Sign-off's own check gives up on them, so they stay survivors
-  there.
-- No port test reaches the counters' wrap at 2^32 (plan review N11); it rests
-  on the 32-bit sum of the RTL.
-- The new leaves arrive up to 0.09 ns after the released leaves, which raised
-  the register skew from 0.212 to 0.340 ns and cost 9 ps of hold margin.
-  Balancing them with pad buffers was not tried.
-- The plan's rule that every adder of 16 bits or more is a prefix adder
-  holds only where timing asks for it, because synthesis sizes each carry
-  network to its path's slack (Fold Resolver Specification, section 7).
-- The cell count is 43,048 against the estimate of 38,000. A functional view
-  given in place of a shift view passes the view check, because their scan
-  arcs are the same (run 10).
+- Sign-off's RTL check rests some compare points on 20,000 random cycles, the
+  high bits of the product registers, because synthesis builds each sum of
+  products as one radix-4 tree (run 7). The count moves with the host and its
+  load: 500 of 18,171 for release 1.0, 497 of 18,363 for release 1.1 and 505
+  of 18,363 for the grade (run 17). The equivalence job after synthesis
+  proves each netlist equal to its RTL.
+- Four mutants survive sign-off within the bars in every grade. Mutants 21,
+  22 and 102 are proved equivalent by `make prove-mutants`, and 16 is proved
+  under the start protocol of the association engine (runs 7 and 13).
+- The N11 bench reaches into the design to preset the counters, so it runs as
+  an own check on the release 1.1 RTL and not in sign-off's bench, and it is
+  not run on netlists.
+- Release 1.1's ECO leaves arrive up to 0.09 ns after the released leaves
+  (core_clk skew 0.340 ns against 0.212 ns in release 1.0). Release 1.1 stays
+  as released; the grade's tree is built whole (skew 0.252 ns).
+- The view check compares which arcs a view has, not the values of the reset
+  arcs, so two modes with the same arcs would pass for each other.
+- The plan's rule that every adder of 16 bits or more is a prefix adder holds
+  only where timing asks for it (Fold Resolver Specification, section 7).
+- The cell count is 43,048 (release 1.1) and 42,832 (grade) against the
+  estimate of 38,000.
 
 ## Documents
 
@@ -141,22 +135,24 @@ synthesis, layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst), OpenROAD and KLayout for pictures and
 the GDS merge, Verilator, Python 3 and Tcl. Sign-off needs the installed
 `signoff` command, which is the project's sign-off: only its `SIGNOFF PASS`
-counts as signed off. Each level has its configuration:
-`signoff/fold_resolver.toml` for the release 1.0 layout and
-`signoff/fold_resolver_eco1.toml` for the ECO layout, with the same locked
-limits, a frozen table against the release 1.0 database and the ECO's goals.
-The patches of the ECO need `patch`, and the pictures ImageMagick's
-`convert`.
+counts as signed off. Each level has its configuration, all with the same
+locked limits: `signoff/fold_resolver.toml` for the release 1.0 layout,
+`signoff/fold_resolver_eco1.toml` for the release 1.1 ECO layout (a frozen
+table against the release 1.0 database and the ECO's goals), and
+`signoff/fold_resolver_100mhz.toml` for the 100 MHz grade (a frozen table
+against the release 1.1 slot and the 10.0 ns period goal). The patches of
+the ECO need `patch`, and the pictures ImageMagick's `convert`.
 
 | Command | Result |
 |---|---|
 | `make` | approved cell view, synthesis, equivalence, release 1.0 layout to GDS and the excluded-cell count |
-| `make ci` | the test command: function sign-off group with mutants, flow through placement, equivalence of the placed netlist, the project's own checks and the early constraint run; for the ECO level the patched copy, its lock, design, bench and mutant checks, its netlist with the equivalence proof and the early run on that netlist |
+| `make ci` | the test command: function sign-off group with mutants, flow through placement, equivalence of the placed netlist, the project's own checks and the early constraint run; for release 1.1 the patched copy, the counter wrap bench and its self-test, its lock, design, bench and mutant checks, its netlist with the equivalence proof and the early run on that netlist; for the 100 MHz grade its lock, design and bench checks, its netlist with the equivalence proof, the flow through placement, the early run on the placed DEF and the floorplan check (about 15 minutes) |
 | `make eco1-pnr` | the patched copy, its synthesis with the release build's choices, and the ECO on the routed release database to GDS in `build/eco1/pnr/` |
-| `make eco1-checks` | scan shift, clock, floorplan, four-state and excluded-cell checks of the ECO layout |
-| `make signoff` | both levels from their sources, both whole sign-offs and the project's checks of each layout |
+| `make grade-pnr` | the 100 MHz grade's synthesis and layout to GDS in `build/fold_resolver_100mhz/pnr/` |
+| `make eco1-checks`, `make grade-checks` | scan shift, clock, floorplan, four-state and excluded-cell checks of the ECO layout and of the grade |
+| `make signoff` | all three levels from their sources, the three whole sign-offs and the project's checks of each layout (`SIGNOFF_FLAGS=--release` for a release run) |
 | `make prove-mutants` | the formal proofs of the surviving mutants, outside CI |
-| `make handoff` | the views of the block as released in 1.1: GDS, abstract, Liberty of both modes per corner, SPEF per corner, netlists, SDC per mode and the approved-list script in `build/handoff/`, then the checks of the abstract, the port slack and the views (`make handoff-1.0` for release 1.0) |
+| `make handoff` | the views of release 1.1 in `build/handoff/` and of the 100 MHz grade in `build/handoff_100mhz/`: GDS, abstract, Liberty of both modes per corner, SPEF per corner, netlists, SDC per mode and the approved-list script, then the checks of the abstract, the port slack and the views, and the grade's abstract against release 1.1's (`make handoff-1.0` for release 1.0) |
 
 `build/` holds every result and is never committed. Stages rerun when the
 content of their inputs changes.
