@@ -641,10 +641,14 @@ Stream inputs, 5.0 ns outside  ``s_det_tvalid`` to          +2.25     -0.25     
                                                                                 capture register at the mean arrival
 Stream outputs, 6.25 ns        ``u_list_writer.ready_q``    +3.47     +0.97     10.0 less 6.25, 0.35 and 0.79 clock-to-output
 outside                        to ``s_det_tready``                              with its OCV, about 2.6 ns
-Macro read, falling edge to    snapshot macro to the        +2.52     +1.27     5.0 half period less 0.58 derated data, 0.35
-rising edge                    compensator's ``samples``                        and setup, about 3.4 ns
-Macro write (address, data,    ``entry1`` to header B       +3.41     +0.91     as register to register, into the macro's
-enables)                       address                                          setup at the rising edge
+Snapshot macro read (512x32),  snapshot macro to the        +2.52     +1.27     5.0 half period less 0.58 derated data, 0.35
+falling to rising edge         compensator's ``samples``                        and setup, about 3.4 ns
+Header macro read (256x32),    header macro to the          +2.82     +1.57     5.0 half period less 0.53 derated data, 0.35
+falling to rising edge         association engine                               and setup, about 3.5 ns
+Header macro write (address,   ``entry1`` to header B       +3.41     +0.91     as register to register, into the macro's
+data, enables)                 address                                          setup at the rising edge
+Snapshot macro write           registers to the snapshot    +4.65     +2.15     as register to register
+                               macros' inputs
 Association loop               ``prep_low`` to              +3.03     +0.53     three cycles from read data to next address,
                                ``prep_start``                                   each as register to register
 ``reg_clk`` to ``core_clk``    ``held_address`` to          +4.23     +1.73     set_max_delay 10.0 ns, one core period

@@ -73,8 +73,19 @@ reset_ports     +4.180           +4.950    ``core_rst_n`` to the reset select, u
 ==============  ===============  ========  ==============================================================
 
 In shift, the reset ports keep +1.170 ns under their 12.5 ns bound
-(``core_rst_n`` to the result output's gate), the worst shift path. The
-macro paths rest on the SRAMs' typical view and are estimates.
+(``core_rst_n`` to the result output's gate), the worst shift path.
+
+By macro size, the header macros (256x32) give +1.821 ns on reads and
++1.397 ns on writes, and the snapshot macros (512x32) +1.765 and
++2.296 ns, against +1.566, +0.908, +1.267 and +2.147 ns for the release 1.1
+layout at 10.0 ns. The macro paths rest on the SRAMs' typical view and are
+estimates.
+
+The register file's 287 flip-flops, the 64 of the counters among them, hang
+on the grade's tree with the rest. Their late clock arrival at ss, with the
+late derate, lies between 4.255 and 4.284 ns, inside the 4.039 to 4.460 ns of
+the 5,916 register clock pins of core_clk. On the release 1.1 layout the same flops spread
+from 4.344 to 4.600 ns, the ECO's leaves being the late ones.
 
 3. Goal on a 12.5 ns SDC
 ========================
