@@ -23,7 +23,8 @@ own configuration; run 11 used sign-off groups only, and its attempts are
 listed in its record. Run 15 times the release 1.1 layout at 10.0 ns with
 sign-off's parasitics, and its WNS is that layout's. Runs 16 and 17 are the
 100 MHz grade, judged with its own configuration at 10.0 ns; run 16's
-figures are those of its attempt c, with sign-off's timing group.
+figures are those of its attempt c, with sign-off's timing group. Run 18
+is the release of all three levels, and its row gives the grade.
 
 =====  =======  ==============  ========  ======  ======  ========  =====  ==========  ======================================
 Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area (um2)  Record
@@ -45,6 +46,7 @@ Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area 
 15     5f9df9f  timing, 10 ns   -0.720    n/a     n/a     n/a       n/a    n/a         `015_grade_plan.rst`_
 16     3a62821  grade, timing   +0.502    0       +0.131  19        0 (r)  n/a         `016_grade_layout.rst`_
 17     98fbc2e  grade sign-off  +0.502    0       +0.131  19        0      482,268     `017_grade_signoff.rst`_
+18     25e87fc  release PASS    +0.502    0       +0.131  19        0      482,268     `018_release.rst`_
 =====  =======  ==============  ========  ======  ======  ========  =====  ==========  ======================================
 
 .. _001_first_layout.rst: 001_first_layout.rst
@@ -64,3 +66,4 @@ Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area 
 .. _015_grade_plan.rst: 015_grade_plan.rst
 .. _016_grade_layout.rst: 016_grade_layout.rst
 .. _017_grade_signoff.rst: 017_grade_signoff.rst
+.. _018_release.rst: 018_release.rst

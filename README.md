@@ -24,8 +24,10 @@ macros (section 11). The picture shows the 100 MHz grade.
 The table gives the measured figures of each grade from its whole sign-off:
 release 1.1 from run 12 (the ECO layout of commit a86cadd, released at commit
 369b5cb in run 14) and the 100 MHz grade from run 17 (its layout of commit
-3a62821, signed off at commit 98fbc2e). A row that names another source
-takes its figures from there. Figures marked (estimate) rest on the SRAMs' typical-only Liberty.
+3a62821, signed off at commit 98fbc2e). The release run (run 18, commit
+25e87fc) rebuilt all three layouts from a clean checkout with every figure
+the same. A row that names another source takes its figures from there.
+Figures marked (estimate) rest on the SRAMs' typical-only Liberty.
 
 | Target | Specification | 80 MHz, release 1.1 (run 12) | 100 MHz, release 1.2 (run 17) | Source |
 |---|---|---|---|---|
@@ -57,9 +59,21 @@ is the block's own share, and the SoC's grid adds its drop.
 
 ## Release 1.2
 
-The 100 MHz grade is signed off: run 17 gave `SIGNOFF PASS` with 30 checks
-passed, the frozen table against the release 1.1 slot and the 10.0 ns period
-goal among them, and every own check passes on its layout (scan shift through
+Release 1.2 is commit 25e87fc (run 18, see the
+[run 18 record](runs/018_release.rst)). From a clean checkout with an empty
+build folder, `make signoff SIGNOFF_FLAGS=--release` rebuilt the release 1.0
+layout, the release 1.1 ECO on it and the 100 MHz grade, each DEF and routed
+netlist byte for byte as in runs 9, 12 and 16, and gave `SIGNOFF PASS` with
+nothing open at all three levels (30, 31 and 31 checks passed, the lock and
+the record among them), with every own check of each layout passing, the
+release 1.0 layout's four-state check included. `make handoff-selftest` then
+built and checked the views of release 1.1 and of the grade and caught every
+bad input. Both grades are signed off at their targets. Commits after
+25e87fc change documents and run records only.
+
+The 100 MHz grade was first signed off in run 17, with `SIGNOFF PASS` and
+30 checks passed, the frozen table against the release 1.1 slot and the
+10.0 ns period goal among them, and every own check passes on its layout (scan shift through
 nine chains, four-state outputs on its netlist and layout netlist, floorplan,
 clocks at three corners, no excluded cell). Its hand-off views agree with
 its sign-off within 0.098 ns in both modes (run 17).
@@ -75,7 +89,7 @@ Release 1.1 is commit 369b5cb (run 14) and release 1.0 commit a01d541
 (run 9). Their RTL, testbench and layout scripts are unchanged in what they
 build: after every change to a shared script, their DEF files and netlists
 came out byte for byte and their GDS files equal apart from time stamps
-(run 16).
+(runs 16 and 18).
 
 ## Closed and open
 
