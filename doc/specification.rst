@@ -643,8 +643,8 @@ Stream outputs, 6.25 ns        ``u_list_writer.ready_q``    +3.47     +0.97     
 outside                        to ``s_det_tready``                              with its OCV, about 2.6 ns
 Snapshot macro read (512x32),  snapshot macro to the        +2.52     +1.27     5.0 half period less 0.58 derated data, 0.35
 falling to rising edge         compensator's ``samples``                        and setup, about 3.4 ns
-Header macro read (256x32),    header macro to the          +2.82     +1.57     5.0 half period less 0.53 derated data, 0.35
-falling to rising edge         association engine                               and setup, about 3.5 ns
+Header macro read (256x32),    header macro to its          +2.82     +1.57     5.0 half period less 0.53 derated data, 0.35
+falling to rising edge         capturing register                               and setup, about 3.5 ns
 Header macro write (address,   ``entry1`` to header B       +3.41     +0.91     as register to register, into the macro's
 data, enables)                 address                                          setup at the rising edge
 Snapshot macro write           registers to the snapshot    +4.65     +2.15     as register to register
