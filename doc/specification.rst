@@ -764,3 +764,240 @@ included, and leakage is 0.09 mW, so power rises with the clock to about
 109 mW. The IR drop rises with it, to about 0.45% against the limit of 3%
 for each rail. Both rest on
 the typical-only SRAM model and are estimates.
+
+12. Release 1.3: power recovery of the 100 MHz grade
+====================================================
+
+Release 1.3 is the 100 MHz grade of release 1.2 with clock gates on the SRAM
+macro ports and on the larger register banks. It serves the SoC's hottest
+product variant, which allows the block 75.0 mW (estimate) on the workload
+at 10.0 ns. The release is a level of its own, ``fold_resolver_100mhz_lp``,
+built from the release 1.1 patched copy of the RTL with one more patch
+(``eco/power/rtl.patch``). It keeps the slot of release 1.2, that is the
+outline, the keep-out, every pin with its shape, edge and order, the ports
+and the macro places. Function, clocks, timing targets and throughput are
+those of release 1.2, so the workload pair takes 10,843 cycles against at
+most 11,000. Releases 1.0, 1.1 and 1.2 still rebuild byte for byte.
+
+12.1 Power of release 1.2
+-------------------------
+
+Release 1.2 draws 102.51 mW on the workload at 10.0 ns and tt_025C_1v80
+(run 17), of which 56.49 mW is internal, 21.93 mW switching and 0.09 mW
+leakage power, and 24.0 mW the fixed 4 mW of each macro (section 8). The
+split by group is given below.
+
+==============  =======  ==============================================================================
+Group           mW       Largest parts
+==============  =======  ==============================================================================
+Clock network   9.96     652 ``clkbuf_8``, 9.55 mW
+Sequential      19.28    ``sdfrtp_1`` 6.39 mW, ``sedfxtp_1`` (1,522 cells) 4.93 mW, ``sdfxtp_1`` 4.60 mW
+Combinational   19.41
+Macro           53.86    24.0 mW fixed, 29.86 mW from the SRAMs' typical Liberty
+Total           102.51
+==============  =======  ==============================================================================
+
+The SRAMs' typical Liberty charges the same energy on every edge of each
+clock pin, whether or not the port is selected. It is 9.59 pJ per edge for
+the 256x32 header macros and 13.81 pJ for the 512x32 snapshot macros, which
+gives 1.92 mW and 2.76 mW for each pin at 100 MHz and 29.77 mW for the
+twelve pins. The other 48.65 mW are logic, flip-flops and clock tree.
+
+Run 19 counted 11,468 core_clk cycles of the workload from the end of the
+core reset. The unit gates were open on 0.714 of them in the association
+engine, 0.715 in each lane, 0.717 in the interpolator, 0.625 in the
+compensator, 0.224 in the list writer, 0.045 in the result output and 0.023
+in the register file. The selected cycles of the macro ports are given below
+with the power of their clock pins, now and gated by the selects.
+
+========================  =====================================  ========  =====  =======  =========
+Port                      Access                                 Cycles    Duty   Now mW   Gated mW
+========================  =====================================  ========  =====  =======  =========
+``u_header_a`` port 0     writes at load                         256       2.2%   1.92     0.04
+``u_header_a`` port 1     one read for each detection            256       2.2%   1.92     0.04
+``u_header_b`` port 0     256 writes, 963 sweep reads            1,219     10.6%  1.92     0.20
+``u_header_b`` port 1     963 sweep reads                        963       8.4%   1.92     0.16
+``u_snapshot{i}`` port 0  512 writes, 256 reads, each macro      768       6.7%   2.76     0.19
+``u_snapshot{i}`` port 1  256 reads, each macro                  256       2.2%   2.76     0.06
+Twelve pins                                                                       29.77    1.44
+========================  =====================================  ========  =====  =======  =========
+
+Gated by their selects, the twelve pins would save 28.33 mW (estimate). The
+plan's estimate was about 1,130 sweep reads on each header B port and about
+1.7 mW for the gated pins, and run 19 measured 963 reads and 1.44 mW. Header
+B's gates open on a condition wider than its selects (section 12.2), so
+their figure will lie somewhat above the table's until their own duty is
+measured on the release 1.3 RTL.
+
+12.2 Macro port gates
+---------------------
+
+Each SRAM wrapper (``sram_256x32``, ``sram_512x32``) gets two ``clock_gate``
+instances, ``u_port0_gate`` and ``u_port1_gate``, between the core clock and
+the macro's ``clk0`` and ``clk1``, with ``scan_en`` as test enable like
+every gate. The new wrapper inputs are ``clock_enable0``, ``clock_enable1``
+and ``scan_enable``, and the enables are given below.
+
+=================  ====  ==========================================================  ==========================================
+Macro              Port  Enable                                                      Source
+=================  ====  ==========================================================  ==========================================
+``u_header_a``     0     ``header_a_write``                                          list writer's registers (A header store)
+``u_header_a``     1     ``header_a_select`` (``first_read | next_read``)            association engine's prep state registers
+``u_header_b``     0     ``loading ? header_b_write : header_b_enable``              list writer, association engine
+``u_header_b``     1     ``header_b_enable``                                         association engine's flip-flops
+``u_snapshot{i}``  0     ``loading ? snapshot_write[i] : snapshot_select[i]``        list writer, compensator
+``u_snapshot{i}``  1     ``snapshot_select[i]``                                      compensator's registered ``read_select``
+=================  ====  ==========================================================  ==========================================
+
+Header B cannot be gated by its selects. They follow ``issue_valid``
+(``launch | sweep_active & ~sweep_stop``), which waits for the range compare
+of the same cycle and comes too late for a gate. The sweep flag alone does
+not serve either. A sweep launches in a cycle in which ``sweep_active`` is
+still 0, when the ready entry is full and the queue has room, so the flag
+would miss the first read of nearly every sweep. The enable therefore adds
+the launch condition from flip-flops alone, and ``header_b_enable`` is
+``sweep_active | (ready_state == READY_FULL & ~queue_full)``.
+
+Each wrapper holds an assertion for simulation only (under
+```ifndef SYNTHESIS``) that stops the run with ``$fatal`` when a port is
+selected while its gate is closed. A copy whose header B enable is
+``sweep_active`` alone stops the workload at 27,505 ns with "port 1 selected
+while its clock gate is closed". ``make lp-gate-selftest`` applies that
+fault (``tests/faults/header_b_sweep_flag.patch``) and expects the stop.
+
+12.3 Register bank gates
+------------------------
+
+A register bank is a group of a unit's flip-flops with one load enable. A
+bank gets a gate of its own when it holds at least 16 flip-flops, its load
+enable is low on more than half of the unit's active cycles (e/c below 0.5,
+with e the enable duty and c the unit gate duty), the estimated saving is at
+least 0.1 mW, and no load enable depends on a block input within the cycle.
+
+The saving is estimated as N (E_flop + E_tree) f (c - e) for N flip-flops at
+f = 100 MHz. E_flop is the CLK pin energy per cycle of the typical Liberty,
+47.33 fJ for ``sdfrtp_1``, 39.84 fJ for ``sdfxtp_1`` and 49.27 fJ for
+``sedfxtp_1``. E_tree is half the tree energy per sink, 11.06 fJ, from
+run 17's 9.96 mW over 6,435 sinks at an average duty of 0.70. The 18 banks
+that meet the rule in run 19 are given below with their estimated saving in
+mW. They hold 1,441 flip-flops and save 5.09 mW (estimate).
+
+=======================  =================  =====  =====  ======  ============================================
+Unit                     Bank               Flops  e/c    mW      Load enable
+=======================  =================  =====  =====  ======  ============================================
+Phase compensator        ``output``         305    0.036  1.073   ``transfer``
+Phase compensator        ``working``        272    0.286  0.709   ``working_shift``
+Association engine       ``gate_copy``      98     0.031  0.409   ``launch_delayed``
+Interpolator             ``divisor``        59     0.031  0.247   ``record_ready``
+Interpolator             ``peak``           76     0.262  0.242   ``power_valid_3 & new_peak``
+Interpolator             ``result``         59     0.031  0.239   ``result_load`` (record completion)
+Association engine       ``ready``          57     0.031  0.238   ``prep_transfer``
+Zoom lane 0 to 3, each   ``hold``           64     0.125  0.234   ``mac_valid_4 & last_4``
+Association engine       ``residues_high``  48     0.094  0.187   chain step without ``prep_transfer``
+Interpolator             ``plus_power``     36     0.037  0.150   ``power_valid_3 & ~new_peak & take_plus``
+Interpolator             ``queue0``,        33     0.016  0.140   ``zoom_start`` and the write pointer
+                         ``queue1``, each
+Phase compensator        ``detection``      38     0.036  0.134   ``take``
+Phase compensator        ``product``        37     0.036  0.130   ``step == STEP_PRODUCT``
+Phase compensator        ``peak``           34     0.103  0.111   ``peak_first | peak_next &``
+                                                                  ``coarse_power > best_power``
+=======================  =================  =====  =====  ======  ============================================
+
+The flip-flop counts are RTL widths. Each lane's ``hold_real`` and
+``hold_imag`` are 32 bits in the RTL but 17 in the netlist, so a hold bank
+may save about half its figure (about 0.12 mW, still above 0.1 mW), and the
+18 banks about 4.6 mW. Notable banks that fail the rule are the
+interpolator's ``previous_power`` (e/c 0.498, 0.08 mW) and ``remainder``
+(0.098 mW), and the small banks of the association engine (0.06 to 0.09 mW).
+The result FIFO entries and the list writer's word registers load on enables
+that follow ``m_res_tready`` and ``s_det_tvalid``, which are block inputs.
+
+Each bank gets a ``clock_gate`` named ``u_<bank>_gate``, clocked from behind
+its unit's gate and enabled by the bank's existing load enable. The gate
+replaces the bank's enable multiplexers, so that its registers load on every
+edge of the bank clock.
+
+12.4 Power estimate and closure plan
+------------------------------------
+
+The workload power of release 1.3 is estimated at 102.5 mW less 28.3 mW on
+the macro ports and 5.1 mW on the banks, about 69 mW. That is about 6 mW
+below the target of 75.0 mW, of which header B's wider enable and the clock
+pins of the 30 new gates take a little back. The IR drop falls below
+release 1.2's 0.40% (run 17) and stays within 3% for each rail. All power
+and IR figures rest on the typical-only SRAM model and on the fixed 4 mW for
+each macro, so they are estimates.
+
+If the target is missed, three different attempts follow, each judged on the
+power check's split by group and cell:
+
+* earlier and tighter enables for the macro gates
+* bank gating extended along the workload's activity, beyond the rule of
+  section 12.3
+* the data path's activity, by holding the lanes' multiplier operands while
+  their accumulators do not load, and by a clock tree with fewer and smaller
+  buffers below the gates
+
+12.5 Clock tree
+---------------
+
+The tree keeps the two levels of section 6.1. The trunk from the west pin
+and the hub at the register centroid stay, and only the eleven unit and lane
+gates (instances ``u_clock_gate``) are placement anchors at the hub. A unit
+with bank gates gets at the hub one ``clkbuf_8`` for its other registers and
+one for each bank gate, so that every bank is a branch of its own. Each bank
+gate stands at the centroid of its bank's flip-flops. Each macro's hub
+buffer drives the macro's two port gates, which stand just outside the macro
+edge nearest to the clock pin they drive. The tree builder grows every
+branch, and pad buffers at the branch roots even out all 36 branches, which
+are four behind the unit gates without banks, seven for the other registers
+of the units with banks, 18 banks, six SRAMs and the ungated registers.
+
+The level's clock check reports insertion and skew at the three corners over
+all registers, the bank flip-flops included, and the twelve macro clock
+pins. The skew must be at most 0.34 ns at ss_100C_1v60.
+
+12.6 Enable budgets
+-------------------
+
+Each gate sees the clock earlier than the sinks behind it, and its enable
+loses that time. The budgets at 10.0 ns and ss_100C_1v60 are as follows.
+
+================  ==============================  ==============================================================
+Gate              Clock ahead of its sinks        Enable budget
+================  ==============================  ==============================================================
+Unit and lane     about 2.7 ns, at the hub        about 5.7 ns, as in section 11.2
+Macro port        0.32 to 0.45 ns, gate delay     due 0.75 to 0.88 ns before the select is due at the macro
+Register bank     0.5 to 1.0 ns, own subtree      10.0 less 0.35 uncertainty, 0.27 OCV, 0.62 clock-to-output,
+                                                  0.54 gate setup and 1.0 subtree, about 7.2 ns
+================  ==============================  ==============================================================
+
+The macro port figure is the gate's setup of 0.54 ns less the select's
+derated setup of 0.11 ns at the macro, plus the gate's delay. Release 1.2's
+macro write paths keep +1.40 ns (header) and +2.30 ns (snapshot) in run 17,
+so the selects serve as enables directly. These paths rest on the SRAMs'
+typical view and are estimates. Every new gate's enable is timed as a clock
+gating check in both modes, with no exception.
+
+12.7 Utilization
+----------------
+
+Starting utilization must stay within the floorplan check's 0.5 points of
+46%. Release 1.2 has 46.17% with 401,913 um2 of cells, and removing enable
+multiplexers lowers it to 45.5% at about 27,800 um2 less. The 18 banks hold
+1,441 flip-flops, so removing an 11.3 um2 multiplexer (``mux2_1``) from
+each, or the 10.0 um2 by which ``sedfxtp_1`` exceeds ``sdfxtp_1``, takes
+less than 17,000 um2 off. The 30 new gates (``sdlclkp_2``, 20.0 um2) add
+about 600 um2, which leaves about 45.8% at the lowest. The lower bound is
+held by the choice of banks, never by cells added to fill the area.
+
+12.8 Verification
+-----------------
+
+The locked testbench runs unchanged at 10.0 ns on the RTL (with the gate
+assertion), the synthesized netlist and the layout netlist. A bank gate held
+open makes its bank load on every cycle, because the multiplexer is gone,
+and the testbench sees that at the ports. A macro gate held open is not
+visible at the ports, so such a mutant survives and is listed with that
+reason. ``make lp-activity`` reports each new gate's open cycles against the
+accesses or loads behind it, as a power record without a limit.
