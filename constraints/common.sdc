@@ -119,7 +119,7 @@ set_max_delay $request_bound -ignore_clock_latency -from [get_clocks reg_clk] -t
 # reg_clk and core_clk are asynchronous, so no hold relation exists between them.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 
-# Answers cross as a toggle through bit_sync with read data held on core_clk, bounded like the requests.
+# Answers cross as a toggle through bit_sync with read data held on core_clk until reg_clk takes it behind both synchronizer stages, so 12.5 ns bounds them in every grade while requests take one core period.
 set_max_delay 12.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # core_clk and reg_clk are asynchronous, so no hold relation exists between them.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]

@@ -30,7 +30,8 @@ proc move_to {iterm net} {
   $iterm connect $net
 }
 
-# Sinks below a net, through the buffers of the tree
+# Sinks below a net, through the buffers of the tree and the bank and
+# macro port gates
 proc branch_sinks {net} {
   set sinks {}
   set nets [list $net]
@@ -39,8 +40,11 @@ proc branch_sinks {net} {
     foreach current $nets {
       foreach iterm [net_loads $current] {
         set inst [$iterm getInst]
-        if {[[$inst getMaster] getName] in $::buffer_masters} {
+        set master [[$inst getMaster] getName]
+        if {$master in $::buffer_masters} {
           lappend next [[$inst findITerm X] getNet]
+        } elseif {[string match *__sdlclkp_* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+          lappend next [[$inst findITerm GCLK] getNet]
         } else {
           lappend sinks $iterm
         }
@@ -49,6 +53,20 @@ proc branch_sinks {net} {
     set nets $next
   }
   return $sinks
+}
+
+# Centroid of the clock pins on a net, in um
+proc sink_centroid {net} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set loads [net_loads $net]
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [expr {[llength $loads] * double($::dbu)}]
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
 proc mean_arrival {iterms} {
@@ -95,22 +113,63 @@ set hub_net $trunk_net
 # Gates and macros at the hub
 # ----------------------------------------------------------------------------
 
-# Every clock gate moves to the hub and takes its clock straight from the
-# last trunk buffer. Left beside their units, the gates were reached through
-# five to nine levels of two-way splits of the tree builder, most of them
-# stacked in one place. Each SRAM gets a buffer of its own at the hub for
-# its two clock pins, and the registers without a gate share one.
+# Every unit and lane gate moves to the hub and takes its clock straight
+# from the last trunk buffer. Left beside their units, the gates were reached
+# through five to nine levels of two-way splits of the tree builder, most of
+# them stacked in one place. Each SRAM gets a buffer of its own at the hub
+# for its two clock pins, or for the two port gates beside them, and the
+# registers without a gate share one.
 set gate_master [[ord::get_db] findMaster $hub_gate_cell]
+set branch_gate_master [[ord::get_db] findMaster $branch_gate_cell]
 set branches    {}
 set free_net    ""
+set bank_gates  {}
 foreach iterm $port_loads {
   set inst [$iterm getInst]
   set master [$inst getMaster]
-  if {[string match *__sdlclkp_* [$master getName]]} {
+  if {[string match *__sdlclkp_* [$master getName]] && [macro_gate_pin $inst] ne ""} {
+    set name [[[macro_gate_pin $inst] getInst] getName]
+    if {![info exists macro_nets($name)]} {
+      set buffer [plan_buffer clock_[lindex [split $name .] 0] $hub_x $hub_y $hub_net]
+      set macro_nets($name) [[$buffer findITerm X] getNet]
+      lappend branches [list $name [$buffer findITerm A] $macro_nets($name)]
+    }
+    move_to $iterm $macro_nets($name)
+    $inst swapMaster $branch_gate_master
+  } elseif {[string match *__sdlclkp_* [$master getName]]} {
     $inst swapMaster $gate_master
     $inst setLocation [expr {round($hub_x * $dbu)}] [expr {round($hub_y * $dbu)}]
     move_to $iterm $hub_net
-    lappend branches [list [$inst getName] $iterm [[$inst findITerm GCLK] getNet]]
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set banks [lsearch -all -inline -glob [lmap load [net_loads $gated_net] {
+      expr {[string match *__sdlclkp_* [[[$load getInst] getMaster] getName]] ? $load : ""}
+    }] ?*]
+    if {[llength $banks] == 0} {
+      lappend branches [list [$inst getName] $iterm $gated_net]
+      continue
+    }
+
+    # A unit with bank gates gets one hub buffer for its other registers
+    # and one for each bank gate, so that every bank is a branch of its own.
+    set unit [lindex [split [$inst getName] .] 0]
+    set others [lmap load [net_loads $gated_net] { expr {$load in $banks ? [continue] : $load} }]
+    set buffer [plan_buffer clock_${unit}_registers $hub_x $hub_y $gated_net]
+    set registers_net [[$buffer findITerm X] getNet]
+    foreach load $others {
+      move_to $load $registers_net
+    }
+    lappend branches [list "$unit registers" [$buffer findITerm A] $registers_net]
+    foreach load $banks {
+      set bank [$load getInst]
+      set bank_name [lindex [split [$bank getName] .] end-1]
+      set buffer [plan_buffer clock_${unit}_$bank_name $hub_x $hub_y $gated_net]
+      move_to $load [[$buffer findITerm X] getNet]
+      $bank swapMaster $branch_gate_master
+      lassign [sink_centroid [[$bank findITerm GCLK] getNet]] x y
+      $bank setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      lappend branches [list [$bank getName] [$buffer findITerm A] [[$buffer findITerm X] getNet]]
+      lappend bank_gates $bank
+    }
   } elseif {[$master isBlock]} {
     set name [$inst getName]
     if {![info exists macro_nets($name)]} {
@@ -142,6 +201,9 @@ estimate_parasitics -placement
 set branch_nets [list reg_clk]
 foreach branch $branches {
   lappend branch_nets [[lindex $branch 2] getName]
+}
+foreach bank $bank_gates {
+  lappend branch_nets [[[$bank findITerm GCLK] getNet] getName]
 }
 clock_tree_synthesis \
   -clk_nets  $branch_nets \

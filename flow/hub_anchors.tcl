@@ -47,16 +47,28 @@ if {[llength $inputs] == 1} {
   if {$select ne ""} { lappend anchored $select }
 }
 
+set macro_gates {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match "u_core_reset_sync.stage*" $name] || [string match "*sdlclkp*" [[$inst getMaster] getName]]} {
+  set gate [string match "*sdlclkp*" [[$inst getMaster] getName]]
+  if {[string match "u_core_reset_sync.stage*" $name] || ($gate && [string match $hub_gate_pattern $name])} {
     lappend anchored $inst
+  } elseif {$gate && [macro_gate_pin $inst] ne ""} {
+    lappend macro_gates $inst
   }
 }
 
 foreach inst $anchored {
   $inst setLocation $hub_x $hub_y
   $inst setPlacementStatus FIRM
+}
+
+# Macro port gates go to the clock pin that they drive.
+foreach inst $macro_gates {
+  lassign [macro_gate_spot $inst] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  lappend anchored $inst
 }
 puts [format "hub anchors: %d cells at %.1f, %.1f um, reset net %s with %d RESET_B loads" \
   [llength $anchored] [expr {$hub_x / double($dbu)}] [expr {$hub_y / double($dbu)}] [$reset_net getName] $reset_loads]

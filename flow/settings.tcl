@@ -130,6 +130,12 @@ set trunk_buffer     sky130_fd_sc_hd__clkbuf_8
 set trunk_step       700.0
 set trunk_inset      15.0
 set hub_gate_cell    sky130_fd_sc_hd__sdlclkp_4
+# Unit and lane gates stand at the hub. Every other gate is a macro port
+# gate, placed beside its macro's clock pin, or a bank gate behind a hub
+# gate, placed among its bank.
+set hub_gate_pattern *.u_clock_gate.u_cell
+set macro_gate_gap   2.0
+set branch_gate_cell sky130_fd_sc_hd__sdlclkp_2
 
 # A clkbuf_2 pad in front of a branch root adds about 0.2 ns at the slow
 # corner with placement estimates, which sets the rounding of the balance.
@@ -249,6 +255,42 @@ proc save_stage {stage} {
 }
 
 # Mean place of the core_clk registers in um, where the clock hub stands
+# Macro clock pin that a gate drives, or nothing
+proc macro_gate_pin {gate} {
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} { return "" }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Spot just outside the macro edge nearest to the gate's clock pin, in DBU
+proc macro_gate_spot {gate} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set pin [macro_gate_pin $gate]
+  set pin_box [$pin getBBox]
+  set macro_box [[$pin getInst] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set step [expr {round(($::macro_halo + $::macro_gate_gap) * $dbu)}]
+  set edges [list \
+    [expr {$x - [$macro_box xMin]}] [list [expr {[$macro_box xMin] - $step - [[$gate getMaster] getWidth]}] $y] \
+    [expr {[$macro_box xMax] - $x}] [list [expr {[$macro_box xMax] + $step}] $y] \
+    [expr {$y - [$macro_box yMin]}] [list $x [expr {[$macro_box yMin] - $step - [[$gate getMaster] getHeight]}]] \
+    [expr {[$macro_box yMax] - $y}] [list $x [expr {[$macro_box yMax] + $step}]]]
+  set best ""
+  foreach {distance spot} $edges {
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set nearest $spot
+    }
+  }
+  return $nearest
+}
+
 proc register_centroid {} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set sum_x 0.0

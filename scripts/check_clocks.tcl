@@ -15,6 +15,9 @@ set tech_lef     $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky13
 set clock_ports  {core_clk reg_clk}
 set tree_sinks   10
 set skew_share   0.02
+# Largest core_clk skew over registers and macro clock pins at the slow
+# corner, where a level sets one; empty leaves it a figure only.
+set skew_limit   [env_value CHECK_CLOCKS_SKEW_LIMIT ""]
 
 set lib_corners {
   slow  ss_100C_1v60
@@ -157,12 +160,24 @@ foreach port $clock_ports {
 # Macro clock pins
 # ------------------------------------------------------------------------------
 
+set with_macros [lmap pin [all_registers -clock_pins -clock [get_clocks core_clk]] { get_property $pin arrival_max_rise }]
 foreach macro [get_cells -quiet -filter "ref_name =~ sky130_sram_*" *] {
   set figures {}
   foreach pin [get_pins -of_objects $macro -filter "is_clock"] {
-    lappend figures [format "%s %.3f" [get_property $pin lib_pin_name] [get_property $pin arrival_max_rise]]
+    set arrival [get_property $pin arrival_max_rise]
+    lappend figures [format "%s %.3f" [get_property $pin lib_pin_name] $arrival]
+    lappend with_macros $arrival
   }
   puts [format "%-9s %-40s %s" macro [get_full_name $macro] [join $figures "  "]]
+}
+
+set with_macros [lsort -real $with_macros]
+set skew [expr {[lindex $with_macros end] - [lindex $with_macros 0]}]
+puts [format "%-9s %6d sinks, registers and macro pins, %.3f to %.3f ns, skew %.3f ns" \
+  core_clk [llength $with_macros] [lindex $with_macros 0] [lindex $with_macros end] $skew]
+if {$skew_limit ne "" && $corner eq "slow" && $skew > $skew_limit} {
+  puts [format "check_clocks: FAIL core_clk skew %.3f ns with macro pins is above %.2f ns" $skew $skew_limit]
+  incr failures
 }
 
 if {$failures > 0} {

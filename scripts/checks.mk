@@ -107,10 +107,12 @@ CLOCKS_STAGE     ?= $(PNR_DIR)/cts.odb
 CLOCKS_DB        ?= $(CLOCKS_STAGE)
 CLOCKS_BAD_STAGE ?= $(PNR_DIR)/place.odb
 CLOCKS_CORNERS   := slow typ fast
+CLOCKS_SKEW_LIMIT ?=
 CLOCKS_DIR       := $(CHECKS_DIR)/clocks
 
 # $(call clock_figures,DATABASE,CORNER,LOG)
 clock_figures = mkdir -p $(CLOCKS_DIR) && CHECK_CLOCKS_DB=$(1) CHECK_CLOCKS_CORNER=$(2) FLOW_KIT=$(FLOW_KIT) \
+	CHECK_CLOCKS_SKEW_LIMIT=$(CLOCKS_SKEW_LIMIT) \
 	FLOW_SDC=$(FLOW_SDC) PDK_ROOT=$(PDK_ROOT) $(PNR) -no_init -exit scripts/check_clocks.tcl > $(3) 2>&1
 
 check-clocks: $(CLOCKS_STAGE)
@@ -143,11 +145,12 @@ check-clocks-selftest: $(CLOCKS_BAD_STAGE)
 WRAP_SRC   ?= build/eco1/src
 WRAP_DIR   ?= build/eco1/checks/wrap
 WRAP_FAULT := tests/faults/counter_stops.patch
+WRAP_PERIOD ?= 12.5
 
 # $(call wrap_verilate,WORK_DIR,LOG)
 wrap_verilate = verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 8 --top-module counter_wrap_tb \
 	--Mdir $(1)/verilator -f $(1)/files.f > $(1)/verilate.log 2>&1 \
-	&& $(1)/verilator/Vcounter_wrap_tb +period_ns=12.5 > $(2) 2>&1
+	&& $(1)/verilator/Vcounter_wrap_tb +period_ns=$(WRAP_PERIOD) > $(2) 2>&1
 
 # $(call wrap_runs,WORK_DIR,VERDICT)
 wrap_runs = status=0; \
