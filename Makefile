@@ -373,6 +373,12 @@ grade-checks: grade-pnr $(ECO1_SRC)/patched
 include scripts/activity.mk
 
 # ------------------------------------------------------------------------------
+# Release 1.3: gated macro and bank clocks
+# ------------------------------------------------------------------------------
+
+include flow/lp.mk
+
+# ------------------------------------------------------------------------------
 # Sign-off and continuous integration
 # ------------------------------------------------------------------------------
 
@@ -409,11 +415,12 @@ grade-function: $(STAMPS)/kit.done $(ECO1_SRC)/patched
 grade-early: grade-place
 	@$(SIGNOFF) run $(SIGNOFF_GRADE) --early $(GRADE_PNR)/place.def --out build/signoff/grade_early
 
-# All three levels from their sources: the release layout and its sign-off,
-# the ECO on it and its sign-off, and the 100 MHz grade and its sign-off, each
-# with the project's own checks. Every step runs, and the target fails if any
-# of them failed.
-signoff: all eco1-pnr grade-pnr
+# All four levels from their sources: the release layout and its sign-off,
+# the ECO on it and its sign-off, the 100 MHz grade and its sign-off, and
+# release 1.3 with gated macro and bank clocks and its sign-off, each with
+# the project's own checks. Every step runs, and the target fails if any of
+# them failed.
+signoff: all eco1-pnr grade-pnr lp-pnr
 	@status=0; \
 	$(MAKE) --no-print-directory check-scan SCAN_LAYOUT=$(PNR_DIR)/$(TOP).v SCAN_STAGE=$(PNR_DIR)/final.odb || status=1; \
 	$(MAKE) --no-print-directory check-clocks check-floorplan CHECK_DEF=$(PNR_DIR)/final.def || status=1; \
@@ -424,20 +431,24 @@ signoff: all eco1-pnr grade-pnr
 	$(SIGNOFF) run $(SIGNOFF_ECO1) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_eco1 || status=1; \
 	$(MAKE) --no-print-directory grade-checks || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_GRADE) $(SIGNOFF_FLAGS) --out build/signoff/$(GRADE) || status=1; \
+	$(MAKE) --no-print-directory lp-checks lp-gate-selftest || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_LP) $(SIGNOFF_FLAGS) --out build/signoff/$(LP) || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a level or an own check failed"; exit 1; fi; \
-	echo "signoff: all three levels and the own checks passed"
+	echo "signoff: all four levels and the own checks passed"
 
 # Continuous integration: the function checks, the flow through placement,
 # equivalence of the placed netlist, the early constraint run and the own
 # checks; for the release 1.1 ECO the patched copy, its function checks, its
 # netlist and proof, and the early run on that netlist; for the 100 MHz grade
-# its function checks, netlist and proof, and the early run on its placed
-# layout with the floorplan check.
+# and for release 1.3 their function checks, netlist and proof, and the
+# early run on the placed layout with the floorplan check, and for release
+# 1.3 the gate assertion's self-test.
 CI_STEPS := model-check kit function check-cells-selftest synth equivalence place equivalence-scan \
             check-cells check-floorplan check-floorplan-selftest check-scan check-scan-selftest \
             check-x check-x-selftest early \
             eco1-src eco1-wrap eco1-wrap-selftest eco1-function eco1-synth eco1-equivalence eco1-early \
-            grade-function grade-synth grade-equivalence grade-early grade-floorplan
+            grade-function grade-synth grade-equivalence grade-early grade-floorplan \
+            lp-src lp-gate-selftest lp-function lp-synth lp-equivalence lp-early lp-floorplan
 ci:
 	@passed=0; for step in $(CI_STEPS); do \
 	  echo "=== ci: $$step"; \
@@ -475,11 +486,16 @@ endef
 GRADE_HANDOFF := build/handoff_100mhz
 
 # The 100 MHz grade's views sit beside release 1.1's, and its abstract must
-# match the release 1.1 slot in outline, pin shapes and keep-out.
-handoff: eco1-pnr grade-pnr
+# match the release 1.1 slot in outline, pin shapes and keep-out. Release
+# 1.3's views sit beside them, and its abstract must match release 1.2's.
+LP_HANDOFF := build/handoff_100mhz_lp
+
+handoff: eco1-pnr grade-pnr lp-pnr
 	@$(MAKE) --no-print-directory handoff-only PNR_DIR=$(ECO1_PNR) HANDOFF_DIR=build/handoff
 	@$(MAKE) --no-print-directory handoff-only $(GRADE_FLOW) HANDOFF_DIR=$(GRADE_HANDOFF)
 	@python3 scripts/compare_abstract.py $(GRADE_HANDOFF)/$(TOP).lef build/handoff/$(TOP).lef
+	@$(MAKE) --no-print-directory handoff-only $(LP_FLOW) HANDOFF_DIR=$(LP_HANDOFF)
+	@python3 scripts/compare_abstract.py $(LP_HANDOFF)/$(TOP).lef $(GRADE_HANDOFF)/$(TOP).lef
 
 handoff-1.0: pnr
 	@$(MAKE) --no-print-directory handoff-only HANDOFF_DIR=build/handoff_1.0
