@@ -8,8 +8,14 @@ source flow/settings.tcl
 # Violating sink pins
 # ----------------------------------------------------------------------------
 
+# A second round starts from the first round's layout and its own list.
+set start_stage [env_or FLOW_ANTENNA_START route]
+set cell_prefix [env_or FLOW_ANTENNA_PREFIX antenna_eco]
+set buffer_all  [env_or FLOW_ANTENNA_BUFFER_ALL 0]
+set sink_list   [env_or FLOW_ANTENNA_NETS $out_dir/antenna_nets.txt]
+
 set sinks {}
-set list [open $out_dir/antenna_nets.txt r]
+set list [open $sink_list r]
 while {[gets $list line] >= 0} {
   if {[llength $line] == 3} {
     lappend sinks $line
@@ -26,7 +32,7 @@ if {$sinks eq ""} {
 }
 
 set ::clock_tree_built 1
-open_stage route
+open_stage $start_stage
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -53,7 +59,8 @@ global_route -start_incremental
 # A diode adds little to the allowed ratio beyond the first, so an SRAM input
 # at the end of a long wire gets a buffer beside its pin instead. The long wire
 # then ends on the buffer's larger gate, and only a short stub reaches the
-# SRAM. Every other violating pin gets one diode at its middle.
+# SRAM. Every other violating pin gets one diode at its middle, and in the
+# second round, where a diode was not enough, a buffer too.
 set diode         [[ord::get_db] findMaster $diode_master]
 set buffer_master [[ord::get_db] findMaster $antenna_buffer]
 set touched {}
@@ -74,7 +81,7 @@ foreach sink $sinks {
     lappend touched $net
   }
 
-  if {[[$inst getMaster] isBlock]} {
+  if {$buffer_all || [[$inst getMaster] isBlock]} {
     set outline [$inst getBBox]
     set width   [$buffer_master getWidth]
     set height  [$buffer_master getHeight]
@@ -85,10 +92,10 @@ foreach sink $sinks {
       [expr {[$outline yMax] - $pin_y}] [list [expr {$pin_x - $width / 2}] [expr {[$outline yMax] + $height}]]]
     set nearest [lindex [lsort -integer -stride 2 -index 0 $gaps] 1]
 
-    set buffer [odb::dbInst_create $block $buffer_master antenna_eco_buffer_[incr buffers]]
+    set buffer [odb::dbInst_create $block $buffer_master ${cell_prefix}_buffer_[incr buffers]]
     $buffer setLocation {*}$nearest
     $buffer setPlacementStatus PLACED
-    set stub [odb::dbNet_create $block antenna_eco_stub_$buffers]
+    set stub [odb::dbNet_create $block ${cell_prefix}_stub_$buffers]
     $iterm disconnect
     $iterm connect $stub
     [$buffer findITerm A] connect $net
@@ -98,7 +105,7 @@ foreach sink $sinks {
     continue
   }
 
-  set cell [odb::dbInst_create $block $diode antenna_eco_[incr diodes]]
+  set cell [odb::dbInst_create $block $diode ${cell_prefix}_[incr diodes]]
   $cell setLocation [expr {$pin_x - [$diode getWidth] / 2}] [expr {$pin_y - [$diode getHeight] / 2}]
   $cell setPlacementStatus PLACED
   [$cell findITerm DIODE] connect $net

@@ -73,6 +73,10 @@ define run_stage
 	  || { tail -n 30 $(PNR_LOGS)/$(4).log; echo "pnr: $(4) failed, log in $(PNR_LOGS)/$(4).log"; exit 1; }
 endef
 
+# $(call run_stage_command,SCRIPT,EXTRA_ENV,LOG) runs a stage within one recipe line.
+run_stage_command = $(FLOW_ENV) $(2) $(PNR) -no_init -exit flow/$(1).tcl > $(PNR_LOGS)/$(3).log 2>&1 \
+	|| { tail -n 30 $(PNR_LOGS)/$(3).log; echo "pnr: $(3) failed, log in $(PNR_LOGS)/$(3).log"; exit 1; }
+
 .PHONY: flow-force
 flow-force:
 
@@ -107,13 +111,21 @@ $(PNR_DIR)/%.odb: $(PNR_STAMPS)/%.sum
 $(PNR_DIR)/antenna_nets.txt: $(PNR_STAMPS)/antenna_check.sum
 	$(call run_stage,antenna_check,$@,,antenna_check)
 
-# The eco layout is checked again in the same way and removed if a net
-# still breaks a ratio.
-ECO_CHECK_ENV := FLOW_ANTENNA_DEF=$(PNR_DIR)/eco.def FLOW_ANTENNA_NETS=$(PNR_DIR)/eco_antenna_nets.txt
+# The eco layout is checked again in the same way. Its rerouted nets can
+# break a ratio of their own, so a second round of the eco runs on them, and
+# the layout is removed if a net still breaks a ratio after that.
+ECO_CHECK_ENV  := FLOW_ANTENNA_DEF=$(PNR_DIR)/eco.def FLOW_ANTENNA_NETS=$(PNR_DIR)/eco_antenna_nets.txt
+ECO_SECOND_ENV := FLOW_ANTENNA_START=eco FLOW_ANTENNA_NETS=$(PNR_DIR)/eco_antenna_nets.txt FLOW_ANTENNA_PREFIX=antenna_eco2 \
+                  FLOW_ANTENNA_BUFFER_ALL=1
 
 $(PNR_DIR)/eco.odb: $(PNR_STAMPS)/eco.sum
 	$(call run_stage,antenna_eco,$@,,eco)
 	$(call run_stage,antenna_check,$(PNR_DIR)/eco_antenna_nets.txt,$(ECO_CHECK_ENV),eco_antenna_check)
+	@if [ -s $(PNR_DIR)/eco_antenna_nets.txt ]; then \
+	  echo "pnr: eco left antenna nets, second round"; \
+	  $(call run_stage_command,antenna_eco,$(ECO_SECOND_ENV),eco_second); \
+	  $(call run_stage_command,antenna_check,$(ECO_CHECK_ENV),eco_second_antenna_check); \
+	fi
 	@if [ -s $(PNR_DIR)/eco_antenna_nets.txt ]; then \
 	  rm -f $@; echo "pnr: eco left antenna nets, list in $(PNR_DIR)/eco_antenna_nets.txt"; exit 1; \
 	fi
