@@ -7,7 +7,8 @@ import argparse
 import re
 import sys
 
-KINDS = ("unit", "bank", "port", "gate")
+KINDS = ("unit", "bank", "port", "gate", "load", "select", "excess")
+REFERENCES = ("load", "select")
 ROOT = "fold_resolver_tb.dut"
 CLOCK = ROOT + ".core_clk"
 RESET = ROOT + ".core_reset_n"
@@ -117,7 +118,7 @@ def read_list(path):
             raise ListError(f"{where}: unknown kind '{kind}'")
         if not re.fullmatch(r"[A-Za-z_][\w\[\].]*", unit) or not re.fullmatch(r"[A-Za-z_]\w*", name):
             raise ListError(f"{where}: bad unit or item name")
-        if kind in ("bank", "gate"):
+        if kind == "bank" or (kind == "gate" and flops != "-"):
             if not flops.isdigit() or int(flops) == 0:
                 raise ListError(f"{where}: a {kind} needs a flop count")
             flops = int(flops)
@@ -145,7 +146,30 @@ def read_list(path):
             raise ListError(f"{path}:{item.line}: bank {item.name} names unit {item.unit}, which has no unit line")
     if not items:
         raise ListError(f"{path}: no items")
+    check_limits(items, units, path)
     return items
+
+
+def check_limits(items, units, path):
+    gates = {(item.unit, item.name) for item in items if item.kind == "gate"}
+    references = {}
+    for item in items:
+        where = f"{path}:{item.line}"
+        if item.kind in ("load", "select", "excess") and (item.unit, item.name) not in gates:
+            raise ListError(f"{where}: {item.kind} line for {item.unit} {item.name}, which has no gate line")
+        if item.kind in REFERENCES:
+            if (item.unit, item.name) in references:
+                raise ListError(f"{where}: gate {item.unit} {item.name} has a load and a select line")
+            references[(item.unit, item.name)] = item
+        if item.kind == "load" and item.unit not in units:
+            raise ListError(f"{where}: load line for {item.unit} {item.name}, whose unit has no unit line")
+
+    for item in items:
+        where = f"{path}:{item.line}"
+        if item.kind == "gate" and (item.unit, item.name) not in references:
+            raise ListError(f"{where}: gate {item.unit} {item.name} has no load or select line")
+        if item.kind == "excess" and references[(item.unit, item.name)].kind != "select":
+            raise ListError(f"{where}: an excess is allowed only beside a select line")
 
 
 # ------------------------------------------------------------------------------
@@ -154,6 +178,7 @@ def read_list(path):
 
 def write_monitor(items, list_path, out_path):
     unit_index = {item.unit: index for index, item in enumerate(items) if item.kind == "unit"}
+    gate_index = {(item.unit, item.name): index for index, item in enumerate(items) if item.kind == "gate"}
     rule = "// " + "=" * 78
     lines = [
         rule,
@@ -178,8 +203,10 @@ def write_monitor(items, list_path, out_path):
     ]
     for index, item in enumerate(items):
         lines.append(f"  longint unsigned high_{index} = 0;")
-        if item.kind == "bank":
+        if item.kind not in ("unit", "port"):
             lines.append(f"  longint unsigned open_{index} = 0;")
+        if item.kind in REFERENCES:
+            lines.append(f"  longint unsigned differ_{index} = 0;")
 
     lines += [
         "",
@@ -191,18 +218,29 @@ def write_monitor(items, list_path, out_path):
     ]
     for index, item in enumerate(items):
         lines.append(f"      if (sample_{index} === 1'b1) high_{index} <= high_{index} + 1;")
-        if item.kind == "bank":
-            gate = unit_index[item.unit]
-            lines.append(f"      if (sample_{index} === 1'b1 && sample_{gate} === 1'b1) open_{index} <= open_{index} + 1;")
+        if item.kind in ("unit", "port"):
+            continue
+        guard = f" && sample_{unit_index[item.unit]} === 1'b1" if item.unit in unit_index else ""
+        lines.append(f"      if (sample_{index} === 1'b1{guard}) open_{index} <= open_{index} + 1;")
+        if item.kind == "load":
+            gate = gate_index[(item.unit, item.name)]
+            lines.append(f"      if ((sample_{index} === 1'b1) != (sample_{gate} === 1'b1){guard})"
+                         f" differ_{index} <= differ_{index} + 1;")
+        elif item.kind == "select":
+            gate = gate_index[(item.unit, item.name)]
+            lines.append(f"      if (sample_{index} === 1'b1 && sample_{gate} !== 1'b1{guard})"
+                         f" differ_{index} <= differ_{index} + 1;")
     lines += ["    end", "  end", ""]
 
     lines += ["  // Report", "  final begin", '    $display("ACTIVITY total %0d", total);']
     for index, item in enumerate(items):
         head = f"ACTIVITY {item.kind} {item.unit} {item.name}"
-        if item.kind == "bank":
-            lines.append(f'    $display("{head} {item.flops} %0d %0d", high_{index}, open_{index});')
-        elif item.kind == "gate":
-            lines.append(f'    $display("{head} {item.flops} %0d", high_{index});')
+        if item.kind in ("bank", "gate"):
+            lines.append(f'    $display("{head} {item.flops or "-"} %0d %0d", high_{index}, open_{index});')
+        elif item.kind in REFERENCES:
+            lines.append(f'    $display("{head} %0d %0d %0d", high_{index}, open_{index}, differ_{index});')
+        elif item.kind == "excess":
+            lines.append(f'    $display("{head} %0d %0d", high_{index}, open_{index});')
         else:
             lines.append(f'    $display("{head} %0d", high_{index});')
     lines += [f'    $display("ACTIVITY end {len(items)}");', "  end", "", "endmodule", ""]
@@ -238,10 +276,12 @@ def read_log(items, log_path):
     counts = {}
     for item in items:
         head = re.escape(f"ACTIVITY {item.kind} {item.unit} {item.name}")
-        if item.kind == "bank":
-            pattern = head + f" {item.flops}" + r" (\d+) (\d+)$"
-        elif item.kind == "gate":
-            pattern = head + f" {item.flops}" + r" (\d+)$"
+        if item.kind in ("bank", "gate"):
+            pattern = head + f" {item.flops or '-'}" + r" (\d+) (\d+)$"
+        elif item.kind in REFERENCES:
+            pattern = head + r" (\d+) (\d+) (\d+)$"
+        elif item.kind == "excess":
+            pattern = head + r" (\d+) (\d+)$"
         else:
             pattern = head + r" (\d+)$"
         found = re.findall("^" + pattern, text, re.M)
@@ -270,38 +310,20 @@ def table(rows, right):
     return out
 
 
-def write_report(items, log_path, list_path, target, out_path):
-    total, pair_cycles, counts = read_log(items, log_path)
-    rule = "=" * 100
-    out = [
-        f"Generated by 'make {target}' with scripts/activity_monitor.py report. Do not edit.",
-        f"List {list_path}, run log {log_path}.",
-        "",
-        rule,
-        "Clock activity of the workload (+test=workload +period_ns=10)",
-        rule,
-        "",
-        f"Counted cycles (core_clk, after core reset): {total}",
-        f"FIGURE pair_cycles {pair_cycles}, BENCH PASS",
-        "",
-        "Estimate per bank: saving = N x (E_flop + E_tree) x f x (c - e), with",
-        f"  f = {FREQUENCY_HZ / 1e6:.0f} MHz, c = unit gate duty, e = bank load duty (enable high while the unit gate",
-        "  is open), both over all counted cycles.",
-        "  E_flop, CLK pin rise + fall internal energy at 0.1225 ns slew (tt_025C_1v80):",
-    ]
-    for cell, energy in FLOP_ENERGY_PJ.items():
-        out.append(f"    sky130_fd_sc_hd__{cell:<10} {energy * 1e3:7.2f} fJ")
-    out += [
-        f"  E_tree = 0.5 x {TREE_POWER_W * 1e3:.2f} mW / ({TREE_SINKS} sinks x {TREE_SINK_DUTY:.2f} x f)"
-        f" = {TREE_ENERGY_PJ * 1e3:.2f} fJ",
-        f"Rule: at least {RULE_FLOPS} flops, e/c < {RULE_RELATIVE_DUTY}, saving >= {RULE_SAVING_MW} mW,"
-        " and no load enable that follows a block input.",
-        "Raw is the enable duty over all cycles, including cycles with the unit gate closed.",
-        "",
-    ]
+class Sections:
+    def __init__(self, rule):
+        self.rule = rule
+        self.number = 0
 
-    # Units and banks
-    out += [rule, "1. Units and banks", rule, ""]
+    def title(self, text, numbered=True):
+        if numbered:
+            self.number += 1
+            text = f"{self.number}. {text}"
+        return [self.rule, text, self.rule, ""]
+
+
+def bank_sections(items, counts, total, sections):
+    out = sections.title("Units and banks")
     header = ["unit / bank", "flops", "raw", "e", "e/c", "input", "saving mW", "rule"]
     meeting = []
     outside = []
@@ -350,7 +372,7 @@ def write_report(items, log_path, list_path, target, out_path):
     ]
 
     # Banks that meet the rule
-    out += [rule, "2. Banks that meet the rule", rule, ""]
+    out += sections.title("Banks that meet the rule")
     if meeting:
         out.append("The banks below meet every part of the rule, largest saving first.")
         out.append("")
@@ -369,15 +391,29 @@ def write_report(items, log_path, list_path, target, out_path):
         f"All listed banks together: saving {saving_all:.3f} mW",
         "",
     ]
+    return out, meeting_total
 
-    # Macro ports
-    ports = [item for item in items if item.kind == "port"]
+
+def unit_section(items, counts, total, sections):
+    out = sections.title("Unit gates")
+    out.append("Cycles in which each unit gate is open.")
+    out.append("")
+    rows = [["unit", "open", "c"]]
+    for unit in [item for item in items if item.kind == "unit"]:
+        open_cycles = counts[unit.key][0]
+        rows.append([unit.unit, open_cycles, f"{open_cycles / total:.3f}"])
+    out += table(rows, {1, 2})
+    out.append("")
+    return out
+
+
+def port_section(items, counts, total, list_path, sections):
     macro_now = macro_gated = 0.0
-    out += [rule, "3. Macro ports", rule, ""]
+    out = sections.title("Macro ports")
     out.append("Clock pin power of each port if its clock were gated by its select, P = 2 x E x f x duty (one charge per edge).")
     out.append("")
     rows = [["macro", "port", "module", "E pJ", "selected", "duty", "now mW", "gated mW", "saving mW"]]
-    for port in ports:
+    for port in [item for item in items if item.kind == "port"]:
         module = MACRO_MODULE.get(port.unit)
         if module is None:
             raise ListError(f"{list_path}:{port.line}: no macro size for {port.unit}")
@@ -394,31 +430,128 @@ def write_report(items, log_path, list_path, target, out_path):
                  f"{macro_now - macro_gated:.3f}"])
     out += table(rows, {3, 4, 5, 6, 7, 8})
     out.append("")
+    return out, macro_now - macro_gated
 
-    # Gates of a later release
-    gates = [item for item in items if item.kind == "gate"]
-    if gates:
-        out += [rule, "4. Clock gates", rule, ""]
-        out.append("Cycles in which each listed clock gate is enabled.")
-        out.append("")
-        rows = [["unit", "gate", "flops", "enabled", "duty"]]
-        for gate in gates:
-            enabled = counts[gate.key][0]
-            rows.append([gate.unit, gate.name, gate.flops, enabled, f"{enabled / total:.3f}"])
-        out += table(rows, {2, 3, 4})
-        out.append("")
 
-    out += [rule, "Totals", rule, ""]
-    rows = [
-        ["Banks meeting the rule", f"{meeting_total:.3f} mW"],
-        ["Macro ports gated by their selects", f"{macro_now - macro_gated:.3f} mW"],
-        ["Sum", f"{meeting_total + macro_now - macro_gated:.3f} mW"],
+def gate_limits(items, counts):
+    results = []
+    for gate in [item for item in items if item.kind == "gate"]:
+        reference = next(item for item in items if item.kind in REFERENCES
+                         and (item.unit, item.name) == (gate.unit, gate.name))
+        open_cycles = counts[gate.key][1]
+        _, counted, differ = counts[reference.key]
+        excess = sum(counts[item.key][1] for item in items
+                     if item.kind == "excess" and (item.unit, item.name) == (gate.unit, gate.name))
+        problems = []
+        if reference.kind == "load":
+            basis = "loads"
+            if open_cycles != counted:
+                problems.append(f"open in {open_cycles} cycles against {counted} loads")
+            if differ:
+                problems.append(f"open and load disagree in {differ} cycles")
+        else:
+            basis = "selects"
+            if open_cycles < counted:
+                problems.append(f"open in {open_cycles} cycles, fewer than its {counted} selects")
+            elif open_cycles > counted + excess:
+                problems.append(f"open in {open_cycles} cycles, {open_cycles - counted - excess} over"
+                                f" its {counted} selects and {excess} excess")
+            if differ:
+                problems.append(f"selected behind the closed gate in {differ} cycles")
+        results.append((gate, basis, open_cycles, counted, excess, differ, "; ".join(problems)))
+    return results
+
+
+def gate_section(results, sections):
+    out = sections.title("Clock gates and their limits")
+    out += [
+        "A gate under a unit gate is counted only while the unit gate is open, and so is its reference.",
+        "A bank gate must be open in exactly the cycles in which its bank loads. A port gate must be",
+        "open in every cycle in which its port is selected, and in at most its allowed excess of other",
+        "cycles. Differ counts the cycles that break this cycle by cycle (a bank gate against its load,",
+        "or a port selected behind its closed gate).",
+        "",
     ]
-    out += table(rows, {1})
+    rows = [["unit", "gate", "flops", "open", "reference", "basis", "excess", "differ", "verdict"]]
+    for gate, basis, open_cycles, counted, excess, differ, problem in results:
+        rows.append([gate.unit, gate.name, gate.flops or "-", open_cycles, counted, basis, excess, differ,
+                     "FAIL" if problem else "pass"])
+    out += table(rows, {2, 3, 4, 6, 7})
     out.append("")
+    broken = [entry for entry in results if entry[6]]
+    if broken:
+        out.append(f"Gate limits: {len(broken)} of {len(results)} gates broken")
+        out += [f"  {gate.unit} {gate.name}: {problem}" for gate, *_, problem in broken]
+    else:
+        out.append(f"Gate limits: all {len(results)} gates within")
+    out.append("")
+    return out, broken
+
+
+def write_report(items, log_path, list_path, target, out_path):
+    total, pair_cycles, counts = read_log(items, log_path)
+    rule = "=" * 100
+    sections = Sections(rule)
+    has_banks = any(item.kind == "bank" for item in items)
+    has_ports = any(item.kind == "port" for item in items)
+    out = [
+        f"Generated by 'make {target}' with scripts/activity_monitor.py report. Do not edit.",
+        f"List {list_path}, run log {log_path}.",
+        "",
+    ]
+    out += sections.title("Clock activity of the workload (+test=workload +period_ns=10)", numbered=False)
+    out += [
+        f"Counted cycles (core_clk, after core reset): {total}",
+        f"FIGURE pair_cycles {pair_cycles}, BENCH PASS",
+        "",
+    ]
+    if has_banks:
+        out += [
+            "Estimate per bank: saving = N x (E_flop + E_tree) x f x (c - e), with",
+            f"  f = {FREQUENCY_HZ / 1e6:.0f} MHz, c = unit gate duty, e = bank load duty (enable high while the unit gate",
+            "  is open), both over all counted cycles.",
+            "  E_flop, CLK pin rise + fall internal energy at 0.1225 ns slew (tt_025C_1v80):",
+        ]
+        for cell, energy in FLOP_ENERGY_PJ.items():
+            out.append(f"    sky130_fd_sc_hd__{cell:<10} {energy * 1e3:7.2f} fJ")
+        out += [
+            f"  E_tree = 0.5 x {TREE_POWER_W * 1e3:.2f} mW / ({TREE_SINKS} sinks x {TREE_SINK_DUTY:.2f} x f)"
+            f" = {TREE_ENERGY_PJ * 1e3:.2f} fJ",
+            f"Rule: at least {RULE_FLOPS} flops, e/c < {RULE_RELATIVE_DUTY}, saving >= {RULE_SAVING_MW} mW,"
+            " and no load enable that follows a block input.",
+            "Raw is the enable duty over all cycles, including cycles with the unit gate closed.",
+            "",
+        ]
+
+    meeting_total = macro_saving = 0.0
+    if has_banks:
+        lines, meeting_total = bank_sections(items, counts, total, sections)
+        out += lines
+    else:
+        out += unit_section(items, counts, total, sections)
+    if has_ports:
+        lines, macro_saving = port_section(items, counts, total, list_path, sections)
+        out += lines
+
+    broken = []
+    results = gate_limits(items, counts)
+    if results:
+        lines, broken = gate_section(results, sections)
+        out += lines
+
+    if has_banks or has_ports:
+        out += sections.title("Totals", numbered=False)
+        rows = [
+            ["Banks meeting the rule", f"{meeting_total:.3f} mW"],
+            ["Macro ports gated by their selects", f"{macro_saving:.3f} mW"],
+            ["Sum", f"{meeting_total + macro_saving:.3f} mW"],
+        ]
+        out += table(rows, {1})
+        out.append("")
 
     with open(out_path, "w") as report:
         report.write("\n".join(out))
+    return broken
 
 
 # ------------------------------------------------------------------------------
@@ -443,7 +576,11 @@ def main():
         if arguments.command == "monitor":
             write_monitor(items, arguments.list, arguments.output)
         else:
-            write_report(items, arguments.log, arguments.list, arguments.target, arguments.output)
+            broken = write_report(items, arguments.log, arguments.list, arguments.target, arguments.output)
+            for gate, *_, problem in broken:
+                print(f"activity: limit broken at {gate.unit} {gate.name}: {problem}", file=sys.stderr)
+            if broken:
+                return 1
     except ListError as error:
         print(f"activity: {error}", file=sys.stderr)
         return 1
