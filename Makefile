@@ -431,7 +431,7 @@ signoff: all eco1-pnr grade-pnr lp-pnr
 	$(SIGNOFF) run $(SIGNOFF_ECO1) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_eco1 || status=1; \
 	$(MAKE) --no-print-directory grade-checks || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_GRADE) $(SIGNOFF_FLAGS) --out build/signoff/$(GRADE) || status=1; \
-	$(MAKE) --no-print-directory lp-checks lp-gate-selftest || status=1; \
+	$(MAKE) --no-print-directory lp-checks lp-gate-selftest lp-activity-selftest || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_LP) $(SIGNOFF_FLAGS) --out build/signoff/$(LP) || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a level or an own check failed"; exit 1; fi; \
 	echo "signoff: all four levels and the own checks passed"

@@ -997,7 +997,17 @@ held by the choice of banks, never by cells added to fill the area.
 The locked testbench runs unchanged at 10.0 ns on the RTL (with the gate
 assertion), the synthesized netlist and the layout netlist. A bank gate held
 open makes its bank load on every cycle, because the multiplexer is gone,
-and the testbench sees that at the ports. A macro gate held open is not
-visible at the ports, so such a mutant survives and is listed with that
-reason. ``make lp-activity`` reports each new gate's open cycles against the
-accesses or loads behind it, as a power record without a limit.
+and the testbench sees that at the ports for 17 of the 18 banks. The
+compensator's product bank is the exception: held open, it loads the old
+velocity times the step at the edge that takes a detection and the right
+product from step 1 on, before ``velocity_step`` reads it, so no port shows
+the difference. A macro gate held open is not visible at the ports either,
+so such mutants survive and are listed with that reason.
+
+``make lp-activity`` reports each new gate's open cycles on the workload
+against the accesses or loads behind it, and it fails when a bank gate is
+open on any cycle other than its bank's loads, or a port gate is open on
+more cycles than its port's selects. Header B's gates may exceed their
+selects by one cycle for each sweep, the cycle in which the sweep stops.
+``make lp-activity-selftest`` holds the product gate and one snapshot port
+gate open and must see both caught.
