@@ -15,3 +15,15 @@ prove-mutants:
 	done; \
 	if [ $$status -ne 0 ]; then echo "prove-mutants: FAIL, logs in $(MUTANT_PROOF_DIR)"; exit 1; fi; \
 	echo "prove-mutants: PASS"
+
+# Release 1.3's survivor, proved on its patched copy with a control of its own.
+MUTANT_PROOFS_LP := lp11 lp_control
+
+.PHONY: prove-mutants-lp
+prove-mutants-lp:
+	@$(MAKE) --no-print-directory lp-src
+	@status=0; for mutant in $(MUTANT_PROOFS_LP); do \
+	  MUTANT_RTL_DIR=$(LP_SRC)/rtl tclsh scripts/mutant_proof/prove_mutant.tcl $$mutant $(MUTANT_PROOF_DIR)/$$mutant || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "prove-mutants-lp: FAIL, logs in $(MUTANT_PROOF_DIR)"; exit 1; fi; \
+	echo "prove-mutants-lp: PASS"

@@ -6,6 +6,10 @@
 lassign $argv name work_dir
 set script_dir [file dirname [file normalize [info script]]]
 set rtl_dir    [file normalize [file join $script_dir .. .. rtl]]
+# A patched copy of a later release is proved from its own folder.
+if {[info exists env(MUTANT_RTL_DIR)] && $env(MUTANT_RTL_DIR) ne ""} {
+    set rtl_dir [file normalize $env(MUTANT_RTL_DIR)]
+}
 
 # ------------------------------------------------------------------------------
 # Mutants
@@ -96,6 +100,10 @@ set edge_peak_proof [dict create \
     borrowed    {fraction_product} \
     engine      "smtbmc z3"]
 
+# Mutant lp11 of release 1.3 holds the register file's unit gate open. Every
+# register behind it has a load enable of its own inside gate_enable, so the
+# open gate changes no state; lp_control drops the result term from the
+# enable and must fail. Both read the release 1.3 copy (MUTANT_RTL_DIR).
 # Each edit must match the RTL exactly once. The registers under differ are
 # not compared, and the wires under compared are compared beside the outputs.
 # Invariants read the registers under shared from the reference copy and
@@ -132,6 +140,22 @@ set mutants [dict create \
         from        "      end else if (take_plus) begin\n        plus_power <= power;\n      end\n    end\n" \
         to          "      end\n    end\n    if (!new_peak && take_plus)\n      plus_power <= power;\n" \
         expect      PASS]] \
+  lp11 [dict create \
+        module      register_file \
+        from        "  wire gate_enable  = ~reset_n | write_strobe | pair_start | pair_done | result_queued;\n" \
+        to          "  wire gate_enable  = 1'b1;\n" \
+        differ      {} \
+        compared    {} \
+        environment "" \
+        expect      PASS] \
+  lp_control [dict create \
+        module      register_file \
+        from        "  wire gate_enable  = ~reset_n | write_strobe | pair_start | pair_done | result_queued;\n" \
+        to          "  wire gate_enable  = ~reset_n | write_strobe | pair_start | pair_done;\n" \
+        differ      {} \
+        compared    {} \
+        environment "" \
+        expect      FAIL] \
   control [dict create \
         module      association_engine \
         from        "assign detection_valid = (read_pointer != final_pointer);" \
