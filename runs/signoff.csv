@@ -29,6 +29,21 @@ fold_resolver_100mhz,setup_slack_ns,0.502426
 fold_resolver_100mhz,synth_cells,42832
 fold_resolver_100mhz,timed_endpoints,33549
 fold_resolver_100mhz,wire_length_um,2.44887e+06
+fold_resolver_100mhz_lp,bench_dense_pair_cycles,10941
+fold_resolver_100mhz_lp,bench_pair_cycles,10843
+fold_resolver_100mhz_lp,cell_area_um2,469812
+fold_resolver_100mhz_lp,core_area_um2,4.25023e+06
+fold_resolver_100mhz_lp,die_area_um2,4.34243e+06
+fold_resolver_100mhz_lp,excepted_endpoints,6526
+fold_resolver_100mhz_lp,exceptions,12
+fold_resolver_100mhz_lp,hold_slack_ns,0.121204
+fold_resolver_100mhz_lp,max_delays_ns,22.5
+fold_resolver_100mhz_lp,period_ns,10
+fold_resolver_100mhz_lp,power_mw,69.3258
+fold_resolver_100mhz_lp,setup_slack_ns,0.184465
+fold_resolver_100mhz_lp,synth_cells,40744
+fold_resolver_100mhz_lp,timed_endpoints,32735
+fold_resolver_100mhz_lp,wire_length_um,2.38871e+06
 fold_resolver_eco1,bench_dense_pair_cycles,10941
 fold_resolver_eco1,bench_pair_cycles,10843
 fold_resolver_eco1,cell_area_um2,481773
