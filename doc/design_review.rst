@@ -194,12 +194,13 @@ ID     Severity  Failing case                                        Fix        
 =====  ========  ==================================================  ==================================================  ====================================
 P1     serious   The power split used one clock pin energy for both  Split redone with 9.59 and 13.81 pJ an edge and     Power check of the release 1.3
                  macro sizes and a header B duty of about 78%, so    the measured port duties: about 28 mW saved on the  sign-off with its split by group
-                 its 25 mW saving and 77.8 mW were wrong             macro ports, which leaves too little margin         beside release 1.2's (run 21); gate
-                                                                     alone, so the bank gates are part of the release    open cycles (lp-activity, run 19)
+                 its 25 mW saving and 77.8 mW were wrong             macro ports, which leaves too little margin alone,  beside release 1.2's (run 21); gate
+                                                                     so the bank gates are part of the release           open cycles (lp-activity, run 19)
 P2     serious   A registered sweep flag as header B's enable is 0   header_b_enable = sweep_active | (ready_state ==    Gate assertion in every RTL bench
                  in the cycle in which a sweep starts, so the first  READY_FULL & ~queue_full), from flip-flops; an      run (sign-off bench, run 21);
                  read of nearly every sweep is stale; a flag for     assertion stops any run in which a port is          lp-gate-selftest: the sweep flag
-                 the whole association phase costs 2.5 mW            selected behind a closed gate                       alone stops the workload at 27,505 ns
+                 the whole association phase costs 2.5 mW            selected behind a closed gate                       alone stops the workload at 27,505
+                                                                                                                         ns
 P3     minor     The bank rule would gate the result FIFO, whose     Banks whose enable follows a block input are left   Bank list of run 19; input port
                  load enable holds m_res_tready (5.0 ns outside),    out, and each bank must save 0.1 mW                 slacks of the release 1.3 sign-off
                  for about 0.05 mW and +0.15 ns                                                                          (run 21)
@@ -208,8 +209,8 @@ P4     minor     The gate enable was put at 0.5 ns before the        Figure corr
                  setup and delay
 P5     minor     The anchors and the clock plan moved every gate to  Only the eleven unit and lane gates anchor at the   Own clock check at three corners
                  the hub and balanced branches only at the gates,    hub; macro gates stand at their clock pins, bank    with bank flip-flops and macro pins,
-                 so bank flip-flops would land about 1 ns late       gates among their banks, each bank a branch of its  skew at most 0.34 ns at ss (lp-checks)
-                                                                     own with its own hub buffer
+                 so bank flip-flops would land about 1 ns late       gates among their banks, each bank a branch of its  skew at most 0.34 ns at ss
+                                                                     own with its own hub buffer                         (lp-checks)
 P6     minor     The floorplan check is two-sided, and removing      The floor stated (45.5% at about 27,800 um2 less);  Floorplan check of the release 1.3
                  enable multiplexers lowers the cell area            the bank rule keeps above it and no cell is added   layout (CI lp-floorplan, lp-checks)
 P7     minor     The example banks did not match the RTL, and a      Banks chosen by the rule from run 19; macro gate    Mutant check of the release 1.3
@@ -217,8 +218,8 @@ P7     minor     The example banks did not match the RTL, and a      Banks chose
                  a macro gate held open is not seen at the ports     the activity figure is a power record
 Q1     minor     The compensator's product bank held open loads      The section no longer claims that every bank gate   lp-activity: bank open cycles equal
                  velocity times step at the take edge and the right  held open is seen at the ports, and the gate        to loads, port gates within their
-                 value from step 1 on, before velocity_step reads    activity record has limits (a bank gate open       selects, header B's up to one cycle
-                 it, so no port shows it; a port gate held open      exactly on its loads, a port gate no more than its  a sweep); lp-activity-selftest: the
+                 value from step 1 on, before velocity_step reads    activity record has limits (a bank gate open        selects, header B's up to one cycle
+                 it, so no port shows it; a port gate held open      exactly on its loads, a port gate no more than its  a sweep; lp-activity-selftest: the
                  costs up to 2.70 mW and passes every other check    selects)                                            product gate and a snapshot port 1
                                                                                                                          gate held open must fail it
 =====  ========  ==================================================  ==================================================  ====================================

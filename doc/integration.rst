@@ -18,7 +18,8 @@ Resolver Interface (sections 2 to 7). Release 1.1 adds the read-only
 registers AMBIGUOUS_COUNT (0x28) and EDGE_COUNT (0x2C), which read zero in
 release 1.0 (Interface, section 6). Ports, pins and outline are the same in
 both releases. Release 1.2 adds a 100 MHz grade of the same block for the
-same slot (section 10).
+same slot (section 10), and release 1.3 gates the clocks of that grade
+for lower power in the same slot (section 11).
 
 The block as released in 1.1 is the layout of run 12: the release 1.0
 layout (run 8, rebuilt in run 9) with the counter ECO of run 11, which adds
@@ -372,10 +373,167 @@ The grade's power, 102.5 mW on the workload at 10.0 ns, and its IR drop
 rest on the SRAMs' typical view and are estimates, as are its macro path
 slacks (section 9).
 
-11. Open items
+11. Release 1.3: clock gating of the 100 MHz grade
+==================================================
+
+Release 1.3 is the 100 MHz grade of release 1.2 with clock gates added on
+the twelve SRAM ports and on 18 register banks, for the SoC's variant that
+allows the block 75.0 mW (estimate) on the workload at 10.0 ns (Fold
+Resolver Specification, section 12). Function, counters, throughput,
+outline, keep-out, pins (shape, edge and order), ports and macro places are
+those of release 1.2, so nothing in the slot changes for the SoC. Its cells,
+clock tree and wiring are built afresh. The figures below are from its
+sign-off and own checks (run 21). ``make handoff`` places its views in
+``build/handoff_100mhz_lp/`` with the file names and checks of section 2,
+timing views per mode and corner at 10.0 ns among them, and compares its
+abstract with release 1.2's.
+
+What differs from release 1.2 at the SoC is listed below.
+
+===============================  ==========================  ==========================
+Item                             Release 1.2 (run 17)        Release 1.3 (run 21)
+===============================  ==========================  ==========================
+``core_clk``, func               10.0 ns (100 MHz)           unchanged
+Port budgets, bounds, shift      section 10                  unchanged
+Sign-off setup slack, ss         +0.502 ns (func)            +0.184 ns (func)
+Sign-off hold slack, ff          +0.131 ns                   +0.121 ns
+Port skew, ss                    0.118 ns                    0.135 ns
+Clock gates                      11                          41
+Chains                           8 x 738 + 67                8 x 738 + 67
+Power, workload (estimate)       102.5 mW                    69.3 mW
+IR drop, worst rail (estimate)   0.40%                       0.30%
+Synthesized cells                42,832                      40,744
+===============================  ==========================  ==========================
+
+The worst path is still ``s_det_tvalid`` to the list writer's clock gate
+enable. The hand-off views of release 1.3 pass the abstract, port slack and
+view checks in both modes at three corners, their abstract matches release
+1.2's in outline, 204 pin shapes and keep-out, and their port slacks agree
+with sign-off within 0.097 ns in both modes (run 21,
+``runs/021_handoff_ports.txt``).
+
+11.1 Gated clocks
+-----------------
+
+Each SRAM port's clock pin has a gate of its own beside the macro, open in
+the cycles in which the port is selected. The enables are given below
+(Fold Resolver Specification, section 12.2), with the cycles each gate was
+open in the workload's 11,468 core_clk cycles (run 21).
+
+=================  ====  ========================================================  ===========
+Macro              Port  Enable                                                    Open cycles
+=================  ====  ========================================================  ===========
+``u_header_a``     0     ``header_a_write``                                        256
+``u_header_a``     1     ``header_a_select``                                       256
+``u_header_b``     0     ``loading ? header_b_write : header_b_enable``            1,475
+``u_header_b``     1     ``header_b_enable``                                       1,219
+``u_snapshot{i}``  0     ``loading ? snapshot_write[i] : snapshot_select[i]``      768 each
+``u_snapshot{i}``  1     ``snapshot_select[i]``                                    256 each
+=================  ====  ========================================================  ===========
+
+Header B's enable, ``sweep_active | (ready_state == READY_FULL &
+~queue_full)``, covers the first read of every sweep and opens one cycle a
+sweep more than the selects. Each register bank below has a gate of its own
+behind its unit's gate, enabled by the bank's load enable, and is open
+exactly in the cycles in which the bank loads.
+
+=======================  =================  =====  ===========
+Unit                     Bank               Flops  Open cycles
+=======================  =================  =====  ===========
+Association engine       ``ready``          57     256
+Association engine       ``gate_copy``      98     256
+Association engine       ``residues_high``  48     768
+Phase compensator        ``detection``      38     256
+Phase compensator        ``product``        37     256
+Phase compensator        ``working``        272    2,048
+Phase compensator        ``peak``           34     735
+Phase compensator        ``output``         305    256
+Zoom lane 0 to 3, each   ``hold``           64     1,024
+Interpolator             ``queue0``,        33     128
+                         ``queue1``, each
+Interpolator             ``peak``           76     2,156
+Interpolator             ``plus_power``     36     308
+Interpolator             ``divisor``        59     256
+Interpolator             ``result``         59     256
+=======================  =================  =====  ===========
+
+The flip-flop counts are RTL widths. Every new gate takes ``scan_en`` as its
+test enable like the eleven unit and lane gates, so in shift every gate is
+open as before, and the chains, their lengths and the shift procedure of
+section 8 are unchanged.
+
+11.2 Power
+----------
+
+The power on the workload at 10.0 ns and tt_025C_1v80 is 69.33 mW against
+102.51 mW for release 1.2 (runs 21 and 17), an estimate that rests on the
+SRAMs' typical Liberty and the fixed 4 mW of each macro. The SoC can budget
+69.3 mW for the block on the workload. Its split by group is given below.
+
+===============  ====================  ====================
+Group            Release 1.2 (mW)      Release 1.3 (mW)
+===============  ====================  ====================
+Clock network    9.96                  9.88
+Sequential       19.28                 15.46
+Combinational    19.41                 18.38
+Macro            53.86                 25.61
+Total            102.51                69.33
+===============  ====================  ====================
+
+The macro group holds the fixed 24.0 mW of the six macros, and the SRAMs'
+Liberty share fell from 29.86 to 1.61 mW with the port gates. The static
+drop is 0.302% on each rail (run 21, estimate), against 0.400% on VPWR for
+release 1.2.
+
+11.3 Clocks
+-----------
+
+The ``core_clk`` tree keeps the trunk and the hub of section 10, with the
+eleven unit and lane gates at the hub. Below the hub it has 36 branches,
+padded to equal insertion: four behind the unit gates without banks, seven
+for the other registers of the units with banks, one for each of the 18
+banks, one for each macro's pair of port gates and one for the ungated
+registers. The insertion per corner is given below from the block's own
+clock check (run 21), with placement parasitics and without derates, over
+the 5,916 register clock pins, and over those with the twelve SRAM clock
+pins for the skew.
+
+==============  ==========  ==============  ==========  ==============  =========================
+Corner          Clock       Min, max (ns)   Mean (ns)   Skew (ns)       SRAM clock pins (ns)
+==============  ==========  ==============  ==========  ==============  =========================
+ss_100C_1v60    core_clk    4.705, 4.994    4.831       0.289           4.705 to 4.883
+ss_100C_1v60    reg_clk     1.011, 1.019    1.014       0.008           none
+tt_025C_1v80    core_clk    2.621, 2.766    2.698       0.144           2.630 to 2.726
+tt_025C_1v80    reg_clk     0.577, 0.582    0.579       0.006           none
+ff_n40C_1v95    core_clk    1.764, 1.872    1.827       0.108           1.780 to 1.844
+ff_n40C_1v95    reg_clk     0.394, 0.399    0.396       0.005           none
+==============  ==========  ==============  ==========  ==============  =========================
+
+The same check gives 3.895 ns of mean and 0.194 ns of skew at ss for
+release 1.2 (run 18), so the deeper tree puts ``core_clk`` about 0.94 ns
+later at the registers. The SoC must therefore balance the block with the
+clock tree paths of the release 1.3 timing views, not those of release 1.2.
+The skew limit of the level's clock check is 0.34 ns at ss.
+
+12. Open items
 ==============
 
 The views leave out the block's crossing bounds between its own two clocks,
 which lie inside it, and the reset ports' bounds, which a view cannot carry.
-Release 1.1 is signed off on the layout of run 12 and the 100 MHz grade on
-the layout of run 17, with the status given in the README.
+Release 1.1 is signed off on the layout of run 12, the 100 MHz grade on the
+layout of run 17 and release 1.3 on the layout of run 21, with the status
+given in the README.
+
+The open items of release 1.3 are listed below.
+
+* Header B's gates are open 256 cycles a pair more than their selects, one
+  cycle a sweep, which is exactly the limit of the gate activity check and
+  leaves no margin (run 21).
+* The clock network keeps 9.88 mW, about as much as in release 1.2, because
+  246 pad buffers even out the 36 branches (run 21).
+* Sign-off kills 26 of the 30 mutants (86.7%), just above the bar of 85%
+  (run 21).
+* Sign-off's RTL check rests 505 of 18,375 compare points on random cycles
+  (run 21).
+* The SRAMs' clock energy and the 4 mW of each macro are estimates, and so
+  are the power, the IR drop and the macro path slacks of release 1.3.

@@ -24,7 +24,13 @@ listed in its record. Run 15 times the release 1.1 layout at 10.0 ns with
 sign-off's parasitics, and its WNS is that layout's. Runs 16 and 17 are the
 100 MHz grade, judged with its own configuration at 10.0 ns; run 16's
 figures are those of its attempt c, with sign-off's timing group. Run 18
-is the release of all three levels, and its row gives the grade.
+is the release of all three levels, and its row gives the grade. Run 19
+surveys the clock activity of the workload on the release 1.1 copy of the
+RTL, which release 1.2 shares, without a layout. Run 20 is a trial of
+release 1.3 with the SRAM port gates alone, made from uncommitted scripts
+and judged by sign-off's power check only, so its slacks are the flow's.
+Run 21 is release 1.3, judged with its own configuration at 10.0 ns, and
+its overflow was not recorded.
 
 =====  =======  ==============  ========  ======  ======  ========  =====  ==========  ======================================
 Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area (um2)  Record
@@ -47,6 +53,9 @@ Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area 
 16     3a62821  grade, timing   +0.502    0       +0.131  19        0 (r)  n/a         `016_grade_layout.rst`_
 17     98fbc2e  grade sign-off  +0.502    0       +0.131  19        0      482,268     `017_grade_signoff.rst`_
 18     25e87fc  release PASS    +0.502    0       +0.131  19        0      482,268     `018_release.rst`_
+19     fc7f038  activity        n/a       n/a     n/a     n/a       n/a    n/a         `019_power_survey.rst`_
+20     n/a      GDS, power      +0.152    0       +0.136  n/a       n/a    n/a         `020_macro_gate_trial.rst`_
+21     8aad67b  sign-off PASS   +0.184    0       +0.121  n/a       0      469,812     `021_lp_signoff.rst`_
 =====  =======  ==============  ========  ======  ======  ========  =====  ==========  ======================================
 
 .. _001_first_layout.rst: 001_first_layout.rst
@@ -67,3 +76,6 @@ Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area 
 .. _016_grade_layout.rst: 016_grade_layout.rst
 .. _017_grade_signoff.rst: 017_grade_signoff.rst
 .. _018_release.rst: 018_release.rst
+.. _019_power_survey.rst: 019_power_survey.rst
+.. _020_macro_gate_trial.rst: 020_macro_gate_trial.rst
+.. _021_lp_signoff.rst: 021_lp_signoff.rst

@@ -15,109 +15,134 @@ adds the read-only counters AMBIGUOUS_COUNT and EDGE_COUNT (Fold Resolver
 Specification, section 10). Release 1.2 adds the 100 MHz grade: the release
 1.1 function built afresh from the same patched RTL and laid out whole at a
 10.0 ns core period, with release 1.1's outline, keep-out, pins, ports and
-macros (section 11). The picture shows the 100 MHz grade.
+macros (section 11). Release 1.3 is the 100 MHz grade with clock gates on
+the SRAM ports and on 18 register banks, laid out whole in the same slot.
+It draws 69.3 mW on the workload against release 1.2's 102.5 mW (estimates,
+section 12). The picture shows release 1.3.
 
-![Layout of the 100 MHz grade](runs/layout.png)
+![Layout of release 1.3](runs/layout.png)
 
 ## Targets and results
 
-The table gives the measured figures of each grade from its whole sign-off:
-release 1.1 from run 12 (the ECO layout of commit a86cadd, released at commit
-369b5cb in run 14) and the 100 MHz grade from run 17 (its layout of commit
-3a62821, signed off at commit 98fbc2e). The release run (run 18, commit
-25e87fc) rebuilt all three layouts from a clean checkout with every figure
-the same. A row that names another source takes its figures from there.
-Figures marked (estimate) rest on the SRAMs' typical-only Liberty.
+The table gives the measured figures of each release from its whole
+sign-off: release 1.1 from run 12 (the ECO layout of commit a86cadd, released
+at commit 369b5cb in run 14), the 100 MHz grade from run 17 (its layout of
+commit 3a62821, signed off at commit 98fbc2e) and release 1.3 from run 21
+(its layout of commit 8aad67b). The release run of 1.2 (run 18, commit
+25e87fc) rebuilt the first three layouts from a clean checkout with every
+figure the same. A row that names another source takes its figures from
+there. Figures marked (estimate) rest on the SRAMs' typical-only Liberty.
 
-| Target | Specification | 80 MHz, release 1.1 (run 12) | 100 MHz, release 1.2 (run 17) | Source |
-|---|---|---|---|---|
-| Core clock | 80 MHz; the grade's own goal 10.0 ns | 12.5 ns | 10.0 ns (goal met) | sign-off sdc, goals |
-| Setup at ss_100C_1v60 with 5% OCV | 0.35 ns uncertainty | +1.352 ns (shift), +1.778 ns (func) | +0.502 ns (func), +1.169 ns (shift) | sign-off slack |
-| Hold at ss and ff | 0.05 ns uncertainty | +0.117 ns at ff | +0.131 ns at ff | sign-off slack |
-| Register clock | 25 MHz, asynchronous, 1 ns uncertainty | met in both modes | met in both modes | sign-off slack |
-| Port budgets | 5.0 ns in, 6.25 ns out, 18 ns register and scan ports | held, port skew 0.134 ns | held, port skew 0.118 ns | sign-off sdc, clocks |
-| Crossing and reset bounds | at most 12.5 ns | 12.5 ns | 10.0 ns on requests, 12.5 ns on answers and resets | sign-off sdc, constrained |
-| Modes | func and scan shift at 25 MHz | both timed at three corners | both timed at three corners | sign-off slack, corners |
-| Full scan and clock gating | every flop a scan flop | 5,971 scan flops in 9 chains (8 x 738 + 67), 11 clock gates | the same | scan shift simulation, floorplan check |
-| Approved cell list | 0 excluded instances | 0 in every netlist | 0 in every netlist | `make eco1-checks`, `make grade-checks` |
-| Outline | 1.4:1 at 46% starting utilization, fixed at RTL freeze | 2,465.645 x 1,761.175 um, 46.19% | the same outline, 46.17% | sign-off goals, floorplan check |
-| North-east keep-out | W/8 square, free of cells and metal | 308.2 um, empty | the same, equal in the abstract | floorplan check, hand-off checks |
-| Pin sides and slot | input west, results east, register port south | 202 pins, 0 on a wrong edge | release 1.1's pins, shapes and order | floorplan check, sign-off frozen |
-| Layers | signals met1 to met4, power met4 and met5 | as required | as required | sign-off routing, floorplan check |
-| Static IR drop (estimate, 4 mW per SRAM) | 3% per rail | 0.35% (6.3 mV) | 0.40% (7.2 mV) | sign-off ir |
-| Throughput | a 256/256 pair in about 11,000 cycles | 10,843 cycles, 136 us | 10,843 cycles, 108 us | testbench workload run |
-| Size | about 38,000 cells (estimate) | 43,048 synthesized, 49,169 placed | 42,832 synthesized, 49,481 placed | sign-off size, placement |
-| Power (estimate) | none stated | 87.3 mW on the workload | 102.5 mW on the workload | sign-off power |
-| Clock tree, core_clk at ss | none stated | mean 4.206 ns, skew 0.340 ns | mean 3.961 ns, skew 0.252 ns | sign-off clocks |
-| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | sign-off drc, lvs, antenna |
-| Testbench | coverage 90%, mutants 85% and 70% | 99.9% lines, 99.6% branches, 90% and 95% | the same, with the bench at 10.0 ns | sign-off coverage, mutants |
-| Release 1.1 ECO | no released cell moved or removed; at most 750 added, 1,650 nets rerouted | 0 moved, 0 removed, 514 added, 1,004 rerouted | not an ECO | sign-off frozen, goals |
+| Target | Specification | 80 MHz, release 1.1 (run 12) | 100 MHz, release 1.2 (run 17) | 100 MHz low power, release 1.3 (run 21) | Source |
+|---|---|---|---|---|---|
+| Core clock | 80 MHz; the grade's own goal 10.0 ns | 12.5 ns | 10.0 ns (goal met) | the same | sign-off sdc, goals |
+| Setup at ss_100C_1v60 with 5% OCV | 0.35 ns uncertainty | +1.352 ns (shift), +1.778 ns (func) | +0.502 ns (func), +1.169 ns (shift) | +0.184 ns (func), +1.253 ns (shift) | sign-off slack |
+| Hold at ss and ff | 0.05 ns uncertainty | +0.117 ns at ff | +0.131 ns at ff | +0.121 ns at ff | sign-off slack |
+| Register clock | 25 MHz, asynchronous, 1 ns uncertainty | met in both modes | met in both modes | the same | sign-off slack |
+| Port budgets | 5.0 ns in, 6.25 ns out, 18 ns register and scan ports | held, port skew 0.134 ns | held, port skew 0.118 ns | held, port skew 0.135 ns | sign-off sdc, clocks |
+| Crossing and reset bounds | at most 12.5 ns | 12.5 ns | 10.0 ns on requests, 12.5 ns on answers and resets | the same | sign-off sdc, constrained |
+| Modes | func and scan shift at 25 MHz | both timed at three corners | both timed at three corners | the same | sign-off slack, corners |
+| Full scan and clock gating | every flop a scan flop | 5,971 scan flops in 9 chains (8 x 738 + 67), 11 clock gates | the same | the same chains, 41 clock gates | scan shift simulation, floorplan check |
+| Approved cell list | 0 excluded instances | 0 in every netlist | 0 in every netlist | the same | `make eco1-checks`, `make grade-checks`, `make lp-checks` |
+| Outline | 1.4:1 at 46% starting utilization, fixed at RTL freeze | 2,465.645 x 1,761.175 um, 46.19% | the same outline, 46.17% | the same outline, 45.82% | sign-off goals, floorplan check |
+| North-east keep-out | W/8 square, free of cells and metal | 308.2 um, empty | the same, equal in the abstract | 308.2 um, empty | floorplan check, hand-off checks |
+| Pin sides and slot | input west, results east, register port south | 202 pins, 0 on a wrong edge | release 1.1's pins, shapes and order | release 1.2's pins, shapes and order | floorplan check, sign-off frozen |
+| Layers | signals met1 to met4, power met4 and met5 | as required | as required | the same | sign-off routing, floorplan check |
+| Static IR drop (estimate, 4 mW per SRAM) | 3% per rail | 0.35% (6.3 mV) | 0.40% (7.2 mV) | 0.30% (5.4 mV) | sign-off ir |
+| Throughput | a 256/256 pair in about 11,000 cycles | 10,843 cycles, 136 us | 10,843 cycles, 108 us | the same | testbench workload run |
+| Size | about 38,000 cells (estimate) | 43,048 synthesized, 49,169 placed | 42,832 synthesized, 49,481 placed | 40,744 synthesized, 48,393 placed | sign-off size, placement |
+| Power (estimate) | none stated for releases 1.1 and 1.2 | 87.3 mW on the workload | 102.5 mW on the workload | 69.3 mW on the workload | sign-off power |
+| Workload power target (release 1.3) | 75.0 mW (estimate) | not a target | not a target | 69.3 mW (goal met) | sign-off power, goals |
+| Clock tree, core_clk at ss | none stated | mean 4.206 ns, skew 0.340 ns | mean 3.961 ns, skew 0.252 ns | mean 4.892 ns, skew 0.281 ns | sign-off clocks |
+| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | the same | sign-off drc, lvs, antenna |
+| Testbench | coverage 90%, mutants 85% and 70% | 99.9% lines, 99.6% branches, 90% and 95% | the same, with the bench at 10.0 ns | 99.9% lines, 99.6% branches, 86.7% and 100% | sign-off coverage, mutants |
+| Release 1.1 ECO | no released cell moved or removed; at most 750 added, 1,650 nets rerouted | 0 moved, 0 removed, 514 added, 1,004 rerouted | not an ECO | not an ECO | sign-off frozen, goals |
 
 Every path into or out of an SRAM macro, the power and the IR drop rest on
-the typical-only SRAM view and are estimates in both grades. The IR figure
+the typical-only SRAM view and are estimates in every release. The IR figure
 is the block's own share, and the SoC's grid adds its drop.
+
+## Release 1.3
+
+Release 1.3 adds clock gates to the 100 MHz grade: one on each of the twelve
+SRAM ports, open only while its port is selected, and one on each of the 18
+register banks that specification section 12.3 selects, open only while its
+bank loads. Function, period, slot, pins and ports are those of release 1.2.
+Its layout gave `SIGNOFF PASS` with 30 checks passed, the frozen table
+against release 1.2 and the period and power goals among them, and every own
+check passes, the gate activity limits included (see the
+[run 21 record](runs/021_lp_signoff.rst)). The power split on the workload
+is given below (estimate).
+
+| Group (mW) | Release 1.2 (run 17) | Release 1.3 (run 21) |
+|---|---|---|
+| Clock network | 9.96 | 9.88 |
+| Sequential | 19.28 | 15.46 |
+| Combinational | 19.41 | 18.38 |
+| Macro | 53.86 | 25.61 |
+| Total | 102.51 | 69.33 |
+
+The port gates took the SRAMs' Liberty share from 29.86 to 1.61 mW, and the
+bank gates most of the rest. The worst path is still `s_det_tvalid` to the
+list writer's clock gate enable, now at +0.184 ns (run 21).
 
 ## Release 1.2
 
 Release 1.2 is commit 25e87fc (run 18, see the
-[run 18 record](runs/018_release.rst)). From a clean checkout with an empty
-build folder, `make signoff SIGNOFF_FLAGS=--release` rebuilt the release 1.0
-layout, the release 1.1 ECO on it and the 100 MHz grade, each DEF and routed
-netlist byte for byte as in runs 9, 12 and 16, and gave `SIGNOFF PASS` with
-nothing open at all three levels (30, 31 and 31 checks passed, the lock and
-the record among them), with every own check of each layout passing, the
-release 1.0 layout's four-state check included. `make handoff-selftest` then
-built and checked the views of release 1.1 and of the grade and caught every
-bad input. Both grades are signed off at their targets. Commits after
-25e87fc change documents and run records only.
-
-The 100 MHz grade was first signed off in run 17, with `SIGNOFF PASS` and
-30 checks passed, the frozen table against the release 1.1 slot and the
-10.0 ns period goal among them, and every own check passes on its layout (scan shift through
-nine chains, four-state outputs on its netlist and layout netlist, floorplan,
-clocks at three corners, no excluded cell). Its hand-off views agree with
-its sign-off within 0.098 ns in both modes (run 17).
-
-The 100 MHz grade closed at its first layout with the slot's pins and the
-hub anchors (run 16), so none of the three further attempts that the
-specification plans for a miss was needed. Its worst path is `s_det_tvalid`
-to the list writer's clock gate enable at +0.502 ns, and the gate enables
-that the plan expected to be tightest (-0.72 ns on the release 1.1 layout
-at 10.0 ns, run 15) are at +0.52 ns or more.
+[run 18 record](runs/018_release.rst)). From a clean checkout,
+`make signoff SIGNOFF_FLAGS=--release` rebuilt the release 1.0 layout, the
+release 1.1 ECO and the 100 MHz grade, each DEF and routed netlist byte for
+byte as in runs 9, 12 and 16, and gave `SIGNOFF PASS` with nothing open at
+all three levels, with every own check passing. The grade closed at its
+first layout (run 16) and was first signed off in run 17, its worst path
+`s_det_tvalid` to the list writer's clock gate enable at +0.502 ns and its
+hand-off views within 0.098 ns of sign-off. Its layout is pictured in
+[runs/017_layout.png](runs/017_layout.png).
 
 Release 1.1 is commit 369b5cb (run 14) and release 1.0 commit a01d541
-(run 9). Their RTL, testbench and layout scripts are unchanged in what they
-build: after every change to a shared script, their DEF files and netlists
-came out byte for byte and their GDS files equal apart from time stamps
-(runs 16 and 18).
+(run 9). Their DEF files and netlists came out byte for byte, and their GDS
+files equal apart from time stamps, after every change to a shared script
+(runs 16, 18 and 21).
 
 ## Closed and open
 
+Closed in release 1.3:
+
+- The workload power target of 75.0 mW, met at 69.3 mW (estimate, run 21),
+  with specification section 12 reviewed before the release layout and each
+  review row P1 to P7 and Q1 covered by a test or run (plan review,
+  section 6).
+- Mutant 11 of release 1.3, the register file's unit gate held open, is
+  proved equivalent by `make prove-mutants-lp`, with a control that must fail.
+
 Closed in release 1.2:
 
-- The 100 MHz grade, signed off at 10.0 ns with its frozen table against the
-  release 1.1 slot, with specification section 11 reviewed before its first
-  layout (review rows G1 to G9 in the plan review).
-- The counters' wrap at 2^32 (review N11): a bench presets the counters short
-  of the wrap and reads them across it through the register port; it fails
-  on a copy whose counters stop at 0xFFFFFFFF (`make eco1-wrap-selftest`).
-- The view check tells a functional view from a shift view by the port arcs
-  that each mode times, and fails on a swapped view in both directions.
-- The equivalence targets are named in the project's terms
-  (`make equivalence`, `equivalence-scan`, `eco1-equivalence`,
-  `grade-equivalence`).
+- The 100 MHz grade, signed off at 10.0 ns against the release 1.1 slot,
+  with review rows G1 to G9 covered.
+- The counters' wrap at 2^32 (review N11), with `make eco1-wrap-selftest`.
+- The view check tells a functional view from a shift view both ways.
 
 Open:
 
+- Header B's gates are open one cycle a sweep more than their port selects,
+  exactly the limit of the gate activity check, with no margin (run 21).
+- Release 1.3's clock network keeps 9.88 mW (run 21) because 246 pad buffers
+  even out its 36 branches. Fewer and smaller pads are the first place to
+  look for more power.
+- The macros' clock pin energy, on which the gating saving rests, comes from
+  the SRAMs' typical Liberty, and the 4 mW of each macro is assumed, so the
+  power target is met on an estimate.
 - Sign-off's RTL check rests some compare points on 20,000 random cycles, the
   high bits of the product registers, because synthesis builds each sum of
   products as one radix-4 tree (run 7). The count moves with the host and its
-  load: 500 of 18,171 for release 1.0, 497 of 18,363 for release 1.1 and 505
-  of 18,363 for the grade (run 17). The equivalence job after synthesis
-  proves each netlist equal to its RTL.
-- Four mutants survive sign-off within the bars in every grade. Mutants 21,
-  22 and 102 are proved equivalent by `make prove-mutants`, and 16 is proved
-  under the start protocol of the association engine (runs 7 and 13).
+  load: 500 of 18,171 for release 1.0, 497 of 18,363 for release 1.1, 505
+  of 18,363 for the grade (run 17) and 505 of 18,375 for release 1.3
+  (run 21). The equivalence job after synthesis proves each netlist equal to
+  its RTL.
+- Four mutants survive sign-off in every release, and release 1.3 kills 26
+  of 30 (run 21), just above the bar of 85%. Mutants 21, 22 and 102 are
+  proved equivalent by `make prove-mutants`, and 16 under the start protocol
+  of the association engine (runs 7 and 13).
 - The N11 bench reaches into the design to preset the counters, so it runs as
   an own check on the release 1.1 RTL and not in sign-off's bench, and it is
   not run on netlists.
@@ -128,8 +153,8 @@ Open:
   arcs, so two modes with the same arcs would pass for each other.
 - The plan's rule that every adder of 16 bits or more is a prefix adder holds
   only where timing asks for it (Fold Resolver Specification, section 7).
-- The cell count is 43,048 (release 1.1) and 42,832 (grade) against the
-  estimate of 38,000.
+- The cell count is 43,048 (release 1.1), 42,832 (release 1.2) and 40,744
+  (release 1.3) against the estimate of 38,000.
 
 ## Documents
 
@@ -152,21 +177,29 @@ the GDS merge, Verilator, Python 3 and Tcl. Sign-off needs the installed
 counts as signed off. Each level has its configuration, all with the same
 locked limits: `signoff/fold_resolver.toml` for the release 1.0 layout,
 `signoff/fold_resolver_eco1.toml` for the release 1.1 ECO layout (a frozen
-table against the release 1.0 database and the ECO's goals), and
+table against the release 1.0 database and the ECO's goals),
 `signoff/fold_resolver_100mhz.toml` for the 100 MHz grade (a frozen table
-against the release 1.1 slot and the 10.0 ns period goal). The patches of
-the ECO need `patch`, and the pictures ImageMagick's `convert`.
+against the release 1.1 slot and the 10.0 ns period goal) and
+`signoff/fold_resolver_100mhz_lp.toml` for release 1.3 (a frozen table
+against the release 1.2 slot, the period goal and the 75.0 mW power goal).
+The patches of the ECO need `patch`, and the pictures ImageMagick's
+`convert`.
 
 | Command | Result |
 |---|---|
 | `make` | approved cell view, synthesis, equivalence, release 1.0 layout to GDS and the excluded-cell count |
-| `make ci` | the test command: function sign-off group with mutants, flow through placement, equivalence of the placed netlist, the project's own checks and the early constraint run; for release 1.1 the patched copy, the counter wrap bench and its self-test, its lock, design, bench and mutant checks, its netlist with the equivalence proof and the early run on that netlist; for the 100 MHz grade its lock, design and bench checks, its netlist with the equivalence proof, the flow through placement, the early run on the placed DEF and the floorplan check (about 15 minutes) |
+| `make ci` | the test command: function sign-off group with mutants, flow through placement, equivalence of the placed netlist, the project's own checks and the early constraint run; for release 1.1 the patched copy, the counter wrap bench and its self-test, its lock, design, bench and mutant checks, its netlist with the equivalence proof and the early run on that netlist; for the 100 MHz grade its lock, design and bench checks, its netlist with the equivalence proof, the flow through placement, the early run on the placed DEF and the floorplan check; for release 1.3 the same with its patched copy and the gate assertion self-test (about 17 minutes) |
 | `make eco1-pnr` | the patched copy, its synthesis with the release build's choices, and the ECO on the routed release database to GDS in `build/eco1/pnr/` |
 | `make grade-pnr` | the 100 MHz grade's synthesis and layout to GDS in `build/fold_resolver_100mhz/pnr/` |
+| `make lp-pnr` | release 1.3's patched copy, its synthesis with the grade's operator choices and its layout to GDS in `build/fold_resolver_100mhz_lp/pnr/` |
 | `make eco1-checks`, `make grade-checks` | scan shift, clock, floorplan, four-state and excluded-cell checks of the ECO layout and of the grade |
-| `make signoff` | all three levels from their sources, the three whole sign-offs and the project's checks of each layout (`SIGNOFF_FLAGS=--release` for a release run) |
-| `make prove-mutants` | the formal proofs of the surviving mutants, outside CI |
-| `make handoff` | the views of release 1.1 in `build/handoff/` and of the 100 MHz grade in `build/handoff_100mhz/`: GDS, abstract, Liberty of both modes per corner, SPEF per corner, netlists, SDC per mode and the approved-list script, then the checks of the abstract, the port slack and the views, and the grade's abstract against release 1.1's (`make handoff-1.0` for release 1.0) |
+| `make lp-checks` | release 1.3's scan shift, clocks at three corners with the macro pins and a 0.34 ns skew limit, floorplan, four-state, excluded cells, counter wrap at 10 ns and gate activity limits |
+| `make lp-gate-selftest` | a copy whose header B gates open on the sweep flag alone, which the gate assertion must stop |
+| `make lp-activity`, `make lp-activity-selftest` | each new gate's open cycles on the workload against its bank's loads or its port's selects; a copy with two gates held open must fail |
+| `make activity-survey` | the clock activity survey of the workload (run 19) |
+| `make signoff` | all four levels from their sources, the four whole sign-offs and the project's checks of each layout (`SIGNOFF_FLAGS=--release` for a release run) |
+| `make prove-mutants`, `make prove-mutants-lp` | the formal proofs of the surviving mutants, and of release 1.3's mutant 11 with a control that must fail, outside CI |
+| `make handoff` | the views of release 1.1 in `build/handoff/` and of the 100 MHz grade in `build/handoff_100mhz/`: GDS, abstract, Liberty of both modes per corner, SPEF per corner, netlists, SDC per mode and the approved-list script, then the checks of the abstract, the port slack and the views, and the grade's abstract against release 1.1's; the same for release 1.3 in `build/handoff_100mhz_lp/`, with its abstract against release 1.2's (`make handoff-1.0` for release 1.0) |
 
 `build/` holds every result and is never committed. Stages rerun when the
 content of their inputs changes.
