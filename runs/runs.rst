@@ -30,7 +30,8 @@ RTL, which release 1.2 shares, without a layout. Run 20 is a trial of
 release 1.3 with the SRAM port gates alone, made from uncommitted scripts
 and judged by sign-off's power check only, so its slacks are the flow's.
 Run 21 is release 1.3, judged with its own configuration at 10.0 ns, and
-its overflow was not recorded.
+its overflow was not recorded. Run 22 is the release of all four levels,
+and its row gives release 1.3.
 
 =====  =======  ==============  ========  ======  ======  ========  =====  ==========  ======================================
 Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area (um2)  Record
@@ -56,6 +57,7 @@ Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area 
 19     fc7f038  activity        n/a       n/a     n/a     n/a       n/a    n/a         `019_power_survey.rst`_
 20     n/a      GDS, power      +0.152    0       +0.136  n/a       n/a    n/a         `020_macro_gate_trial.rst`_
 21     8aad67b  sign-off PASS   +0.184    0       +0.121  n/a       0      469,812     `021_lp_signoff.rst`_
+22     4133ec4  release PASS    +0.184    0       +0.121  n/a       0      469,812     `022_release.rst`_
 =====  =======  ==============  ========  ======  ======  ========  =====  ==========  ======================================
 
 .. _001_first_layout.rst: 001_first_layout.rst
@@ -79,3 +81,4 @@ Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area 
 .. _019_power_survey.rst: 019_power_survey.rst
 .. _020_macro_gate_trial.rst: 020_macro_gate_trial.rst
 .. _021_lp_signoff.rst: 021_lp_signoff.rst
+.. _022_release.rst: 022_release.rst

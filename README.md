@@ -86,6 +86,16 @@ The port gates took the SRAMs' Liberty share from 29.86 to 1.61 mW, and the
 bank gates most of the rest. The worst path is still `s_det_tvalid` to the
 list writer's clock gate enable, now at +0.184 ns (run 21).
 
+Release 1.3 is commit 4133ec4 (run 22, see the
+[run 22 record](runs/022_release.rst)). From a clean checkout,
+`make signoff SIGNOFF_FLAGS=--release` rebuilt all four levels, each DEF
+and routed netlist byte for byte as before, and gave `SIGNOFF PASS` with
+nothing open at each level (30, 31, 31 and 31 checks passed, the lock and
+the record among them), with every own check and self-test passing.
+`make handoff-selftest` then built and checked the views of releases 1.1,
+1.2 and 1.3, and caught every bad input. Commits after 4133ec4 change
+documents and run records only.
+
 ## Release 1.2
 
 Release 1.2 is commit 25e87fc (run 18, see the
