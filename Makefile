@@ -377,6 +377,7 @@ include scripts/activity.mk
 # ------------------------------------------------------------------------------
 
 include flow/lp.mk
+include flow/spare.mk
 
 # ------------------------------------------------------------------------------
 # Sign-off and continuous integration

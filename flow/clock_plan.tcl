@@ -69,6 +69,25 @@ proc sink_centroid {net} {
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
+# Box of the instances behind some pins, in DBU
+proc sink_box {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+proc inside_box {inst box margin} {
+  lassign [$inst getLocation] x y
+  lassign $box x0 y0 x1 y1
+  set grow [expr {round($margin * $::dbu)}]
+  return [expr {$x >= $x0 - $grow && $x <= $x1 + $grow && $y >= $y0 - $grow && $y <= $y1 + $grow}]
+}
+
 proc mean_arrival {iterms} {
   set total 0.0
   foreach iterm $iterms {
@@ -124,6 +143,7 @@ set branch_gate_master [[ord::get_db] findMaster $branch_gate_cell]
 set branches    {}
 set free_net    ""
 set bank_gates  {}
+set wire_feeds  {}
 foreach iterm $port_loads {
   set inst [$iterm getInst]
   set master [$inst getMaster]
@@ -144,7 +164,10 @@ foreach iterm $port_loads {
     set banks [lsearch -all -inline -glob [lmap load [net_loads $gated_net] {
       expr {[string match *__sdlclkp_* [[[$load getInst] getMaster] getName]] ? $load : ""}
     }] ?*]
-    if {[llength $banks] == 0} {
+    set spares [lsearch -all -inline -glob [lmap load [net_loads $gated_net] {
+      expr {[string match spare_* [[$load getInst] getName]] ? $load : ""}
+    }] ?*]
+    if {[llength $banks] == 0 && [llength $spares] == 0} {
       lappend branches [list [$inst getName] $iterm $gated_net]
       continue
     }
@@ -152,13 +175,44 @@ foreach iterm $port_loads {
     # A unit with bank gates gets one hub buffer for its other registers
     # and one for each bank gate, so that every bank is a branch of its own.
     set unit [lindex [split [$inst getName] .] 0]
-    set others [lmap load [net_loads $gated_net] { expr {$load in $banks ? [continue] : $load} }]
+    # Spares inside the box of their unit's other sinks, grown by
+    # spare_join_reach, stay on the unit's register net.
+    if {[llength $spares] > 0} {
+      set box [sink_box [lmap load [net_loads $gated_net] { expr {$load in $spares ? [continue] : $load} }]]
+      set spares [lmap load $spares {
+        expr {[inside_box [$load getInst] $box $spare_join_reach] ? [continue] : $load}
+      }]
+    }
+    set others [lmap load [net_loads $gated_net] { expr {$load in $banks || $load in $spares ? [continue] : $load} }]
     set buffer [plan_buffer clock_${unit}_registers $hub_x $hub_y $gated_net]
     set registers_net [[$buffer findITerm X] getNet]
     foreach load $others {
       move_to $load $registers_net
     }
     lappend branches [list "$unit registers" [$buffer findITerm A] $registers_net]
+
+    # Spare flip-flops stand in groups across the die, up to its edges, and
+    # stretched their unit's tree by up to 1 ns as its sinks, so they get a
+    # hub buffer and a tree of their own.
+    # Split north and south of the hub where the settings ask for it, each
+    # half spans half the die.
+    set halves [list "" $spares]
+    if {$spare_split} {
+      set north {}
+      set south {}
+      foreach load $spares {
+        if {[lindex [[$load getInst] getLocation] 1] > $hub_y * $dbu} { lappend north $load } else { lappend south $load }
+      }
+      set halves [list _north $north _south $south]
+    }
+    foreach {half loads} $halves {
+      if {[llength $loads] == 0} { continue }
+      set buffer [plan_buffer clock_${unit}${half}_spares $hub_x $hub_y $gated_net]
+      foreach load $loads {
+        move_to $load [[$buffer findITerm X] getNet]
+      }
+      lappend branches [list "$unit[string map {_ { }} $half] spares" [$buffer findITerm A] [[$buffer findITerm X] getNet]]
+    }
     foreach load $banks {
       set bank [$load getInst]
       set bank_name [lindex [split [$bank getName] .] end-1]
@@ -169,6 +223,9 @@ foreach iterm $port_loads {
       $bank setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
       lappend branches [list [$bank getName] [$buffer findITerm A] [[$buffer findITerm X] getNet]]
       lappend bank_gates $bank
+      if {$bank_gate_feed eq "wire"} {
+        lappend wire_feeds [[$buffer findITerm X] getNet]
+      }
     }
   } elseif {[$master isBlock]} {
     set name [$inst getName]
@@ -200,17 +257,35 @@ estimate_parasitics -placement
 # later repair.
 set branch_nets [list reg_clk]
 foreach branch $branches {
+  # A bank gate's hub buffer reaches the gate over a plain wire where the
+  # settings ask for it. Built as a tree of its own, that one-sink net took a
+  # root buffer and a repeater ahead of the gate.
+  if {[lindex $branch 2] in $wire_feeds} { continue }
   lappend branch_nets [[lindex $branch 2] getName]
 }
 foreach bank $bank_gates {
   lappend branch_nets [[[$bank findITerm GCLK] getNet] getName]
 }
+set spare_nets [lsearch -all -inline -glob $branch_nets *_spares_clock]
+set branch_nets [lsearch -all -inline -not -glob $branch_nets *_spares_clock]
 clock_tree_synthesis \
   -clk_nets  $branch_nets \
   -root_buf  $cts_root_buffer \
   -buf_list  $cts_buffers \
   -apply_ndr none \
   {*}[hook cts_options]
+
+# Spare branches reach a few flip-flops in each of many groups across the
+# die. Built with the register branches' buffers they were 0.45 ns later than
+# those, so they are built apart with larger buffers.
+if {[llength $spare_nets] > 0} {
+  clock_tree_synthesis \
+    -clk_nets  $spare_nets \
+    -root_buf  $spare_cts_root_buffer \
+    -buf_list  $spare_cts_buffers \
+    -apply_ndr none \
+    {*}[hook cts_options]
+}
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

@@ -26,10 +26,11 @@ VIEW_DIR   := $(PNR_DIR)/views
 
 FLOW_GRADE    ?=
 FLOW_PIN_SOURCE ?=
+FLOW_PLACE_START ?= pdn
 
 FLOW_ENV := FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_KIT=$(FLOW_KIT) \
             FLOW_OUT=$(PNR_DIR) FLOW_THREADS=$(FLOW_THREADS) FLOW_HOOKS=$(PNR_HOOKS) \
-            FLOW_GRADE=$(FLOW_GRADE) FLOW_PIN_SOURCE=$(FLOW_PIN_SOURCE)
+            FLOW_GRADE=$(FLOW_GRADE) FLOW_PIN_SOURCE=$(FLOW_PIN_SOURCE) FLOW_PLACE_START=$(FLOW_PLACE_START)
 
 kit_files = $(sort $(wildcard $(FLOW_KIT)/*.lib $(FLOW_KIT)/*.lef))
 sdc_files = $(sort $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc))
@@ -42,7 +43,9 @@ flow_common          = flow/settings.tcl $(FLOW_GRADE) $(PNR_HOOKS)
 floorplan_inputs     = $(flow_common) flow/floorplan.tcl flow/scan_swap.tcl \
                        $(FLOW_NETLIST) $(sdc_files) $(kit_files) $(FLOW_PIN_SOURCE)
 pdn_inputs           = $(flow_common) flow/pdn.tcl $(PNR_DIR)/floorplan.odb
-place_inputs         = $(flow_common) flow/place.tcl flow/scan_stitch.tcl $(PNR_DIR)/pdn.odb
+spares_inputs        = $(flow_common) flow/spares.tcl $(PNR_DIR)/pdn.odb
+place_inputs         = $(flow_common) flow/place.tcl flow/scan_stitch.tcl $(PNR_DIR)/$(FLOW_PLACE_START).odb \
+                       $(if $(filter spares,$(FLOW_PLACE_START)),flow/spare_clocks.tcl)
 cts_inputs           = $(flow_common) flow/cts.tcl flow/clock_plan.tcl $(PNR_DIR)/place.odb
 route_inputs         = $(flow_common) flow/route.tcl $(PNR_DIR)/cts.odb
 antenna_check_inputs = $(flow_common) flow/antenna_check.tcl $(PNR_DIR)/route.def
@@ -80,8 +83,8 @@ run_stage_command = $(FLOW_ENV) $(2) $(PNR) -no_init -exit flow/$(1).tcl > $(PNR
 .PHONY: flow-force
 flow-force:
 
-.SECONDARY: $(foreach stage,$(PNR_STAGES) antenna_check eco finish view,$(PNR_STAMPS)/$(stage).sum) \
-            $(foreach stage,$(PNR_STAGES) eco final,$(PNR_DIR)/$(stage).odb) \
+.SECONDARY: $(foreach stage,$(PNR_STAGES) spares antenna_check eco finish view,$(PNR_STAMPS)/$(stage).sum) \
+            $(foreach stage,$(PNR_STAGES) spares eco final,$(PNR_DIR)/$(stage).odb) \
             $(PNR_DIR)/antenna_nets.txt
 
 $(PNR_STAMPS)/floorplan.sum:     $(floorplan_inputs) flow-force | $(FLOW_KIT_DONE)
@@ -91,7 +94,8 @@ $(PNR_STAMPS)/%.sum: flow-force
 	$(call content_stamp,$($*_inputs))
 
 $(PNR_STAMPS)/pdn.sum:           $(PNR_DIR)/floorplan.odb
-$(PNR_STAMPS)/place.sum:         $(PNR_DIR)/pdn.odb
+$(PNR_STAMPS)/spares.sum:        $(PNR_DIR)/pdn.odb
+$(PNR_STAMPS)/place.sum:         $(PNR_DIR)/$(FLOW_PLACE_START).odb
 $(PNR_STAMPS)/cts.sum:           $(PNR_DIR)/place.odb
 $(PNR_STAMPS)/route.sum:         $(PNR_DIR)/cts.odb
 $(PNR_STAMPS)/antenna_check.sum: $(PNR_DIR)/route.odb

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/settings.tcl
-open_stage pdn
+open_stage $place_start
 
 set block [ord::get_db_block]
 
@@ -18,6 +18,11 @@ global_placement -density $place_density
 # Scan chains
 # ----------------------------------------------------------------------------
 
+# Spare flip-flops take the clock of the unit whose registers lie nearest,
+# which the first placement shows, and join that clock's chains.
+if {$place_start eq "spares"} {
+  source flow/spare_clocks.tcl
+}
 source flow/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------

@@ -120,11 +120,58 @@ set reg_chains       1
 set scan_buffer      sky130_fd_sc_hd__buf_2
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Placement starts from the power grid, or from the spare stage where a level
+# carries spare cells.
+set place_start      [env_or FLOW_PLACE_START pdn]
+
+# Cells of one group
+set spare_mix {
+  sky130_fd_sc_hd__sdfrtp_1  2
+  sky130_fd_sc_hd__nand2_1   2
+  sky130_fd_sc_hd__nor2_1    2
+  sky130_fd_sc_hd__inv_2     2
+  sky130_fd_sc_hd__a21oi_1   1
+  sky130_fd_sc_hd__o21ai_1   1
+  sky130_fd_sc_hd__mux2_1    1
+  sky130_fd_sc_hd__xor2_1    1
+  sky130_fd_sc_hd__buf_4     1
+  sky130_fd_sc_hd__conb_1    1
+}
+
+# The low tie would carry 24 inputs against the SDC's fanout limit of 20, so
+# NAND and inverter inputs take the high tie.
+set spare_tie_high   {sky130_fd_sc_hd__nand2_1 sky130_fd_sc_hd__inv_2}
+
+# Largest lattice pitch, the reach that every row point must get, and the
+# sampling of row points. Sampled every 6 um on every second row, a cover of
+# 192 um keeps every cell centre within the 200 um reach.
+set spare_pitch      180.0
+set spare_cover      192.0
+set spare_sample     6.0
+set spare_sample_rows 2
+# A group packs into two rows within spare_span, and is searched for in
+# steps of spare_step up to spare_search from its node.
+set spare_span       30.0
+set spare_step       5.0
+set spare_search     60.0
+set spare_reg_groups 2
+
+# ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 
 set cts_buffers      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 set cts_root_buffer  sky130_fd_sc_hd__clkbuf_8
+# Spare flip-flops within spare_join_reach of their unit's other sinks join
+# the unit's register branch. The rest form spare branches, north and south
+# of the hub for each unit, built with the larger clock buffer alone.
+set spare_join_reach 50.0
+set spare_split      1
+set spare_cts_buffers {sky130_fd_sc_hd__clkbuf_8}
+set spare_cts_root_buffer sky130_fd_sc_hd__clkbuf_8
 set cts_max_skew     0.25
 set trunk_buffer     sky130_fd_sc_hd__clkbuf_8
 set trunk_step       700.0
@@ -136,6 +183,9 @@ set hub_gate_cell    sky130_fd_sc_hd__sdlclkp_4
 set hub_gate_pattern *.u_clock_gate.u_cell
 set macro_gate_gap   2.0
 set branch_gate_cell sky130_fd_sc_hd__sdlclkp_2
+# A bank gate takes its clock from its hub buffer through a tree of its own
+# (tree) or over a plain wire (wire).
+set bank_gate_feed   tree
 
 # A clkbuf_2 pad in front of a branch root adds about 0.2 ns at the slow
 # corner with placement estimates, which sets the rounding of the balance.

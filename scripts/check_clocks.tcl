@@ -18,6 +18,10 @@ set skew_share   0.02
 # Largest core_clk skew over registers and macro clock pins at the slow
 # corner, where a level sets one; empty leaves it a figure only.
 set skew_limit   [env_value CHECK_CLOCKS_SKEW_LIMIT ""]
+# Latest mean core_clk insertion over registers and the most pad buffers in
+# front of the branches, at the slow corner, where a level sets them
+set mean_limit   [env_value CHECK_CLOCKS_MEAN_LIMIT ""]
+set pad_limit    [env_value CHECK_CLOCKS_PAD_LIMIT ""]
 
 set lib_corners {
   slow  ss_100C_1v60
@@ -147,6 +151,10 @@ foreach port $clock_ports {
   puts [format "%-9s %6d %7d %6d %7d %6d  %8.3f %8.3f %8.3f %8.3f %6.2f%%" \
     $port [llength $arrivals] $buffers $gates $widest $depth $first $mean $last $skew [expr {100.0 * $skew / $period}]]
 
+  if {$port eq "core_clk" && $mean_limit ne "" && $corner eq "slow" && $mean > $mean_limit} {
+    puts [format "check_clocks: FAIL core_clk mean insertion %.3f ns is above %.3f ns" $mean $mean_limit]
+    incr failures
+  }
   if {$sinks > $tree_sinks && $buffers == 0} {
     puts "check_clocks: FAIL $port drives $sinks sinks with no clock tree"
     incr failures
@@ -169,6 +177,30 @@ foreach macro [get_cells -quiet -filter "ref_name =~ sky130_sram_*" *] {
     lappend with_macros $arrival
   }
   puts [format "%-9s %-40s %s" macro [get_full_name $macro] [join $figures "  "]]
+}
+
+# ------------------------------------------------------------------------------
+# Spare flip-flops and pad buffers
+# ------------------------------------------------------------------------------
+
+foreach port $clock_ports {
+  set clock [get_clocks -quiet $port]
+  if {$clock eq ""} { continue }
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    if {[string match spare_* [get_full_name $pin]]} { lappend arrivals [get_property $pin arrival_max_rise] }
+  }
+  if {[llength $arrivals] == 0} { continue }
+  set arrivals [lsort -real $arrivals]
+  puts [format "%-9s %6d spare flip-flops on %s, %.3f to %.3f ns, mean %.3f ns" spare [llength $arrivals] $port \
+    [lindex $arrivals 0] [lindex $arrivals end] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+}
+
+set pads [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] clock_pad_*]]
+puts [format "%-9s %6d pad buffers in front of core_clk branches" pads $pads]
+if {$pad_limit ne "" && $pads > $pad_limit} {
+  puts [format "check_clocks: FAIL %d pad buffers are above %d" $pads $pad_limit]
+  incr failures
 }
 
 set with_macros [lsort -real $with_macros]

@@ -224,6 +224,22 @@ if {[catch {open $netlist_file r} netlist]} {
     }
   }
   close $netlist
+
+  # Spare cells are added to the netlist ahead of placement, so they count
+  # as netlist cells.
+  set spare_count 0
+  set spare_area 0.0
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} { continue }
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
+    incr spare_count
+  }
+  if {$spare_count > 0} {
+    puts [format "      %-14s %d spare cells, %.1f um2, %.2f%% of %.1f um2 synthesized" spares $spare_count $spare_area \
+      [expr {100 * $spare_area / $cell_area}] $cell_area]
+    set cell_area [expr {$cell_area + $spare_area}]
+  }
   set keepout_in_core [expr {max(0.0, $core_x1 - $ko_x0) * max(0.0, $core_y1 - $ko_y0)}]
   set project_util [expr {($cell_area + $macro_area) / ($core_area - $keepout_in_core)}]
   set tool_util    [expr {($cell_area + $macro_area) / $core_area}]

@@ -108,18 +108,21 @@ CLOCKS_DB        ?= $(CLOCKS_STAGE)
 CLOCKS_BAD_STAGE ?= $(PNR_DIR)/place.odb
 CLOCKS_CORNERS   := slow typ fast
 CLOCKS_SKEW_LIMIT ?=
+CLOCKS_MEAN_LIMIT ?=
+CLOCKS_PAD_LIMIT  ?=
 CLOCKS_DIR       := $(CHECKS_DIR)/clocks
 
 # $(call clock_figures,DATABASE,CORNER,LOG)
 clock_figures = mkdir -p $(CLOCKS_DIR) && CHECK_CLOCKS_DB=$(1) CHECK_CLOCKS_CORNER=$(2) FLOW_KIT=$(FLOW_KIT) \
-	CHECK_CLOCKS_SKEW_LIMIT=$(CLOCKS_SKEW_LIMIT) \
+	CHECK_CLOCKS_SKEW_LIMIT=$(CLOCKS_SKEW_LIMIT) CHECK_CLOCKS_MEAN_LIMIT=$(CLOCKS_MEAN_LIMIT) \
+	CHECK_CLOCKS_PAD_LIMIT=$(CLOCKS_PAD_LIMIT) \
 	FLOW_SDC=$(FLOW_SDC) PDK_ROOT=$(PDK_ROOT) $(PNR) -no_init -exit scripts/check_clocks.tcl > $(3) 2>&1
 
 check-clocks: $(CLOCKS_STAGE)
 	@status=0; \
 	for corner in $(CLOCKS_CORNERS); do \
 	  $(call clock_figures,$(CLOCKS_DB),$$corner,$(CLOCKS_DIR)/$$corner.log) || status=1; \
-	  grep -E '^(check_clocks:|domain|core_clk|reg_clk|macro) ' $(CLOCKS_DIR)/$$corner.log \
+	  grep -E '^(check_clocks:|domain|core_clk|reg_clk|macro|spare|pads) ' $(CLOCKS_DIR)/$$corner.log \
 	    || { tail -n 5 $(CLOCKS_DIR)/$$corner.log; status=1; }; \
 	  grep -q "^check_clocks: PASS corner $$corner" $(CLOCKS_DIR)/$$corner.log || status=1; \
 	done; \
