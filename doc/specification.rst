@@ -1011,3 +1011,198 @@ more cycles than its port's selects. Header B's gates may exceed their
 selects by one cycle for each sweep, the cycle in which the sweep stops.
 ``make lp-activity-selftest`` holds the product gate and one snapshot port
 gate open and must see both caught.
+
+13. Release 1.4: a tape-out base with spare cells
+=================================================
+
+Release 1.3 is the grade that goes into the SoC's base-layer tape-out.
+Release 1.4 is release 1.3's function, clocks, timing, power target and slot,
+laid out afresh with groups of spare cells spread over the logic, so that a
+fault found after that tape-out can be fixed in metal alone. The release is
+a level of its own, ``fold_resolver_100mhz_spare``, built from release 1.3's
+patched copy and its synthesized netlist. Neither the RTL, the patches, the
+testbench nor the test cases change. The spare cells have no function in the
+RTL, so a layout stage adds them to the scanned netlist before global
+placement. Releases 1.0 to 1.3 still rebuild byte for byte.
+
+13.1 Metal-only fixes
+---------------------
+
+A metal-only fix changes only masks from the contact to the local
+interconnect upward. In this kit these are ``mcon``, ``met1`` to ``met4``
+and ``via`` to ``via3``. The signal routing uses exactly these layers.
+``met5`` and ``via4`` carry the power grid alone and stay as taped out. Every
+cell and every cell place stays, together with the fill, the taps, ``li1``
+and every layer below it (wells, diffusion, tap, implants, poly and
+``licon``). A fix can therefore only use cells that are already placed, and
+it may neither add a buffer nor an antenna diode.
+
+13.2 Spare groups
+-----------------
+
+Spares come in groups of 14 cells in one place. The mix follows the fixes
+that the block's control logic can need (a missed condition in a handshake
+or a state machine, a bound, a reset value, a flag's polarity, one more
+pipeline bit on a late path). A data-path fix such as a wider adder or a
+product needs more than spare cells, and a base change. The group is given
+below.
+
+=============  ========  ==============================================  ====================
+Cell           In group  Use in a fix                                    Tie
+=============  ========  ==============================================  ====================
+``sdfrtp_1``   2         a state bit or pipeline stage with reset        ``D`` low,
+                                                                         ``RESET_B`` high
+``nand2_1``    2         conditions                                      high
+``nor2_1``     2         conditions                                      low
+``inv_2``      2         polarity, small repowering                      high
+``a21oi_1``    1         a term added to a condition                     low
+``o21ai_1``    1         a term added to a condition                     low
+``mux2_1``     1         a select or a bypass                            low
+``xor2_1``     1         a compare bit, an inverted flag                 low
+``buf_4``      1         a split or repowered net                        low
+``conb_1``     1         the group's tie                                 drives both nets
+=============  ========  ==============================================  ====================
+
+A group covers 126.4 um2 of cells. Every spare input is tied to its group's
+``conb_1``, and no combinational spare output is connected. With every data
+and select input on the low output, that output would drive 24 inputs
+against the SDC's fanout limit of 20, so the NAND and inverter inputs take
+the high output with ``RESET_B`` (8 loads) and the rest take the low output
+(18 loads). The input levels of an unused gate have no function. The
+flip-flops are scan flip-flops with ``D`` low, ``SCE`` on ``scan_en`` and
+``SCD`` and ``Q`` on the scan chain.
+
+Instance names begin with ``spare_``, followed by the group's column and row
+and the cell (``spare_07_05_nand2_1`` is the second NAND of group 07_05). The
+tie nets are ``spare_<column>_<row>_zero`` and ``spare_<column>_<row>_one``.
+A group packs into two neighbouring rows within 30 um. The ``conb_1``
+stands between spares with a free site on either side, so that no other cell
+abuts it, since the groups are fixed instances and are never legalized
+(section 10.2 gives the tie cell's padding).
+
+13.3 Lattice and reach
+----------------------
+
+Every logic cell must have a group within 200 um, measured centre to centre
+along x plus y. Groups stand on a lattice at 45 degrees: the nodes of a grid
+where column plus row is even. Each node then reaches every point within the
+larger of the two pitches, and nodes on the core edges cover the edges. The
+spare stage chooses the pitches so that whole columns and rows fit the core
+at no more than 180 um (174.7 um across, 173.8 um up), and places a group
+at the nearest legal spot to each node, outside the macros with their halo
+and outside the keep-out. Nodes that fall on a macro are dropped. The stage
+then measures every row point (every 6 um on every second row) against the
+groups and adds a group at the farthest point until every point lies within
+192 um. These added groups stand in the strips between the macros and the
+die edges, in the channels between the macros and along the macro rows. The
+rows already exclude the macros' halos and the keep-out, so no group can
+fall there, and the stage checks it again.
+
+On release 1.3's outline and grid, the stage gives 90 groups: 61 on the
+lattice and 29 in the strips and channels (run 23). They hold 1,260 cells
+and 11,373 um2, 2.93% of the synthesized cell area of 387,558 um2, within
+the limit of 1.5% to 3.5%. The plan's estimate of 2.3% to 2.9% assumed a
+lattice that reaches the die edges. Over the 48,319 logic cells of release
+1.3's layout, the farthest cell lies 188.6 um from a group (run 23).
+
+13.4 Spare flip-flops, clocks and chains
+----------------------------------------
+
+Nearly every core register stands behind a unit gate, so a spare flip-flop on
+the ungated clock could not take the place of a unit's register bit. Each
+spare flip-flop takes its clock from the gated clock of the unit whose
+registers lie nearest its group, after the first global placement and before
+the tree is built. The two groups nearest the centroid of the ``reg_clk``
+registers take ``reg_clk`` instead and join its chain. The 180 spare
+flip-flops make the chains eight ``core_clk`` chains of 760 and one
+``reg_clk`` chain of 71 (run 24). The ungated branch keeps only its four
+synchronizer stages.
+
+A fix in the group's own unit rewires only ``D`` and the new loads of
+``Q``, and the spare keeps its place in the chain and its reset tie if the
+new bit needs no reset value. A fix in another unit moves ``CLK`` in metal
+to a leaf net of that unit's branch within reach; the spare check lists for
+each group the clock leaf nets of each unit within 150 um. A register map fix
+uses a ``reg_clk`` group. A fix that gives a spare flip-flop a reset uses
+``RESET_B`` on the unit's reset net instead of the high tie.
+
+A fix net that runs long on ``met4`` into a small spare input can break the
+antenna rule (about 219 um of ``met4`` into a ``mux2_1`` input), and no
+diode can be added. The fix routes its long runs on ``met1`` and ``met2``
+and checks antennas on the changed nets before sign-off.
+
+13.5 Clock tree
+---------------
+
+Release 1.3's tree was read before the release layout (run 23). Its branches
+were built and measured with placement estimates and no derates, before and
+after padding. The compensator's output bank was the latest branch before
+padding (3.75 ns, against 2.48 to 3.49 ns for the other branches), so 246
+pad buffers lifted the others to it. Its 305 flip-flops spread over 462 by
+585 um, and its gate stands at their centroid, 286 um from the hub. The
+gate's clock came from its hub buffer through a one-sink tree that the tree
+builder grew, with one more buffer, and arrived 0.48 ns after the unit gate's
+output. Below the gate the bank's tree had four levels and added 1.22 ns.
+Every bank gate is fed that way, which made the banks 0.3 to 0.5 ns later
+than the units' register branches.
+
+The fix feeds each bank gate from its hub buffer over a plain wire, since
+that one-sink net needs no tree. On release 1.3's placement, the fix alone
+brought the tree from 246 to 195 pad buffers and the mean insertion at
+ss_100C_1v60 from 4.801 to 4.398 ns at the clock tree stage (run 23).
+
+The spare flip-flops added further branches. Hung on their unit's register
+net, they stretched that tree to the die edges, and the compensator's branch
+came 0.96 ns later (run 24, attempt a). Spares within 50 um of their unit's
+other sinks therefore stay on the unit's register branch, and the rest form
+spare branches, one north and one south of the hub for each unit, built by
+the tree builder with ``clkbuf_8`` alone. Section 13.6 gives the figures.
+
+13.6 Budgets and figures
+------------------------
+
+The budgets of the release are given below, with release 1.3's figures
+(run 21) and the plan. Figures for release 1.4 are from its sign-off run.
+
+===================================================  ==================  =========================================
+Item                                                 Release 1.3         Release 1.4 budget
+===================================================  ==================  =========================================
+Power on the workload at 10.0 ns (estimate)          69.33 mW            at most 75.0 mW
+Spare clock power, units active (estimate)           none                about 1.5 mW
+Setup at ss, func and shift                          +0.184, +1.253 ns   met at 10.0 ns and 40 ns
+Hold at ff                                           +0.121 ns           met
+core_clk mean insertion at ss                        4.831 ns            no later than 4.831 ns
+Tree pad buffers                                     246                 no more than 246
+core_clk skew at ss, spares and macro pins included  0.289 ns            at most 0.34 ns
+Starting utilization, netlist with spares            45.82%              46% within half a point (46.10%)
+Spare area                                           none                1.5% to 3.5% of 387,558 um2
+Spare reach                                          none                200 um from every logic cell
+===================================================  ==================  =========================================
+
+The spares add 11,373 um2 to the starting utilization, 0.27 points. The
+clock network power is reported beside release 1.3's 9.88 mW. The 180 spare
+flip-flops' clock pins take 0.048 pJ a cycle each, about 0.86 mW at 100 MHz
+with their units active, and their branches' buffers and wire about as much
+again.
+
+13.7 Verification
+-----------------
+
+The sign-off checks run as for release 1.3, on the layout with the spares.
+The final netlist holds the spares beyond the synthesized one. The spares
+cannot be observed in functional mode, so equivalence and the RTL check
+compare the rest. A spare is listed under [[allow]] only where the structure
+check reports it, by the ``spare_`` prefix alone and under the kind that the
+check reports, with release 1.3's entries kept.
+
+The own checks of release 1.3 run on the new layout. The scan shift
+simulation shifts through every chain with the spare flip-flops in it. The
+floorplan check takes its starting utilization from the netlist with the
+spares. The spare check reads the final database and reports the groups and
+the mix of each, the spare area and its share, the reach over every logic
+cell, every spare input tied and no combinational output connected, the
+flip-flops' pins and clock sources, no spare in a macro halo or the
+keep-out, and for each group the clock leaf nets within 150 um by unit. It
+is seen to fail on a copy with one group removed and on a copy with one
+spare output connected. The hand-off gains a generated spare list
+(instance, cell, place, tie and clock).
