@@ -378,6 +378,7 @@ include scripts/activity.mk
 
 include flow/lp.mk
 include flow/spare.mk
+include scripts/spares.mk
 
 # ------------------------------------------------------------------------------
 # Sign-off and continuous integration

@@ -111,7 +111,7 @@ spare-early: spare-place
 spare-floorplan: spare-place
 	@$(MAKE) --no-print-directory check-floorplan $(SPARE_FLOW) CHECK_DEF=$(SPARE_PNR)/place.def
 
-# The spare check on the placed database, without the clock leaf nets that
-# only the tree brings.
+# The spare check on the placed database, where the clock leaf nets of the
+# tree are still missing.
 spare-placed-check: spare-place
-	@$(MAKE) --no-print-directory spare-check SPARE_DB=$(SPARE_PNR)/place.odb SPARE_PLACED=1
+	@$(MAKE) --no-print-directory spare-check SPARE_DB=$(SPARE_PNR)/place.odb
