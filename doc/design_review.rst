@@ -223,3 +223,75 @@ Q1     minor     The compensator's product bank held open loads      The section
                  costs up to 2.70 mW and passes every other check    selects)                                            product gate and a snapshot port 1
                                                                                                                          gate held open must fail it
 =====  ========  ==================================================  ==================================================  ====================================
+
+7. Tape-out base of release 1.4
+===============================
+
+The tape-out base's plan was reviewed before the section of the Fold
+Resolver Specification that carries it (section 13) was written, which gave
+S1 to S7. The section was then read against the requirements, the release
+1.3 records and the first layout of the base by a reader with no part in it,
+which gave T1 to T15. T1 stays open, and T12 was left as it is.
+
+=====  ========  ==================================================  ==================================================  ====================================
+ID     Severity  Failing case                                        Fix                                                 Test or run
+=====  ========  ==================================================  ==================================================  ====================================
+S1     serious   Spare flip-flops on the ungated clock cannot take   Each spare flip-flop takes the gated clock of the   Spare check: flop clocks and leaf
+                 a unit's register bit (5,835 of 5,839 core          unit whose registers lie nearest, before the tree;  nets by gate; clock check with the
+                 registers stand behind a unit gate), and no spare   two groups take reg_clk; the check lists each       spare flip-flops among the sinks;
+                 served a reg_clk fix                                group's clock leaf nets within 150 um               scan shift through every spare
+S2     minor     A square grid with halo nodes dropped leaves the    Lattice at 45 degrees with nodes on the core        Spare check's reach over every
+                 strips beside the macros up to 635 um from a group  edges and groups added in the strips and channels   logic cell, and its self-test with a
+                                                                                                                         group removed
+S3     minor     The spare clock was budgeted at 0.5 mW, against     Spare clock budgeted at about 1.5 mW; clock         Power split of the release 1.4
+                 about 0.6 mW of clock pins and 0.6 to 0.9 mW of     network power reported beside release 1.3's; the    sign-off beside release 1.3's;
+                 wire                                                tree's targets are pads and insertion               clock check's insertion and pads
+S4     minor     A met4 fix net of about 200 um into a mux2_1 input  The later fix routes long runs on met1 and met2     Antenna check of the metal-only fix
+                 reaches the antenna limit, and a metal-only fix     and checks antennas on the changed nets             release (not yet built)
+                 can add no diode
+S5     minor     "Nothing else may be listed" would drop release     Spares listed only under the kind that the          Structure check of the release 1.4
+                 1.3's unread_input entry                            structure check reports; 1.3's entries stay         sign-off: it reports no spare, so
+                                                                                                                         no entry is added
+S6     minor     Spares on the ungated branch would share a net      Resolved by S1: the ungated branch keeps its four   Clock check and reset paths in the
+                 with the synchronizers and the core reset stage     synchronizer stages                                 release 1.4 sign-off
+S7     minor     The floorplan check read the synthesized netlist    Starting utilization taken from the netlist with    Floorplan check of the release 1.4
+                 alone; spares need scan enable and clock buffers;   the spares; tie cell kept clear inside the group    layout (46.10%); placement check
+                 fixed instances get no tie padding                                                                      of its sign-off
+T1     serious   51 of 90 groups have no register within 200 um,     Open. The lattice, its strip groups and the         Spare check's clock leaf listing by
+                 and 44 are the nearest group only to buffers and    group count are those of the plan, and the strip    group; listed in the README as open
+                 clock cells; in the register band one group is      groups serve the macro port gates and port buffers
+                 the nearest to up to 817 logic cells                that stand there; a denser register band needs a
+                                                                     change of plan
+T2     serious   A bank bit needs its bank's clock, yet the leaf     Leaf nets listed by clock gate, unit and bank       Spare check's clock listing on the
+                 list merged a unit's leaves with its banks'         gates apart; section 13.4 says a bank bit takes a   final layout
+                                                                     leaf of its bank's gate
+T3     minor     The register map is in register_file behind its    Register map fixes use the groups on that gate;     Spare check: three groups on the
+                 core_clk unit gate, not on reg_clk                  the reg_clk groups serve the front end              register file's gate
+T4     serious   Twelve plain-wire bank feeds run 564 to 888 um and  Measured: up to 0.24 ns at the gates, as at         Sign-off clock slew on register
+                 may give their gates 180 to 240 ps of clock slew    release 1.3's port gates; registers stay under the  pins; run 24, attempt e (repeaters,
+                 at tt                                               150 ps limit; repeaters cost 43 pads and 0.10 ns,   288 pads)
+                                                                     so the feeds stay wires
+T5     minor     The spare branches hold 95 buffers and 29.8 mm of   One figure given, about 1.4 mW on the workload and  Power split of the release 1.4
+                 wire; the section gave 1.7 and 1.5 mW               up to 3 mW with every unit active (estimate)        sign-off
+T6     minor     Spare chain hops run up to 2.2 mm, and a fix that   Section 13.4 makes the fix re-time shift hold at    Hold check of the metal-only fix
+                 moves a spare's CLK changes shift hold of its       ff on the changed chain, with the group's buf_4 as  release (not yet built)
+                 neighbours, which no metal fix can buffer           a delay
+T7     minor     The join rule (within 50 um of the unit's sinks)    Wording follows the code: inside the box of the     Clock check of the release 1.4
+                 was coded as the sinks' box grown by 50 um          unit's other sinks grown by 50 um                   layout
+T8     minor     The tree figures used the clock check's basis       Basis stated, the bank sentence corrected, runs 23  runs/023_spare_plan.rst,
+                 without saying so, the bank sentence was wrong,     and 24 recorded                                     runs/024_spare_layout.rst
+                 and runs 23 and 24 had no records
+T9     minor     The self-test removes only the group whose loss     The check compares the groups one for one with the  spare-check-selftest: the removed
+                 breaks reach, so most missing groups would pass     spare stage's record                                group fails reach and record
+T10    note      Section 13 did not say how a metal-only fix is      The fix's [frozen] table keeps the base layers      Sign-off of the metal-only fix
+                 checked                                                                                                 release (not yet built)
+T11    note      Wrong cross-reference for the tie cell's padding    Reference removed; the reason is stated             Section 13.2
+T12    note      The count suffix (nand2_1) reads like a drive       Left; section 13.2 states the naming                Spare list of the hand-off
+                 strength
+T13    note      How equivalence treats 180 extra registers was      Read from the sign-off run                          Equivalence of the release 1.4
+                 unproven                                                                                                sign-off
+T14    note      Nodes are dropped whenever no room lies within 60   Wording corrected                                   Section 13.3
+                 um, and the cover is a sampled bound
+T15    note      The tree arrives about 0.36 ns earlier than         Integration notes section 12 says that the SoC      Hand-off views of release 1.4
+                 release 1.3's, so the SoC must use 1.4's views      must balance with release 1.4's views
+=====  ========  ==================================================  ==================================================  ====================================

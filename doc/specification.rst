@@ -1035,7 +1035,10 @@ and ``via`` to ``via3``. The signal routing uses exactly these layers.
 cell and every cell place stays, together with the fill, the taps, ``li1``
 and every layer below it (wells, diffusion, tap, implants, poly and
 ``licon``). A fix can therefore only use cells that are already placed, and
-it may neither add a buffer nor an antenna diode.
+it may neither add a buffer nor an antenna diode. The fix's sign-off
+configuration holds these layers with a [frozen] table against release 1.4's
+layout that keeps the base layers, with ``mcon``, ``met1`` to ``met4`` and
+``via`` to ``via3`` as the layers that may change.
 
 13.2 Spare groups
 -----------------
@@ -1072,13 +1075,15 @@ the high output with ``RESET_B`` (8 loads) and the rest take the low output
 flip-flops are scan flip-flops with ``D`` low, ``SCE`` on ``scan_en`` and
 ``SCD`` and ``Q`` on the scan chain.
 
-Instance names begin with ``spare_``, followed by the group's column and row
-and the cell (``spare_07_05_nand2_1`` is the second NAND of group 07_05). The
+Instance names begin with ``spare_``, followed by the group's column and row,
+the cell without its drive strength and a count from 0 over the cells of
+that kind (``spare_07_05_nand2_1`` is the second ``nand2_1`` of group
+07_05). The
 tie nets are ``spare_<column>_<row>_zero`` and ``spare_<column>_<row>_one``.
 A group packs into two neighbouring rows within 30 um. The ``conb_1``
 stands between spares with a free site on either side, so that no other cell
-abuts it, since the groups are fixed instances and are never legalized
-(section 10.2 gives the tie cell's padding).
+abuts it, since the groups are fixed instances and are never legalized and
+so never get the one-site padding that the flow gives the tie cell.
 
 13.3 Lattice and reach
 ----------------------
@@ -1090,10 +1095,12 @@ larger of the two pitches, and nodes on the core edges cover the edges. The
 spare stage chooses the pitches so that whole columns and rows fit the core
 at no more than 180 um (174.7 um across, 173.8 um up), and places a group
 at the nearest legal spot to each node, outside the macros with their halo
-and outside the keep-out. Nodes that fall on a macro are dropped. The stage
+and outside the keep-out. A node with no room for a group within 60 um,
+which is every node on a macro, is dropped (22 of 83). The stage
 then measures every row point (every 6 um on every second row) against the
 groups and adds a group at the farthest point until every point lies within
-192 um. These added groups stand in the strips between the macros and the
+192 um. A cell centre then lies within 200 um of a group up to the sampling
+step, and the spare check measures every cell. These added groups stand in the strips between the macros and the
 die edges, in the channels between the macros and along the macro rows. The
 rows already exclude the macros' halos and the keep-out, so no group can
 fall there, and the stage checks it again.
@@ -1119,12 +1126,22 @@ flip-flops make the chains eight ``core_clk`` chains of 760 and one
 synchronizer stages.
 
 A fix in the group's own unit rewires only ``D`` and the new loads of
-``Q``, and the spare keeps its place in the chain and its reset tie if the
-new bit needs no reset value. A fix in another unit moves ``CLK`` in metal
-to a leaf net of that unit's branch within reach; the spare check lists for
-each group the clock leaf nets of each unit within 150 um. A register map fix
-uses a ``reg_clk`` group. A fix that gives a spare flip-flop a reset uses
-``RESET_B`` on the unit's reset net instead of the high tie.
+``Q``, and the spare keeps its place in the chain. A fix that needs a reset
+value moves ``RESET_B`` from the high tie to the unit's reset net. A fix in
+another unit, or in a register bank, moves ``CLK`` in metal to a leaf net of
+that unit's gate or of that bank's gate within reach. A bank bit must take a
+leaf of its bank's gate, because the unit's clock loads on cycles in which
+the bank does not. The spare check lists for each group the clock leaf nets
+within 150 um by clock gate. The register map, its fields and counters are
+in ``register_file`` behind its ``core_clk`` unit gate, so a register map
+fix uses a group on that gate (three groups on the final layout). The
+``reg_clk`` groups serve the register port's request and answer front end.
+
+Moving a spare's ``CLK`` changes the shift-mode hold of its two chain
+neighbours, and a metal-only fix cannot add a hold buffer. Hops to spares in
+the strips run up to about 2.2 mm, so a fix re-times shift hold at
+ff_n40C_1v95 on the changed chain, and can take the group's ``buf_4`` as a
+delay where it falls short.
 
 A fix net that runs long on ``met4`` into a small spare input can break the
 antenna rule (about 219 um of ``met4`` into a ``mux2_1`` input), and no
@@ -1134,29 +1151,38 @@ and checks antennas on the changed nets before sign-off.
 13.5 Clock tree
 ---------------
 
-Release 1.3's tree was read before the release layout (run 23). Its branches
-were built and measured with placement estimates and no derates, before and
-after padding. The compensator's output bank was the latest branch before
+Release 1.3's tree was read before the release layout (run 23). The
+figures below are the flow clock check's basis, placement estimates at
+ss_100C_1v60 without derates. The tree stage's own branch table reads about
+1.34 times higher on its basis (5.03 ns for the same branch). The compensator's output bank was the latest branch before
 padding (3.75 ns, against 2.48 to 3.49 ns for the other branches), so 246
 pad buffers lifted the others to it. Its 305 flip-flops spread over 462 by
 585 um, and its gate stands at their centroid, 286 um from the hub. The
 gate's clock came from its hub buffer through a one-sink tree that the tree
 builder grew, with one more buffer, and arrived 0.48 ns after the unit gate's
 output. Below the gate the bank's tree had four levels and added 1.22 ns.
-Every bank gate is fed that way, which made the banks 0.3 to 0.5 ns later
-than the units' register branches.
+Every bank gate is fed that way. Over a plain wire the output gate's clock
+arrives 0.34 ns earlier, and its tree is built one level shallower.
 
 The fix feeds each bank gate from its hub buffer over a plain wire, since
 that one-sink net needs no tree. On release 1.3's placement, the fix alone
 brought the tree from 246 to 195 pad buffers and the mean insertion at
-ss_100C_1v60 from 4.801 to 4.398 ns at the clock tree stage (run 23).
+ss_100C_1v60 from 4.801 to 4.398 ns at the clock tree stage (run 23). Twelve
+of the 18 feeds run 564 to 888 um, and their gates see up to 0.24 ns of
+clock slew at tt_025C_1v80, about what the macro port gates of release 1.3
+see (0.21 to 0.23 ns). The gates' delays are timed with that slew, and the
+register clock pins, which the sign-off limit of 150 ps at tt covers, stay
+below it. A repeater half way on every feed over 350 um cost 43 more pad
+buffers and 0.10 ns of setup slack (run 24, attempt e), so the feeds stay
+plain wires.
 
 The spare flip-flops added further branches. Hung on their unit's register
 net, they stretched that tree to the die edges, and the compensator's branch
-came 0.96 ns later (run 24, attempt a). Spares within 50 um of their unit's
-other sinks therefore stay on the unit's register branch, and the rest form
-spare branches, one north and one south of the hub for each unit, built by
-the tree builder with ``clkbuf_8`` alone. Section 13.6 gives the figures.
+came 0.96 ns later (run 24, attempt a). Spares inside the box of their
+unit's other sinks, grown by 50 um, therefore stay on the unit's register
+branch, and the rest form spare branches, one north and one south of the hub
+for each unit, built by the tree builder with ``clkbuf_8`` alone. Section
+13.6 gives the tree's figures.
 
 13.6 Budgets and figures
 ------------------------
@@ -1168,7 +1194,7 @@ The budgets of the release are given below, with release 1.3's figures
 Item                                                 Release 1.3         Release 1.4 budget
 ===================================================  ==================  =========================================
 Power on the workload at 10.0 ns (estimate)          69.33 mW            at most 75.0 mW
-Spare clock power, units active (estimate)           none                about 1.5 mW
+Spare clock power on the workload (estimate)         none                about 1.4 mW
 Setup at ss, func and shift                          +0.184, +1.253 ns   met at 10.0 ns and 40 ns
 Hold at ff                                           +0.121 ns           met
 core_clk mean insertion at ss                        4.831 ns            no later than 4.831 ns
@@ -1182,8 +1208,9 @@ Spare reach                                          none                200 um 
 The spares add 11,373 um2 to the starting utilization, 0.27 points. The
 clock network power is reported beside release 1.3's 9.88 mW. The 180 spare
 flip-flops' clock pins take 0.048 pJ a cycle each, about 0.86 mW at 100 MHz
-with their units active, and their branches' buffers and wire about as much
-again.
+with their units active, and their branches' buffers and wire add 1 to 2 mW,
+so the spares' clock takes up to about 3 mW with every unit active and about
+1.4 mW weighted by the units' duty on the workload (estimate).
 
 13.7 Verification
 -----------------
