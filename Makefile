@@ -417,12 +417,12 @@ grade-function: $(STAMPS)/kit.done $(ECO1_SRC)/patched
 grade-early: grade-place
 	@$(SIGNOFF) run $(SIGNOFF_GRADE) --early $(GRADE_PNR)/place.def --out build/signoff/grade_early
 
-# All four levels from their sources: the release layout and its sign-off,
-# the ECO on it and its sign-off, the 100 MHz grade and its sign-off, and
-# release 1.3 with gated macro and bank clocks and its sign-off, each with
-# the project's own checks. Every step runs, and the target fails if any of
-# them failed.
-signoff: all eco1-pnr grade-pnr lp-pnr
+# All five levels from their sources: the release layout and its sign-off,
+# the ECO on it and its sign-off, the 100 MHz grade and its sign-off,
+# release 1.3 with gated macro and bank clocks and its sign-off, and release
+# 1.4 with spare cells and its sign-off, each with the project's own checks.
+# Every step runs, and the target fails if any of them failed.
+signoff: all eco1-pnr grade-pnr lp-pnr spare-pnr
 	@status=0; \
 	$(MAKE) --no-print-directory check-scan SCAN_LAYOUT=$(PNR_DIR)/$(TOP).v SCAN_STAGE=$(PNR_DIR)/final.odb || status=1; \
 	$(MAKE) --no-print-directory check-clocks check-floorplan CHECK_DEF=$(PNR_DIR)/final.def || status=1; \
@@ -435,8 +435,10 @@ signoff: all eco1-pnr grade-pnr lp-pnr
 	$(SIGNOFF) run $(SIGNOFF_GRADE) $(SIGNOFF_FLAGS) --out build/signoff/$(GRADE) || status=1; \
 	$(MAKE) --no-print-directory lp-checks lp-gate-selftest lp-activity-selftest || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_LP) $(SIGNOFF_FLAGS) --out build/signoff/$(LP) || status=1; \
+	$(MAKE) --no-print-directory spare-checks spare-check-selftest || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_SPARE) $(SIGNOFF_FLAGS) --out build/signoff/$(SPARE) || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a level or an own check failed"; exit 1; fi; \
-	echo "signoff: all four levels and the own checks passed"
+	echo "signoff: all five levels and the own checks passed"
 
 # Continuous integration: the function checks, the flow through placement,
 # equivalence of the placed netlist, the early constraint run and the own
@@ -444,13 +446,16 @@ signoff: all eco1-pnr grade-pnr lp-pnr
 # netlist and proof, and the early run on that netlist; for the 100 MHz grade
 # and for release 1.3 their function checks, netlist and proof, and the
 # early run on the placed layout with the floorplan check, and for release
-# 1.3 the gate assertion's self-test.
+# 1.3 the gate assertion's self-test; for release 1.4 the flow through
+# placement with its spares, the early run on it, the floorplan check and
+# the spare check with its self-test.
 CI_STEPS := model-check kit function check-cells-selftest synth equivalence place equivalence-scan \
             check-cells check-floorplan check-floorplan-selftest check-scan check-scan-selftest \
             check-x check-x-selftest early \
             eco1-src eco1-wrap eco1-wrap-selftest eco1-function eco1-synth eco1-equivalence eco1-early \
             grade-function grade-synth grade-equivalence grade-early grade-floorplan \
-            lp-src lp-gate-selftest lp-function lp-synth lp-equivalence lp-early lp-floorplan
+            lp-src lp-gate-selftest lp-function lp-synth lp-equivalence lp-early lp-floorplan \
+            spare-early spare-floorplan spare-placed-check
 ci:
 	@passed=0; for step in $(CI_STEPS); do \
 	  echo "=== ci: $$step"; \
@@ -492,12 +497,20 @@ GRADE_HANDOFF := build/handoff_100mhz
 # 1.3's views sit beside them, and its abstract must match release 1.2's.
 LP_HANDOFF := build/handoff_100mhz_lp
 
-handoff: eco1-pnr grade-pnr lp-pnr
+# Release 1.4's views sit beside release 1.3's, its abstract must match
+# release 1.3's, and its hand-off gains the generated spare list.
+SPARE_HANDOFF := build/handoff_100mhz_spare
+
+handoff: eco1-pnr grade-pnr lp-pnr spare-pnr
 	@$(MAKE) --no-print-directory handoff-only PNR_DIR=$(ECO1_PNR) HANDOFF_DIR=build/handoff
 	@$(MAKE) --no-print-directory handoff-only $(GRADE_FLOW) HANDOFF_DIR=$(GRADE_HANDOFF)
 	@python3 scripts/compare_abstract.py $(GRADE_HANDOFF)/$(TOP).lef build/handoff/$(TOP).lef
 	@$(MAKE) --no-print-directory handoff-only $(LP_FLOW) HANDOFF_DIR=$(LP_HANDOFF)
 	@python3 scripts/compare_abstract.py $(LP_HANDOFF)/$(TOP).lef $(GRADE_HANDOFF)/$(TOP).lef
+	@$(MAKE) --no-print-directory handoff-only $(SPARE_FLOW) HANDOFF_DIR=$(SPARE_HANDOFF)
+	@python3 scripts/compare_abstract.py $(SPARE_HANDOFF)/$(TOP).lef $(LP_HANDOFF)/$(TOP).lef
+	@$(MAKE) --no-print-directory spare-check SPARE_DB=$(SPARE_PNR)/final.odb SPARE_LIST=$(SPARE_HANDOFF)/spare_cells.txt
+	@echo "spare list: $$(grep -c '^  spare_' $(SPARE_HANDOFF)/spare_cells.txt) spare cells in $(SPARE_HANDOFF)/spare_cells.txt"
 
 handoff-1.0: pnr
 	@$(MAKE) --no-print-directory handoff-only HANDOFF_DIR=build/handoff_1.0

@@ -15,6 +15,8 @@ SPARE_SETTINGS := flow/spare_100mhz.tcl
 # Layout
 # ------------------------------------------------------------------------------
 
+FLOW_ENV_SPARE = FLOW_KIT=$(FLOW_KIT) FLOW_OUT=$(SPARE_PNR) FLOW_GRADE=$(SPARE_SETTINGS)
+
 SPARE_FLOW := PNR_DIR=$(SPARE_PNR) FLOW_NETLIST=$(LP_NETLIST) FLOW_SDC=$(LP_SDC) FLOW_GRADE=$(SPARE_SETTINGS) \
               FLOW_PIN_SOURCE=$(PNR_DIR)/floorplan.def FLOW_PLACE_START=spares
 
@@ -31,9 +33,20 @@ spare-cts: $(LP_NETLIST) $(PNR_DIR)/floorplan.odb
 spare-pnr: $(LP_NETLIST) $(PNR_DIR)/floorplan.odb
 	@$(MAKE) --no-print-directory pnr $(SPARE_FLOW)
 
+# The whole die, the whole die with every spare cell highlighted, and a map
+# of the groups with their reach. The small copies and the map are the
+# pictures in runs/ and the README.
 spare-image: spare-pnr
 	@$(MAKE) --no-print-directory image $(SPARE_FLOW)
+	@$(MAKE) --no-print-directory spare-check SPARE_DB=$(SPARE_PNR)/final.odb SPARE_LIST=$(SPARE_PNR)/spare_list.txt
+	@awk '/^  spare_/ { print $$1 }' $(SPARE_PNR)/spare_list.txt > $(SPARE_PNR)/spare_cells.txt
+	@$(FLOW_ENV_SPARE) FLOW_IMAGE_DEF=$(SPARE_PNR)/final.def FLOW_IMAGE_PNG=$(SPARE_PNR)/spares.png \
+	  FLOW_IMAGE_HIGHLIGHT=$(SPARE_PNR)/spare_cells.txt FLOW_IMAGE_AREA="0 0 2465.645 1761.175" QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -no_init -exit flow/image.tcl > $(SPARE_PNR)/logs/image_spares.log 2>&1 < /dev/null
 	@convert $(SPARE_PNR)/final.png -resize 900x -colors 256 PNG8:$(SPARE_PNR)/layout_small.png
+	@convert $(SPARE_PNR)/spares.png -resize 900x -colors 256 PNG8:$(SPARE_PNR)/spares_small.png
+	@python3 scripts/spare_map.py $(SPARE_PNR)/floorplan.rpt $(SPARE_PNR)/spares.rpt $(SPARE_PNR)/spare_map.svg
+	@convert $(SPARE_PNR)/spare_map.svg -colors 256 PNG8:$(SPARE_PNR)/spare_map.png
 	@ls $(SPARE_PNR)/*.png
 
 # ------------------------------------------------------------------------------
@@ -72,7 +85,9 @@ spare-plan: lp-pnr spare-spares
 # ------------------------------------------------------------------------------
 
 # Release 1.3's own checks on the new layout, with the tree targets of the
-# release in the clock check, and the spare check on the final database.
+# release in the clock check on placement parasitics, as release 1.3's
+# figures were taken, the same check on the flow's extracted parasitics as a
+# record, and the spare check on the final database.
 SPARE_NETLISTS = $(LP_NETLIST) $(SPARE_PNR)/$(TOP).v $(SPARE_PNR)/final.def
 
 .PHONY: spare-checks
@@ -82,6 +97,8 @@ spare-checks: spare-pnr $(LP_SRC)/patched
 	  SCAN_STAGE=$(SPARE_PNR)/final.odb SCAN_LAYOUT=$(SPARE_PNR)/$(TOP).v || status=1; \
 	$(MAKE) --no-print-directory check-clocks $(SPARE_FLOW) CHECKS_DIR=$(SPARE_CHECKS) \
 	  CLOCKS_STAGE=$(SPARE_PNR)/final.odb CLOCKS_SKEW_LIMIT=0.34 CLOCKS_MEAN_LIMIT=4.831 CLOCKS_PAD_LIMIT=246 || status=1; \
+	$(MAKE) --no-print-directory check-clocks $(SPARE_FLOW) CHECKS_DIR=$(SPARE_CHECKS)/extracted \
+	  CLOCKS_STAGE=$(SPARE_PNR)/final.odb CLOCKS_SPEF_DIR=$(SPARE_PNR) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan $(SPARE_FLOW) CHECK_DEF=$(SPARE_PNR)/final.def \
 	  CHECK_CHAINS=$(SPARE_PNR)/scan_chains.txt || status=1; \
 	XCHECK_RTL_ROOT=$(LP_SRC) $(MAKE) --no-print-directory check-x CHECKS_DIR=$(SPARE_CHECKS) \
@@ -111,7 +128,8 @@ spare-early: spare-place
 spare-floorplan: spare-place
 	@$(MAKE) --no-print-directory check-floorplan $(SPARE_FLOW) CHECK_DEF=$(SPARE_PNR)/place.def
 
-# The spare check on the placed database, where the clock leaf nets of the
-# tree are still missing.
+# The spare check and its self-test on the placed database, where the clock
+# leaf nets of the tree are still missing.
 spare-placed-check: spare-place
 	@$(MAKE) --no-print-directory spare-check SPARE_DB=$(SPARE_PNR)/place.odb
+	@$(MAKE) --no-print-directory spare-check-selftest SPARE_DB=$(SPARE_PNR)/place.odb

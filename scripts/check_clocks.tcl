@@ -55,9 +55,23 @@ if {[file extension $database] eq ".def"} {
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
-# Derates are dropped so that the figures describe the tree alone.
+# Derates are dropped so that the figures describe the tree alone. A layout
+# folder with the flow's extracted parasitics is read with those, else with
+# placement estimates.
 unset_timing_derate
-estimate_parasitics -placement
+set spef_dir [env_value CHECK_CLOCKS_SPEF_DIR ""]
+if {$spef_dir ne ""} {
+  set spef_file $spef_dir/fold_resolver_[dict get $lib_corners $corner].spef
+  if {![file exists $spef_file]} {
+    puts "check_clocks: FAIL no parasitics $spef_file"
+    exit 1
+  }
+  read_spef $spef_file
+  set wires "extracted parasitics"
+} else {
+  estimate_parasitics -placement
+  set wires "placement parasitics"
+}
 
 # ------------------------------------------------------------------------------
 # Tree structure
@@ -120,7 +134,7 @@ proc walk_clock {port_name} {
 # ------------------------------------------------------------------------------
 
 set failures 0
-puts "check_clocks: $database, corner $corner ([dict get $lib_corners $corner]), placement parasitics, no derates"
+puts "check_clocks: $database, corner $corner ([dict get $lib_corners $corner]), $wires, no derates"
 puts [format "%-9s %6s %7s %6s %7s %6s  %8s %8s %8s %8s %7s" \
   domain sinks buffers gates fanout depth "min ns" "mean ns" "max ns" "skew ns" "period"]
 
