@@ -515,14 +515,128 @@ later at the registers. The SoC must therefore balance the block with the
 clock tree paths of the release 1.3 timing views, not those of release 1.2.
 The skew limit of the level's clock check is 0.34 ns at ss.
 
-12. Open items
+12. Release 1.4: tape-out base with spare cells
+===============================================
+
+Release 1.4 is release 1.3's netlist laid out afresh with 90 groups of spare
+cells spread over the logic, so that a fault found after the base-layer
+tape-out can be fixed in metal alone (Fold Resolver Specification, section
+13). Function, counters, throughput, outline, keep-out, pins (shape, edge and
+order), ports and macro places are those of release 1.3, so nothing in the
+slot changes for the SoC. ``make handoff`` places its views in
+``build/handoff_100mhz_spare/`` with the file names and checks of section 2,
+compares its abstract with release 1.3's, and adds the generated spare list
+``spare_cells.txt``. The figures below are from its sign-off and own checks
+(run 25).
+
+What differs from release 1.3 at the SoC is listed below.
+
+===============================  ==========================  ==========================
+Item                             Release 1.3 (run 21)        Release 1.4 (run 25)
+===============================  ==========================  ==========================
+``core_clk``, func               10.0 ns (100 MHz)           unchanged
+Port budgets, bounds, shift      section 10                  unchanged
+Sign-off setup slack, ss         +0.184 ns (func)            +0.152 ns (func)
+Sign-off hold slack, ff          +0.121 ns                   +0.111 ns
+Port skew, ss                    0.135 ns                    0.182 ns
+Chains                           8 x 738 + 67                8 x 760 + 71
+Spare cells                      none                        90 groups, 1,260 cells
+Power, workload (estimate)       69.3 mW                     70.4 mW
+IR drop, worst rail (estimate)   0.30%                       0.32%
+Placed cells                     48,393                      49,354
+===============================  ==========================  ==========================
+
+The worst path is still ``s_det_tvalid`` to the list writer's clock gate
+enable.
+
+12.1 Spare cells
+----------------
+
+Each group holds two ``sdfrtp_1``, two each of ``nand2_1``, ``nor2_1`` and
+``inv_2``, one each of ``a21oi_1``, ``o21ai_1``, ``mux2_1``, ``xor2_1`` and
+``buf_4``, and the group's ``conb_1``, in two neighbouring rows. The groups
+stand on a lattice at 45 degrees with groups added in the strips between the
+macros and the die edges and in the channels, 61 and 29 of them, and every
+logic cell lies within 185.1 um of a group (centre to centre along x plus
+y). Names are ``spare_<column>_<row>_<cell>_<count>``. Every spare input is
+tied to its group's ``conb_1`` (``spare_<column>_<row>_zero`` and ``_one``),
+and no combinational output is connected. The flip-flops have ``D`` low,
+``RESET_B`` high and ``SCE`` on ``scan_en``, sit in the scan chains, and are
+clocked by the gated clock of the unit whose registers lie nearest. Two
+groups beside the register port take ``reg_clk``. The spare list of the
+hand-off gives each spare's instance, cell, place, tie and clock.
+
+A metal-only fix on this base may change ``mcon``, ``met1`` to ``met4`` and
+``via`` to ``via3``. It may not change any cell, cell place, fill or tap,
+``li1`` or any layer below, nor ``met5`` and ``via4``, which carry the power
+grid. It routes long runs on ``met1`` and ``met2`` to keep the antenna rule,
+since it cannot add a diode, and re-times shift hold on the chain it
+changes. The SoC's views of the block change with such a fix only in the
+cells that the fix connects.
+
+12.2 Clocks
+-----------
+
+The ``core_clk`` tree keeps the trunk, the hub and the unit and lane gates of
+section 11. Each bank gate now takes its clock from its hub buffer over a
+plain wire, and the spare flip-flops far from their unit's registers form
+branches of their own, one north and one south of the hub for each unit.
+The tree has 245 pad buffers against release 1.3's 246. The insertion per
+corner is given below from the block's own clock check on placement
+parasitics and without derates, over the register clock pins (spare
+flip-flops included), and over those with the twelve SRAM clock pins for the
+skew.
+
+==============  ==========  ==============  ==========  ==============
+Corner          Clock       Min, max (ns)   Mean (ns)   Skew (ns)
+==============  ==========  ==============  ==========  ==============
+ss_100C_1v60    core_clk    4.310, 4.606    4.469       0.296
+ss_100C_1v60    reg_clk     1.095, 1.099    1.097       0.004
+tt_025C_1v80    core_clk    2.412, 2.584    2.506       0.172
+ff_n40C_1v95    core_clk    1.636, 1.752    1.697       0.116
+==============  ==========  ==============  ==========  ==============
+
+``core_clk`` arrives about 0.36 ns earlier than in release 1.3 at ss (mean
+4.469 against 4.831 ns on this basis, 4.497 against 4.892 ns in sign-off), so
+the SoC must balance the block with the clock tree paths of the release 1.4
+timing views, not those of release 1.3. On the flow's extracted wires the
+same check reads a skew of 0.369 ns at ss (release 1.3: 0.324 ns), and
+sign-off reads 0.364 ns (release 1.3: 0.281 ns), because the spare branches'
+long wires come out up to 0.23 ns later once routed than the placement
+estimates with which the tree was balanced.
+
+12.3 Power
+----------
+
+The power on the workload at 10.0 ns and tt_025C_1v80 is 70.39 mW against
+69.33 mW for release 1.3 (runs 25 and 21), an estimate that rests on the
+SRAMs' typical Liberty and the fixed 4 mW of each macro. The split by group
+is given below.
+
+===============  ====================  ====================
+Group            Release 1.3 (mW)      Release 1.4 (mW)
+===============  ====================  ====================
+Clock network    9.88                  10.32
+Sequential       15.46                 16.03
+Combinational    18.38                 18.44
+Macro            25.61                 25.61
+Total            69.33                 70.39
+===============  ====================  ====================
+
+The spares take about 1.0 mW of it (estimate): the clock pins of the 176
+gated spare flip-flops in the sequential group while their units are
+active, and their branches' buffers and wires in the clock network, less
+what the plain-wire bank feeds saved. The static drop is 0.32% on the worst
+rail (estimate).
+
+13. Open items
 ==============
 
 The views leave out the block's crossing bounds between its own two clocks,
 which lie inside it, and the reset ports' bounds, which a view cannot carry.
 Release 1.1 is signed off on the layout of run 12, the 100 MHz grade on the
-layout of run 17 and release 1.3 on the layout of run 21, with the status
-given in the README.
+layout of run 17, release 1.3 on the layout of run 21 and release 1.4 on the
+layout of run 25, with the status given in the README.
 
 The open items of release 1.3 are listed below.
 
@@ -537,3 +651,20 @@ The open items of release 1.3 are listed below.
   (run 21).
 * The SRAMs' clock energy and the 4 mW of each macro are estimates, and so
   are the power, the IR drop and the macro path slacks of release 1.3.
+
+The open items of release 1.4 are listed below. Those of release 1.3 hold
+for it too, with 504 of 18,375 compare points of sign-off's RTL check on
+random cycles (run 25).
+
+* 51 of the 90 groups have no register within 200 um, mostly in the strips
+  beside the macros, so a fix there that needs a state bit takes a long
+  wire. In the register band one group is the nearest to up to 817 logic
+  cells (plan review T1).
+* On extracted wires the ``core_clk`` skew at ss is 0.369 ns by the block's
+  own check and 0.364 ns in sign-off, against 0.296 ns on placement
+  parasitics, because the spare branches extract later than estimated
+  (run 25).
+* Scan hops to spare flip-flops in the strips run up to about 2.2 mm, and a
+  fix that moves a spare's clock must re-time shift hold on its chain.
+* Groups 00_04 and 11_10 have no clock leaf of another gate within 150 um
+  (spare check, run 25).

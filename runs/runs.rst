@@ -31,7 +31,11 @@ release 1.3 with the SRAM port gates alone, made from uncommitted scripts
 and judged by sign-off's power check only, so its slacks are the flow's.
 Run 21 is release 1.3, judged with its own configuration at 10.0 ns, and
 its overflow was not recorded. Run 22 is the release of all four levels,
-and its row gives release 1.3.
+and its row gives release 1.3. Run 23 reads release 1.3's tree and rebuilds
+it on its own placement at the tree stage, and its slack is the flow's
+there. Run 24 is the first layouts of release 1.4 with its tree attempts,
+and its row gives attempt d with the flow's slack at the end. Run 25 is
+release 1.4, judged with its own configuration at 10.0 ns.
 
 =====  =======  ==============  ========  ======  ======  ========  =====  ==========  ======================================
 Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area (um2)  Record
@@ -58,6 +62,9 @@ Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area 
 20     n/a      GDS, power      +0.152    0       +0.136  n/a       n/a    n/a         `020_macro_gate_trial.rst`_
 21     8aad67b  sign-off PASS   +0.184    0       +0.121  n/a       0      469,812     `021_lp_signoff.rst`_
 22     4133ec4  release PASS    +0.184    0       +0.121  n/a       0      469,812     `022_release.rst`_
+23     67cb2e9  tree stage      +0.085    n/a     n/a     n/a       n/a    n/a         `023_spare_plan.rst`_
+24     67cb2e9  GDS, own checks +0.023    0       +0.142  33        0 (r)  n/a         `024_spare_layout.rst`_
+25     d7c2ce7  sign-off PASS   +0.152    0       +0.111  33        0      480,866     `025_spare_signoff.rst`_
 =====  =======  ==============  ========  ======  ======  ========  =====  ==========  ======================================
 
 .. _001_first_layout.rst: 001_first_layout.rst
@@ -82,3 +89,6 @@ Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area 
 .. _020_macro_gate_trial.rst: 020_macro_gate_trial.rst
 .. _021_lp_signoff.rst: 021_lp_signoff.rst
 .. _022_release.rst: 022_release.rst
+.. _023_spare_plan.rst: 023_spare_plan.rst
+.. _024_spare_layout.rst: 024_spare_layout.rst
+.. _025_spare_signoff.rst: 025_spare_signoff.rst

@@ -44,6 +44,21 @@ fold_resolver_100mhz_lp,setup_slack_ns,0.184465
 fold_resolver_100mhz_lp,synth_cells,40744
 fold_resolver_100mhz_lp,timed_endpoints,32735
 fold_resolver_100mhz_lp,wire_length_um,2.38871e+06
+fold_resolver_100mhz_spare,bench_dense_pair_cycles,10941
+fold_resolver_100mhz_spare,bench_pair_cycles,10843
+fold_resolver_100mhz_spare,cell_area_um2,480866
+fold_resolver_100mhz_spare,core_area_um2,4.25023e+06
+fold_resolver_100mhz_spare,die_area_um2,4.34243e+06
+fold_resolver_100mhz_spare,excepted_endpoints,6526
+fold_resolver_100mhz_spare,exceptions,12
+fold_resolver_100mhz_spare,hold_slack_ns,0.110838
+fold_resolver_100mhz_spare,max_delays_ns,22.5
+fold_resolver_100mhz_spare,period_ns,10
+fold_resolver_100mhz_spare,power_mw,70.394
+fold_resolver_100mhz_spare,setup_slack_ns,0.152252
+fold_resolver_100mhz_spare,synth_cells,40744
+fold_resolver_100mhz_spare,timed_endpoints,33095
+fold_resolver_100mhz_spare,wire_length_um,2.51786e+06
 fold_resolver_eco1,bench_dense_pair_cycles,10941
 fold_resolver_eco1,bench_pair_cycles,10843
 fold_resolver_eco1,cell_area_um2,481773
