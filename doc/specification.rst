@@ -1188,29 +1188,37 @@ for each unit, built by the tree builder with ``clkbuf_8`` alone. Section
 ------------------------
 
 The budgets of the release are given below, with release 1.3's figures
-(run 21) and the plan. Figures for release 1.4 are from its sign-off run.
+(run 21) and release 1.4's (run 25). The mean, skew and pad figures are
+those of the flow's clock check on placement parasitics, the basis of
+release 1.3's figures.
 
-===================================================  ==================  =========================================
-Item                                                 Release 1.3         Release 1.4 budget
-===================================================  ==================  =========================================
-Power on the workload at 10.0 ns (estimate)          69.33 mW            at most 75.0 mW
-Spare clock power on the workload (estimate)         none                about 1.4 mW
-Setup at ss, func and shift                          +0.184, +1.253 ns   met at 10.0 ns and 40 ns
-Hold at ff                                           +0.121 ns           met
-core_clk mean insertion at ss                        4.831 ns            no later than 4.831 ns
-Tree pad buffers                                     246                 no more than 246
-core_clk skew at ss, spares and macro pins included  0.289 ns            at most 0.34 ns
-Starting utilization, netlist with spares            45.82%              46% within half a point (46.10%)
-Spare area                                           none                1.5% to 3.5% of 387,558 um2
-Spare reach                                          none                200 um from every logic cell
-===================================================  ==================  =========================================
+===================================================  ==================  ========================================  ==================
+Item                                                 Release 1.3         Release 1.4 budget                        Release 1.4
+===================================================  ==================  ========================================  ==================
+Power on the workload at 10.0 ns (estimate)          69.33 mW            at most 75.0 mW                           70.39 mW
+Spare clock power on the workload (estimate)         none                about 1.4 mW                              about 1.0 mW
+Setup at ss, func and shift                          +0.184, +1.253 ns   met at 10.0 ns and 40 ns                  +0.152, +1.627 ns
+Hold at ff                                           +0.121 ns           met                                       +0.111 ns
+core_clk mean insertion at ss                        4.831 ns            no later than 4.831 ns                    4.469 ns
+Tree pad buffers                                     246                 no more than 246                          245
+core_clk skew at ss, spares and macro pins included  0.289 ns            at most 0.34 ns                           0.296 ns
+Starting utilization, netlist with spares            45.82%              46% within half a point                   46.10%
+Spare area                                           none                1.5% to 3.5% of 387,558 um2               2.93%
+Spare reach                                          none                200 um from every logic cell              185.1 um
+===================================================  ==================  ========================================  ==================
 
 The spares add 11,373 um2 to the starting utilization, 0.27 points. The
-clock network power is reported beside release 1.3's 9.88 mW. The 180 spare
-flip-flops' clock pins take 0.048 pJ a cycle each, about 0.86 mW at 100 MHz
-with their units active, and their branches' buffers and wire add 1 to 2 mW,
-so the spares' clock takes up to about 3 mW with every unit active and about
-1.4 mW weighted by the units' duty on the workload (estimate).
+180 spare flip-flops' clock pins take 0.048 pJ a cycle each, about 0.86 mW
+at 100 MHz with their units active, and their branches' buffers and wire
+add 1 to 2 mW, so the spares' clock takes up to about 3 mW with every unit
+active and about 1.4 mW weighted by the units' duty on the workload
+(estimate). Sign-off measured 10.32 mW for the clock network against
+release 1.3's 9.88 mW and 16.03 mW for the sequential group against
+15.46 mW, about 1.0 mW for the spares net of what the plain-wire bank feeds
+saved (run 25). On the flow's extracted wires the same clock check reads a
+skew of 0.369 ns (release 1.3: 0.324 ns), because the spare branches' long
+wires extract up to 0.23 ns later than the estimates with which the tree
+was balanced.
 
 13.7 Verification
 -----------------
