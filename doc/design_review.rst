@@ -288,8 +288,8 @@ T10    note      Section 13 did not say how a metal-only fix is      The fix's [
 T11    note      Wrong cross-reference for the tie cell's padding    Reference removed; the reason is stated             Section 13.2
 T12    note      The count suffix (nand2_1) reads like a drive       Left; section 13.2 states the naming                Spare list of the hand-off
                  strength
-T13    note      How equivalence treats 180 extra registers was      Read from the sign-off run                          Equivalence of the release 1.4
-                 unproven                                                                                                sign-off
+T13    note      How equivalence treats 180 extra registers was      Read from the sign-off run: equivalence and the     Equivalence and RTL check of the
+                 unproven                                            RTL check pass with the spares in the netlist       release 1.4 sign-off (run 25)
 T14    note      Nodes are dropped whenever no room lies within 60   Wording corrected                                   Section 13.3
                  um, and the cover is a sampled bound
 T15    note      The tree arrives about 0.36 ns earlier than         Integration notes section 12 says that the SoC      Hand-off views of release 1.4
