@@ -35,7 +35,8 @@ and its row gives release 1.3. Run 23 reads release 1.3's tree and rebuilds
 it on its own placement at the tree stage, and its slack is the flow's
 there. Run 24 is the first layouts of release 1.4 with its tree attempts,
 and its row gives attempt d with the flow's slack at the end. Run 25 is
-release 1.4, judged with its own configuration at 10.0 ns.
+release 1.4, judged with its own configuration at 10.0 ns. Run 26 is the
+release of all five levels, and its row gives release 1.4.
 
 =====  =======  ==============  ========  ======  ======  ========  =====  ==========  ======================================
 Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area (um2)  Record
@@ -65,6 +66,7 @@ Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area 
 23     67cb2e9  tree stage      +0.085    n/a     n/a     n/a       n/a    n/a         `023_spare_plan.rst`_
 24     67cb2e9  GDS, own checks +0.023    0       +0.142  33        0 (r)  n/a         `024_spare_layout.rst`_
 25     d7c2ce7  sign-off PASS   +0.152    0       +0.111  33        0      480,866     `025_spare_signoff.rst`_
+26     919dec1  release PASS    +0.152    0       +0.111  33        0      480,866     `026_release.rst`_
 =====  =======  ==============  ========  ======  ======  ========  =====  ==========  ======================================
 
 .. _001_first_layout.rst: 001_first_layout.rst
@@ -92,3 +94,4 @@ Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area 
 .. _023_spare_plan.rst: 023_spare_plan.rst
 .. _024_spare_layout.rst: 024_spare_layout.rst
 .. _025_spare_signoff.rst: 025_spare_signoff.rst
+.. _026_release.rst: 026_release.rst

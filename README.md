@@ -127,9 +127,17 @@ The spares take about 1.0 mW of the 70.39 mW (estimate). The worst path is
 still `s_det_tvalid` to the list writer's clock gate enable, now at
 +0.152 ns.
 
-Release 1.4 was signed off at commit d7c2ce7 (run 25). Its release run from
-a clean checkout follows, and the release's commit is recorded when it has
-passed.
+Release 1.4 is commit 919dec1 (run 26, see the
+[run 26 record](runs/026_release.rst)). From a clean checkout,
+`make signoff SIGNOFF_FLAGS=--release` rebuilt all five levels, each DEF and
+routed netlist byte for byte as before, and gave `SIGNOFF PASS` with nothing
+open at each level (30, 31, 31, 31 and 31 checks passed, the lock and the
+record among them), with every own check and self-test passing.
+`make handoff-selftest` then built and checked the views of releases 1.1 to
+1.4, release 1.4's with its spare list, and caught every bad input. The
+hand-off port slacks of release 1.4 agree with sign-off within 0.144 ns in
+both modes (runs/025_handoff_ports.txt). Commits after 919dec1 change
+documents and run records only.
 
 ## Release 1.3
 
@@ -181,7 +189,7 @@ hand-off views within 0.098 ns of sign-off. Its layout is pictured in
 Release 1.1 is commit 369b5cb (run 14) and release 1.0 commit a01d541
 (run 9). Their DEF files and netlists came out byte for byte, and their GDS
 files equal apart from time stamps, after every change to a shared script
-(runs 16, 18 and 21).
+(runs 16, 18, 21, 24 and 26).
 
 ## Closed and open
 
