@@ -81,12 +81,21 @@ if {$pass eq "flat"} {
 # Reports and netlist
 # ------------------------------------------------------------------------------
 
-# The period is free, so a build slower than the func clock must stop the flow here.
+# The period is free, so a build slower than the func clock must stop the flow here. A netlist built
+# only as the reference of a metal-only fix is never laid out, and SYNTH_REFERENCE_ONLY=1 reports its
+# period without stopping.
 report_results > $out_dir/results_$pass.txt
 set channel [open $out_dir/results_$pass.txt r]
 set results [read $channel]
 close $channel
-if {![regexp {at the period found ([0-9.]+)} $results -> period] || $period > $core_period} {
+set reference_only [expr {[info exists ::env(SYNTH_REFERENCE_ONLY)] && $::env(SYNTH_REFERENCE_ONLY) eq "1"}]
+if {![regexp {at the period found ([0-9.]+)} $results -> period]} {
+    puts stderr "synthesis: no period found in the results"
+    exit 1
+}
+if {$period > $core_period && $reference_only} {
+    puts "synthesis: the period found ($period ns) misses the $core_period ns clock; reference netlist only, not laid out"
+} elseif {$period > $core_period} {
     puts stderr "synthesis: the period found ([expr {[info exists period] ? $period : "none"}] ns) misses the $core_period ns clock"
     exit 1
 }
