@@ -4,8 +4,8 @@
 # ==============================================================================
 set -o pipefail
 
-[ $# -eq 2 ] || { echo "usage: $0 COPY_ROOT LOG" >&2; exit 2; }
-root=$1 log=$2
+[ $# -eq 2 ] || [ $# -eq 3 ] || { echo "usage: $0 COPY_ROOT LOG [PLUSARGS]" >&2; exit 2; }
+root=$1 log=$2 plusargs=${3:-+test=workload +period_ns=10}
 work=$(dirname "$log")/verilator
 cell_models=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
@@ -24,7 +24,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps 
   -v $cell_models/primitives.v -v $cell_models/sky130_fd_sc_hd.v $(printf -- '-v %s ' $models) \
   $sources $benches > "$work.log" 2>&1 \
   || { tail -n 20 "$work.log"; echo "gate_assertion: build failed, log in $work.log"; exit 1; }
-"$work/Vfold_resolver_tb" +test=workload +period_ns=10 > "$log" 2>&1
+"$work/Vfold_resolver_tb" $plusargs > "$log" 2>&1
 status=$?
 grep -E '^BENCH|FIGURE|clock gate is closed' "$log" | head -n 4
-echo "gate_assertion: workload exit $status, log in $log"
+echo "gate_assertion: $plusargs exit $status, log in $log"
