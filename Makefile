@@ -379,6 +379,7 @@ include scripts/activity.mk
 include flow/lp.mk
 include flow/spare.mk
 include scripts/spares.mk
+include flow/eco2.mk
 
 # ------------------------------------------------------------------------------
 # Sign-off and continuous integration

@@ -12,7 +12,10 @@ set ::clock_tree_built 1
 open_stage eco
 set_propagated_clock [all_clocks]
 
-filler_placement $filler_masters
+# A metal-only fix keeps the fill of its base layers and sets FLOW_FILL to 0.
+if {[env_or FLOW_FILL 1]} {
+  filler_placement $filler_masters
+}
 global_connect
 check_placement
 save_stage final
