@@ -8,15 +8,17 @@ SPARE_SYNTH     ?= build/fold_resolver_100mhz_lp/synth/fold_resolver.v
 SPARE_HALO      ?= 2.0
 SPARE_TIE_HIGH  ?= nand2_1 inv_2
 SPARE_RECORD    ?= $(dir $(SPARE_DB))spares.rpt
-SPARE_CHECK_DIR := build/fold_resolver_100mhz_spare/checks/spares
+SPARE_CHECK_DIR ?= build/fold_resolver_100mhz_spare/checks/spares
 SPARE_LIST      ?= $(SPARE_CHECK_DIR)/spare_list.txt
+SPARE_USED      ?=
 SPARE_BAD_DIR   := build/fold_resolver_100mhz_spare/checks/spares_selftest
 
 need_pnr = $(if $(PNR),:,echo "$@: tools/tools.mk defines no PNR"; exit 1)
 
 # $(call spare_check,DATABASE,LOG,LIST) with LIST empty for no spare list
 spare_check = mkdir -p $(dir $(2)) && SPARE_DB=$(1) SPARE_LIST=$(3) SPARE_SYNTH=$(SPARE_SYNTH) \
-	SPARE_HALO=$(SPARE_HALO) SPARE_TIE_HIGH="$(SPARE_TIE_HIGH)" SPARE_RECORD=$(SPARE_RECORD) FLOW_KIT=$(FLOW_KIT) PDK_ROOT=$(PDK_ROOT) \
+	SPARE_HALO=$(SPARE_HALO) SPARE_TIE_HIGH="$(SPARE_TIE_HIGH)" SPARE_RECORD=$(SPARE_RECORD) SPARE_USED=$(SPARE_USED) \
+	FLOW_KIT=$(FLOW_KIT) PDK_ROOT=$(PDK_ROOT) \
 	$(PNR) -no_init -exit scripts/check_spares.tcl > $(2) 2>&1
 
 .PHONY: spare-check spare-check-selftest
@@ -61,3 +63,21 @@ spare-check-selftest: $(SPARE_DB)
 	  $(spare_caught); \
 	done
 	@echo "spare-check-selftest: PASS"
+
+# A record of used spares with one spare left out must fail: that spare's
+# inputs are off their tie or its output drives logic.
+SPARE_USED_BAD_DIR ?= $(SPARE_CHECK_DIR)_used_selftest
+
+.PHONY: spare-used-selftest
+spare-used-selftest: $(SPARE_DB)
+	@$(need_pnr)
+	@[ -s "$(SPARE_USED)" ] || { echo "spare-used-selftest: FAIL (no record of used spares given)"; exit 1; }
+	@rm -rf $(SPARE_USED_BAD_DIR) && mkdir -p $(SPARE_USED_BAD_DIR)
+	@left=$$(grep -v '^#' $(SPARE_USED) | awk 'NF { print $$1; exit }'); \
+	  grep -v "^$$left " $(SPARE_USED) > $(SPARE_USED_BAD_DIR)/used.txt; \
+	  if $(MAKE) --no-print-directory spare-check SPARE_USED=$(SPARE_USED_BAD_DIR)/used.txt \
+	       SPARE_CHECK_DIR=$(SPARE_USED_BAD_DIR) SPARE_LIST= > $(SPARE_USED_BAD_DIR)/make.log 2>&1; then \
+	    echo "spare-used-selftest: FAIL (a record without $$left passed)"; exit 1; fi; \
+	  grep -E "^FAIL (ties|outputs|scan_chain) " $(SPARE_USED_BAD_DIR)/check.log | grep -F "$$left" | head -n 2 \
+	    || { grep '^FAIL' $(SPARE_USED_BAD_DIR)/check.log | head; echo "spare-used-selftest: FAIL (no failure names $$left)"; exit 1; }; \
+	  echo "spare-used-selftest: PASS ($$left left out of the record is caught)"
