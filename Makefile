@@ -379,6 +379,7 @@ include scripts/activity.mk
 include flow/lp.mk
 include flow/spare.mk
 include scripts/spares.mk
+include scripts/layers.mk
 include flow/eco2.mk
 
 # ------------------------------------------------------------------------------
@@ -418,12 +419,13 @@ grade-function: $(STAMPS)/kit.done $(ECO1_SRC)/patched
 grade-early: grade-place
 	@$(SIGNOFF) run $(SIGNOFF_GRADE) --early $(GRADE_PNR)/place.def --out build/signoff/grade_early
 
-# All five levels from their sources: the release layout and its sign-off,
+# All six levels from their sources: the release layout and its sign-off,
 # the ECO on it and its sign-off, the 100 MHz grade and its sign-off,
-# release 1.3 with gated macro and bank clocks and its sign-off, and release
-# 1.4 with spare cells and its sign-off, each with the project's own checks.
-# Every step runs, and the target fails if any of them failed.
-signoff: all eco1-pnr grade-pnr lp-pnr spare-pnr
+# release 1.3 with gated macro and bank clocks and its sign-off, release 1.4
+# with spare cells and its sign-off, and release 1.5's metal-only fix on
+# release 1.4 and its sign-off, each with the project's own checks. Every
+# step runs, and the target fails if any of them failed.
+signoff: all eco1-pnr grade-pnr lp-pnr spare-pnr eco2-pnr
 	@status=0; \
 	$(MAKE) --no-print-directory check-scan SCAN_LAYOUT=$(PNR_DIR)/$(TOP).v SCAN_STAGE=$(PNR_DIR)/final.odb || status=1; \
 	$(MAKE) --no-print-directory check-clocks check-floorplan CHECK_DEF=$(PNR_DIR)/final.def || status=1; \
@@ -438,8 +440,10 @@ signoff: all eco1-pnr grade-pnr lp-pnr spare-pnr
 	$(SIGNOFF) run $(SIGNOFF_LP) $(SIGNOFF_FLAGS) --out build/signoff/$(LP) || status=1; \
 	$(MAKE) --no-print-directory spare-checks spare-check-selftest || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_SPARE) $(SIGNOFF_FLAGS) --out build/signoff/$(SPARE) || status=1; \
+	$(MAKE) --no-print-directory eco2-checks || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_ECO2) $(SIGNOFF_FLAGS) --out build/signoff/$(ECO2) || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a level or an own check failed"; exit 1; fi; \
-	echo "signoff: all five levels and the own checks passed"
+	echo "signoff: all six levels and the own checks passed"
 
 # Continuous integration: the function checks, the flow through placement,
 # equivalence of the placed netlist, the early constraint run and the own
@@ -449,14 +453,17 @@ signoff: all eco1-pnr grade-pnr lp-pnr spare-pnr
 # early run on the placed layout with the floorplan check, and for release
 # 1.3 the gate assertion's self-test; for release 1.4 the flow through
 # placement with its spares, the early run on it, the floorplan check and
-# the spare check with its self-test.
+# the spare check with its self-test; for release 1.5 the patched copy, the
+# collision case's self-test, the function checks, the resynthesized netlist
+# and the early run on it, since its layout needs release 1.4's routing.
 CI_STEPS := model-check kit function check-cells-selftest synth equivalence place equivalence-scan \
             check-cells check-floorplan check-floorplan-selftest check-scan check-scan-selftest \
             check-x check-x-selftest early \
             eco1-src eco1-wrap eco1-wrap-selftest eco1-function eco1-synth eco1-equivalence eco1-early \
             grade-function grade-synth grade-equivalence grade-early grade-floorplan \
             lp-src lp-gate-selftest lp-function lp-synth lp-equivalence lp-early lp-floorplan \
-            spare-early spare-floorplan spare-placed-check
+            spare-early spare-floorplan spare-placed-check \
+            eco2-src eco2-stop-selftest eco2-function eco2-synth eco2-early
 ci:
 	@passed=0; for step in $(CI_STEPS); do \
 	  echo "=== ci: $$step"; \
@@ -502,7 +509,13 @@ LP_HANDOFF := build/handoff_100mhz_lp
 # release 1.3's, and its hand-off gains the generated spare list.
 SPARE_HANDOFF := build/handoff_100mhz_spare
 
-handoff: eco1-pnr grade-pnr lp-pnr spare-pnr
+# Release 1.5's views sit beside release 1.4's, its abstract must match
+# release 1.4's, its spare list marks the spares that the fix wired, and
+# its mask list comes from the per-layer comparison with release 1.4's GDS.
+ECO2_HANDOFF := build/handoff_100mhz_eco2
+ECO2_FLOW    := PNR_DIR=$(ECO2_PNR) FLOW_NETLIST=$(LP_NETLIST) FLOW_SDC=$(LP_SDC) FLOW_GRADE=$(SPARE_SETTINGS)
+
+handoff: eco1-pnr grade-pnr lp-pnr spare-pnr eco2-pnr
 	@$(MAKE) --no-print-directory handoff-only PNR_DIR=$(ECO1_PNR) HANDOFF_DIR=build/handoff
 	@$(MAKE) --no-print-directory handoff-only $(GRADE_FLOW) HANDOFF_DIR=$(GRADE_HANDOFF)
 	@python3 scripts/compare_abstract.py $(GRADE_HANDOFF)/$(TOP).lef build/handoff/$(TOP).lef
@@ -512,6 +525,13 @@ handoff: eco1-pnr grade-pnr lp-pnr spare-pnr
 	@python3 scripts/compare_abstract.py $(SPARE_HANDOFF)/$(TOP).lef $(LP_HANDOFF)/$(TOP).lef
 	@$(MAKE) --no-print-directory spare-check SPARE_DB=$(SPARE_PNR)/final.odb SPARE_LIST=$(SPARE_HANDOFF)/spare_cells.txt
 	@echo "spare list: $$(grep -c '^  spare_' $(SPARE_HANDOFF)/spare_cells.txt) spare cells in $(SPARE_HANDOFF)/spare_cells.txt"
+	@$(MAKE) --no-print-directory handoff-only $(ECO2_FLOW) HANDOFF_DIR=$(ECO2_HANDOFF)
+	@python3 scripts/compare_abstract.py $(ECO2_HANDOFF)/$(TOP).lef $(SPARE_HANDOFF)/$(TOP).lef
+	@$(MAKE) --no-print-directory spare-check $(ECO2_SPARE_CHECK) SPARE_LIST=$(ECO2_HANDOFF)/spare_cells.txt
+	@echo "spare list: $$(grep -c ' used$$' $(ECO2_HANDOFF)/spare_cells.txt) of $$(grep -c '^  spare_' $(ECO2_HANDOFF)/spare_cells.txt) spare cells used in $(ECO2_HANDOFF)/spare_cells.txt"
+	@$(MAKE) --no-print-directory layer-compare LAYERS_DIR=$(ECO2_CHECKS)/layers
+	@cp $(ECO2_CHECKS)/layers/layers.masks $(ECO2_HANDOFF)/masks.txt
+	@cat $(ECO2_HANDOFF)/masks.txt
 
 handoff-1.0: pnr
 	@$(MAKE) --no-print-directory handoff-only HANDOFF_DIR=build/handoff_1.0

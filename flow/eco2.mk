@@ -98,3 +98,85 @@ eco2-equivalence: $(STAMPS)/eco2_equivalence.done
 ifneq ($(abspath $(PNR_DIR)),$(abspath $(ECO2_PNR)))
 include flow/eco2_layout.mk
 endif
+
+# ------------------------------------------------------------------------------
+# Own checks
+# ------------------------------------------------------------------------------
+
+# The spare check on the fix's layout takes release 1.4's group record and
+# accepts the wired spares only from the fix's own record.
+ECO2_SPARE_CHECK = SPARE_DB=$(ECO2_PNR)/final.odb SPARE_RECORD=$(SPARE_PNR)/spares.rpt \
+                   SPARE_USED=$(ECO2_PNR)/eco2_spares.txt SPARE_CHECK_DIR=$(ECO2_CHECKS)/spares
+
+# Release 1.4's own checks on the fix's layout: scan shift through every
+# chain with the used spare flip-flop in its place, clocks at three corners
+# with release 1.4's tree limits and on extracted wires as a record,
+# floorplan, four-state outputs of the patched RTL, the resynthesized
+# netlist and the layout netlist, excluded cells, the counter wrap bench,
+# the gate activity limits, the spare check with the used spares from the
+# fix's record, the free spares' reach by cell type as a record, and the
+# per-layer comparison with release 1.4's GDS.
+ECO2_NETLISTS = $(ECO2_NETLIST) $(ECO2_PNR)/$(TOP).v $(ECO2_PNR)/final.def
+
+.PHONY: eco2-checks
+eco2-checks: eco2-pnr $(ECO2_SRC)/patched $(ECO2_NETLIST)
+	@status=0; \
+	$(MAKE) --no-print-directory check-scan $(SPARE_FLOW) CHECKS_DIR=$(ECO2_CHECKS) SCAN_CHAINS=$(SPARE_PNR)/scan_chains.txt \
+	  SCAN_STAGE=$(ECO2_PNR)/final.odb SCAN_LAYOUT=$(ECO2_PNR)/$(TOP).v || status=1; \
+	$(MAKE) --no-print-directory check-clocks $(SPARE_FLOW) CHECKS_DIR=$(ECO2_CHECKS) \
+	  CLOCKS_STAGE=$(ECO2_PNR)/final.odb CLOCKS_SKEW_LIMIT=0.34 CLOCKS_MEAN_LIMIT=4.831 CLOCKS_PAD_LIMIT=246 || status=1; \
+	$(MAKE) --no-print-directory check-clocks $(SPARE_FLOW) CHECKS_DIR=$(ECO2_CHECKS)/extracted \
+	  CLOCKS_STAGE=$(ECO2_PNR)/final.odb CLOCKS_SPEF_DIR=$(ECO2_PNR) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan $(SPARE_FLOW) CHECK_DEF=$(ECO2_PNR)/final.def \
+	  CHECK_CHAINS=$(SPARE_PNR)/scan_chains.txt || status=1; \
+	XCHECK_RTL_ROOT=$(ECO2_SRC) $(MAKE) --no-print-directory check-x CHECKS_DIR=$(ECO2_CHECKS) \
+	  XCHECK_NETLIST=$(ECO2_NETLIST) || status=1; \
+	XCHECK_RTL_ROOT=$(ECO2_SRC) $(MAKE) --no-print-directory check-x CHECKS_DIR=$(ECO2_CHECKS)/layout \
+	  XCHECK_NETLIST=$(ECO2_PNR)/$(TOP).v XCHECK_NETLIST_DEFINES=XCHECK_SCAN_STITCHED || status=1; \
+	for file in $(ECO2_NETLISTS); do \
+	  printf '%-48s ' $$file; tclsh scripts/count_excluded.tcl $(KIT_DIR)/excluded_cells.txt $$file 2>/dev/null || status=1; \
+	done; \
+	$(MAKE) --no-print-directory eco1-wrap WRAP_SRC=$(ECO2_SRC) WRAP_DIR=$(ECO2_CHECKS)/wrap WRAP_PERIOD=10 || status=1; \
+	$(MAKE) --no-print-directory activity-survey ACTIVITY_SRC=$(ECO2_SRC) ACTIVITY_LIST=tests/activity/gates_lp.txt \
+	  ACTIVITY_DIR=$(ECO2_CHECKS)/activity ACTIVITY_RECORD=$(ECO2_CHECKS)/activity/gates.txt || status=1; \
+	$(MAKE) --no-print-directory spare-check $(ECO2_SPARE_CHECK) SPARE_LIST=$(ECO2_CHECKS)/spares/spare_list.txt || status=1; \
+	$(MAKE) --no-print-directory spare-used-selftest $(ECO2_SPARE_CHECK) || status=1; \
+	python3 scripts/spare_free_reach.py $(ECO2_PNR)/final.def $(SPARE_PNR)/spares.rpt $(FLOW_KIT)/sky130_fd_sc_hd.lef \
+	  $(ECO2_PNR)/eco2_spares.txt > $(ECO2_CHECKS)/spares/free_reach.txt || status=1; \
+	cat $(ECO2_CHECKS)/spares/free_reach.txt; \
+	$(MAKE) --no-print-directory layer-compare LAYERS_DIR=$(ECO2_CHECKS)/layers || status=1; \
+	$(MAKE) --no-print-directory layer-compare-selftest LAYERS_DIR=$(ECO2_CHECKS)/layers || status=1; \
+	$(MAKE) --no-print-directory eco2-stop-selftest || status=1; \
+	if [ $$status -ne 0 ]; then echo "eco2-checks: FAIL"; exit 1; fi; \
+	echo "eco2-checks: PASS"
+
+# ------------------------------------------------------------------------------
+# Sign-off runs
+# ------------------------------------------------------------------------------
+
+SIGNOFF_ECO2 := signoff/$(ECO2).toml
+
+.PHONY: eco2-function eco2-early
+eco2-function: $(STAMPS)/kit.done $(ECO2_SRC)/patched
+	@$(SIGNOFF) run $(SIGNOFF_ECO2) --only lock,design,bench --out build/signoff/eco2_function
+
+# The fix's layout needs release 1.4's routed database, so the early run
+# reads the resynthesized netlist.
+eco2-early: $(ECO2_NETLIST)
+	@$(SIGNOFF) run $(SIGNOFF_ECO2) --early $(ECO2_NETLIST) --out build/signoff/eco2_early
+
+# ------------------------------------------------------------------------------
+# Survey of the base
+# ------------------------------------------------------------------------------
+
+# Release 1.4's netlist and routed database as the fix reads them: gates,
+# flags, decode and reset nets, base layers of the tapped nets and the
+# spare groups within reach.
+.PHONY: eco2-survey
+eco2-survey: spare-pnr
+	@mkdir -p $(ECO2_DIR)
+	@SURVEY_DB=$(SPARE_PNR)/final.odb FLOW_KIT=$(FLOW_KIT) FLOW_SDC=$(LP_SDC) $(PNR) -no_init -exit scripts/eco2_survey.tcl \
+	  > $(ECO2_DIR)/survey.log 2>&1 || { tail -n 20 $(ECO2_DIR)/survey.log; echo "eco2-survey: failed"; exit 1; }
+	@{ echo "# Generated by scripts/eco2_survey.tcl (make eco2-survey) from $(SPARE_PNR)/final.odb"; \
+	  sed -n '/^== pair_done/,$$p' $(ECO2_DIR)/survey.log | grep -v '^\[\(INFO\|WARNING\)'; } > $(ECO2_DIR)/survey.txt
+	@echo "eco2-survey: $(ECO2_DIR)/survey.txt"
