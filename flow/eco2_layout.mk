@@ -96,3 +96,22 @@ $(ECO2_PNR)/final.odb: $(ECO2_STAMPS)/finish.sum
 .PHONY: eco2-pnr
 eco2-pnr: spare-pnr
 	@$(MAKE) --no-print-directory $(ECO2_PNR)/final.odb
+
+# Pictures of the fix's layout: the whole die, the band from the list writer
+# to the register file with the used spares highlighted, and a map of the
+# groups used and the fix's nets. The small copy and the map are the
+# pictures in runs/ and the README.
+.PHONY: eco2-image
+eco2-image: eco2-pnr
+	@grep -v '^#' $(ECO2_PNR)/eco2_spares.txt > $(ECO2_PNR)/eco2_used.txt
+	@$(ECO2_ENV) FLOW_IMAGE_DEF=$(ECO2_PNR)/final.def FLOW_IMAGE_PNG=$(ECO2_PNR)/final.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/image.tcl > $(ECO2_LOGS)/image.log 2>&1
+	@$(ECO2_ENV) FLOW_IMAGE_DEF=$(ECO2_PNR)/final.def FLOW_IMAGE_PNG=$(ECO2_PNR)/used_spares.png \
+	  FLOW_IMAGE_HIGHLIGHT=$(ECO2_PNR)/eco2_used.txt FLOW_IMAGE_AREA="420 420 1980 720" QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -no_init -exit flow/image.tcl > $(ECO2_LOGS)/image_used.log 2>&1 < /dev/null
+	@convert $(ECO2_PNR)/final.png -resize 900x -colors 256 PNG8:$(ECO2_PNR)/layout_small.png
+	@convert $(ECO2_PNR)/used_spares.png -resize 1200x -colors 256 PNG8:$(ECO2_PNR)/used_spares_small.png
+	@python3 scripts/eco2_map.py $(SPARE_PNR)/floorplan.rpt $(SPARE_PNR)/spares.rpt $(ECO2_PNR)/final.def \
+	  $(ECO2_PNR)/eco2_nets.txt $(ECO2_PNR)/eco2_map.svg
+	@convert $(ECO2_PNR)/eco2_map.svg -colors 256 PNG8:$(ECO2_PNR)/eco2_map.png
+	@ls $(ECO2_PNR)/*.png
