@@ -29,6 +29,21 @@ fold_resolver_100mhz,setup_slack_ns,0.502426
 fold_resolver_100mhz,synth_cells,42832
 fold_resolver_100mhz,timed_endpoints,33549
 fold_resolver_100mhz,wire_length_um,2.44887e+06
+fold_resolver_100mhz_eco2,bench_dense_pair_cycles,10941
+fold_resolver_100mhz_eco2,bench_pair_cycles,10843
+fold_resolver_100mhz_eco2,cell_area_um2,480866
+fold_resolver_100mhz_eco2,core_area_um2,4.25023e+06
+fold_resolver_100mhz_eco2,die_area_um2,4.34243e+06
+fold_resolver_100mhz_eco2,excepted_endpoints,6532
+fold_resolver_100mhz_eco2,exceptions,12
+fold_resolver_100mhz_eco2,hold_slack_ns,0.110391
+fold_resolver_100mhz_eco2,max_delays_ns,22.5
+fold_resolver_100mhz_eco2,period_ns,10
+fold_resolver_100mhz_eco2,power_mw,70.3966
+fold_resolver_100mhz_eco2,setup_slack_ns,0.151907
+fold_resolver_100mhz_eco2,synth_cells,40838
+fold_resolver_100mhz_eco2,timed_endpoints,33099
+fold_resolver_100mhz_eco2,wire_length_um,2.52194e+06
 fold_resolver_100mhz_lp,bench_dense_pair_cycles,10941
 fold_resolver_100mhz_lp,bench_pair_cycles,10843
 fold_resolver_100mhz_lp,cell_area_um2,469812
