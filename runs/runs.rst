@@ -36,7 +36,12 @@ it on its own placement at the tree stage, and its slack is the flow's
 there. Run 24 is the first layouts of release 1.4 with its tree attempts,
 and its row gives attempt d with the flow's slack at the end. Run 25 is
 release 1.4, judged with its own configuration at 10.0 ns. Run 26 is the
-release of all five levels, and its row gives release 1.4.
+release of all five levels, and its row gives release 1.4. Run 27 reads
+release 1.4's database for the metal-only fix without a layout. Run 28 is
+the fix's ECO stage with its mapping attempts, and its row gives attempt g
+with the flow's slack (its overflow column is the scratch route's, which
+routes the fix's nets alone). Run 29 is release 1.5, judged with its own
+configuration at 10.0 ns.
 
 =====  =======  ==============  ========  ======  ======  ========  =====  ==========  ======================================
 Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area (um2)  Record
@@ -67,6 +72,9 @@ Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area 
 24     67cb2e9  GDS, own checks +0.023    0       +0.142  33        0 (r)  n/a         `024_spare_layout.rst`_
 25     d7c2ce7  sign-off PASS   +0.152    0       +0.111  33        0      480,866     `025_spare_signoff.rst`_
 26     919dec1  release PASS    +0.152    0       +0.111  33        0      480,866     `026_release.rst`_
+27     600d709  survey          n/a       n/a     n/a     n/a       n/a    n/a         `027_eco2_survey.rst`_
+28     600d709  metal ECO, GDS  +0.020    0       +0.141  0         0 (r)  n/a         `028_eco2_layout.rst`_
+29     600d709  sign-off PASS   +0.152    0       +0.110  n/a       0      480,866     `029_eco2_signoff.rst`_
 =====  =======  ==============  ========  ======  ======  ========  =====  ==========  ======================================
 
 .. _001_first_layout.rst: 001_first_layout.rst
@@ -95,3 +103,6 @@ Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area 
 .. _024_spare_layout.rst: 024_spare_layout.rst
 .. _025_spare_signoff.rst: 025_spare_signoff.rst
 .. _026_release.rst: 026_release.rst
+.. _027_eco2_survey.rst: 027_eco2_survey.rst
+.. _028_eco2_layout.rst: 028_eco2_layout.rst
+.. _029_eco2_signoff.rst: 029_eco2_signoff.rst
