@@ -68,10 +68,10 @@ Lines of the splice record are given below.
 ::
 
   # net  kinds  base  routed  kept  removed  added  changed_layers
-  net3246           gained       81    95    81     0    14  li1 mcon met1 met2 met3 via1 via2
-  net6054           gained      154   171   154     0    17  li1 mcon met1 met2 met3 via1 via2
-  eco2_pair_stop_1  new,gained    0    46     0     0    46  li1 mcon met1 met2 met3 via1 via2
-  spare_10_03_zero  lost         31    40    13    18    27  li1 mcon met1 met2 via1
+  eco2_pair_stop_1                         new,gained          0   46    0    0   46  li1 mcon met1 met2 met3 via1 via2
+  net3246                                  gained             81   95   81    0   14  li1 mcon met1 met2 met3 via1 via2
+  net6054                                  gained            154  171  154    0   17  li1 mcon met1 met2 met3 via1 via2
+  spare_10_03_zero                         lost               31   40   13   18   27  li1 mcon met1 met2 met3 via1 via2
 
 The ``li1`` there is the lower side of the ``mcon`` via, which the splice
 counts under its first layer. Whether ``li1`` itself changed is decided by
