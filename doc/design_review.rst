@@ -246,8 +246,8 @@ S2     minor     A square grid with halo nodes dropped leaves the    Lattice at 
 S3     minor     The spare clock was budgeted at 0.5 mW, against     Spare clock budgeted at about 1.5 mW; clock         Power split of the release 1.4
                  about 0.6 mW of clock pins and 0.6 to 0.9 mW of     network power reported beside release 1.3's; the    sign-off beside release 1.3's;
                  wire                                                tree's targets are pads and insertion               clock check's insertion and pads
-S4     minor     A met4 fix net of about 200 um into a mux2_1 input  The later fix routes long runs on met1 and met2     Antenna check of the metal-only fix
-                 reaches the antenna limit, and a metal-only fix     and checks antennas on the changed nets             release (not yet built)
+S4     minor     A met4 fix net of about 200 um into a mux2_1 input  The later fix routes long runs on met1 and met2     Antenna check of release 1.5's fix
+                 reaches the antenna limit, and a metal-only fix     and checks antennas on the changed nets             (runs 28 and 29)
                  can add no diode
 S5     minor     "Nothing else may be listed" would drop release     Spares listed only under the kind that the          Structure check of the release 1.4
                  1.3's unread_input entry                            structure check reports; 1.3's entries stay         sign-off: it reports no spare, so
@@ -294,4 +294,53 @@ T14    note      Nodes are dropped whenever no room lies within 60   Wording cor
                  um, and the cover is a sampled bound
 T15    note      The tree arrives about 0.36 ns earlier than         Integration notes section 12 says that the SoC      Hand-off views of release 1.4
                  release 1.3's, so the SoC must use 1.4's views      must balance with release 1.4's views
+=====  ========  ==================================================  ==================================================  ====================================
+
+8. Metal-only fix of release 1.5
+================================
+
+The plan of the metal-only fix was reviewed before its section of the Fold
+Resolver Specification (section 14) was written, which gave M1 to M7. The
+section was then worked against the requirements, the release 1.4 records
+and the ECO stage's records by a reader with no part in it, which gave R1 to
+R7. The reader found no fault in the mapped logic.
+
+=====  ========  ==================================================  ==================================================  ====================================
+ID     Severity  Failing case                                        Fix                                                 Test or run
+=====  ========  ==================================================  ==================================================  ====================================
+M1     serious   With back-to-back pairs the next A descriptor is    The stop term reaches the ready register in the     stop_flags and stop_back_to_back
+                 valid in the trailer cycle, and a clear of ENABLE   trailer cycle as well as ENABLE; the writer's gate  cases on RTL, resynthesized and ECO
+                 alone at the end of that cycle lets the ready       opens on pair_done there, as run 27 read            netlists (bench and gatesim, run 29)
+                 register open at T+1, so one more pair is taken
+M2     serious   Routing a tapped net whole replaces its base        Base wiring of every tapped net kept and spliced    [frozen] layers and base layers (run
+                 wiring, so its via3 and met4 shapes would move and  back; only branches routed, on met1 to met3; a cut  29); per-layer GDS comparison and
+                 the respin need eight masks                         removes only the stub; the splice stops on a moved  its met4 self-test; antenna check of
+                                                                     base wire or any change from via3 up                the whole nets
+M3     serious   No net holds the OR of flags 0 to 6, and 5 to 12    20 spares from five groups, 44 nets, mapped in      Goals on cells added, removed,
+                 cells from three groups could not build the fix     section 14.3                                        moved, resized and nets rerouted
+                                                                                                                         (run 29); spare check from the fix's
+                                                                                                                         record
+M4     minor     Software that writes all ones to CONTROL now sets   Interface section 6 and integration notes section   stop_register case (write of all
+                 STOP_ON_ERROR                                       13.1 state it                                       ones, read-back 0x3)
+M5     minor     Two syntheses share no names below the registers    Mapping by hand onto the base netlist's nets; the   Equivalence of the ECO netlist with
+                                                                     resynthesized netlist serves equivalence only       the resynthesized one (run 29)
+M6     minor     The [frozen] table did not keep the clock tree      clock_tree kept                                     [frozen] check of run 29
+M7     minor     Release 1.4 ties NAND and inverter inputs and       The mapping starts from the ties as built; a pin    Spare check on the ECO layout with
+                 RESET_B high                                        the table leaves out keeps its tie                  the used spares from the fix's
+                                                                                                                         record, and its self-test
+R1     serious   Section 14's timing table and several figures       Runs 27 to 29 recorded, the table filled from run   Runs 27, 28 and 29
+                 cited runs that had no record yet                   29's sign-off timing
+R2     minor     The splice report lists li1 as changed on 38 nets,  The per-layer comparison of the GDS decides which   Per-layer comparison on run 29's GDS
+                 from the li1 side of the mcon via, and nothing      masks changed
+                 showed that li1 stays
+R3     minor     Net breakdown of section 14.4 summed to 48, not 44  19 new, 15 tapped, 3 cut and 7 tie nets, groups     Stage record eco2_nets.txt (run 28)
+                                                                     named
+R4     minor     Section 14.2 named three tapped nets with via3 and  All seven listed                                    Run 27 survey
+                 met4; the survey shows seven
+R5     minor     Reset nets counted as 38 and the flags' places      39 reset nets over 287 flip-flops; flags' spread    Run 27 survey
+                 given as one point                                  given
+R6     minor     The free spares' reach by cell type, a target of    scripts/spare_free_reach.py in the own checks,      eco2-checks (run 29)
+                 the plan, was not reported                          reported in section 14.3 and the integration notes
+R7     minor     The review rows of release 1.5 were missing from    This section                                        This section
+                 this document
 =====  ========  ==================================================  ==================================================  ====================================

@@ -629,7 +629,58 @@ active, and their branches' buffers and wires in the clock network, less
 what the plain-wire bank feeds saved. The static drop is 0.32% on the worst
 rail (estimate).
 
-13. Open items
+13. Release 1.5: STOP_ON_ERROR in metal
+=======================================
+
+Release 1.5 is release 1.4 with one register function more, made in metal
+alone on release 1.4's base layers (Fold Resolver Specification, section
+14). CONTROL bit 1, ``STOP_ON_ERROR``, stops the input after a pair whose
+trailer carries any of flags 0 to 6 (section 6 of the interface). Cells,
+places, fill, pins, outline and the clock tree are release 1.4's, so the
+slot, the abstract and the clock arrivals do not change for the SoC.
+``make handoff`` places its views in ``build/handoff_100mhz_eco2/``, compares
+its abstract with release 1.4's, marks the used spares in ``spare_cells.txt``
+and adds the mask list ``masks.txt``.
+
+13.1 Software
+-------------
+
+Software that keeps CONTROL bit 1 at 0 sees release 1.4. With the bit set,
+a flagged pair completes and the input then stays closed. Software restarts
+it by reading STATUS, clearing the flags it has handled (write 1s), and
+writing CONTROL with ENABLE at 1. A driver that writes all ones to CONTROL,
+which set only ENABLE up to release 1.4, now also sets ``STOP_ON_ERROR`` and
+must write 0x1 to keep the old behaviour. A core reset clears the bit and
+opens the input, and a register port reset leaves both.
+
+13.2 Masks and spares
+---------------------
+
+The fix changes only the masks ``mcon``, ``met1``, ``via1``, ``met2``,
+``via2`` and ``met3``, as ``masks.txt`` lists them from the per-layer
+comparison with release 1.4's GDS. Every base layer, ``li1``, ``via3``,
+``met4``, ``via4`` and ``met5`` stay as taped out, so the respin needs six
+masks. The fix uses 20 of the 1,260 spare cells, in groups 09_03 and 10_03
+beside the register file, 07_03 and 05_03 on the way west, and 03_03 beside
+the list writer. The table below lists what is left in those groups, and
+every other group is untouched.
+
+=======  =====================================================  ============================================
+Group    Used                                                   Left
+=======  =====================================================  ============================================
+09_03    sdfrtp_1, mux2_1, 2 nor2_1, nand2_1, a21oi_1, buf_4,  sdfrtp_1 (register file's gate), nand2_1,
+         inv_2                                                  inv_2, o21ai_1, xor2_1
+10_03    2 nor2_1, nand2_1, mux2_1, o21ai_1, a21oi_1, inv_2     2 sdfrtp_1 (register file's gate), nand2_1,
+                                                                inv_2, xor2_1, buf_4
+07_03    buf_4                                                  every other cell
+05_03    buf_4                                                  every other cell
+03_03    2 inv_2, nand2_1                                       every other cell
+=======  =====================================================  ============================================
+
+Group 10_00 keeps the register file's third pair of spare flip-flops, in
+the south row.
+
+14. Open items
 ==============
 
 The views leave out the block's crossing bounds between its own two clocks,

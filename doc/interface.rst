@@ -166,7 +166,8 @@ writes. The register map is given below.
 =======  ==================  ======  =======  ==================================================================
 Address  Name                Access  Reset    Fields
 =======  ==================  ======  =======  ==================================================================
-0x00     CONTROL             RW      0x1      [0] ENABLE: 0 holds the input closed at the next pair boundary
+0x00     CONTROL             RW      0x1      [0] ENABLE: 0 holds the input closed at the next pair boundary;
+                                             [1] STOP_ON_ERROR: 1 clears ENABLE on a trailer with any of flags 0 to 6
 0x04     MODULI              RW      0x3840   [7:0] M_A, [15:8] M_B; a value below 2 is stored as 2
 0x08     GATE                RW      0x0104   [5:0] G, gate half-width in range bins; [15:8] T, tolerance
 0x0C     PHASE_STEP          RW      0x0100   [15:0] P, motion phase per slot and velocity bin, 8 fractional bits
@@ -185,6 +186,16 @@ working registers when the A descriptor of a pair is accepted. The pair uses
 these copies from its descriptor to its trailer, so a write during a pair
 takes effect at the next pair. ENABLE is read when the writer waits for an A
 descriptor. With ENABLE at 0 ``s_det_tready`` stays low there.
+
+STOP_ON_ERROR (from release 1.5) stops the input after a pair with a list
+error. While it is 1, a trailer that carries any of flags 0 to 6 clears
+ENABLE at the end of the cycle in which it enters the result FIFO, and
+``s_det_tready`` stays low from that cycle on, even when the next A
+descriptor is already offered. The flagged pair's results and trailer come
+out as usual. Flag 7 alone does not stop the input. To restart, software
+reads STATUS, clears it and writes ENABLE to 1. In releases 1.0 to 1.4 bit 1
+read 0 and ignored writes, so software that writes all ones to CONTROL now
+also sets STOP_ON_ERROR.
 
 STATUS bits are set from the trailer's flags when the trailer enters the
 result FIFO, and PAIR_COUNT counts at the same point. RESOLVED_COUNT,
@@ -234,6 +245,10 @@ reset ends                                               needs at least 43 ``cor
                                                          carried out within 240 ns
 Core reset while a result enters the FIFO                the result is lost and every counter is zero when the reset ends,
                                                          so no count of a lost result survives
+CONTROL written in the cycle in which a trailer with       ENABLE stays 0, because hardware clearing wins; STOP_ON_ERROR
+any of flags 0 to 6 clears ENABLE (STOP_ON_ERROR at 1)   takes the written value
+A descriptor offered in the cycle in which a trailer     the descriptor is not accepted; it waits until software sets
+with any of flags 0 to 6 enters the FIFO (bit 1 at 1)    ENABLE again
 Word offered while a descriptor is due without the       accepted and dropped, with flag 7 in the next trailer
 descriptor marker, or a B descriptor where A is due      (and its list dropped up to the next A descriptor)
 A descriptor marker inside a list                        ignored; the word is read as data of the list
@@ -254,7 +269,8 @@ A core reset (``core_rst_n`` low) alone has the effects below.
   edge before. The SoC gives the tracker ``core_rst_n`` for this, which need
   not reset the tracker's own state.
 - The registers return to their reset values, the counters and the sequence
-  number to zero.
+  number to zero. STOP_ON_ERROR returns to 0 and ENABLE to 1, so an input
+  stopped on an error is open again after the reset.
 - After it, the writer drops every word until an A descriptor, so a list cut
   by the reset never gives results. The first complete pair after the reset
   is processed normally.
@@ -267,7 +283,8 @@ A register port reset (``reg_rst_n`` low) alone has the effects below.
 
 - ``cfg_ack`` is low while it lasts, and ``cfg_rdata`` is zero.
 - The core keeps processing with its registers unchanged. No register is
-  written by the reset, and no access is started by it.
+  written by the reset, and no access is started by it. STOP_ON_ERROR keeps
+  its value, and an input stopped on an error stays stopped.
 - An access whose request had already crossed is completed in the core, so a
   write lands exactly once, but it is not acknowledged. If the master still
   holds ``cfg_req`` after the reset, that access is carried out a second time

@@ -1241,3 +1241,238 @@ keep-out, and for each group the clock leaf nets within 150 um by unit. It
 is seen to fail on a copy with one group removed and on a copy with one
 spare output connected. The hand-off gains a generated spare list
 (instance, cell, place, tie and clock).
+
+14. Release 1.5: STOP_ON_ERROR as a metal-only fix
+==================================================
+
+Release 1.5 adds one control function to release 1.4 and makes it in metal
+alone, on spare cells of the taped-out base layers. CONTROL bit 1,
+``STOP_ON_ERROR``, stops the input after a pair with a list error until
+software restarts it. The level is ``fold_resolver_100mhz_eco2``. Its RTL and
+testbench are release 1.3's patched copy with the patches of ``eco/eco2``,
+its layout is release 1.4's routed database with the fix wired in by a flow
+stage, and the resynthesized patched copy serves equivalence only. Releases
+1.0 to 1.4 still rebuild byte for byte.
+
+14.1 Function
+-------------
+
+``STOP_ON_ERROR`` is read and write, with reset value 0. While it is 1, a
+trailer that carries any of error flags 0 to 6 stops the input. In the cycle
+in which the trailer enters the result FIFO (``pair_done``, the cycle in
+which the flags are raised in STATUS), the writer does not open
+``s_det_tready`` for the next A descriptor, and ENABLE is cleared at the end
+of that cycle, so the input stays closed. No pair after the flagged one is
+taken, even when the next A descriptor is already waiting in the trailer
+cycle, until software has read STATUS, cleared it and set ENABLE again. The
+flagged pair itself completes, with its results and its trailer as before.
+
+Flag 7 alone does not stop the input, because a dropped word leaves the
+pair's results unflagged. A CONTROL write in the cycle in which a flagged
+trailer clears ENABLE leaves ENABLE at 0, since hardware wins there as it
+does for STATUS, while ``STOP_ON_ERROR`` takes the written value. With the
+bit at 0 the block behaves exactly as release 1.4. A core reset returns the
+bit to 0 with the other registers, and a register port reset leaves it.
+Bit 1 read 0 and ignored writes in every earlier release, so software that
+writes all ones to CONTROL now also sets ``STOP_ON_ERROR``.
+
+The stop term is ``pair_stop = pair_done & STOP_ON_ERROR & (flags[6:0] !=
+0)``. It reaches two registers. ``control_enable`` takes 0 on it, ahead of a
+CONTROL write. The writer's ready register takes ``ready_next & ~pair_stop``
+in every state, which differs from holding only its descriptor wait in no
+reachable state, because ``pair_done`` comes only while the writer is busy
+and the writer's next state is then the descriptor wait. Neither clock gate
+changes (section 14.2).
+
+14.2 The base as built
+----------------------
+
+Release 1.4's netlist and routed database were read before any mapping
+(run 27, ``scripts/eco2_survey.tcl``). The figures below are that run's.
+
+- The writer's ready register (``u_list_writer.ready_q``, at 550, 639 um)
+  is behind the writer's unit gate, whose enable cone holds three nets of
+  the ``pair_done`` tree, so it loads in the trailer cycle. ``control_enable``
+  (1716, 555 um) is behind the register file's unit gate, whose enable cone
+  holds the ``pair_done`` tree and the write strobe. No gate enable changes.
+- ``pair_done`` is a buffer tree of 17 nets rooted at the result output
+  (1853, 609 um). Error flags 0 to 7 are the writer's registers between
+  451 and 955 um in x and 601 and 639 um in y, each carried east by two to
+  four inverters to the register file's status logic and the result output,
+  500 to 1,300 um away. The
+  framing bit has no net of its own. Flags 1, 4, 5 and 6 meet in one
+  ``or4_1`` (1779, 596 um) and flags 0, 2 and 3 in an ``or4_4`` with result
+  quality bit 4.
+- CONTROL's write decode is the active-low net of a ``nand2_1`` beside
+  ``control_enable``, its read decode a ``nor2_2`` output shared with bit 0
+  of the read multiplexer, and read data bit 1 a buffered net into the
+  register port's capture ``a22o`` (1954, 525 um). The register file's reset
+  is 39 buffered nets over 287 flip-flops.
+- Of the nets that the fix taps, seven carry ``via3`` and ``met4``: the
+  ``pair_done`` branch, the branches of flags 2, 3, 4, 5 and 6, and the
+  inverted ENABLE. The net that carries ENABLE to the writer
+  runs 1.1 mm over two inverters, with ``met4`` in both.
+- Three groups have flip-flops on the register file's gate: 09_03 and 10_03
+  within 180 um of ``control_enable``, and 10_00 in the south row. Group
+  03_03 is 140 um from the ready register.
+
+14.3 Mapping
+------------
+
+The fix is mapped by hand from the RTL change onto the base netlist's own
+nets, since the resynthesized netlist shares no names below the registers
+with the base. ``flow/eco2_map.tcl`` holds the mapping as two tables: the
+base signals, each found by query (a register with the polarity of the
+buffer tree branch to tap, a cell pin, or the unit's reset net nearest the
+spare), and the spare pins with their nets. The stage starts from the ties
+as built, with NAND and inverter inputs and ``RESET_B`` on each group's high
+net and the rest on its low net. A pin that the table leaves out keeps its
+tie. The table below lists the 20 spares of five groups.
+
+=========  ===========  =================================================  ============================================
+Group      Cells        Function                                           Inputs
+=========  ===========  =================================================  ============================================
+09_03      sdfrtp_1     ``STOP_ON_ERROR``, on the register file's gate      next state below, reset from the unit's net
+09_03      mux2_1       next state of ``STOP_ON_ERROR``                    write data bit 1, Q, CONTROL write decode
+09_03      2 nor2_1     no flag among 0 and 2, none among 1, 3, 4, 5, 6    flags 0, 2, 3 and the term of 10_03
+09_03      nand2_1      stop disabled                                      ``pair_done``, ``STOP_ON_ERROR``
+09_03      a21oi_1      ``pair_stop``                                      the two NOR terms and the NAND
+09_03      buf_4        ``pair_stop`` to the register file and westward     ``pair_stop``
+09_03      inv_2        write data bit 0 inverted                          write data bit 0
+10_03      2 nor2_1     no flag among 1 and 4, none among 5 and 6          flags 1, 4, 5, 6
+10_03      nand2_1      any of flags 1, 4, 5, 6                            the two NOR terms
+10_03      mux2_1       ENABLE's next state without the stop, inverted     inverted write data bit 0 and ENABLE
+10_03      o21ai_1      ENABLE's next state into ``control_enable``        the above, ``pair_stop``, high tie
+10_03      a21oi_1      read data bit 1, inverted                          read decode, ``STOP_ON_ERROR``, bit 1
+10_03      inv_2        read data bit 1 into the capture ``a22o``           the above
+07_03      buf_4        ``pair_stop`` repeater                             ``pair_stop``
+05_03      buf_4        ``pair_stop`` repeater                             ``pair_stop``
+03_03      inv_2        ``pair_stop`` inverted                             ``pair_stop``
+03_03      nand2_1      ready register's next state, inverted               base next state, inverted stop
+03_03      inv_2        ready register's next state                        the above
+=========  ===========  =================================================  ============================================
+
+The OR of flags 0 to 6 is built once, beside the register file, from the
+flag nets that pass there. Three base pins are cut and moved to a new net
+(``control_enable``'s D, the ready register's D and the capture ``a22o``'s
+input for bit 1). The old next state of ``control_enable`` is left without
+a load, since ENABLE's next state is built anew from stronger nets. The
+first attempts tapped the framing bit's ``or4_1`` and ENABLE's own
+``o21ai_0``, whose branches to the groups broke the 1 ns slew limit at 1.17
+and 1.13 ns (run 28). The plan's count of 15 to 25 cells from up to five
+groups holds.
+
+The free spares' reach after the fix is given below by cell type, as the
+distance from any logic cell to the nearest group with a free cell of that
+type (``scripts/spare_free_reach.py``, run 29). Groups 09_03, 10_03 and
+03_03 have lost their only or last cells of several types, so the register
+band now reaches up to 278 um for a NOR, an inverter, an AOI or a
+multiplexer.
+
+=========  =====  =============  =============  ===================================
+Type       Free   Worst (um)     Release 1.4    Logic cells farther than before
+=========  =====  =============  =============  ===================================
+sdfrtp_1   179    185.1          185.1          0
+nand2_1    177    185.1          185.1          0
+nor2_1     176    277.8          185.1          1,446
+inv_2      176    278.2          185.1          1,257
+a21oi_1    88     277.8          185.1          1,446
+o21ai_1    89     193.5          185.1          565
+mux2_1     88     277.8          185.1          1,446
+xor2_1     90     185.1          185.1          0
+buf_4      87     275.4          185.1          2,865
+=========  =====  =============  =============  ===================================
+
+14.4 Wiring and masks
+---------------------
+
+Only new wiring is routed. Every net outside the fix keeps its wires, and
+the stage proves it. In a scratch session from the DEF, every other net is
+made special with its shapes as special wires, which the router never
+moves, and the nets of the fix are routed with their base wiring in place,
+so that a new load joins its net as a branch. The splice then takes only the
+nets of the fix back into the base DEF, and stops on any base wire of a
+tapped net that moved and on any change from ``via3`` up. A cut removes
+only the stub to the cut pin, found by removing every wire that reaches no
+remaining pin, and stops when a stub would take ``via3`` or ``met4``.
+
+The 44 nets of the fix are 19 new nets, 15 tapped base nets, three cut nets
+(two of them rerouted from their driver to their new load, one left without
+a load) and seven tie nets, which lose the stubs to the wired pins. Groups
+09_03 and 10_03 change both ties, 03_03 its high tie, and 05_03 and 07_03
+their low ties. New nets run on ``met1`` to ``met3``. A new net whose pins lie
+over 80 um apart runs on ``met3``, so that no long ``met1`` or ``met2`` run
+reaches a gate before the net joins its driver. ``pair_stop`` reaches the
+writer over 1.1 mm, which broke the antenna side-area ratio at the far gate
+in one run (4,111 against 2,956), so two ``buf_4`` of groups 07_03 and
+05_03 repeat it. Write data bit 0 is inverted by a spare, since a branch on
+its inverted base net joined a ``met3`` island that reaches its driver only
+on ``met4`` (side-area ratio 1,489 against 400). No diode is added, and the
+antenna check of the flow and of the sign-off pass on the whole nets.
+
+The fix changes the masks ``mcon``, ``met1``, ``via1``, ``met2``, ``via2``
+and ``met3`` at most. Cells, places, fill, ``li1`` and every layer below it,
+and ``via3``, ``met4``, ``via4`` and ``met5`` stay as release 1.4 built
+them, so a respin needs six masks. The sign-off's [frozen] table holds the
+base layers, the clock tree and ``via3`` upward against release 1.4's
+routed DEF, and the per-layer comparison of the GDS lists the layers that
+changed. In run 29 it found ``mcon``, ``met1``, ``via``, ``met2``, ``via2``
+and ``met3`` changed (XOR areas of 1.3, 64.9, 2.3, 220.9, 4.8 and 750.8
+um2) and every other layer, ``li1`` among them, equal. The kit names the
+``met1`` to ``met2`` cut ``via``.
+
+14.5 Timing of the fix
+----------------------
+
+The fix paths are ordinary ``core_clk`` paths with no exception. The
+tightest is ``pair_done`` into the writer's ready register, 1.1 mm away.
+``pair_done`` arrives at 9.15 ns at ss_100C_1v60 at the register file's
+branch, and the first mapping, with the AOI gate driving the whole stop net,
+missed by 0.38 ns (run 28). With the AOI gate driving one buffer alone and
+the stop entering the ready register through a NAND gate and an inverter,
+every fix path has margin. The new register's clock is the register file's
+gate, whose leaves release 1.4 balanced, and its ``CLK``, ``SCE`` and chain
+place stay, so its chain neighbours' shift hold is unchanged.
+
+The table below gives the fix paths' worst slacks in ns, on the parasitics
+of the run 29 sign-off with the SDC's derates and uncertainty, from
+``make eco2-paths`` (``scripts/eco2_paths.tcl``). Sign-off's own slack
+check passed in both modes at every corner in the same run.
+
+==========================================================  ==============  ==============
+Path                                                        Setup, ss       Hold, ff
+==========================================================  ==============  ==============
+``pair_done`` to the ready register (stop)                  +1.494          +1.022
+Every path into the ready register                          +0.554          +0.578
+``pair_done`` to ``control_enable``                         +2.849          +0.793
+Every path into ``control_enable``                          +3.543          +0.693
+Into ``STOP_ON_ERROR`` (D)                                  +3.914          +0.485
+``STOP_ON_ERROR`` read-back to the port's capture register  +2.649          +0.577
+From ``STOP_ON_ERROR``                                      +4.383          +0.473
+Reset of ``STOP_ON_ERROR`` (recovery, removal)              +5.959          +0.816
+==========================================================  ==============  ==============
+
+14.6 Verification
+-----------------
+
+The testbench patch adds six directed cases, each run after one of the
+existing runs so that the bench keeps its twelve runs. They cover the reset
+value, a stop on each of flags 0 to 6 alone and none on flag 7 alone, a stop
+with the next A descriptor valid in the trailer cycle, no stop with the bit
+at 0, a write of all ones and its read-back, the restart after STATUS is
+cleared, the CONTROL write in the clearing cycle (found by sweeping the
+write against the trailer over 16 trials and required to be hit once), each
+reset alone in mid-traffic with the bit set, and an access in the first
+cycles after each reset. Every case checks that it reached its condition. A
+copy in which the CONTROL write beats the clear passes every case but the
+collision case, which must catch it (``make eco2-stop-selftest``). The
+bench passes on the patched RTL, the resynthesized netlist and the ECO's
+routed netlist at 10.0 ns.
+
+Equivalence proves the ECO netlist equal to the resynthesized patched
+netlist, and the RTL check compares it with the patched RTL. The own checks
+of release 1.4 run on the ECO layout, and the spare check accepts the used
+spares only from the stage's record (``eco2_spares.txt``). It is seen to
+fail with one used spare left out of the record. A per-layer comparison of
+the GDS with release 1.4's lists the changed layers and fails on a copy with
+one ``met4`` shape moved.

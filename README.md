@@ -21,12 +21,17 @@ It draws 69.3 mW on the workload against release 1.2's 102.5 mW (estimates,
 section 12). Release 1.4 is the base-layer tape-out of release 1.3: the same
 netlist laid out afresh in the same slot with 90 groups of spare cells for
 metal-only fixes, and with release 1.3's late, padded clock tree fixed at its
-cause (section 13). The picture shows release 1.4, and the map below it its
-spare groups with their 200 um reach.
+cause (section 13). Release 1.5 adds CONTROL bit 1, STOP_ON_ERROR, which
+stops the input after a pair with a list error, as a metal-only fix on
+release 1.4's base layers: 20 spare cells wired in `mcon`, `met1` to `met3`
+and their vias, with every cell, place, fill, the clock tree and the layers
+from `via3` up as release 1.4 built them (section 14). The picture shows
+release 1.5, which looks as release 1.4 does, and the map below it the five
+spare groups that the fix uses and its nets.
 
-![Layout of release 1.4](runs/layout.png)
+![Layout of release 1.5](runs/layout.png)
 
-![Spare groups of release 1.4](runs/025_spare_map.png)
+![Spare groups and nets of the release 1.5 fix](runs/029_eco2_map.png)
 
 ## Targets and results
 
@@ -34,42 +39,79 @@ The table gives the measured figures of each release from its whole
 sign-off: release 1.1 from run 12 (the ECO layout of commit a86cadd, released
 at commit 369b5cb in run 14), the 100 MHz grade from run 17 (its layout of
 commit 3a62821, signed off at commit 98fbc2e), release 1.3 from run 21
-(its layout of commit 8aad67b) and release 1.4 from run 25 (its layout of
-commit 67cb2e9, signed off at commit d7c2ce7). The release run of 1.2 (run 18, commit
+(its layout of commit 8aad67b), release 1.4 from run 25 (its layout of
+commit 67cb2e9, signed off at commit d7c2ce7) and release 1.5 from run 29
+(its fix of commit 600d709 on release 1.4's layout). The release run of 1.2 (run 18, commit
 25e87fc) rebuilt the first three layouts from a clean checkout with every
 figure the same. A row that names another source takes its figures from
 there. Figures marked (estimate) rest on the SRAMs' typical-only Liberty.
 
-| Target | Specification | 80 MHz, release 1.1 (run 12) | 100 MHz, release 1.2 (run 17) | 100 MHz low power, release 1.3 (run 21) | 100 MHz tape-out base, release 1.4 (run 25) | Source |
-|---|---|---|---|---|---|---|
-| Core clock | 80 MHz; the grade's own goal 10.0 ns | 12.5 ns | 10.0 ns (goal met) | the same | 10.0 ns (goal met) | sign-off sdc, goals |
-| Setup at ss_100C_1v60 with 5% OCV | 0.35 ns uncertainty | +1.352 ns (shift), +1.778 ns (func) | +0.502 ns (func), +1.169 ns (shift) | +0.184 ns (func), +1.253 ns (shift) | +0.152 ns (func), +1.627 ns (shift) | sign-off slack |
-| Hold at ss and ff | 0.05 ns uncertainty | +0.117 ns at ff | +0.131 ns at ff | +0.121 ns at ff | +0.111 ns at ff | sign-off slack |
-| Register clock | 25 MHz, asynchronous, 1 ns uncertainty | met in both modes | met in both modes | the same | the same | sign-off slack |
-| Port budgets | 5.0 ns in, 6.25 ns out, 18 ns register and scan ports | held, port skew 0.134 ns | held, port skew 0.118 ns | held, port skew 0.135 ns | held, port skew 0.182 ns | sign-off sdc, clocks |
-| Crossing and reset bounds | at most 12.5 ns | 12.5 ns | 10.0 ns on requests, 12.5 ns on answers and resets | the same | the same | sign-off sdc, constrained |
-| Modes | func and scan shift at 25 MHz | both timed at three corners | both timed at three corners | the same | the same | sign-off slack, corners |
-| Full scan and clock gating | every flop a scan flop | 5,971 scan flops in 9 chains (8 x 738 + 67), 11 clock gates | the same | the same chains, 41 clock gates | 6,151 scan flops with 180 spares in 9 chains (8 x 760 + 71), 41 clock gates | scan shift simulation, floorplan check |
-| Approved cell list | 0 excluded instances | 0 in every netlist | 0 in every netlist | the same | 0 in every netlist (`make spare-checks`) | `make eco1-checks`, `make grade-checks`, `make lp-checks` |
-| Outline | 1.4:1 at 46% starting utilization, fixed at RTL freeze | 2,465.645 x 1,761.175 um, 46.19% | the same outline, 46.17% | the same outline, 45.82% | the same outline, 46.10% with the spares | sign-off goals, floorplan check |
-| North-east keep-out | W/8 square, free of cells and metal | 308.2 um, empty | the same, equal in the abstract | 308.2 um, empty | 308.2 um, empty, no spare | floorplan check, hand-off checks |
-| Pin sides and slot | input west, results east, register port south | 202 pins, 0 on a wrong edge | release 1.1's pins, shapes and order | release 1.2's pins, shapes and order | release 1.3's pins, shapes and order | floorplan check, sign-off frozen |
-| Layers | signals met1 to met4, power met4 and met5 | as required | as required | the same | the same; a metal-only fix changes mcon, met1 to met4 and their vias | sign-off routing, floorplan check |
-| Static IR drop (estimate, 4 mW per SRAM) | 3% per rail | 0.35% (6.3 mV) | 0.40% (7.2 mV) | 0.30% (5.4 mV) | 0.32% (5.8 mV) | sign-off ir |
-| Throughput | a 256/256 pair in about 11,000 cycles | 10,843 cycles, 136 us | 10,843 cycles, 108 us | the same | the same | testbench workload run |
-| Size | about 38,000 cells (estimate) | 43,048 synthesized, 49,169 placed | 42,832 synthesized, 49,481 placed | 40,744 synthesized, 48,393 placed | release 1.3's netlist, 49,354 placed with 1,260 spares | sign-off size, placement |
-| Power (estimate) | none stated for releases 1.1 and 1.2 | 87.3 mW on the workload | 102.5 mW on the workload | 69.3 mW on the workload | 70.4 mW on the workload | sign-off power |
-| Workload power target (release 1.3) | 75.0 mW (estimate) | not a target | not a target | 69.3 mW (goal met) | 70.4 mW (goal met) | sign-off power, goals |
-| Clock tree, core_clk at ss | none stated | mean 4.206 ns, skew 0.340 ns | mean 3.961 ns, skew 0.252 ns | mean 4.892 ns, skew 0.281 ns | mean 4.497 ns, skew 0.364 ns | sign-off clocks |
-| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | the same | the same | sign-off drc, lvs, antenna |
-| Testbench | coverage 90%, mutants 85% and 70% | 99.9% lines, 99.6% branches, 90% and 95% | the same, with the bench at 10.0 ns | 99.9% lines, 99.6% branches, 86.7% and 100% | 99.9% lines, 99.6% branches, 86.7% and 100% | sign-off coverage, mutants |
-| Release 1.1 ECO | no released cell moved or removed; at most 750 added, 1,650 nets rerouted | 0 moved, 0 removed, 514 added, 1,004 rerouted | not an ECO | not an ECO | not an ECO | sign-off frozen, goals |
-| Spare cells (release 1.4) | a group within 200 um of every logic cell, 1.5% to 3.5% of the synthesized cell area | none | none | none | 90 groups, 1,260 cells, 2.93%, worst reach 185.1 um | `make spare-check` |
-| Clock tree (release 1.4 targets, own check on placement parasitics) | at most 246 pads, mean at ss no later than 4.831 ns, skew at most 0.34 ns | not a target | not a target | 246 pads, mean 4.831 ns, skew 0.289 ns | 245 pads, mean 4.469 ns, skew 0.296 ns | `make spare-checks` |
+| Target | Specification | 80 MHz, release 1.1 (run 12) | 100 MHz, release 1.2 (run 17) | 100 MHz low power, release 1.3 (run 21) | 100 MHz tape-out base, release 1.4 (run 25) | 100 MHz metal fix, release 1.5 (run 29) | Source |
+|---|---|---|---|---|---|---|---|
+| Core clock | 80 MHz; the grade's own goal 10.0 ns | 12.5 ns | 10.0 ns (goal met) | the same | 10.0 ns (goal met) | 10.0 ns (goal met) | sign-off sdc, goals |
+| Setup at ss_100C_1v60 with 5% OCV | 0.35 ns uncertainty | +1.352 ns (shift), +1.778 ns (func) | +0.502 ns (func), +1.169 ns (shift) | +0.184 ns (func), +1.253 ns (shift) | +0.152 ns (func), +1.627 ns (shift) | +0.152 ns (func), +1.626 ns (shift); fix paths +0.554 ns at least | sign-off slack |
+| Hold at ss and ff | 0.05 ns uncertainty | +0.117 ns at ff | +0.131 ns at ff | +0.121 ns at ff | +0.111 ns at ff | +0.110 ns at ff; fix paths +0.473 ns at least | sign-off slack |
+| Register clock | 25 MHz, asynchronous, 1 ns uncertainty | met in both modes | met in both modes | the same | the same | the same | sign-off slack |
+| Port budgets | 5.0 ns in, 6.25 ns out, 18 ns register and scan ports | held, port skew 0.134 ns | held, port skew 0.118 ns | held, port skew 0.135 ns | held, port skew 0.182 ns | held, port skew 0.186 ns | sign-off sdc, clocks |
+| Crossing and reset bounds | at most 12.5 ns | 12.5 ns | 10.0 ns on requests, 12.5 ns on answers and resets | the same | the same | the same | sign-off sdc, constrained |
+| Modes | func and scan shift at 25 MHz | both timed at three corners | both timed at three corners | the same | the same | the same | sign-off slack, corners |
+| Full scan and clock gating | every flop a scan flop | 5,971 scan flops in 9 chains (8 x 738 + 67), 11 clock gates | the same | the same chains, 41 clock gates | 6,151 scan flops with 180 spares in 9 chains (8 x 760 + 71), 41 clock gates | release 1.4's chains with one spare flop in use, 41 clock gates | scan shift simulation, floorplan check |
+| Approved cell list | 0 excluded instances | 0 in every netlist | 0 in every netlist | the same | 0 in every netlist (`make spare-checks`) | 0 in every netlist (`make eco2-checks`) | `make eco1-checks`, `make grade-checks`, `make lp-checks` |
+| Outline | 1.4:1 at 46% starting utilization, fixed at RTL freeze | 2,465.645 x 1,761.175 um, 46.19% | the same outline, 46.17% | the same outline, 45.82% | the same outline, 46.10% with the spares | release 1.4's layout | sign-off goals, floorplan check |
+| North-east keep-out | W/8 square, free of cells and metal | 308.2 um, empty | the same, equal in the abstract | 308.2 um, empty | 308.2 um, empty, no spare | 308.2 um, empty | floorplan check, hand-off checks |
+| Pin sides and slot | input west, results east, register port south | 202 pins, 0 on a wrong edge | release 1.1's pins, shapes and order | release 1.2's pins, shapes and order | release 1.3's pins, shapes and order | release 1.4's pins, shapes and order | floorplan check, sign-off frozen |
+| Layers | signals met1 to met4, power met4 and met5 | as required | as required | the same | the same; a metal-only fix changes mcon, met1 to met4 and their vias | changed mcon, met1, via, met2, via2, met3 only | sign-off routing, floorplan check |
+| Static IR drop (estimate, 4 mW per SRAM) | 3% per rail | 0.35% (6.3 mV) | 0.40% (7.2 mV) | 0.30% (5.4 mV) | 0.32% (5.8 mV) | 0.32% (5.8 mV) | sign-off ir |
+| Throughput | a 256/256 pair in about 11,000 cycles | 10,843 cycles, 136 us | 10,843 cycles, 108 us | the same | the same | the same | testbench workload run |
+| Size | about 38,000 cells (estimate) | 43,048 synthesized, 49,169 placed | 42,832 synthesized, 49,481 placed | 40,744 synthesized, 48,393 placed | release 1.3's netlist, 49,354 placed with 1,260 spares | release 1.4's cells; 40,838 in the reference netlist | sign-off size, placement |
+| Power (estimate) | none stated for releases 1.1 and 1.2 | 87.3 mW on the workload | 102.5 mW on the workload | 69.3 mW on the workload | 70.4 mW on the workload | 70.4 mW on the workload | sign-off power |
+| Workload power target (release 1.3) | 75.0 mW (estimate) | not a target | not a target | 69.3 mW (goal met) | 70.4 mW (goal met) | 70.4 mW (goal met) | sign-off power, goals |
+| Clock tree, core_clk at ss | none stated | mean 4.206 ns, skew 0.340 ns | mean 3.961 ns, skew 0.252 ns | mean 4.892 ns, skew 0.281 ns | mean 4.497 ns, skew 0.364 ns | mean 4.497 ns, skew 0.364 ns (release 1.4's tree) | sign-off clocks |
+| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | the same | the same | the same | sign-off drc, lvs, antenna |
+| Testbench | coverage 90%, mutants 85% and 70% | 99.9% lines, 99.6% branches, 90% and 95% | the same, with the bench at 10.0 ns | 99.9% lines, 99.6% branches, 86.7% and 100% | 99.9% lines, 99.6% branches, 86.7% and 100% | 99.9% lines, 99.6% branches, 86.7% and 100%, with six stop cases | sign-off coverage, mutants |
+| Release 1.1 ECO | no released cell moved or removed; at most 750 added, 1,650 nets rerouted | 0 moved, 0 removed, 514 added, 1,004 rerouted | not an ECO | not an ECO | not an ECO | not a target | sign-off frozen, goals |
+| Spare cells (release 1.4) | a group within 200 um of every logic cell, 1.5% to 3.5% of the synthesized cell area | none | none | none | 90 groups, 1,260 cells, 2.93%, worst reach 185.1 um | 20 used from 5 groups; free reach by type 185.1 to 278.2 um | `make spare-check` |
+| Clock tree (release 1.4 targets, own check on placement parasitics) | at most 246 pads, mean at ss no later than 4.831 ns, skew at most 0.34 ns | not a target | not a target | 246 pads, mean 4.831 ns, skew 0.289 ns | 245 pads, mean 4.469 ns, skew 0.296 ns | the same tree | `make spare-checks` |
+| Release 1.5 metal-only fix | 0 cells added, removed, moved or resized; at most 60 nets rerouted; only mcon, met1 to met3 and their vias changed | not a target | not a target | not a target | not a target | 0, 0, 0 and 0; 44 nets; 6 masks changed (mcon, met1, via, met2, via2, met3) | sign-off frozen, goals; `make layer-compare` |
+| Spares of the fix (release 1.5) | at most 25 cells from at most five groups | not a target | not a target | not a target | not a target | 20 cells from 5 groups (09_03, 10_03, 07_03, 05_03, 03_03) | `make eco2-checks` |
+| Fix paths (release 1.5) | setup and hold met at ss and ff on extracted wires, the new register's recovery and removal included | not a target | not a target | not a target | not a target | at least +0.554 ns setup and +0.473 ns hold | `make eco2-paths` (sign-off parasitics) |
 
 Every path into or out of an SRAM macro, the power and the IR drop rest on
 the typical-only SRAM view and are estimates in every release. The IR figure
 is the block's own share, and the SoC's grid adds its drop.
+
+## Release 1.5
+
+Release 1.5 adds CONTROL bit 1, `STOP_ON_ERROR` (read and write, reset 0).
+While it is 1, a trailer with any of error flags 0 to 6 keeps
+`s_det_tready` low from the cycle in which it enters the result FIFO and
+clears ENABLE at the end of that cycle, so no later pair is taken until
+software has cleared STATUS and set ENABLE again; a CONTROL write in that
+cycle leaves ENABLE at 0, and a write of all ones to CONTROL now sets the
+bit (interface document, sections 6 and 7). The RTL and bench changes are
+patches in `eco/eco2`, applied to release 1.3's patched copy. The fix is
+made in metal alone on release 1.4's routed database by a flow stage
+(`make eco2-pnr`): netlist edits on 20 spare cells of five groups found by
+query from a hand mapping, stubs removed at the three cut pins, new wiring
+routed in a scratch session with every other net held as special wiring,
+and a splice that stops on any moved base wire or any change from `via3`
+up. Its layout gave `SIGNOFF PASS` with 30 checks, the [frozen] table
+holding release 1.4's base layers, clock tree and `via3` to `met5`, and every
+own check passes, the per-layer comparison of the GDS among them (see the
+[run 29 record](runs/029_eco2_signoff.rst)). The survey of the base and the
+mapping attempts are in the [run 27](runs/027_eco2_survey.rst) and
+[run 28](runs/028_eco2_layout.rst) records.
+
+The ECO's figures are given below.
+
+| Figure | Release 1.5 (run 29) |
+|---|---|
+| Spares used | 20: 9 in 09_03, 7 in 10_03, 3 in 03_03, one `buf_4` each in 07_03 and 05_03 |
+| Nets rerouted | 44: 19 new, 15 tapped (base wiring kept), 3 cut, 7 tie nets |
+| Masks changed | mcon, met1, via, met2, via2, met3 (GDS comparison; `li1` and every base layer equal) |
+| Fix path slack, ss setup / ff hold | +0.554 / +0.578 ns into the ready register, +1.494 / +1.022 ns for the stop, +3.543 / +0.693 ns into ENABLE, +3.914 / +0.485 ns into the new register, +5.959 / +0.816 ns on its reset |
+| Setup, hold, power | +0.152 ns, +0.110 ns, 70.40 mW (release 1.4: +0.152 ns, +0.111 ns, 70.39 mW) |
+| Hand-off ports against sign-off | within 0.137 ns in both modes |
 
 ## Release 1.4
 
@@ -193,6 +235,14 @@ files equal apart from time stamps, after every change to a shared script
 
 ## Closed and open
 
+Closed in release 1.5:
+
+- STOP_ON_ERROR as a metal-only fix on release 1.4's base layers, signed off
+  with 0 cells added, removed, moved or resized, 44 nets rerouted and six
+  masks changed, with specification section 14 worked by a reader before
+  the release run and each row M1 to M7 and R1 to R7 entered in the plan
+  review (section 8).
+
 Closed in release 1.4:
 
 - The tape-out base with 90 spare groups that meets the reach, area share,
@@ -222,6 +272,14 @@ Closed in release 1.2:
 
 Open:
 
+- After the fix, groups 09_03, 10_03 and 03_03 have no free NOR, inverter,
+  AOI or multiplexer left, so the register band reaches such a cell only
+  within 278 um (185.1 um before), and a buffer within 275 um (run 29).
+- On placement parasitics the clock check reads release 1.5's tree at a mean
+  of 4.293 ns and a skew of 0.316 ns, against release 1.4's 4.469 and 0.296
+  ns, although the tree is the same; on extracted wires both read 0.369 ns.
+  The difference comes from the database read back from DEF and was not
+  looked into (run 29).
 - 51 of release 1.4's 90 spare groups have no register within 200 um,
   mostly in the strips beside the macros, so a fix there that needs a state
   bit takes a long wire, and in the register band one group is the nearest
@@ -253,10 +311,14 @@ Open:
   products as one radix-4 tree (run 7). The count moves with the host and its
   load: 500 of 18,171 for release 1.0, 497 of 18,363 for release 1.1, 505
   of 18,363 for the grade (run 17), 505 of 18,375 for release 1.3
-  (run 21) and 504 of 18,375 for release 1.4 (run 25). The equivalence job after synthesis proves each netlist equal to
+  (run 21), 504 of 18,375 for release 1.4 (run 25) and 504 of 18,378 for
+  release 1.5 (run 29). The equivalence job after synthesis proves each netlist equal to
   its RTL.
-- Four mutants survive sign-off in every release, and releases 1.3 and 1.4
-  kill 26 of 30 (runs 21 and 25), just above the bar of 85%. Mutants 21, 22 and 102 are
+- Four mutants survive sign-off in every release, and releases 1.3, 1.4 and
+  1.5 kill 26 of 30 (runs 21, 25 and 29), just above the bar of 85%. No
+  drawn mutant of release 1.5 touches the stop logic, and its mutant 11
+  (the register file's gate held open) was not proved again on the patched
+  copy. Mutants 21, 22 and 102 are
   proved equivalent by `make prove-mutants`, and 16 under the start protocol
   of the association engine (runs 7 and 13).
 - The N11 bench reaches into the design to preset the counters, so it runs as
@@ -306,7 +368,7 @@ The patches of the ECO need `patch`, and the pictures ImageMagick's
 | Command | Result |
 |---|---|---|
 | `make` | approved cell view, synthesis, equivalence, release 1.0 layout to GDS and the excluded-cell count |
-| `make ci` | the test command: function sign-off group with mutants, flow through placement, equivalence of the placed netlist, the project's own checks and the early constraint run; for release 1.1 the patched copy, the counter wrap bench and its self-test, its lock, design, bench and mutant checks, its netlist with the equivalence proof and the early run on that netlist; for the 100 MHz grade its lock, design and bench checks, its netlist with the equivalence proof, the flow through placement, the early run on the placed DEF and the floorplan check; for release 1.3 the same with its patched copy and the gate assertion self-test; for release 1.4 the flow through placement with its spares, the early run on the placed DEF, the floorplan check and the spare check with its self-test (about 15 minutes) |
+| `make ci` | the test command: function sign-off group with mutants, flow through placement, equivalence of the placed netlist, the project's own checks and the early constraint run; for release 1.1 the patched copy, the counter wrap bench and its self-test, its lock, design, bench and mutant checks, its netlist with the equivalence proof and the early run on that netlist; for the 100 MHz grade its lock, design and bench checks, its netlist with the equivalence proof, the flow through placement, the early run on the placed DEF and the floorplan check; for release 1.3 the same with its patched copy and the gate assertion self-test; for release 1.4 the flow through placement with its spares, the early run on the placed DEF, the floorplan check and the spare check with its self-test; for release 1.5 the patched copy, the collision case self-test, the lock, design and bench checks, the resynthesized netlist and the early run on it, since its layout needs release 1.4's routing (about 19 minutes) |
 | `make eco1-pnr` | the patched copy, its synthesis with the release build's choices, and the ECO on the routed release database to GDS in `build/eco1/pnr/` |
 | `make grade-pnr` | the 100 MHz grade's synthesis and layout to GDS in `build/fold_resolver_100mhz/pnr/` |
 | `make lp-pnr` | release 1.3's patched copy, its synthesis with the grade's operator choices and its layout to GDS in `build/fold_resolver_100mhz_lp/pnr/` |
@@ -315,13 +377,17 @@ The patches of the ECO need `patch`, and the pictures ImageMagick's
 | `make spare-pnr` | release 1.4's layout to GDS in `build/fold_resolver_100mhz_spare/pnr/`, from release 1.3's netlist with the spare stage before placement |
 | `make spare-checks` | release 1.4's scan shift, clocks at three corners with the tree targets (and on extracted wires as a record), floorplan, four-state, excluded cells, counter wrap, gate activity limits and the spare check |
 | `make spare-check`, `make spare-check-selftest` | the spare check of a layout database (`SPARE_DB`), and a copy with one group removed and one with a spare output connected, which must both fail |
+| `make eco2-pnr` | release 1.5's patched copy and the fix wired onto release 1.4's routed database to GDS in `build/fold_resolver_100mhz_eco2/pnr/` (release 1.4 rebuilt or found unchanged first) |
+| `make eco2-checks` | release 1.5's scan shift, clocks, floorplan, four-state, excluded cells, counter wrap, gate activity, spare check from the fix's record with its self-test, free spare reach by type, per-layer GDS comparison with its self-test and the collision case self-test |
+| `make eco2-survey`, `make eco2-paths` | release 1.4's nets and spares read for the fix (run 27), and the fix paths' slacks on the last sign-off's parasitics |
+| `make layer-compare`, `make layer-compare-selftest` | the per-layer comparison of release 1.5's GDS with release 1.4's, and a copy with one met4 shape moved, which must fail |
 | `make spare-plan` | release 1.3's tree read from its layout and rebuilt unpadded and with plain-wire bank feeds, and the spare reach over its placement (run 23) |
 | `make lp-gate-selftest` | a copy whose header B gates open on the sweep flag alone, which the gate assertion must stop |
 | `make lp-activity`, `make lp-activity-selftest` | each new gate's open cycles on the workload against its bank's loads or its port's selects; a copy with two gates held open must fail |
 | `make activity-survey` | the clock activity survey of the workload (run 19) |
-| `make signoff` | all five levels from their sources, the five whole sign-offs and the project's checks of each layout (`SIGNOFF_FLAGS=--release` for a release run) |
+| `make signoff` | all six levels from their sources, the six whole sign-offs and the project's checks of each layout (`SIGNOFF_FLAGS=--release` for a release run) |
 | `make prove-mutants`, `make prove-mutants-lp` | the formal proofs of the surviving mutants, and of release 1.3's mutant 11 with a control that must fail, outside CI |
-| `make handoff` | the views of release 1.1 in `build/handoff/` and of the 100 MHz grade in `build/handoff_100mhz/`: GDS, abstract, Liberty of both modes per corner, SPEF per corner, netlists, SDC per mode and the approved-list script, then the checks of the abstract, the port slack and the views, and the grade's abstract against release 1.1's; the same for release 1.3 in `build/handoff_100mhz_lp/`, with its abstract against release 1.2's, and for release 1.4 in `build/handoff_100mhz_spare/`, with its abstract against release 1.3's and the generated spare list `spare_cells.txt` (`make handoff-1.0` for release 1.0) |
+| `make handoff` | the views of release 1.1 in `build/handoff/` and of the 100 MHz grade in `build/handoff_100mhz/`: GDS, abstract, Liberty of both modes per corner, SPEF per corner, netlists, SDC per mode and the approved-list script, then the checks of the abstract, the port slack and the views, and the grade's abstract against release 1.1's; the same for release 1.3 in `build/handoff_100mhz_lp/`, with its abstract against release 1.2's, and for release 1.4 in `build/handoff_100mhz_spare/`, with its abstract against release 1.3's and the generated spare list `spare_cells.txt`, and for release 1.5 in `build/handoff_100mhz_eco2/`, with its abstract against release 1.4's, the spare list with the used spares marked and the mask list `masks.txt` (`make handoff-1.0` for release 1.0) |
 
 `build/` holds every result and is never committed. Stages rerun when the
 content of their inputs changes.
