@@ -301,9 +301,12 @@ T15    note      The tree arrives about 0.36 ns earlier than         Integration
 
 The plan of the metal-only fix was reviewed before its section of the Fold
 Resolver Specification (section 14) was written, which gave M1 to M7. The
-section was then worked against the requirements, the release 1.4 records
-and the ECO stage's records by a reader with no part in it, which gave R1 to
-R7. The reader found no fault in the mapped logic.
+section was written after the ECO stage's mapping attempts (run 28), and was
+then worked against the requirements, the release 1.4 records and the ECO
+stage's records by a reader with no part in it, while the run 29 sign-off
+ran and before the release run, which gave R1 to R7. The reader found no
+fault in the mapped logic, and its findings changed documents and one
+record only.
 
 =====  ========  ==================================================  ==================================================  ====================================
 ID     Severity  Failing case                                        Fix                                                 Test or run

@@ -680,14 +680,33 @@ Group    Used                                                   Left
 Group 10_00 keeps the register file's third pair of spare flip-flops, in
 the south row.
 
+13.3 Figures
+------------
+
+What differs from release 1.4 at the SoC is listed below, from the run 29
+sign-off.
+
+===============================  ==========================  ==========================
+Item                             Release 1.4 (run 25)        Release 1.5 (run 29)
+===============================  ==========================  ==========================
+Sign-off setup slack, ss         +0.152 ns (func)            +0.152 ns (func)
+Sign-off hold slack, ff          +0.111 ns                   +0.110 ns
+Port skew, ss                    0.182 ns                    0.186 ns
+``core_clk`` insertion, skew     4.497 ns, 0.364 ns          the same tree and figures
+Power, workload (estimate)       70.4 mW                     70.4 mW
+IR drop, worst rail (estimate)   0.32%                       0.32%
+Hand-off ports against sign-off  within 0.144 ns             within 0.137 ns
+===============================  ==========================  ==========================
+
 14. Open items
 ==============
 
 The views leave out the block's crossing bounds between its own two clocks,
 which lie inside it, and the reset ports' bounds, which a view cannot carry.
 Release 1.1 is signed off on the layout of run 12, the 100 MHz grade on the
-layout of run 17, release 1.3 on the layout of run 21 and release 1.4 on the
-layout of run 25, with the status given in the README.
+layout of run 17, release 1.3 on the layout of run 21, release 1.4 on the
+layout of run 25 and release 1.5 on the layout of run 29, with the status
+given in the README.
 
 The open items of release 1.3 are listed below.
 
@@ -719,3 +738,12 @@ random cycles (run 25).
   fix that moves a spare's clock must re-time shift hold on its chain.
 * Groups 00_04 and 11_10 have no clock leaf of another gate within 150 um
   (spare check, run 25).
+
+The open items of release 1.5 are listed below. Those of release 1.4 hold
+for it too.
+
+* Groups 09_03, 10_03 and 03_03 have no free NOR, inverter, AOI or
+  multiplexer left, so a later fix in the register band reaches such a cell
+  only within 278 um (run 29).
+* The bench's stop cases ride on existing runs, because the bench may hold
+  twelve runs, and no drawn mutant of release 1.5 touches the stop logic.
