@@ -1287,8 +1287,10 @@ changes (section 14.2).
 14.2 The base as built
 ----------------------
 
-Release 1.4's netlist and routed database were read before any mapping
-(run 27, ``scripts/eco2_survey.tcl``). The figures below are that run's.
+Release 1.4's netlist and routed database were read before any mapping.
+``scripts/eco2_survey.tcl`` records that reading (run 27), and its listing
+of base layers takes the tapped nets from the final mapping table. The
+figures below are that run's.
 
 - The writer's ready register (``u_list_writer.ready_q``, at 550, 639 um)
   is behind the writer's unit gate, whose enable cone holds three nets of
@@ -1299,8 +1301,7 @@ Release 1.4's netlist and routed database were read before any mapping
   (1853, 609 um). Error flags 0 to 7 are the writer's registers between
   451 and 955 um in x and 601 and 639 um in y, each carried east by two to
   four inverters to the register file's status logic and the result output,
-  500 to 1,300 um away. The
-  framing bit has no net of its own. Flags 1, 4, 5 and 6 meet in one
+  500 to 1,300 um away. The framing bit has no net of its own. Flags 1, 4, 5 and 6 meet in one
   ``or4_1`` (1779, 596 um) and flags 0, 2 and 3 in an ``or4_4`` with result
   quality bit 4.
 - CONTROL's write decode is the active-low net of a ``nand2_1`` beside
@@ -1310,8 +1311,8 @@ Release 1.4's netlist and routed database were read before any mapping
   is 39 buffered nets over 287 flip-flops.
 - Of the nets that the fix taps, seven carry ``via3`` and ``met4``: the
   ``pair_done`` branch, the branches of flags 2, 3, 4, 5 and 6, and the
-  inverted ENABLE. The net that carries ENABLE to the writer
-  runs 1.1 mm over two inverters, with ``met4`` in both.
+  inverted ENABLE. The net that carries ENABLE to the writer runs 1.1 mm
+  over two inverters, with ``met4`` in both.
 - Three groups have flip-flops on the register file's gate: 09_03 and 10_03
   within 180 um of ``control_enable``, and 10_00 in the south row. Group
   03_03 is 140 um from the ready register.

@@ -6,12 +6,15 @@
 Run 27: Release 1.4's Netlist Read for a Metal-Only Fix
 =========================================================
 
-Run 27 reads release 1.4's routed database before any mapping, as the first
-run of release 1.5. ``make eco2-survey`` runs ``scripts/eco2_survey.tcl`` on
+Run 27 is the reading of release 1.4's routed database that came before
+any mapping, as the first run of release 1.5. The nets were first traced by
+hand in the layout tool, and ``scripts/eco2_survey.tcl`` then recorded the
+reading: ``make eco2-survey`` runs it on
 ``build/fold_resolver_100mhz_spare/pnr/final.odb``, which make rebuilds
 unchanged from release 1.4's scripts, and writes ``027_eco2_survey.txt``.
-The mapping of section 14.3 of the Fold Resolver Specification follows from
-it.
+Its list of base layers takes the tapped nets from the final mapping table,
+and the rest reads the base alone. The mapping of section 14.3 of the Fold
+Resolver Specification follows from it.
 
 1. Gates
 ========
