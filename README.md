@@ -368,7 +368,7 @@ The patches of the ECO need `patch`, and the pictures ImageMagick's
 | Command | Result |
 |---|---|---|
 | `make` | approved cell view, synthesis, equivalence, release 1.0 layout to GDS and the excluded-cell count |
-| `make ci` | the test command: function sign-off group with mutants, flow through placement, equivalence of the placed netlist, the project's own checks and the early constraint run; for release 1.1 the patched copy, the counter wrap bench and its self-test, its lock, design, bench and mutant checks, its netlist with the equivalence proof and the early run on that netlist; for the 100 MHz grade its lock, design and bench checks, its netlist with the equivalence proof, the flow through placement, the early run on the placed DEF and the floorplan check; for release 1.3 the same with its patched copy and the gate assertion self-test; for release 1.4 the flow through placement with its spares, the early run on the placed DEF, the floorplan check and the spare check with its self-test; for release 1.5 the patched copy, the collision case self-test, the lock, design and bench checks, the resynthesized netlist and the early run on it, since its layout needs release 1.4's routing (about 19 minutes) |
+| `make ci` | the test command: function sign-off group with mutants, flow through placement, equivalence of the placed netlist, the project's own checks and the early constraint run; for release 1.1 the patched copy, the counter wrap bench and its self-test, its lock, design, bench and mutant checks, its netlist with the equivalence proof and the early run on that netlist; for the 100 MHz grade its lock, design and bench checks, its netlist with the equivalence proof, the flow through placement, the early run on the placed DEF and the floorplan check; for release 1.3 the same with its patched copy and the gate assertion self-test; for release 1.4 the flow through placement with its spares, the early run on the placed DEF, the floorplan check and the spare check with its self-test; for release 1.5 the patched copy, the collision case self-test, the lock, design and bench checks, the resynthesized netlist and the early run on it, since its layout needs release 1.4's routing (43 steps, 21m37s on a clean clone of 8e07d17 with an empty HOME, beside the release run of run 30) |
 | `make eco1-pnr` | the patched copy, its synthesis with the release build's choices, and the ECO on the routed release database to GDS in `build/eco1/pnr/` |
 | `make grade-pnr` | the 100 MHz grade's synthesis and layout to GDS in `build/fold_resolver_100mhz/pnr/` |
 | `make lp-pnr` | release 1.3's patched copy, its synthesis with the grade's operator choices and its layout to GDS in `build/fold_resolver_100mhz_lp/pnr/` |
