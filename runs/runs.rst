@@ -35,7 +35,8 @@ and its row gives release 1.3. Run 23 reads release 1.3's tree and rebuilds
 it on its own placement at the tree stage, and its slack is the flow's
 there. Run 24 is the first layouts of release 1.4 with its tree attempts,
 and its row gives attempt d with the flow's slack at the end. Run 25 is
-release 1.4, judged with its own configuration at 10.0 ns. Run 26 is the
+release 1.4, judged with its own configuration at 10.0 ns. Run 30 is the release of all six levels, and its
+row gives release 1.5. Run 26 is the
 release of all five levels, and its row gives release 1.4. Run 27 reads
 release 1.4's database for the metal-only fix without a layout. Run 28 is
 the fix's ECO stage with its mapping attempts, and its row gives attempt g
@@ -75,6 +76,7 @@ Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area 
 27     600d709  survey          n/a       n/a     n/a     n/a       n/a    n/a         `027_eco2_survey.rst`_
 28     600d709  metal ECO, GDS  +0.020    0       +0.141  0         0 (r)  n/a         `028_eco2_layout.rst`_
 29     600d709  sign-off PASS   +0.152    0       +0.110  n/a       0      480,866     `029_eco2_signoff.rst`_
+30     8e07d17  release PASS    +0.152    0       +0.110  n/a       0      480,866     `030_release.rst`_
 =====  =======  ==============  ========  ======  ======  ========  =====  ==========  ======================================
 
 .. _001_first_layout.rst: 001_first_layout.rst
@@ -106,3 +108,4 @@ Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area 
 .. _027_eco2_survey.rst: 027_eco2_survey.rst
 .. _028_eco2_layout.rst: 028_eco2_layout.rst
 .. _029_eco2_signoff.rst: 029_eco2_signoff.rst
+.. _030_release.rst: 030_release.rst

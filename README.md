@@ -113,6 +113,20 @@ The ECO's figures are given below.
 | Setup, hold, power | +0.152 ns, +0.110 ns, 70.40 mW (release 1.4: +0.152 ns, +0.111 ns, 70.39 mW) |
 | Hand-off ports against sign-off | within 0.137 ns in both modes |
 
+Release 1.5 is commit 8e07d17 (run 30, see the
+[run 30 record](runs/030_release.rst)). From a clean checkout,
+`make signoff SIGNOFF_FLAGS=--release` rebuilt all six levels, releases 1.0
+to 1.4 with each DEF and routed netlist byte for byte as in run 26 and
+release 1.5 as in run 29, and gave `SIGNOFF PASS` with nothing open at each
+level (30, 31, 31, 31, 31 and 31 checks passed, the lock and the record
+among them), with every own check and self-test passing (186 minutes).
+`make handoff-selftest` then built and checked the views of releases 1.1 to
+1.5, release 1.5's with the used spares marked and its mask list, and caught
+every bad input. CI passed its 43 steps in 21m37s on a clean clone of the
+same commit beside that release run, over the 20 minutes that it aims at;
+release 1.5 adds about four minutes of steps, and CI was not timed alone.
+Commits after 8e07d17 change documents and run records only.
+
 ## Release 1.4
 
 Release 1.4 is the tape-out base of release 1.3: its netlist, function,
