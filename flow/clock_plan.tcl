@@ -321,6 +321,61 @@ for {set round 0} {$round < $pad_rounds} {incr round} {
 }
 
 # ----------------------------------------------------------------------------
+# Balance on global routes
+# ----------------------------------------------------------------------------
+
+# Placement estimates take every clock wire at met4's resistance, but the
+# router puts most of the tree on met2 and met3, so long branches come out
+# late once extracted. Where the settings ask for it, the branches are
+# measured again on a global route of the whole design and the early ones
+# get more pads. The route serves the measurement only and is made again in
+# the routing stage.
+set route_pads 0
+if {$balance_on_routes} {
+  set_routing_layers -signal $signal_layers
+  foreach {layer adjustment} $layer_adjust {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  pad_tie_cells
+  global_route -allow_congestion
+  for {set round 0} {$round < $pad_rounds} {incr round} {
+    estimate_parasitics -global_routing
+    set latencies [lmap branch $branches { mean_arrival [branch_sinks [lindex $branch 2]] }]
+    if {$round == 0} { set placed_latencies $latencies }
+    set latest [tcl::mathfunc::max {*}$latencies]
+    set wanted {}
+    foreach branch $branches latency $latencies {
+      lappend wanted [expr {int(round(($latest - $latency) / $pad_delay))}]
+    }
+    if {[tcl::mathop::+ 0 {*}$wanted] == 0} { break }
+    global_route -start_incremental
+    foreach branch $branches count $wanted {
+      set root [lindex $branch 1]
+      set root_pin [get_pins [[$root getInst] getName]/[[$root getMTerm] getName]]
+      lassign [[$root getInst] getLocation] x y
+      set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      for {set pad 0} {$pad < $count} {incr pad} {
+        insert_buffer -buffer_cell $pad_buffer -load_pins $root_pin -location $location \
+          -buffer_name clock_pad_$pad_count -net_name clock_pad_$pad_count
+        incr pad_count
+        incr route_pads
+      }
+    }
+    pad_tie_cells
+    detailed_placement
+    global_route -end_incremental
+  }
+  estimate_parasitics -global_routing
+  puts [format "%-46s %6s %9s %9s" branch sinks "placed ns" "routed ns"]
+  foreach branch $branches placed $placed_latencies {
+    set sinks [branch_sinks [lindex $branch 2]]
+    puts [format "%-46s %6d %9.3f %9.3f" [lindex $branch 0] [llength $sinks] $placed [mean_arrival $sinks]]
+  }
+  puts "clock plan: $route_pads pad buffers added on global-route parasitics"
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
 # Branch record
 # ----------------------------------------------------------------------------
 

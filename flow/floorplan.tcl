@@ -58,7 +58,7 @@ if {[llength $headers] != 2 || [llength $snapshots] != 4} {
 set m      $core_margin
 set a      $die_aspect
 set k      $keepout_share
-set need   [expr {($cell_area + $macro_area) / $start_util}]
+set need   [expr {($cell_area + $solve_extra_area + $macro_area) / $start_util}]
 set qa     [expr {1.0 / $a - $k * $k}]
 set qb     [expr {-2.0 * $m - 2.0 * $m / $a + 2.0 * $k * $m}]
 set qc     [expr {4.0 * $m * $m - $m * $m - $need}]
@@ -111,6 +111,7 @@ proc south_top {height} {
 set rows [list \
   north R0 [list [lindex $headers 0] [lindex $snapshots 0] [lindex $snapshots 1]] \
   south MX [list [lindex $headers 1] [lindex $snapshots 2] [lindex $snapshots 3]]]
+if {[llength $macro_places] > 0} { set rows {} }
 
 set macro_boxes {}
 set row_bands   {}
@@ -133,6 +134,34 @@ foreach {side orient members} $rows {
     set x [snap_up [expr {$x + $width + $pin_channel}] $site_width]
   }
   lappend row_bands $side [list $x $band_y0 $band_y1]
+}
+
+# A level that arranges its macros itself gives each one's orientation, the
+# x of its west edge and a bound on its top edge: the top is the highest on
+# the SRAM grid below the bound (a "top" bound) or the lowest above the bound
+# plus the macro's height (a "bottom" bound, for a macro whose port 1 edge
+# faces the south edge).
+set roles [dict create header_a [lindex $headers 0] header_b [lindex $headers 1] \
+  snapshot0 [lindex $snapshots 0] snapshot1 [lindex $snapshots 1] \
+  snapshot2 [lindex $snapshots 2] snapshot3 [lindex $snapshots 3]]
+foreach {role orient x_bound kind y_bound} $macro_places {
+  set inst   [dict get $roles $role]
+  set master [$inst getMaster]
+  set width  [expr {[$master getWidth]  / double($dbu)}]
+  set height [expr {[$master getHeight] / double($dbu)}]
+  set x [snap_up $x_bound $site_width]
+  switch -- $kind {
+    top    { set top [expr {[snap_down [expr {$y_bound - $sram_top_offset}] $sram_top_pitch] + $sram_top_offset}] }
+    bottom { set top [expr {[snap_up [expr {$y_bound + $height - $sram_top_offset}] $sram_top_pitch] + $sram_top_offset}] }
+    default { error "macro place $role: bound $kind is neither top nor bottom" }
+  }
+  set x   [grid $x]
+  set top [grid $top]
+  set y   [grid [expr {$top - $height}]]
+  $inst setOrient $orient
+  $inst setLocation [um $x] [um $y]
+  $inst setPlacementStatus FIRM
+  lappend macro_boxes [list [$inst getName] $orient $x $y [grid [expr {$x + $width}]] $top]
 }
 
 # ----------------------------------------------------------------------------
@@ -199,6 +228,52 @@ foreach box $macro_boxes {
   }
 }
 
+# Arranged macros: a gap of at most channel_reach between two macros, or
+# between a macro and the core edge, is a routing channel and kept free of
+# placement, and each edge with pins keeps a band of port0_band free.
+proc channel_box {a b} {
+  lassign $a - - ax0 ay0 ax1 ay1
+  lassign $b - - bx0 by0 bx1 by1
+  set reach $::channel_reach
+  if {$ay0 < $by1 && $by0 < $ay1} {
+    set y0 [expr {max($ay0, $by0)}]
+    set y1 [expr {min($ay1, $by1)}]
+    if {$bx0 >= $ax1 && $bx0 - $ax1 <= $reach} { return [list $ax1 $y0 $bx0 $y1] }
+  }
+  if {$ax0 < $bx1 && $bx0 < $ax1} {
+    set x0 [expr {max($ax0, $bx0)}]
+    set x1 [expr {min($ax1, $bx1)}]
+    if {$by0 >= $ay1 && $by0 - $ay1 <= $reach} { return [list $x0 $ay1 $x1 $by0] }
+  }
+  return ""
+}
+if {[llength $macro_places] > 0} {
+  set core_sides [list \
+    [list core_w R0 [expr {$core_x0 - 1.0}] $core_y0 $core_x0 $core_y1] \
+    [list core_e R0 $core_x1 $core_y0 [expr {$core_x1 + 1.0}] $core_y1] \
+    [list core_s R0 $core_x0 [expr {$core_y0 - 1.0}] $core_x1 $core_y0] \
+    [list core_n R0 $core_x0 $core_y1 $core_x1 [expr {$core_y1 + 1.0}]] \
+    [list keepout R0 $ko_x0 $ko_y0 $ko_x1 $ko_y1]]
+  set channels {}
+  foreach a [concat $macro_boxes $core_sides] {
+    foreach b [concat $macro_boxes $core_sides] {
+      if {$a eq $b || ([lindex $a 0] ni [lmap box $macro_boxes { lindex $box 0 }]
+                       && [lindex $b 0] ni [lmap box $macro_boxes { lindex $box 0 }])} { continue }
+      set box [channel_box $a $b]
+      if {$box ne ""} { lappend channels $box }
+    }
+  }
+  foreach box [lsort -unique $channels] {
+    create_blockage -soft -region $box
+  }
+  foreach box $macro_boxes {
+    lassign $box name orient x0 y0 x1 y1
+    create_blockage -soft -region [list $x0 [expr {$y0 - $port0_band}] $x1 $y0]
+    create_blockage -soft -region [list $x0 $y1 $x1 [expr {$y1 + $port0_band}]]
+  }
+  puts "channels: [llength [lsort -unique $channels]] kept free of placement"
+}
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
@@ -218,21 +293,71 @@ set west_ports  [port_names {core_clk core_rst_n s_det_*}]
 set east_ports  [port_names {m_res_*}]
 set south_ports [port_names {reg_clk reg_rst_n cfg_* test_mode scan_*}]
 
-# West pins sit between the two macro rows; south pins east of the south row.
-set north_band [dict get $row_bands north]
-set south_band [dict get $row_bands south]
-set west_lo  [expr {[lindex $south_band 2] + $pin_corner_gap}]
-set west_hi  [expr {[lindex $north_band 1] - $pin_corner_gap}]
-set east_lo  [expr {$core_y0 + $pin_corner_gap}]
-set east_hi  [expr {$ko_y0 - $pin_corner_gap}]
-set south_lo [expr {[lindex $south_band 0] + $pin_corner_gap}]
-set south_hi [expr {$die_w - $pin_corner_gap}]
-
 if {$pin_source eq ""} {
+  # West pins sit between the two macro rows; south pins east of the south row.
+  set north_band [dict get $row_bands north]
+  set south_band [dict get $row_bands south]
+  set west_lo  [expr {[lindex $south_band 2] + $pin_corner_gap}]
+  set west_hi  [expr {[lindex $north_band 1] - $pin_corner_gap}]
+  set east_lo  [expr {$core_y0 + $pin_corner_gap}]
+  set east_hi  [expr {$ko_y0 - $pin_corner_gap}]
+  set south_lo [expr {[lindex $south_band 0] + $pin_corner_gap}]
+  set south_hi [expr {$die_w - $pin_corner_gap}]
+
   set_io_pin_constraint -pin_names $west_ports  -region left:$west_lo-$west_hi
   set_io_pin_constraint -pin_names $east_ports  -region right:$east_lo-$east_hi
   set_io_pin_constraint -pin_names $south_ports -region bottom:$south_lo-$south_hi
   place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance $pin_corner_gap
+}
+
+# A level on a new outline keeps each pin's shape, edge and order from the
+# pin source and places the pins anew: along each edge the first pin goes to
+# the coordinate that pin_places gives, and each next one follows at its
+# distance in the source, cut to the largest gap given. Gaps in the source
+# are whole track pitches, so every pin stays on its track. East pins keep
+# their distance from the east die edge.
+proc place_pins_anew {pins def_text} {
+  if {![regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $def_text -> sx0 sy0 sx1 sy1]} {
+    error "no DIEAREA in the pin source"
+  }
+  set die_x1 [[$::block getDieArea] xMax]
+  set edges [dict create west {} east {} south {}]
+  foreach {whole name layer rx0 ry0 rx1 ry1 x y orient} $pins {
+    set fields [list $whole $name $layer $rx0 $ry0 $rx1 $ry1 $x $y $orient]
+    if {$x == $sx0 || $x + $rx0 <= $sx0} {
+      dict lappend edges west [list $y $fields]
+    } elseif {$x + $rx1 >= $sx1} {
+      dict lappend edges east [list $y $fields]
+    } elseif {$y + $ry0 <= $sy0} {
+      dict lappend edges south [list $x $fields]
+    } else {
+      error "pin $name of the pin source stands on no west, east or south edge"
+    }
+  }
+  set placed {}
+  dict for {edge members} $edges {
+    if {![dict exists $::pin_places $edge]} { error "pin_places gives no place for the $edge edge" }
+    lassign [dict get $::pin_places $edge] first gap_cap
+    set first [expr {round($first * $::dbu)}]
+    set gap_cap [expr {round($gap_cap * $::dbu)}]
+    set previous ""
+    set at $first
+    foreach member [lsort -integer -index 0 $members] {
+      lassign $member along fields
+      lassign $fields whole name layer rx0 ry0 rx1 ry1 x y orient
+      if {$previous ne ""} { set at [expr {$at + min($along - $previous, $gap_cap)}] }
+      set previous $along
+      switch $edge {
+        west  { set y $at }
+        south { set x $at }
+        east  { set x [expr {$die_x1 - ($sx1 - $x)}]; set y $at }
+      }
+      lappend placed $whole $name $layer $rx0 $ry0 $rx1 $ry1 $x $y $orient
+    }
+    puts [format "pins: %d on the %s edge from %.3f to %.3f um" [llength $members] $edge \
+      [expr {$first / double($::dbu)}] [expr {$at / double($::dbu)}]]
+  }
+  return $placed
 }
 
 # A layout for the same SoC slot takes every pin of the release floorplan
@@ -246,8 +371,12 @@ if {$pin_source ne ""} {
   }
   set tech [$db getTech]
   set copied 0
-  foreach {- name layer rx0 ry0 rx1 ry1 x y orient} [regexp -all -inline -- \
-      {- (\S+) \+ NET \S+[^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s*\+ PLACED \( (-?\d+) (-?\d+) \) (\S+) ;} $pin_text] {
+  set pins [regexp -all -inline -- \
+      {- (\S+) \+ NET \S+[^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s*\+ PLACED \( (-?\d+) (-?\d+) \) (\S+) ;} $pin_text]
+  if {[llength $pin_places] > 0} {
+    set pins [place_pins_anew $pins $def_text]
+  }
+  foreach {- name layer rx0 ry0 rx1 ry1 x y orient} $pins {
     set bterm [$block findBTerm $name]
     if {$bterm eq "NULL" || $orient ne "N"} {
       error "pin $name of $pin_source has no port or is not in N orientation"

@@ -27,10 +27,12 @@ VIEW_DIR   := $(PNR_DIR)/views
 FLOW_GRADE    ?=
 FLOW_PIN_SOURCE ?=
 FLOW_PLACE_START ?= pdn
+FLOW_SPARE_TRIAL ?=
 
 FLOW_ENV := FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_KIT=$(FLOW_KIT) \
             FLOW_OUT=$(PNR_DIR) FLOW_THREADS=$(FLOW_THREADS) FLOW_HOOKS=$(PNR_HOOKS) \
-            FLOW_GRADE=$(FLOW_GRADE) FLOW_PIN_SOURCE=$(FLOW_PIN_SOURCE) FLOW_PLACE_START=$(FLOW_PLACE_START)
+            FLOW_GRADE=$(FLOW_GRADE) FLOW_PIN_SOURCE=$(FLOW_PIN_SOURCE) FLOW_PLACE_START=$(FLOW_PLACE_START) \
+            FLOW_SPARE_TRIAL=$(FLOW_SPARE_TRIAL)
 
 kit_files = $(sort $(wildcard $(FLOW_KIT)/*.lib $(FLOW_KIT)/*.lef))
 sdc_files = $(sort $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc))
@@ -43,7 +45,7 @@ flow_common          = flow/settings.tcl $(FLOW_GRADE) $(PNR_HOOKS)
 floorplan_inputs     = $(flow_common) flow/floorplan.tcl flow/scan_swap.tcl \
                        $(FLOW_NETLIST) $(sdc_files) $(kit_files) $(FLOW_PIN_SOURCE)
 pdn_inputs           = $(flow_common) flow/pdn.tcl $(PNR_DIR)/floorplan.odb
-spares_inputs        = $(flow_common) flow/spares.tcl $(PNR_DIR)/pdn.odb
+spares_inputs        = $(flow_common) flow/spares.tcl $(PNR_DIR)/pdn.odb $(if $(FLOW_SPARE_TRIAL),flow/spare_density.py $(FLOW_SPARE_TRIAL))
 place_inputs         = $(flow_common) flow/place.tcl flow/scan_stitch.tcl $(PNR_DIR)/$(FLOW_PLACE_START).odb \
                        $(if $(filter spares,$(FLOW_PLACE_START)),flow/spare_clocks.tcl)
 cts_inputs           = $(flow_common) flow/cts.tcl flow/clock_plan.tcl $(PNR_DIR)/place.odb
@@ -52,6 +54,14 @@ antenna_check_inputs = $(flow_common) flow/antenna_check.tcl $(PNR_DIR)/route.de
 eco_inputs           = $(flow_common) flow/antenna_eco.tcl $(PNR_DIR)/route.odb $(PNR_DIR)/antenna_nets.txt
 finish_inputs        = $(flow_common) flow/finish.tcl $(PNR_DIR)/eco.odb
 view_inputs          = $(flow_common) flow/views.tcl $(PNR_DIR)/final.odb $(sdc_files)
+
+# A level may route in two stages, global and detailed, with a database
+# between them.
+FLOW_ROUTE_SPLIT ?=
+groute_inputs        = $(flow_common) flow/groute.tcl $(PNR_DIR)/cts.odb
+ifneq ($(FLOW_ROUTE_SPLIT),)
+route_inputs         = $(flow_common) flow/droute.tcl $(PNR_DIR)/groute.odb
+endif
 
 PNR_STAGES := floorplan pdn place cts route
 VIEW_CORNERS := slow:ss_100C_1v60 typ:tt_025C_1v80 fast:ff_n40C_1v95
@@ -64,8 +74,7 @@ VIEW_CORNERS := slow:ss_100C_1v60 typ:tt_025C_1v80 fast:ff_n40C_1v95
 # stage reruns on new content and not on a newer date.
 define content_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@new=$@.$$$$.new; sha256sum $(1) > $$new && if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 endef
 
 define run_stage
@@ -83,8 +92,8 @@ run_stage_command = $(FLOW_ENV) $(2) $(PNR) -no_init -exit flow/$(1).tcl > $(PNR
 .PHONY: flow-force
 flow-force:
 
-.SECONDARY: $(foreach stage,$(PNR_STAGES) spares antenna_check eco finish view,$(PNR_STAMPS)/$(stage).sum) \
-            $(foreach stage,$(PNR_STAGES) spares eco final,$(PNR_DIR)/$(stage).odb) \
+.SECONDARY: $(foreach stage,$(PNR_STAGES) spares groute antenna_check eco finish view,$(PNR_STAMPS)/$(stage).sum) \
+            $(foreach stage,$(PNR_STAGES) spares groute eco final,$(PNR_DIR)/$(stage).odb) \
             $(PNR_DIR)/antenna_nets.txt
 
 $(PNR_STAMPS)/floorplan.sum:     $(floorplan_inputs) flow-force | $(FLOW_KIT_DONE)
@@ -94,10 +103,11 @@ $(PNR_STAMPS)/%.sum: flow-force
 	$(call content_stamp,$($*_inputs))
 
 $(PNR_STAMPS)/pdn.sum:           $(PNR_DIR)/floorplan.odb
-$(PNR_STAMPS)/spares.sum:        $(PNR_DIR)/pdn.odb
+$(PNR_STAMPS)/spares.sum:        $(PNR_DIR)/pdn.odb $(FLOW_SPARE_TRIAL)
 $(PNR_STAMPS)/place.sum:         $(PNR_DIR)/$(FLOW_PLACE_START).odb
 $(PNR_STAMPS)/cts.sum:           $(PNR_DIR)/place.odb
-$(PNR_STAMPS)/route.sum:         $(PNR_DIR)/cts.odb
+$(PNR_STAMPS)/route.sum:         $(PNR_DIR)/cts.odb $(if $(FLOW_ROUTE_SPLIT),$(PNR_DIR)/groute.odb)
+$(PNR_STAMPS)/groute.sum:        $(PNR_DIR)/cts.odb
 $(PNR_STAMPS)/antenna_check.sum: $(PNR_DIR)/route.odb
 $(PNR_STAMPS)/eco.sum:           $(PNR_DIR)/route.odb $(PNR_DIR)/antenna_nets.txt
 $(PNR_STAMPS)/finish.sum:        $(PNR_DIR)/eco.odb
@@ -109,6 +119,11 @@ $(PNR_STAMPS)/view.sum:          $(PNR_DIR)/final.odb
 
 $(PNR_DIR)/%.odb: $(PNR_STAMPS)/%.sum
 	$(call run_stage,$*,$@,,$*)
+
+ifneq ($(FLOW_ROUTE_SPLIT),)
+$(PNR_DIR)/route.odb: $(PNR_STAMPS)/route.sum
+	$(call run_stage,droute,$@,,route)
+endif
 
 # The antenna check lists the nets that break a ratio in the routed DEF,
 # and the eco stage puts a diode on each of them.

@@ -81,6 +81,19 @@ set pin_corner_gap   20.0
 # slot. Empty lets the pin placer choose.
 set pin_source       [env_or FLOW_PIN_SOURCE ""]
 
+# A level on an outline of its own: area added to the netlist's for the
+# outline solve, its own macro places (role, orientation, x of the west
+# edge, top or bottom, bound of the edge in um), the widest gap that counts
+# as a routing channel, and new pin places for each edge (first pin's
+# coordinate, largest gap). Empty keeps the release arrangement above.
+set solve_extra_area 0.0
+set macro_places     {}
+set channel_reach    70.0
+set pin_places       {}
+# Narrowest channel that a macro's west, east or port 0 edge may face. Port
+# 1 edges facing the die edge keep 60 um in every arrangement.
+set macro_channel_least 60.0
+
 # Layer, x offset, x pitch, y offset, y pitch
 set track_grid {
   li1   0.23  0.46  0.17  0.34
@@ -158,6 +171,15 @@ set spare_span       30.0
 set spare_step       5.0
 set spare_search     60.0
 set spare_reg_groups 2
+# Where a trial placement is given, groups are added for its logic cells
+# within spare_groups_most groups.
+set spare_groups_most    107
+# Density groups ahead of the strip groups, so that reach is topped up
+# where the density groups leave it short
+set spare_density_first  0
+set spare_density_reserve 0
+# Row points that may stay beyond spare_cover where no group fits near them
+set spare_uncovered_most 0
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair
@@ -192,6 +214,8 @@ set bank_gate_feed   tree
 set pad_buffer       sky130_fd_sc_hd__clkbuf_2
 set pad_delay        0.20
 set pad_rounds       4
+# Branches measured again on a global route, and padded on it
+set balance_on_routes 0
 
 set setup_margin     0.05
 set hold_margin      0.15

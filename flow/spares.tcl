@@ -235,6 +235,89 @@ for {set row 0} {$row <= $rows} {incr row} {
 }
 puts "spares: [llength $groups] lattice groups, $dropped lattice nodes without room near them"
 
+# Names an added group after the nearest free grid node: the node itself,
+# then its eight neighbours, then rings farther out, which dense areas need.
+proc free_node {x y} {
+  set column [expr {int(round(($x - $::x_origin) / $::x_pitch))}]
+  set row    [expr {int(round(($y - $::y_origin) / $::y_pitch))}]
+  set tries [list [list $column $row]]
+  foreach {dc dr} {1 0 0 1 -1 0 0 -1 1 1 -1 -1 1 -1 -1 1} {
+    lappend tries [list [expr {$column + $dc}] [expr {$row + $dr}]]
+  }
+  for {set ring 2} {$ring < 100} {incr ring} {
+    for {set dr -$ring} {$dr <= $ring} {incr dr} {
+      for {set dc -$ring} {$dc <= $ring} {incr dc} {
+        if {max(abs($dc), abs($dr)) == $ring} { lappend tries [list [expr {$column + $dc}] [expr {$row + $dr}]] }
+      }
+    }
+  }
+  foreach node $tries {
+    if {[lindex $node 0] < 0 || [lindex $node 1] < 0 || [dict exists $::taken $node]} { continue }
+    dict set ::taken $node 1
+    return $node
+  }
+  error "spares: no free grid node near ($x, $y)"
+}
+
+# ----------------------------------------------------------------------------
+# Groups where the logic is dense
+# ----------------------------------------------------------------------------
+
+# Where a trial placement without spares is given, its logic cells set where
+# more groups go: flow/spare_density.py cuts them into parts of equal count,
+# as many as the group budget leaves after the strip reserve, and each
+# part's centre takes the nearest legal spot.
+set spare_trial [env_or FLOW_SPARE_TRIAL ""]
+set density_groups 0
+proc density_groups {} {
+  global groups spare_trial density_groups spare_groups_most spare_density_reserve db out_dir
+  set trial_file [open $spare_trial r]
+  set trial_text [read $trial_file]
+  close $trial_file
+  if {![regexp {\nCOMPONENTS \d+ ;\n(.*?)\nEND COMPONENTS} $trial_text -> component_text]} {
+    error "spares: no COMPONENTS in $spare_trial"
+  }
+  file mkdir $out_dir
+  set cells [open $out_dir/spare_trial_cells.txt w]
+  set count 0
+  foreach {- name master x y} [regexp -all -inline -- \
+      {- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)} $component_text] {
+    if {[regexp {__(tapvpwrvgnd|fill|decap|diode)_} $master]} { continue }
+    set master_object [$db findMaster $master]
+    if {$master_object eq "NULL"} { error "spares: $master of $spare_trial is in no LEF" }
+    if {[$master_object isBlock]} { continue }
+    puts $cells "[expr {$x + [$master_object getWidth] / 2}] [expr {$y + [$master_object getHeight] / 2}]"
+    incr count
+  }
+  close $cells
+  if {$count == 0} { error "spares: no logic cells in $spare_trial" }
+  set fixed [open $out_dir/spare_fixed_centres.txt w]
+  foreach group $groups {
+    lassign [group_center [lindex $group 3]] x y
+    puts $fixed "[expr {round($x)}] [expr {round($y)}]"
+  }
+  close $fixed
+
+  set added [expr {$spare_groups_most - $spare_density_reserve - [llength $groups]}]
+  puts [exec python3 flow/spare_density.py $out_dir/spare_trial_cells.txt $out_dir/spare_fixed_centres.txt \
+    $added $out_dir/spare_density_centres.txt]
+  set centres [open $out_dir/spare_density_centres.txt r]
+  foreach line [split [string trim [read $centres]] "\n"] {
+    lassign $line x y
+    set places [place_group $x $y]
+    if {$places eq ""} { error "spares: no room for a density group near ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) um" }
+    lassign [free_node $x $y] column row
+    lappend groups [list $column $row density $places]
+    incr density_groups
+  }
+  close $centres
+  puts "spares: $density_groups groups for density from $count logic cells of $spare_trial"
+}
+
+if {$spare_trial ne "" && $spare_density_first} {
+  density_groups
+}
+
 # ----------------------------------------------------------------------------
 # Groups in the strips and channels
 # ----------------------------------------------------------------------------
@@ -242,12 +325,28 @@ puts "spares: [llength $groups] lattice groups, $dropped lattice nodes without r
 # Points along every row segment are measured against the groups, and a group
 # goes to the farthest point until every point lies within spare_cover.
 set points {}
+set narrow_points 0
+set channel_points 0
+set soft_blockages {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} { continue }
+  set box [$blockage getBBox]
+  lappend soft_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 set sample [um $spare_sample]
 foreach y $row_ys index [lsearch -all $row_ys *] {
   if {$index % $spare_sample_rows} { continue }
   foreach segment [dict get $row_segments $y] {
     lassign $segment sy sx0 sx1
+    if {$spare_uncovered_most > 0 && $sx1 - $sx0 < [um $spare_span]} {
+      incr narrow_points [expr {($sx1 - $sx0) / $sample + 1}]
+      continue
+    }
     for {set x [expr {$sx0 + $sample / 2}]} {$x < $sx1} {incr x $sample} {
+      if {$spare_uncovered_most > 0 && [in_boxes $x $y [expr {$x + 1}] [expr {$y + 1}] $soft_blockages]} {
+        incr channel_points
+        continue
+      }
       lappend points [list $x [expr {$y + $row_height / 2}]]
     }
   }
@@ -266,11 +365,18 @@ set centers [lmap group $groups { group_center [lindex $group 3] }]
 set distances [lmap point $points { nearest_distance {*}$point $centers }]
 set cover [um $spare_cover]
 set unplaceable {}
+set bin_size [um [expr {$spare_search / 2.0}]]
+set bins [dict create]
+if {$spare_uncovered_most > 0} {
+  foreach point $points index [lsearch -all $points *] {
+    dict lappend bins [list [expr {[lindex $point 0] / $bin_size}] [expr {[lindex $point 1] / $bin_size}]] $index
+  }
+}
 while 1 {
   set worst -1
   set worst_index -1
   foreach distance $distances index [lsearch -all $distances *] {
-    if {$distance > $worst && $index ni $unplaceable} {
+    if {$distance > $worst} {
       set worst $distance
       set worst_index $index
     }
@@ -279,31 +385,48 @@ while 1 {
   lassign [lindex $points $worst_index] x y
   set places [place_group $x $y]
   if {$places eq ""} {
+    # A point with no room near it has neighbours with none either, so the
+    # points of its bin and the bins around it are left out together.
     lappend unplaceable $worst_index
+    lset distances $worst_index -1
+    if {$spare_uncovered_most > 0} {
+      set bin_x [expr {$x / $bin_size}]
+      set bin_y [expr {$y / $bin_size}]
+      foreach {dx dy} {0 0 -1 -1 -1 0 -1 1 0 -1 0 1 1 -1 1 0 1 1} {
+        set key [list [expr {$bin_x + $dx}] [expr {$bin_y + $dy}]]
+        if {![dict exists $bins $key]} { continue }
+        foreach index [dict get $bins $key] {
+          if {[lindex $distances $index] >= 0} {
+            lset distances $index -1
+            lappend unplaceable $index
+          }
+        }
+      }
+    }
     continue
+  }
+  if {[llength $groups] >= $spare_groups_most} {
+    error "spares: $spare_groups_most groups reached with row points [format %.0f [expr {$worst / double($dbu)}]] um from a group"
   }
 
   # The added group takes the name of the nearest free grid node.
-  set column [expr {int(round(($x - $x_origin) / $x_pitch))}]
-  set row    [expr {int(round(($y - $y_origin) / $y_pitch))}]
-  for {set ring 0} {[dict exists $taken [list $column $row]]} {incr ring} {
-    foreach {dc dr} {1 0 0 1 -1 0 0 -1 1 1 -1 -1 1 -1 -1 1} {
-      if {![dict exists $taken [list [expr {$column + $dc}] [expr {$row + $dr}]]] && $column + $dc >= 0 && $row + $dr >= 0} {
-        set column [expr {$column + $dc}]
-        set row [expr {$row + $dr}]
-        break
-      }
-    }
-  }
-  dict set taken [list $column $row] 1
+  lassign [free_node $x $y] column row
   lappend groups [list $column $row strip $places]
   set center [group_center $places]
   set distances [lmap point $points distance $distances {
     expr {min($distance, abs([lindex $point 0] - [lindex $center 0]) + abs([lindex $point 1] - [lindex $center 1]))}
   }]
 }
-if {[llength $unplaceable] > 0} {
+if {[llength $unplaceable] > $spare_uncovered_most} {
   error "spares: [llength $unplaceable] row points beyond [format %.0f $spare_cover] um found no room for a group"
+}
+if {[llength $unplaceable] > 0 || $narrow_points > 0} {
+  puts "spares: [llength $unplaceable] row points beyond [format %.0f $spare_cover] um found no room for a group, $narrow_points in row segments narrower than a group and $channel_points in the channels kept free of placement left out"
+}
+
+
+if {$spare_trial ne "" && !$spare_density_first} {
+  density_groups
 }
 
 # ----------------------------------------------------------------------------
@@ -380,7 +503,9 @@ foreach group $groups {
 }
 close $record
 set strips [llength [lsearch -all -index 2 $groups strip]]
-puts [format "spares: %d groups (%d lattice, %d in strips and channels), %d cells, %.1f um2" \
-  [llength $groups] [expr {[llength $groups] - $strips}] $strips $spare_count $spare_area]
+set dense  [llength [lsearch -all -index 2 $groups density]]
+puts [format "spares: %d groups (%d lattice, %d in strips and channels%s), %d cells, %.1f um2" \
+  [llength $groups] [expr {[llength $groups] - $strips - $dense}] $strips \
+  [expr {$dense ? ", $dense for density" : ""}] $spare_count $spare_area]
 
 save_stage spares
