@@ -295,26 +295,73 @@ estimate_parasitics -placement
 # The tree builder balances each listed net alone, so the branches are
 # evened out here. Pad buffers go in front of each branch's root pin,
 # as many as its lag behind the latest branch calls for.
+proc branch_gate {root} {
+  set iterm $root
+  while 1 {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    set master [[$driver getMaster] getName]
+    if {$master eq $::pad_buffer && [string match clock_pad_* [$driver getName]]} {
+      set iterm [$driver findITerm A]
+      continue
+    }
+    if {[string match *__sdlclkp_* $master] && [string match $::hub_gate_pattern [$driver getName]]} { return $driver }
+    return ""
+  }
+}
+
+proc insert_pads {pin_name location count} {
+  for {set pad 0} {$pad < $count} {incr pad} {
+    insert_buffer -buffer_cell $::pad_buffer -load_pins [get_pins $pin_name] -location $location \
+      -buffer_name clock_pad_$::pad_count -net_name clock_pad_$::pad_count
+    incr ::pad_count
+  }
+}
+
+# Pads for each branch by its lag. Where the settings ask for it, the pads
+# that every branch behind one unit gate would get go ahead of the gate
+# instead, so that the gate's clock comes as late as its registers' and its
+# enable path keeps the whole cycle.
+proc pad_branches {latencies} {
+  set latest [tcl::mathfunc::max {*}$latencies]
+  set counts [lmap latency $latencies { expr {int(round(($latest - $latency) / $::pad_delay))} }]
+  set shared [dict create]
+  if {$::pads_ahead_of_gates} {
+    foreach branch $::branches count $counts {
+      set gate [branch_gate [lindex $branch 1]]
+      if {$gate eq "" || [lindex $branch 1] eq [$gate findITerm CLK]} { continue }
+      set name [$gate getName]
+      dict set shared $name [expr {[dict exists $shared $name] ? min([dict get $shared $name], $count) : $count}]
+    }
+    dict for {name count} $shared {
+      set gate [[ord::get_db_block] findInst $name]
+      lassign [$gate getLocation] x y
+      insert_pads $name/CLK [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] $count
+    }
+  }
+  set added [tcl::mathop::+ 0 {*}[dict values $shared]]
+  foreach branch $::branches count $counts {
+    set root [lindex $branch 1]
+    set gate [branch_gate $root]
+    if {$gate ne "" && [dict exists $shared [$gate getName]]} {
+      set count [expr {$count - [dict get $shared [$gate getName]]}]
+    }
+    lassign [[$root getInst] getLocation] x y
+    insert_pads [[$root getInst] getName]/[[$root getMTerm] getName] \
+      [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] $count
+    incr added $count
+  }
+  return $added
+}
+
 set pad_count 0
 for {set round 0} {$round < $pad_rounds} {incr round} {
   set latencies [lmap branch $branches { mean_arrival [branch_sinks [lindex $branch 2]] }]
   if {$round == 0} { set unpadded $latencies }
-  set latest [tcl::mathfunc::max {*}$latencies]
-  set added 0
-  foreach branch $branches latency $latencies {
-    set root [lindex $branch 1]
-    set root_pin [get_pins [[$root getInst] getName]/[[$root getMTerm] getName]]
-    lassign [[$root getInst] getLocation] x y
-    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    set count [expr {int(round(($latest - $latency) / $pad_delay))}]
-    for {set pad 0} {$pad < $count} {incr pad} {
-      insert_buffer -buffer_cell $pad_buffer -load_pins $root_pin -location $location \
-        -buffer_name clock_pad_$pad_count -net_name clock_pad_$pad_count
-      incr pad_count
-      incr added
-    }
-  }
-  if {$added == 0} { break }
+  if {[pad_branches $latencies] == 0} { break }
   pad_tie_cells
   detailed_placement
   estimate_parasitics -placement
@@ -342,24 +389,12 @@ if {$balance_on_routes} {
     estimate_parasitics -global_routing
     set latencies [lmap branch $branches { mean_arrival [branch_sinks [lindex $branch 2]] }]
     if {$round == 0} { set placed_latencies $latencies }
-    set latest [tcl::mathfunc::max {*}$latencies]
-    set wanted {}
-    foreach branch $branches latency $latencies {
-      lappend wanted [expr {int(round(($latest - $latency) / $pad_delay))}]
-    }
-    if {[tcl::mathop::+ 0 {*}$wanted] == 0} { break }
     global_route -start_incremental
-    foreach branch $branches count $wanted {
-      set root [lindex $branch 1]
-      set root_pin [get_pins [[$root getInst] getName]/[[$root getMTerm] getName]]
-      lassign [[$root getInst] getLocation] x y
-      set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-      for {set pad 0} {$pad < $count} {incr pad} {
-        insert_buffer -buffer_cell $pad_buffer -load_pins $root_pin -location $location \
-          -buffer_name clock_pad_$pad_count -net_name clock_pad_$pad_count
-        incr pad_count
-        incr route_pads
-      }
+    set added [pad_branches $latencies]
+    incr route_pads $added
+    if {$added == 0} {
+      global_route -end_incremental
+      break
     }
     pad_tie_cells
     detailed_placement

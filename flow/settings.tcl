@@ -216,6 +216,8 @@ set pad_delay        0.20
 set pad_rounds       4
 # Branches measured again on a global route, and padded on it
 set balance_on_routes 0
+# Pads shared by every branch behind a unit gate go ahead of the gate
+set pads_ahead_of_gates 0
 
 set setup_margin     0.05
 set hold_margin      0.15

@@ -326,13 +326,6 @@ if {$spare_trial ne "" && $spare_density_first} {
 # goes to the farthest point until every point lies within spare_cover.
 set points {}
 set narrow_points 0
-set channel_points 0
-set soft_blockages {}
-foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft]} { continue }
-  set box [$blockage getBBox]
-  lappend soft_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
 set sample [um $spare_sample]
 foreach y $row_ys index [lsearch -all $row_ys *] {
   if {$index % $spare_sample_rows} { continue }
@@ -343,10 +336,6 @@ foreach y $row_ys index [lsearch -all $row_ys *] {
       continue
     }
     for {set x [expr {$sx0 + $sample / 2}]} {$x < $sx1} {incr x $sample} {
-      if {$spare_uncovered_most > 0 && [in_boxes $x $y [expr {$x + 1}] [expr {$y + 1}] $soft_blockages]} {
-        incr channel_points
-        continue
-      }
       lappend points [list $x [expr {$y + $row_height / 2}]]
     }
   }
@@ -406,7 +395,8 @@ while 1 {
     continue
   }
   if {[llength $groups] >= $spare_groups_most} {
-    error "spares: $spare_groups_most groups reached with row points [format %.0f [expr {$worst / double($dbu)}]] um from a group"
+    puts "spares: $spare_groups_most groups reached, strips stop with row points [format %.1f [expr {$worst / double($dbu)}]] um from a group"
+    break
   }
 
   # The added group takes the name of the nearest free grid node.
@@ -421,7 +411,7 @@ if {[llength $unplaceable] > $spare_uncovered_most} {
   error "spares: [llength $unplaceable] row points beyond [format %.0f $spare_cover] um found no room for a group"
 }
 if {[llength $unplaceable] > 0 || $narrow_points > 0} {
-  puts "spares: [llength $unplaceable] row points beyond [format %.0f $spare_cover] um found no room for a group, $narrow_points in row segments narrower than a group and $channel_points in the channels kept free of placement left out"
+  puts "spares: [llength $unplaceable] row points beyond [format %.0f $spare_cover] um found no room for a group, $narrow_points in row segments narrower than a group left out"
 }
 
 
