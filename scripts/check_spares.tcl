@@ -20,6 +20,9 @@ set record_file    [env_value SPARE_RECORD   ""]
 # Spares that a metal fix has wired, as its own record lists them. Their
 # inputs and outputs leave the ties, and every other spare keeps them.
 set used_file      [env_value SPARE_USED     ""]
+# Most logic cells that may have one group as their nearest. Unset, the
+# figure is only printed, since release 1.4 was never held to a limit.
+set density_most   [env_value SPARE_DENSITY_MOST ""]
 set tech_lef       $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 
 # ------------------------------------------------------------------------------
@@ -30,6 +33,7 @@ set group_least      40
 set share_least      1.5
 set share_most       3.5
 set reach_most       200.0
+set register_radius  200.0
 set clock_radius     150.0
 set reg_clk_most     2
 set lines_per_item   20
@@ -394,6 +398,7 @@ dict for {key center} $centers {
 set worst -1.0
 set worst_cell ""
 set beyond 0
+set nearest_counts [lrepeat [llength $keys] 0]
 if {[llength $keys] > 0} {
   foreach cell $logic_cells {
     lassign $cell inst cx cy
@@ -408,6 +413,7 @@ if {[llength $keys] > 0} {
       }
       incr index
     }
+    lset nearest_counts $nearest [expr {[lindex $nearest_counts $nearest] + 1}]
     if {$best > $reach_most} { incr beyond }
     if {$best > $worst} {
       set worst $best
@@ -423,6 +429,55 @@ if {[llength $keys] == 0 || [llength $logic_cells] == 0} {
     [format "worst %.1f um (limit %.0f) from %s at (%.1f, %.1f) to group %s, %d of %d logic cells beyond, %d unplaced" \
       $worst $reach_most $name $cx $cy $nearest $beyond [llength $logic_cells] $unplaced_logic]
 }
+
+# ------------------------------------------------------------------------------
+# Density and registers near groups
+# ------------------------------------------------------------------------------
+
+set ranked [lsort -integer -decreasing -index 1 [lmap key $keys count $nearest_counts { list $key $count }]]
+lassign [lindex $ranked 0] densest densest_count
+set density_mean [expr {[llength $keys] ? double([llength $logic_cells]) / [llength $keys] : 0.0}]
+set density_figure [expr {[llength $keys] == 0 ? "no groups to count logic cells to" \
+  : [format "largest %d logic cells nearest group %s, mean %.1f over %d groups" \
+      $densest_count $densest $density_mean [llength $keys]]}]
+if {$density_most eq ""} {
+  puts [format "      %-14s %s, not judged" density $density_figure]
+} elseif {![string is integer -strict $density_most]} {
+  report 0 density "limit '$density_most' is not a whole number"
+} elseif {[llength $keys] == 0} {
+  report 0 density $density_figure
+} else {
+  set dense_faults {}
+  foreach pair $ranked {
+    lassign $pair key count
+    if {$count <= $density_most} { break }
+    lassign [dict get $centers $key] gx gy
+    lappend dense_faults [format "group %s at (%.1f, %.1f) is nearest to %d logic cells" $key $gx $gy $count]
+  }
+  report_faults density $dense_faults "$density_figure, at most $density_most"
+}
+
+set register_places {}
+foreach cell $logic_cells {
+  if {[is_register [[[lindex $cell 0] getMaster] getName]]} { lappend register_places [lrange $cell 1 2] }
+}
+set bare_groups {}
+foreach key $keys gx $xs gy $ys {
+  set covered 0
+  foreach place $register_places {
+    lassign $place rx ry
+    if {abs($rx - $gx) + abs($ry - $gy) <= $register_radius} {
+      set covered 1
+      break
+    }
+  }
+  if {!$covered} { lappend bare_groups $key }
+}
+set bare_names [join [lrange $bare_groups 0 4] ", "]
+if {[llength $bare_groups] > 5} { append bare_names ", ..." }
+puts [format "      %-14s %d of %d groups with no register within %.0f um (%d registers)%s" \
+  register_reach [llength $bare_groups] [llength $keys] $register_radius [llength $register_places] \
+  [expr {[llength $bare_groups] ? ": $bare_names" : ""}]]
 
 # ------------------------------------------------------------------------------
 # Ties, outputs and flop pins
@@ -794,6 +849,7 @@ puts [format "summary groups        %d groups, %d cells" $group_count $spare_cel
 puts [format "summary area          %.1f um2, %.2f%% of %.1f um2" $spare_area $share $synth_area]
 puts [expr {$worst < 0 ? "summary reach         not measured" \
   : [format "summary reach         worst %.1f um (%s)" $worst [lindex $worst_cell 0]]}]
+puts "summary density       $density_figure"
 puts [format "summary flop clocks   %s" \
   [expr {[dict size $flops_by_source] ? [join [lmap {source count} $flops_by_source { format "%s %d" $source $count }] ", "] : "none"}]]
 

@@ -1,5 +1,5 @@
 # ==============================================================================
-# spares.mk   Spare cell check of the release 1.4 layout
+# spares.mk   Spare cell check of the release 1.4 and 1.6 layouts
 # ==============================================================================
 
 FLOW_KIT        ?= build/kit
@@ -11,14 +11,19 @@ SPARE_RECORD    ?= $(dir $(SPARE_DB))spares.rpt
 SPARE_CHECK_DIR ?= build/fold_resolver_100mhz_spare/checks/spares
 SPARE_LIST      ?= $(SPARE_CHECK_DIR)/spare_list.txt
 SPARE_USED      ?=
-SPARE_BAD_DIR   := build/fold_resolver_100mhz_spare/checks/spares_selftest
+SPARE_BAD_DIR   ?= $(SPARE_CHECK_DIR)_selftest
+
+# Most logic cells nearest one group, judged only where set (650 for
+# release 1.6). Release 1.4 was laid out without this limit.
+SPARE_DENSITY_MOST ?=
+SPARE_FAULTS        = no_group output_tied $(if $(SPARE_DENSITY_MOST),dense_group)
 
 need_pnr = $(if $(PNR),:,echo "$@: tools/tools.mk defines no PNR"; exit 1)
 
 # $(call spare_check,DATABASE,LOG,LIST) with LIST empty for no spare list
 spare_check = mkdir -p $(dir $(2)) && SPARE_DB=$(1) SPARE_LIST=$(3) SPARE_SYNTH=$(SPARE_SYNTH) \
 	SPARE_HALO=$(SPARE_HALO) SPARE_TIE_HIGH="$(SPARE_TIE_HIGH)" SPARE_RECORD=$(SPARE_RECORD) SPARE_USED=$(SPARE_USED) \
-	FLOW_KIT=$(FLOW_KIT) PDK_ROOT=$(PDK_ROOT) \
+	SPARE_DENSITY_MOST=$(SPARE_DENSITY_MOST) FLOW_KIT=$(FLOW_KIT) PDK_ROOT=$(PDK_ROOT) \
 	$(PNR) -no_init -exit scripts/check_spares.tcl > $(2) 2>&1
 
 .PHONY: spare-check spare-check-selftest
@@ -55,8 +60,9 @@ spare-check-selftest: $(SPARE_DB)
 	@$(call spare_check,$(SPARE_DB),$(SPARE_BAD_DIR)/good.log,); \
 	  grep -q '^check_spares: ' $(SPARE_BAD_DIR)/good.log \
 	    || { tail -n 5 $(SPARE_BAD_DIR)/good.log; echo "spare-check-selftest: FAIL (no verdict on $(SPARE_DB))"; exit 1; }
-	@for fault in no_group output_tied; do \
-	  SPARE_DB=$(SPARE_DB) SPARE_FAULT=$$fault SPARE_BAD_DIR=$(SPARE_BAD_DIR) FLOW_KIT=$(FLOW_KIT) PDK_ROOT=$(PDK_ROOT) \
+	@for fault in $(SPARE_FAULTS); do \
+	  SPARE_DB=$(SPARE_DB) SPARE_FAULT=$$fault SPARE_BAD_DIR=$(SPARE_BAD_DIR) SPARE_DENSITY_MOST=$(SPARE_DENSITY_MOST) \
+	  FLOW_KIT=$(FLOW_KIT) PDK_ROOT=$(PDK_ROOT) \
 	    $(PNR) -no_init -exit scripts/spares_selftest.tcl > $(SPARE_BAD_DIR)/$$fault.build.log 2>&1 \
 	    || { tail -n 5 $(SPARE_BAD_DIR)/$$fault.build.log; echo "spare-check-selftest: FAIL (no $$fault copy)"; exit 1; }; \
 	  grep '^spare fault:' $(SPARE_BAD_DIR)/$$fault.build.log; \
