@@ -28,12 +28,12 @@ proc finish_check {} {
 # Targets
 # ----------------------------------------------------------------------------
 
-set util_target     0.46
+set util_target     $start_util
 set util_tolerance  0.005
 set aspect_target   1.4
 set aspect_tolerance 0.005
 set keepout_share_target 0.125
-set channel_least   60.0
+set channel_least   $macro_channel_least
 set port1_least     60.0
 set row_least       14.0
 set core_chain_count 8
