@@ -37,10 +37,10 @@ include scripts/mutant_proof/mutant_proof.mk
 
 # A stamp holds the checksums of a stage's inputs and is rewritten only when they change, so a stage
 # reruns on new content and never on a newer date alone.
+# The new checksums go to a file named by the shell's process number, since CI builds levels side by side.
 define input_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@new=$@.$$$$.new; sha256sum $(1) > $$new && if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 endef
 
 .PHONY: stamp-force
@@ -381,6 +381,7 @@ include flow/spare.mk
 include scripts/spares.mk
 include scripts/layers.mk
 include flow/eco2.mk
+include flow/compact.mk
 
 # ------------------------------------------------------------------------------
 # Sign-off and continuous integration
@@ -425,8 +426,42 @@ grade-early: grade-place
 # with spare cells and its sign-off, and release 1.5's metal-only fix on
 # release 1.4 and its sign-off, each with the project's own checks. Every
 # step runs, and the target fails if any of them failed.
-signoff: all eco1-pnr grade-pnr lp-pnr spare-pnr eco2-pnr
+# The layouts of levels that do not depend on each other are built side by
+# side, each at the thread count it was released with, after the netlists
+# and the release floorplan that they share. Each lane's log is printed
+# when all lanes have ended.
+LAYOUT_FIRST := kit synth equivalence floorplan eco1-src grade-synth lp-src lp-synth eco2-src eco2-synth
+LAYOUT_LANES := release grade lp spare compact
+LAYOUT_LANE_release := pnr eco1-pnr
+LAYOUT_LANE_grade   := grade-pnr
+LAYOUT_LANE_lp      := lp-pnr
+LAYOUT_LANE_spare   := spare-pnr eco2-pnr
+LAYOUT_LANE_compact := compact-pnr
+
+.PHONY: layouts layout-lane-list
+layouts:
+	@start=$$(date +%s); rm -rf build/layouts && mkdir -p build/layouts; \
+	$(MAKE) --no-print-directory $(LAYOUT_FIRST) || exit 1; \
+	for lane in $(LAYOUT_LANES); do \
+	  ( for target in $$($(MAKE) --no-print-directory -s layout-lane-list LAYOUT_LANE=$$lane); do \
+	      echo "=== layouts: $$target"; $(MAKE) --no-print-directory $$target || exit 1; \
+	    done ) > build/layouts/$$lane.log 2>&1 & \
+	  echo "$$lane $$!" >> build/layouts/lanes.txt; \
+	done; \
+	status=0; \
+	while read -r lane pid; do \
+	  if ! wait $$pid; then echo "layouts: lane $$lane failed, log in build/layouts/$$lane.log"; status=1; fi; \
+	done < build/layouts/lanes.txt; \
+	for lane in $(LAYOUT_LANES); do tail -n 3 build/layouts/$$lane.log; done; \
+	echo "layouts: built in $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+layout-lane-list:
+	@echo $(LAYOUT_LANE_$(LAYOUT_LANE))
+
+signoff: layouts
 	@status=0; \
+	$(MAKE) --no-print-directory check-cells || status=1; \
 	$(MAKE) --no-print-directory check-scan SCAN_LAYOUT=$(PNR_DIR)/$(TOP).v SCAN_STAGE=$(PNR_DIR)/final.odb || status=1; \
 	$(MAKE) --no-print-directory check-clocks check-floorplan CHECK_DEF=$(PNR_DIR)/final.def || status=1; \
 	$(MAKE) --no-print-directory check-x CHECKS_DIR=build/checks/layout \
@@ -442,8 +477,10 @@ signoff: all eco1-pnr grade-pnr lp-pnr spare-pnr eco2-pnr
 	$(SIGNOFF) run $(SIGNOFF_SPARE) $(SIGNOFF_FLAGS) --out build/signoff/$(SPARE) || status=1; \
 	$(MAKE) --no-print-directory eco2-checks || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_ECO2) $(SIGNOFF_FLAGS) --out build/signoff/$(ECO2) || status=1; \
+	$(MAKE) --no-print-directory compact-checks || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_COMPACT) $(SIGNOFF_FLAGS) --out build/signoff/$(COMPACT) || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a level or an own check failed"; exit 1; fi; \
-	echo "signoff: all six levels and the own checks passed"
+	echo "signoff: all seven levels and the own checks passed"
 
 # Continuous integration: the function checks, the flow through placement,
 # equivalence of the placed netlist, the early constraint run and the own
@@ -456,20 +493,53 @@ signoff: all eco1-pnr grade-pnr lp-pnr spare-pnr eco2-pnr
 # the spare check with its self-test; for release 1.5 the patched copy, the
 # collision case's self-test, the function checks, the resynthesized netlist
 # and the early run on it, since its layout needs release 1.4's routing.
-CI_STEPS := model-check kit function check-cells-selftest synth equivalence place equivalence-scan \
-            check-cells check-floorplan check-floorplan-selftest check-scan check-scan-selftest \
-            check-x check-x-selftest early \
-            eco1-src eco1-wrap eco1-wrap-selftest eco1-function eco1-synth eco1-equivalence eco1-early \
-            grade-function grade-synth grade-equivalence grade-early grade-floorplan \
-            lp-src lp-gate-selftest lp-function lp-synth lp-equivalence lp-early lp-floorplan \
-            spare-early spare-floorplan spare-placed-check \
-            eco2-src eco2-stop-selftest eco2-function eco2-synth eco2-early
+# CI builds what the levels share first, one step after another, and then
+# runs four lanes side by side, each at CI_THREADS layout threads, so that
+# the placements of the levels overlap. Each lane's steps run in order and
+# its log is printed when all lanes have ended.
+CI_THREADS := 4
+CI_FIRST   := model-check kit function check-cells-selftest synth floorplan eco1-src grade-synth \
+              lp-src lp-synth eco2-src eco2-synth
+CI_LANES   := release grade lp compact
+CI_LANE_release := equivalence place equivalence-scan check-cells check-floorplan check-floorplan-selftest \
+                   check-scan check-scan-selftest check-x check-x-selftest early
+CI_LANE_grade   := eco1-wrap eco1-wrap-selftest eco1-function eco1-synth eco1-equivalence eco1-early \
+                   grade-function grade-equivalence grade-early grade-floorplan
+CI_LANE_lp      := lp-gate-selftest lp-function lp-equivalence lp-early lp-floorplan \
+                   spare-early spare-floorplan spare-placed-check
+CI_LANE_compact := eco2-stop-selftest eco2-function eco2-early \
+                   compact-trial compact-spares compact-place compact-early compact-floorplan-check \
+                   compact-placed-check
+CI_STEPS := $(CI_FIRST) $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
+
+ci_step = start=$$(date +%s); echo "=== ci: $(1)"; \
+	$(MAKE) --no-print-directory $(1) FLOW_THREADS=$(CI_THREADS) COMPACT_THREADS=$(CI_THREADS) \
+	  || { echo "ci: $(1) failed"; exit 1; }; \
+	echo "=== ci: $(1) passed in $$(( $$(date +%s) - start )) s"
+
 ci:
-	@passed=0; for step in $(CI_STEPS); do \
-	  echo "=== ci: $$step"; \
-	  $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; echo "$$passed passed, 1 failed"; exit 1; }; \
-	  passed=$$((passed + 1)); \
-	done; echo "$$passed passed, 0 failed"
+	@start=$$(date +%s); rm -rf build/ci && mkdir -p build/ci; \
+	for step in $(CI_FIRST); do \
+	  ( $(call ci_step,$$step) ) || { echo "ci: stopped after $$step"; exit 1; }; \
+	done; \
+	for lane in $(CI_LANES); do \
+	  ( for step in $$(make --no-print-directory -s ci-lane-list CI_LANE=$$lane); do \
+	      ( $(call ci_step,$$step) ) || exit 1; \
+	    done ) > build/ci/$$lane.log 2>&1 & \
+	  echo "$$lane $$!" >> build/ci/lanes.txt; \
+	done; \
+	status=0; \
+	while read -r lane pid; do \
+	  if wait $$pid; then echo "=== ci: lane $$lane passed"; else echo "=== ci: lane $$lane failed"; status=1; fi; \
+	done < build/ci/lanes.txt; \
+	for lane in $(CI_LANES); do echo "=== ci: lane $$lane"; cat build/ci/$$lane.log; done; \
+	passed=$$(cat build/ci/*.log | grep -c '^=== ci: .* passed in'); \
+	echo "ci: $$(( $(words $(CI_FIRST)) + passed )) of $(words $(CI_STEPS)) steps passed in $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+.PHONY: ci-lane-list
+ci-lane-list:
+	@echo $(CI_LANE_$(CI_LANE))
 
 # ------------------------------------------------------------------------------
 # Hand-off views

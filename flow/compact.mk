@@ -1,0 +1,174 @@
+# ==============================================================================
+# compact.mk: release 1.6, the compact derivative on an outline of its own
+# ==============================================================================
+
+# Release 1.5's netlist (the same patched copy and synthesis) is laid out
+# afresh on the compact outline: floorplan, grid, a trial placement without
+# spares, spare groups set by the trial's density, placement, tree, routing
+# and GDS, each stage in its own database.
+COMPACT          := fold_resolver_compact
+COMPACT_DIR      := build/$(COMPACT)
+COMPACT_PNR      := $(COMPACT_DIR)/pnr
+COMPACT_TRIAL    := $(COMPACT_DIR)/trial
+COMPACT_CHECKS   := $(COMPACT_DIR)/checks
+COMPACT_STUDY    := $(COMPACT_DIR)/study
+COMPACT_SETTINGS := flow/compact.tcl
+COMPACT_THREADS  := 8
+
+# The pins' ports, edges and order come from the release floorplan, whose
+# pins releases 1.2 to 1.5 copy.
+COMPACT_BASE = FLOW_NETLIST=$(ECO2_NETLIST) FLOW_SDC=$(LP_SDC) FLOW_PIN_SOURCE=$(PNR_DIR)/floorplan.def \
+               FLOW_THREADS=$(COMPACT_THREADS)
+COMPACT_TRIAL_FLOW = PNR_DIR=$(COMPACT_TRIAL) $(COMPACT_BASE) FLOW_GRADE=$(COMPACT_SETTINGS)
+COMPACT_FLOW = PNR_DIR=$(COMPACT_PNR) $(COMPACT_BASE) FLOW_GRADE=$(COMPACT_SETTINGS) \
+               FLOW_PLACE_START=spares FLOW_SPARE_TRIAL=$(COMPACT_TRIAL)/place.def FLOW_ROUTE_SPLIT=1
+
+# ------------------------------------------------------------------------------
+# Trial placement and layout
+# ------------------------------------------------------------------------------
+
+.PHONY: compact-floorplan compact-trial compact-spares compact-place compact-cts compact-pnr compact-image
+compact-floorplan: $(ECO2_NETLIST) $(PNR_DIR)/floorplan.odb
+	@$(MAKE) --no-print-directory floorplan $(COMPACT_TRIAL_FLOW)
+
+compact-trial: $(ECO2_NETLIST) $(PNR_DIR)/floorplan.odb
+	@$(MAKE) --no-print-directory place $(COMPACT_TRIAL_FLOW)
+
+compact-spares: compact-trial
+	@$(MAKE) --no-print-directory $(COMPACT_PNR)/spares.odb $(COMPACT_FLOW)
+
+compact-place: compact-trial
+	@$(MAKE) --no-print-directory place $(COMPACT_FLOW)
+
+compact-cts: compact-trial
+	@$(MAKE) --no-print-directory cts $(COMPACT_FLOW)
+
+compact-pnr: compact-trial
+	@$(MAKE) --no-print-directory pnr $(COMPACT_FLOW)
+
+compact-image: compact-pnr
+	@$(MAKE) --no-print-directory image $(COMPACT_FLOW)
+	@$(MAKE) --no-print-directory spare-check $(COMPACT_SPARE_CHECK) SPARE_LIST=$(COMPACT_PNR)/spare_list.txt
+	@awk '/^  spare_/ { print $$1 }' $(COMPACT_PNR)/spare_list.txt > $(COMPACT_PNR)/spare_cells.txt
+	@FLOW_KIT=$(FLOW_KIT) FLOW_OUT=$(COMPACT_PNR) FLOW_GRADE=$(COMPACT_SETTINGS) \
+	  FLOW_IMAGE_DEF=$(COMPACT_PNR)/final.def FLOW_IMAGE_PNG=$(COMPACT_PNR)/spares.png \
+	  FLOW_IMAGE_HIGHLIGHT=$(COMPACT_PNR)/spare_cells.txt FLOW_IMAGE_AREA="0 0 2162.09 1544.35" QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -no_init -exit flow/image.tcl > $(COMPACT_PNR)/logs/image_spares.log 2>&1 < /dev/null
+	@convert $(COMPACT_PNR)/final.png -resize 900x -colors 256 PNG8:$(COMPACT_PNR)/layout_small.png
+	@convert $(COMPACT_PNR)/spares.png -resize 900x -colors 256 PNG8:$(COMPACT_PNR)/spares_small.png
+	@python3 scripts/spare_map.py $(COMPACT_PNR)/floorplan.rpt $(COMPACT_PNR)/spares.rpt $(COMPACT_PNR)/spare_map.svg
+	@convert $(COMPACT_PNR)/spare_map.svg -colors 256 PNG8:$(COMPACT_PNR)/spare_map.png
+	@ls $(COMPACT_PNR)/*.png
+
+# ------------------------------------------------------------------------------
+# Floorplan study
+# ------------------------------------------------------------------------------
+
+# Each arrangement is placed without spares and routed globally at 60%, and
+# judged by its overflow (first and final iteration), congestion map, worst
+# paths and wire lengths. The chosen arrangement is the trial placement of
+# the layout; the others have folders of their own.
+STUDY_ENV = FLOW_KIT=$(FLOW_KIT) FLOW_SDC=$(LP_SDC) FLOW_THREADS=$(COMPACT_THREADS) FLOW_HOOKS=$(PNR_HOOKS)
+
+# $(call study_run,FOLDER,SETTINGS,NAME)
+define study_run
+	@$(STUDY_ENV) FLOW_OUT=$(1) FLOW_GRADE=$(2) STUDY_NAME=$(3) \
+	  $(PNR) -no_init -exit scripts/floorplan_study.tcl > $(1)/logs/study.log 2>&1 \
+	  || { tail -n 20 $(1)/logs/study.log; exit 1; }
+	@grep -h -E '^study|GRT-9038|GRT-9010|GRT-0018|^worst slack|^tns' $(1)/logs/study.log > $(1)/study.txt
+	@python3 scripts/congestion_map.py $(1)/floorplan.rpt $(1)/study_congestion.rpt $(1)/congestion.svg "$(3)" \
+	  >> $(1)/study.txt
+	@convert $(1)/congestion.svg -colors 256 PNG8:$(1)/congestion.png
+	@grep -E 'first routes|GRT-9010|^worst slack max|wirelength|length ' $(1)/study.txt
+endef
+
+.PHONY: compact-study compact-study-rows compact-study-staggered compact-study-corridor
+compact-study-rows: $(ECO2_NETLIST) $(PNR_DIR)/floorplan.odb
+	@$(MAKE) --no-print-directory place PNR_DIR=$(COMPACT_STUDY)/rows $(COMPACT_BASE) FLOW_GRADE=flow/compact_rows.tcl
+	$(call study_run,$(COMPACT_STUDY)/rows,flow/compact_rows.tcl,rows)
+
+compact-study-staggered: $(ECO2_NETLIST) $(PNR_DIR)/floorplan.odb
+	@$(MAKE) --no-print-directory place PNR_DIR=$(COMPACT_STUDY)/staggered $(COMPACT_BASE) FLOW_GRADE=flow/compact_staggered.tcl
+	$(call study_run,$(COMPACT_STUDY)/staggered,flow/compact_staggered.tcl,staggered)
+
+compact-study-corridor: compact-trial
+	$(call study_run,$(COMPACT_TRIAL),$(COMPACT_SETTINGS),corridor)
+
+compact-study: compact-study-rows compact-study-staggered compact-study-corridor
+
+# ------------------------------------------------------------------------------
+# Checks on the placed layout
+# ------------------------------------------------------------------------------
+
+SIGNOFF_COMPACT := signoff/$(COMPACT).toml
+
+# The spare check with the density limit of the specification, on the
+# stage's record of groups and release 1.5's synthesized netlist.
+COMPACT_SPARE_CHECK = SPARE_SYNTH=$(ECO2_NETLIST) SPARE_RECORD=$(COMPACT_PNR)/spares.rpt \
+                      SPARE_CHECK_DIR=$(COMPACT_CHECKS)/spares SPARE_DENSITY_MOST=650
+
+.PHONY: compact-early compact-floorplan-check compact-placed-check
+compact-early: compact-place
+	@$(SIGNOFF) run $(SIGNOFF_COMPACT) --early $(COMPACT_PNR)/place.def --out build/signoff/compact_early
+
+compact-floorplan-check: compact-place
+	@$(MAKE) --no-print-directory check-floorplan $(COMPACT_FLOW) CHECK_DEF=$(COMPACT_PNR)/place.def
+
+# The spare check and its self-test on the placed database, where the clock
+# leaf nets of the tree are still missing.
+compact-placed-check: compact-place
+	@$(MAKE) --no-print-directory spare-check $(COMPACT_SPARE_CHECK) SPARE_DB=$(COMPACT_PNR)/place.odb
+	@$(MAKE) --no-print-directory spare-check-selftest $(COMPACT_SPARE_CHECK) SPARE_DB=$(COMPACT_PNR)/place.odb
+
+# ------------------------------------------------------------------------------
+# Outline solve
+# ------------------------------------------------------------------------------
+
+# The outline solve at 60% with release 1.4's spare area, unfrozen, as a
+# record of where the frozen die height comes from.
+COMPACT_SOLVE := $(COMPACT_DIR)/solve
+
+.PHONY: compact-solve
+compact-solve: $(ECO2_NETLIST) $(PNR_DIR)/floorplan.odb
+	@rm -rf $(COMPACT_SOLVE) && mkdir -p $(COMPACT_SOLVE)
+	@printf 'source $(COMPACT_SETTINGS)\nset frozen_die_height ""\n' > $(COMPACT_SOLVE)/settings.tcl
+	@FLOW_NETLIST=$(ECO2_NETLIST) FLOW_SDC=$(LP_SDC) FLOW_KIT=$(FLOW_KIT) FLOW_OUT=$(COMPACT_SOLVE) \
+	  FLOW_THREADS=$(COMPACT_THREADS) FLOW_GRADE=$(COMPACT_SOLVE)/settings.tcl FLOW_PIN_SOURCE=$(PNR_DIR)/floorplan.def \
+	  $(PNR) -no_init -exit flow/floorplan.tcl > $(COMPACT_SOLVE)/floorplan.log 2>&1 \
+	  || { tail -n 20 $(COMPACT_SOLVE)/floorplan.log; exit 1; }
+	@grep -E '^(die_|cell_area|macro_area|core_area|keepout_area|start_util)' $(COMPACT_SOLVE)/floorplan.rpt
+
+# ------------------------------------------------------------------------------
+# Own checks
+# ------------------------------------------------------------------------------
+
+# Release 1.5's own checks on the derivative's layout, with the tree
+# targets of section 15.7 judged on extracted wires, and the spare check
+# with the density limit and its self-test.
+COMPACT_NETLISTS = $(ECO2_NETLIST) $(COMPACT_PNR)/$(TOP).v $(COMPACT_PNR)/final.def
+
+.PHONY: compact-checks
+compact-checks: compact-pnr $(ECO2_SRC)/patched
+	@status=0; \
+	$(MAKE) --no-print-directory check-scan $(COMPACT_FLOW) CHECKS_DIR=$(COMPACT_CHECKS) \
+	  SCAN_STAGE=$(COMPACT_PNR)/final.odb SCAN_LAYOUT=$(COMPACT_PNR)/$(TOP).v || status=1; \
+	$(MAKE) --no-print-directory check-clocks $(COMPACT_FLOW) CHECKS_DIR=$(COMPACT_CHECKS)/extracted \
+	  CLOCKS_STAGE=$(COMPACT_PNR)/final.odb CLOCKS_SPEF_DIR=$(COMPACT_PNR) \
+	  CLOCKS_SKEW_LIMIT=0.34 CLOCKS_MEAN_LIMIT=4.40 CLOCKS_PAD_LIMIT=200 || status=1; \
+	$(MAKE) --no-print-directory check-floorplan $(COMPACT_FLOW) CHECK_DEF=$(COMPACT_PNR)/final.def \
+	  CHECK_CHAINS=$(COMPACT_PNR)/scan_chains.txt || status=1; \
+	XCHECK_RTL_ROOT=$(ECO2_SRC) $(MAKE) --no-print-directory check-x CHECKS_DIR=$(COMPACT_CHECKS) \
+	  XCHECK_NETLIST=$(ECO2_NETLIST) || status=1; \
+	XCHECK_RTL_ROOT=$(ECO2_SRC) $(MAKE) --no-print-directory check-x CHECKS_DIR=$(COMPACT_CHECKS)/layout \
+	  XCHECK_NETLIST=$(COMPACT_PNR)/$(TOP).v XCHECK_NETLIST_DEFINES=XCHECK_SCAN_STITCHED || status=1; \
+	for file in $(COMPACT_NETLISTS); do \
+	  printf '%-48s ' $$file; tclsh scripts/count_excluded.tcl $(KIT_DIR)/excluded_cells.txt $$file 2>/dev/null || status=1; \
+	done; \
+	$(MAKE) --no-print-directory eco1-wrap WRAP_SRC=$(ECO2_SRC) WRAP_DIR=$(COMPACT_CHECKS)/wrap WRAP_PERIOD=10 || status=1; \
+	$(MAKE) --no-print-directory activity-survey ACTIVITY_SRC=$(ECO2_SRC) ACTIVITY_LIST=tests/activity/gates_lp.txt \
+	  ACTIVITY_DIR=$(COMPACT_CHECKS)/activity ACTIVITY_RECORD=$(COMPACT_CHECKS)/activity/gates.txt || status=1; \
+	$(MAKE) --no-print-directory spare-check $(COMPACT_SPARE_CHECK) SPARE_DB=$(COMPACT_PNR)/final.odb \
+	  SPARE_LIST=$(COMPACT_CHECKS)/spares/spare_list.txt || status=1; \
+	$(MAKE) --no-print-directory spare-check-selftest $(COMPACT_SPARE_CHECK) SPARE_DB=$(COMPACT_PNR)/final.odb || status=1; \
+	if [ $$status -ne 0 ]; then echo "compact-checks: FAIL"; exit 1; fi; \
+	echo "compact-checks: PASS"
