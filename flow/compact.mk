@@ -20,8 +20,12 @@ COMPACT_THREADS  := 8
 COMPACT_BASE = FLOW_NETLIST=$(ECO2_NETLIST) FLOW_SDC=$(LP_SDC) FLOW_PIN_SOURCE=$(PNR_DIR)/floorplan.def \
                FLOW_THREADS=$(COMPACT_THREADS)
 COMPACT_TRIAL_FLOW = PNR_DIR=$(COMPACT_TRIAL) $(COMPACT_BASE) FLOW_GRADE=$(COMPACT_SETTINGS)
+# The layout misses the zero-overflow gate and goes on past it to detailed
+# routing, which ends clean; the miss stands in signoff/pending with its
+# figure (Fold Resolver Specification, section 15.2).
 COMPACT_FLOW = PNR_DIR=$(COMPACT_PNR) $(COMPACT_BASE) FLOW_GRADE=$(COMPACT_SETTINGS) \
-               FLOW_PLACE_START=spares FLOW_SPARE_TRIAL=$(COMPACT_TRIAL)/place.def FLOW_ROUTE_SPLIT=1
+               FLOW_PLACE_START=spares FLOW_SPARE_TRIAL=$(COMPACT_TRIAL)/place.def FLOW_ROUTE_SPLIT=1 \
+               FLOW_OVERFLOW_ALLOWED=2000
 
 # ------------------------------------------------------------------------------
 # Trial placement and layout

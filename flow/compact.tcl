@@ -42,6 +42,11 @@ set macro_places {
   snapshot3 MX 1438.00 bottom   70.88
 }
 
+# The 30 um channels beside the macros' west and east edges hold no row. A
+# spare group does not fit in them, and repair put buffers there up to
+# 226 um from the nearest group.
+set row_min_width     31.0
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
@@ -74,14 +79,11 @@ set bank_gate_feed   wire
 # unevenly. The trial's logic cells set 75 groups, and 31 are left for the
 # strip groups that bring every row point within reach; the port 1 channels
 # along the die edges need them, since repair buffers the port 1 nets
-# there. Row points in the 30 um channels beside the macros' west and east
-# edges, where no group fits, are left out of the cover. The spare check
-# measures the reach of every placed logic cell, these channels' included.
+# there.
 set spare_pitch           3000.0
 set spare_density_first   1
 set spare_groups_most     107
 set spare_density_reserve 31
-set spare_uncovered_most  4000
 # Row points lie every 6 um on every second row, so a cell centre is at
 # most 5.7 um from one, and a cover of 194 um keeps it within 200 um.
 set spare_cover           194.0
@@ -106,3 +108,12 @@ set balance_on_routes 1
 # Padded behind it, they made the gate's clock up to 5 ns earlier than its
 # registers', and the list writer's gate enable missed by 1.35 ns.
 set pads_ahead_of_gates 1
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# The first sign-off found six pins over the 1.0 ns slew limit at ss (up to
+# 1.327 ns), on nets that the global-route estimates had within it.
+set routed_repair     1
+

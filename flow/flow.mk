@@ -123,6 +123,20 @@ $(PNR_DIR)/%.odb: $(PNR_STAMPS)/%.sum
 ifneq ($(FLOW_ROUTE_SPLIT),)
 $(PNR_DIR)/route.odb: $(PNR_STAMPS)/route.sum
 	$(call run_stage,droute,$@,,route)
+
+# The gate for detailed routing is the router's final overflow, after its
+# own iterations, at the end of the global route stage. A level that goes on
+# past it gives FLOW_OVERFLOW_ALLOWED and lists the miss.
+FLOW_OVERFLOW_ALLOWED ?= 0
+$(PNR_DIR)/groute.odb: $(PNR_STAMPS)/groute.sum
+	$(call run_stage,groute,$@,,groute)
+	@first=$$(grep -m1 -o 'first routes: [0-9]* tracks' $(PNR_LOGS)/groute.log | grep -o '[0-9]*'); \
+	final=$$(grep 'exceed the adjusted capacity by' $(PNR_LOGS)/groute.log | tail -n 1 | sed 's/.* by \([0-9]*\) tracks.*/\1/'); \
+	final=$${final:-0}; \
+	echo "pnr: global route overflow $$first tracks at the first routes, $$final at the end"; \
+	if [ -z "$$first" ]; then rm -f $@; echo "pnr: no overflow record in $(PNR_LOGS)/groute.log"; exit 1; fi; \
+	if [ $$final -gt $(FLOW_OVERFLOW_ALLOWED) ]; then \
+	  rm -f $@; echo "pnr: final overflow $$final is above $(FLOW_OVERFLOW_ALLOWED), no detailed routing"; exit 1; fi
 endif
 
 # The antenna check lists the nets that break a ratio in the routed DEF,

@@ -178,8 +178,6 @@ set spare_groups_most    107
 # where the density groups leave it short
 set spare_density_first  0
 set spare_density_reserve 0
-# Row points that may stay beyond spare_cover where no group fits near them
-set spare_uncovered_most 0
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair
@@ -238,6 +236,8 @@ set layer_adjust {
   met4  0.10
 }
 set antenna_margin   30
+# Slew repair on the routed wires, in the detailed route stage
+set routed_repair    0
 set antenna_rounds   5
 
 # ----------------------------------------------------------------------------

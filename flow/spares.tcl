@@ -325,16 +325,11 @@ if {$spare_trial ne "" && $spare_density_first} {
 # Points along every row segment are measured against the groups, and a group
 # goes to the farthest point until every point lies within spare_cover.
 set points {}
-set narrow_points 0
 set sample [um $spare_sample]
 foreach y $row_ys index [lsearch -all $row_ys *] {
   if {$index % $spare_sample_rows} { continue }
   foreach segment [dict get $row_segments $y] {
     lassign $segment sy sx0 sx1
-    if {$spare_uncovered_most > 0 && $sx1 - $sx0 < [um $spare_span]} {
-      incr narrow_points [expr {($sx1 - $sx0) / $sample + 1}]
-      continue
-    }
     for {set x [expr {$sx0 + $sample / 2}]} {$x < $sx1} {incr x $sample} {
       lappend points [list $x [expr {$y + $row_height / 2}]]
     }
@@ -354,13 +349,6 @@ set centers [lmap group $groups { group_center [lindex $group 3] }]
 set distances [lmap point $points { nearest_distance {*}$point $centers }]
 set cover [um $spare_cover]
 set unplaceable {}
-set bin_size [um [expr {$spare_search / 2.0}]]
-set bins [dict create]
-if {$spare_uncovered_most > 0} {
-  foreach point $points index [lsearch -all $points *] {
-    dict lappend bins [list [expr {[lindex $point 0] / $bin_size}] [expr {[lindex $point 1] / $bin_size}]] $index
-  }
-}
 while 1 {
   set worst -1
   set worst_index -1
@@ -374,24 +362,8 @@ while 1 {
   lassign [lindex $points $worst_index] x y
   set places [place_group $x $y]
   if {$places eq ""} {
-    # A point with no room near it has neighbours with none either, so the
-    # points of its bin and the bins around it are left out together.
     lappend unplaceable $worst_index
     lset distances $worst_index -1
-    if {$spare_uncovered_most > 0} {
-      set bin_x [expr {$x / $bin_size}]
-      set bin_y [expr {$y / $bin_size}]
-      foreach {dx dy} {0 0 -1 -1 -1 0 -1 1 0 -1 0 1 1 -1 1 0 1 1} {
-        set key [list [expr {$bin_x + $dx}] [expr {$bin_y + $dy}]]
-        if {![dict exists $bins $key]} { continue }
-        foreach index [dict get $bins $key] {
-          if {[lindex $distances $index] >= 0} {
-            lset distances $index -1
-            lappend unplaceable $index
-          }
-        }
-      }
-    }
     continue
   }
   if {[llength $groups] >= $spare_groups_most} {
@@ -407,11 +379,8 @@ while 1 {
     expr {min($distance, abs([lindex $point 0] - [lindex $center 0]) + abs([lindex $point 1] - [lindex $center 1]))}
   }]
 }
-if {[llength $unplaceable] > $spare_uncovered_most} {
+if {[llength $unplaceable] > 0} {
   error "spares: [llength $unplaceable] row points beyond [format %.0f $spare_cover] um found no room for a group"
-}
-if {[llength $unplaceable] > 0 || $narrow_points > 0} {
-  puts "spares: [llength $unplaceable] row points beyond [format %.0f $spare_cover] um found no room for a group, $narrow_points in row segments narrower than a group left out"
 }
 
 
