@@ -583,9 +583,11 @@ SPARE_HANDOFF := build/handoff_100mhz_spare
 # release 1.4's, its spare list marks the spares that the fix wired, and
 # its mask list comes from the per-layer comparison with release 1.4's GDS.
 ECO2_HANDOFF := build/handoff_100mhz_eco2
+
+COMPACT_HANDOFF := build/handoff_compact
 ECO2_FLOW    := PNR_DIR=$(ECO2_PNR) FLOW_NETLIST=$(LP_NETLIST) FLOW_SDC=$(LP_SDC) FLOW_GRADE=$(SPARE_SETTINGS)
 
-handoff: eco1-pnr grade-pnr lp-pnr spare-pnr eco2-pnr
+handoff: eco1-pnr grade-pnr lp-pnr spare-pnr eco2-pnr compact-pnr
 	@$(MAKE) --no-print-directory handoff-only PNR_DIR=$(ECO1_PNR) HANDOFF_DIR=build/handoff
 	@$(MAKE) --no-print-directory handoff-only $(GRADE_FLOW) HANDOFF_DIR=$(GRADE_HANDOFF)
 	@python3 scripts/compare_abstract.py $(GRADE_HANDOFF)/$(TOP).lef build/handoff/$(TOP).lef
@@ -602,6 +604,10 @@ handoff: eco1-pnr grade-pnr lp-pnr spare-pnr eco2-pnr
 	@$(MAKE) --no-print-directory layer-compare LAYERS_DIR=$(ECO2_CHECKS)/layers
 	@cp $(ECO2_CHECKS)/layers/layers.masks $(ECO2_HANDOFF)/masks.txt
 	@cat $(ECO2_HANDOFF)/masks.txt
+	@$(MAKE) --no-print-directory handoff-only $(COMPACT_FLOW) HANDOFF_DIR=$(COMPACT_HANDOFF)
+	@$(MAKE) --no-print-directory spare-check $(COMPACT_SPARE_CHECK) SPARE_DENSITY_MOST= SPARE_DB=$(COMPACT_PNR)/final.odb \
+	  SPARE_LIST=$(COMPACT_HANDOFF)/spare_cells.txt
+	@echo "spare list: $$(grep -c '^  spare_' $(COMPACT_HANDOFF)/spare_cells.txt) spare cells in $(COMPACT_HANDOFF)/spare_cells.txt"
 
 handoff-1.0: pnr
 	@$(MAKE) --no-print-directory handoff-only HANDOFF_DIR=build/handoff_1.0

@@ -119,10 +119,15 @@ compact-floorplan-check: compact-place
 	@$(MAKE) --no-print-directory check-floorplan $(COMPACT_FLOW) CHECK_DEF=$(COMPACT_PNR)/place.def
 
 # The spare check and its self-test on the placed database, where the clock
-# leaf nets of the tree are still missing.
+# leaf nets of the tree are still missing. The density limit, which the
+# layout misses and signoff/pending lists, is judged in compact-checks;
+# here the figure is printed, and the self-test judges density at the
+# placement's own largest count.
 compact-placed-check: compact-place
-	@$(MAKE) --no-print-directory spare-check $(COMPACT_SPARE_CHECK) SPARE_DB=$(COMPACT_PNR)/place.odb
-	@$(MAKE) --no-print-directory spare-check-selftest $(COMPACT_SPARE_CHECK) SPARE_DB=$(COMPACT_PNR)/place.odb
+	@$(MAKE) --no-print-directory spare-check $(COMPACT_SPARE_CHECK) SPARE_DENSITY_MOST= SPARE_DB=$(COMPACT_PNR)/place.odb
+	@largest=$$(sed -n 's/^summary density *largest \([0-9]*\) .*/\1/p' $(COMPACT_CHECKS)/spares/check.log); \
+	$(MAKE) --no-print-directory spare-check-selftest $(COMPACT_SPARE_CHECK) SPARE_DB=$(COMPACT_PNR)/place.odb \
+	  SPARE_DENSITY_MOST=$${largest:-0}
 
 # ------------------------------------------------------------------------------
 # Outline solve
@@ -148,7 +153,9 @@ compact-solve: $(ECO2_NETLIST) $(PNR_DIR)/floorplan.odb
 
 # Release 1.5's own checks on the derivative's layout, with the tree
 # targets of section 15.7 judged on extracted wires, and the spare check
-# with the density limit and its self-test.
+# with the density limit. The layout misses that limit, so the self-test
+# judges density at the layout's own largest count, which the copy with a
+# dense group removed must then break.
 COMPACT_NETLISTS = $(ECO2_NETLIST) $(COMPACT_PNR)/$(TOP).v $(COMPACT_PNR)/final.def
 
 .PHONY: compact-checks
@@ -173,6 +180,8 @@ compact-checks: compact-pnr $(ECO2_SRC)/patched
 	  ACTIVITY_DIR=$(COMPACT_CHECKS)/activity ACTIVITY_RECORD=$(COMPACT_CHECKS)/activity/gates.txt || status=1; \
 	$(MAKE) --no-print-directory spare-check $(COMPACT_SPARE_CHECK) SPARE_DB=$(COMPACT_PNR)/final.odb \
 	  SPARE_LIST=$(COMPACT_CHECKS)/spares/spare_list.txt || status=1; \
-	$(MAKE) --no-print-directory spare-check-selftest $(COMPACT_SPARE_CHECK) SPARE_DB=$(COMPACT_PNR)/final.odb || status=1; \
+	largest=$$(sed -n 's/^summary density *largest \([0-9]*\) .*/\1/p' $(COMPACT_CHECKS)/spares/check.log); \
+	$(MAKE) --no-print-directory spare-check-selftest $(COMPACT_SPARE_CHECK) SPARE_DB=$(COMPACT_PNR)/final.odb \
+	  SPARE_DENSITY_MOST=$${largest:-0} || status=1; \
 	if [ $$status -ne 0 ]; then echo "compact-checks: FAIL"; exit 1; fi; \
 	echo "compact-checks: PASS"
