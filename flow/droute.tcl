@@ -23,6 +23,8 @@ detailed_route \
 # cell loses its wires and is routed again.
 if {$routed_repair} {
   extract_parasitics -ext_model_file $setup_rules
+  write_spef $out_dir/route_repair.spef
+  read_spef -corner slow $out_dir/route_repair.spef
   report_check_types -max_slew -max_capacitance -max_fanout
 
   set masters [dict create]
@@ -70,6 +72,8 @@ if {$routed_repair} {
     -top_routing_layer    $top_layer \
     -output_drc           $out_dir/route_drc.rpt
   extract_parasitics -ext_model_file $setup_rules
+  write_spef $out_dir/route_repair.spef
+  read_spef -corner slow $out_dir/route_repair.spef
   report_check_types -max_slew -max_capacitance -max_fanout
 }
 
