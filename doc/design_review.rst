@@ -347,3 +347,98 @@ R6     minor     The free spares' reach by cell type, a target of    scripts/spa
 R7     minor     The review rows of release 1.5 were missing from    This section                                        This section
                  this document
 =====  ========  ==================================================  ==================================================  ====================================
+
+9. Compact derivative of release 1.6
+====================================
+
+The plan of the compact derivative was reviewed before its section of the
+Fold Resolver Specification (section 15) was written, which gave C1 to C11.
+The section was written after the floorplan study (run 32) and the first
+layouts of the chosen arrangement, and was then worked against the
+requirements and the study's records by a reader with no part in it, before
+the layout that was signed off (run 34), which gave D1 to D10. C2, C3, C10
+and D3, D5 stay open with their figures in the pending list, and D2 is left
+as it is.
+
+=====  ========  ==================================================  ==================================================  ====================================
+ID     Severity  Failing case                                        Fix                                                 Test or run
+=====  ========  ==================================================  ==================================================  ====================================
+C1     serious   No arrangement was shown to fit: a north row        Three arrangements worked from the data flow,       Run 32 with congestion maps, band
+                 beside the keep-out leaves four 9 um gaps, three    placed and routed globally at 60% (A rows, B        densities, channel tracks and worst
+                 snapshots south leave 23 um gaps, a turned macro    staggered, C corridor), C chosen from its           paths; floorplan check on the final
+                 misses the strap pitch, and a lowered north row     overflow, wire length and worst path (section       layout (run 34)
+                 leaves a 301 um band at about 70%                   15.2); no macro turned
+C2     serious   A cap of 1.5 times the mean cells per group moves   Fixed cap of 650 logic cells nearest any group,     Spare check's density item on the
+                 with the group count                                groups set from a trial placement, groups with no   final layout and its dense-group
+                                                                     register within 200 um reported; the cap is missed  self-test (run 34)
+                                                                     (section 15.5) and stays pending
+C3     serious   The zero-overflow gate had release 1.4 at 0, yet    Gate on the router's final overflow with the        Runs 32 and 33; release 1.4's
+                 its run table records 33                            flow's adjustments; first-iteration figure          routing log
+                                                                     reported beside it; release 1.4 measured on the
+                                                                     same basis (16,629 first, 33 final, 26 after
+                                                                     repair); the derivative misses the gate (section
+                                                                     15.2) and it stays pending
+C4     serious   The outline goal sat unlocked with a 0.1% window    Die frozen by its height from the solve with        Sign-off goal on die_area_um2 (run
+                 while the script solved without the spares          release 1.4's spare area; the locked limits hold    34); floorplan check at 60.13%
+                                                                     die_area_um2 from 3,335,000 to 3,343,000 um2; the
+                                                                     script's own solve is recorded (make compact-
+                                                                     solve)
+C5     serious   The derivative adds a synthesis, floorplan, grid,   CI timed alone first (36 min 22 s); the derivative  Runs 31 and 35
+                 spare stage, placement, early run and floorplan     takes release 1.5's synthesis; shared netlists
+                 check to a CI near 22 minutes                       first, then four lanes side by side at four layout
+                                                                     threads
+C6     minor     Edge pin counts were wrong                          Counts taken from the LEF (72 to 74, 34 to 35, 9    Run 32
+                                                                     to 10, 4 to 6) and channel widths derived from
+                                                                     them (section 15.3)
+C7     minor     Release 1.4's pin places scaled by 0.877 put most   Pin places designed with the floorplan, keeping     [frozen] ports and pin_order,
+                 south pins behind a macro                           shape, edge and order: west pins between the        floorplan check's pins, port paths
+                                                                     headers, east pins in the band between snapshots 3  in sign-off (run 34)
+                                                                     and 1, south pins in the corridor
+C8     minor     The tree stage estimates clock wires with met4's    Branches measured again on a global route and       Own clock check on extracted wires
+                 resistance, so it cannot balance on extracted       padded on it (balance_on_routes); upper tree        and sign-off skew (run 34)
+                 parasitics                                          levels on met3 and met4 tried and dropped (section
+                                                                     15.6)
+C9     minor     Spares are fixed before global placement, but       A trial placement without spares sets the density   Spare stage records (run 33)
+                 density is known only after it                      groups (make compact-trial)
+C10    minor     Insertion and pad limits copied from a 30% larger   Mean insertion at most 4.40 ns and at most 200      Own clock check on extracted wires
+                 die would hardly catch a late or padded tree        pads in the own clock check; both are missed        (run 34)
+                                                                     (section 15.6) and stay pending
+C11    minor     Seven levels in one sequence take about 217         make layouts builds the layouts of independent      Release run of release 1.6, not made
+                 minutes, and runs at another thread count break     levels in five lanes at their released thread       (README)
+                 the rebuilds                                        counts; sign-offs run one at a time
+=====  ========  ==================================================  ==================================================  ====================================
+
+=====  ========  ==================================================  ==================================================  ====================================
+ID     Severity  Failing case                                        Fix                                                 Test or run
+=====  ========  ==================================================  ==================================================  ====================================
+D1     serious   The section gave 60 um gaps and a 175 um corridor   Section 15.2 describes the floorplan as built and   Floorplan record and run 32
+                 where the layout builds 80 um gaps and a 155 um     studied (80 um, 155 um); the 80 um gaps are stated
+                 corridor, and 80 um gaps are wider than the         as open to placement
+                 channels kept free of placement
+D2     serious   The result output stands about 1,430 um west of     Stated in sections 15.2 and 15.6; regions that      Run 33; port paths in sign-off (run
+                 the east pins and the register port about 485 um    held the interpolator and result output by the      34)
+                 from the south pins; C's result path is the         east pins made timing at placement 1.6 ns worse
+                 longest                                             and the tree later, and were dropped; left open
+D3     serious   The spare stage cannot meet the cap of 650: 868 on  The cap stays open in the pending list with its     Spare check's density item (run 34)
+                 the trial and 1,030 on the final layout at 107      figure (section 15.5)
+                 groups
+D4     serious   Repair put buffers in the 30 um macro-side          Those channels hold no rows (row_min_width 31 um),  Spare check's reach item on the
+                 channels, where no group fits, up to 226 um from a  so no cell stands there                             final layout (run 34)
+                 group
+D5     serious   The tree misses its targets: mean 6.065 ns, 430     Attempts recorded (run 33); the targets stay open   Own clock check on extracted wires
+                 pads, skew 0.720 ns; the compensator's unit gate    in the pending list; gate enable paths are met by   (run 34)
+                 keeps an early clock, since its own bank is the     repair
+                 latest branch and gets no pad
+D6     serious   The zero-overflow gate was not enforced: the        The split routing stage reads the final overflow    Routing stage log (run 33)
+                 router reports overflow as information only         and stops above FLOW_OVERFLOW_ALLOWED; the compact
+                                                                     level goes on past it with the miss listed
+D7     minor     First-routes and final figures came from different  The study table gives both from the same route      Run 32
+                 route attempts
+D8     minor     The paper claim of about 70% in A's middle band     Measured band densities given                       Run 32
+                 contradicts the measured 32.9%
+D9     minor     Track supply overstated (2.4 w, straps not          2.39 w less the straps, nets crossing per channel,  Section 15.3
+                 subtracted), no demand per channel, and ten tracks  ten pin pitches
+                 called for a gap of 20 met2 tracks
+D10    minor     No run times given for CI or make signoff           CI times alone before and after, and the layout     Runs 31 and 35
+                                                                     schedule, in the README and runs 31 and 35
+=====  ========  ==================================================  ==================================================  ====================================

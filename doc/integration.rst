@@ -698,15 +698,74 @@ IR drop, worst rail (estimate)   0.32%                       0.32%
 Hand-off ports against sign-off  within 0.144 ns             within 0.137 ns
 ===============================  ==========================  ==========================
 
-14. Open items
+14. Release 1.6: the compact slot
+=================================
+
+Release 1.6 is release 1.5's function and netlist laid out afresh for a
+smaller slot (Fold Resolver Specification, section 15), as a new tape-out
+base with spare cells. The function, the registers, the throughput and the
+port budgets are those of release 1.5. The outline, the keep-out, the pin
+places, the supply feed points and the clock arrivals are new, so the SoC
+takes the block into a new slot. ``make handoff`` places its views in
+``build/handoff_compact/`` with the file names and checks of section 2, and
+adds the generated spare list ``spare_cells.txt``. The figures below are
+from its sign-off and own checks (run 34).
+
+The table below gives the slot.
+
+===============================  ====================================================
+Item                             Release 1.6
+===============================  ====================================================
+Die                              2,162.09 x 1,544.35 um (3,339,024 um2)
+Keep-out                         270.26 um square at the north-east corner, from
+                                 (1,891.83, 1,274.09) um, free of cells and metal
+West pins (38)                   ``core_clk``, ``core_rst_n`` and ``s_det_*``, from
+                                 641.58 to 901.34 um in y, met3
+East pins (67)                   ``m_res_*``, from 576.30 to 706.86 um in y, met3
+South pins (97)                  register port, ``test_mode`` and scan, from
+                                 1,305.25 to 1,410.13 um in x, met2
+Supply feed points               met5 strap ends: 28 VPWR and 27 VGND on the west
+                                 edge, 23 of each on the east edge; straps under the
+                                 keep-out end at its west side
+===============================  ====================================================
+
+Pins keep release 1.4's ports, edges, order and shapes, so every pin has
+the same neighbours along its edge, but each stands at a new place. The
+feed points are listed in ``build/fold_resolver_compact/pnr/ir_sources.txt``.
+
+What differs from release 1.5 at the SoC is listed below.
+
+===============================  ==========================  ==========================
+Item                             Release 1.5 (run 29)        Release 1.6 (run 34)
+===============================  ==========================  ==========================
+Outline                          2,465.645 x 1,761.175 um    2,162.09 x 1,544.35 um
+Keep-out side                    308.2 um                    270.26 um
+Pin places                       release 1.0's               new, same order
+``core_clk``, func               10.0 ns (100 MHz)           unchanged
+Sign-off setup slack, ss         +0.152 ns (func)            +0.268 ns (func)
+Sign-off hold slack, ff          +0.110 ns                   +0.136 ns
+Port skew, ss                    0.186 ns                    0.128 ns
+core_clk mean insertion, ss      4.497 ns                    5.510 ns
+Chains                           8 x 760 + 71                8 x 764 or 765 + 71
+Spare cells                      90 groups, 1,260 cells      105 groups, 1,470 cells
+Power, workload (estimate)       70.40 mW                    73.2 mW
+IR drop, worst rail (estimate)   0.32%                       0.29%
+===============================  ==========================  ==========================
+
+The clock arrives later at every register than in release 1.5 (section 15.6
+of the specification), which moves the port budgets' reference; the views
+carry the new arrivals. The spare list gives each spare's place, tie and
+clock as for release 1.4.
+
+15. Open items
 ==============
 
 The views leave out the block's crossing bounds between its own two clocks,
 which lie inside it, and the reset ports' bounds, which a view cannot carry.
 Release 1.1 is signed off on the layout of run 12, the 100 MHz grade on the
 layout of run 17, release 1.3 on the layout of run 21, release 1.4 on the
-layout of run 25 and release 1.5 on the layout of run 29, with the status
-given in the README.
+layout of run 25, release 1.5 on the layout of run 29 and release 1.6 on
+the layout of run 34, with the status given in the README.
 
 The open items of release 1.3 are listed below.
 
@@ -747,3 +806,22 @@ for it too.
   only within 278 um (run 29).
 * The bench's stop cases ride on existing runs, because the bench may hold
   twelve runs, and no drawn mutant of release 1.5 touches the stop logic.
+
+The open items of release 1.6 are listed below. Those of release 1.5 hold
+for its function.
+
+* The global router's final overflow is 380 tracks against its adjusted
+  capacity, where the gate before detailed routing is 0. Every such edge
+  has free tracks, and detailed routing ends with no violation (runs 32
+  and 33).
+* The tree's mean insertion at ss is 5.522 ns and it has 390 pad buffers,
+  against targets of 4.40 ns and 200 (run 34). The SoC sees the later
+  arrival in the views.
+* No spare group may be the nearest of more than 650 logic cells; the
+  densest is the nearest of 966 (run 34). The reach of every logic cell is
+  within 200 um.
+* The result output stands about 1,430 um west of the east pins and the
+  register port about 485 um from the south pins, where the placer puts
+  them; their port paths meet their budgets in sign-off (run 34).
+* The release run of release 1.6 from a clean checkout was not made.
+

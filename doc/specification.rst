@@ -1477,3 +1477,271 @@ spares only from the stage's record (``eco2_spares.txt``). It is seen to
 fail with one used spare left out of the record. A per-layer comparison of
 the GDS with release 1.4's lists the changed layers and fails on a copy with
 one ``met4`` shape moved.
+
+15. Release 1.6: the compact derivative
+=======================================
+
+Release 1.6 lays out release 1.5's function (the counters of release 1.1,
+the gates of release 1.3 and ``STOP_ON_ERROR``) afresh on a smaller outline
+for a cost-reduced SoC, as a new tape-out base with spare cells. The level
+is ``fold_resolver_compact``. Its design file, patched copy, bench and
+synthesized netlist are release 1.5's, and its layout is built whole by
+``make compact-pnr`` with the settings of ``flow/compact.tcl``. Releases 1.0
+to 1.5 still rebuild byte for byte.
+
+15.1 Outline
+------------
+
+The outline is sized for 60% starting utilization by the measure of
+section 8, with release 1.4's 11,373 um2 of spare cells added to the
+synthesized cell area of 388,038 um2 and the 1,519,579 um2 of the six
+macros. The die is frozen by its height at 1,544.35 um, which gives
+2,162.09 x 1,544.35 um (3,339,024 um2, 23% below release 1.4's
+4,342,407 um2) and a keep-out of 270.26 um on a side. The floorplan
+script's own solve on the same areas (``make compact-solve``) gives
+1,544.55 um, 0.2 um higher, and the frozen height is kept, so that the
+spare count chosen later moves the starting utilization and not the
+outline. The specification's limits for the level hold ``die_area_um2``
+between 3,335,000 and 3,343,000 um2.
+
+The table below gives the outline's areas from the floorplan record.
+
+==============================================  =========================================
+Figure                                          Value
+==============================================  =========================================
+Die                                             2,162.09 x 1,544.35 um
+Core                                            (10.12, 10.88) to (2,151.88, 1,534.08) um
+Core area                                       3,262,329 um2
+Keep-out in the core                            67,610 um2
+Free core outside the macros and the keep-out   1,675,139 um2
+Starting utilization, netlist alone             59.71%
+Starting utilization with 13,269 um2 of spares  60.13%
+==============================================  =========================================
+
+15.2 Floorplan
+--------------
+
+Release 1.0's arrangement does not fit as it stands, and the macros block
+met1 to met4, so every gap between them is a routing channel. Three
+arrangements were worked from the data flow, and each was placed without
+spares and routed globally at 60% (run 32, ``make compact-study``) with the
+flow's layer adjustments and the router's own iterations.
+
+- A, rows: release 1.0's two rows of three, the north row lowered below the
+  keep-out so that snapshot 1 keeps a port 1 channel under it, and the band
+  behind the north row open to placement. The middle band is 301 um high.
+- B, staggered: headers at the west end on the north and south edges,
+  snapshots 0, 2 and 3 on the edges and snapshot 1 below the keep-out, all
+  gaps 50 um, and a strip of 165 um east of the rows for the result output
+  and the south pins.
+- C, corridor: as B, with header-to-snapshot gaps of 80 um and snapshots 1
+  and 3 at the east edge behind a 30 um channel, so that a corridor of
+  155 um runs between the west and east snapshots from the south edge to the
+  north edge. It takes the lanes, the south pins and the port 1 nets of the
+  edge rows.
+
+B and C keep the west band between the headers (603 um high) for the list
+writer and the association engine, so the header B loop stays within it,
+and both face the snapshots' port 0 edges to the middle. A's lanes must sit
+behind the north row, whose only openings are its gaps.
+
+The table below gives each arrangement's figures at global route. Overflow
+is in tracks against the adjusted capacity, and the first and final
+figures come from the same route.
+
+======================================  ============  ============  ============
+Figure                                  A, rows       B, staggered  C, corridor
+======================================  ============  ============  ============
+Overflow, first routes                  21,461        23,840        17,333
+Overflow, final                         2,370         2,164         126
+Wire length                             3,551,347 um  3,668,600 um  3,378,101 um
+Worst setup slack, before repair        -1.116 ns     -3.648 ns     -0.163 ns
+Density, band from 490.7 to 791.8 um    32.9%         39.0%         34.1%
+Header B loop                           1,401 um      811 um        846 um
+Snapshot port to compensator, farthest  1,633 um      1,575 um      1,370 um
+Compensator to lane, farthest           1,437 um      906 um        716 um
+Result path                             2,485 um      2,701 um      2,950 um
+======================================  ============  ============  ============
+
+A's overflow lies in the north row's gaps and under the keep-out corner,
+where the lanes placed behind the north row reach the compensator. B's lies
+in the gaps beside snapshot 0 and along snapshot 1's west edge, and its
+worst path is a snapshot read into the compensator over 1.6 mm. C's
+overflow lies in the corridor's neck between snapshots 0 and 1 (125 gcell
+edges). C was chosen. Its result path is the longest, because the placer
+puts the interpolator and the result output beside the list writer, about
+1,430 um west of the east pins (section 15.6).
+
+No arrangement reaches the gate of zero final overflow at 60%. On the full
+layout, with spares, tree and repair, C's final overflow is 380 tracks
+(16,071 at its first routes), and
+every gcell edge over the adjusted capacity still has free tracks; detailed
+routing ends with no violation. Release 1.4's routing stage, measured on the
+same basis, read 16,629 tracks at its first routes, 33 at the end and 26
+after repair. The gate stays open in the pending list. The outline is the
+specification's limit, so the layout was not moved to a larger one.
+
+15.3 Channels and pins
+----------------------
+
+Channel widths follow from the pins on each macro edge (the LEF's south
+edges carry 72 to 74 pins of port 0 and some port 1 address bits, north
+edges 34 to 35, west edges 9 to 10 and east edges 4 to 6) and the nets that
+cross. A vertical channel of width w offers 2.39 w tracks on met2 and met4
+after the flow's adjustments, less about 1.6 tracks for each met4 strap.
+
+The table below gives the channels of the chosen arrangement, with the
+tracks that each offers and the nets that cross it.
+
+==============================  ======  ======  ====================================================
+Channel                         Width   Tracks  Nets crossing
+==============================  ======  ======  ====================================================
+Header west edges               30 um   69      9 edge pins; no rows, so no cells
+Header to snapshot gaps         80 um   186     14 edge pins and a header's 34 port 1 nets
+Corridor                        155 um  365     lanes' nets to the compensator, 97 south pins, the
+                                                port 1 nets of snapshots 0, 2 and 3
+Snapshot 1 and 3 east edges     30 um   69      6 edge pins; no rows, so no cells
+Port 1 channels at die edges    60 um   n/a     34 to 35 pins along each macro, run along the edge
+Snapshot 1 under the keep-out   66 um   n/a     snapshot 1's port 1 pins below the keep-out
+==============================  ======  ======  ====================================================
+
+Gaps of up to 70 um are kept free of placement by soft blockages, as is a
+band of 10 um in front of every macro edge with pins. The 80 um gaps are
+open to placement.
+
+Pins keep release 1.4's ports, edges, order and shapes, and are placed
+anew. West pins (38) face the list writer between the headers, from 641.58
+to 901.34 um. East pins (67) stand in the band between snapshots 3 and 1,
+from 576.30 to 706.86 um, the only part of the east edge that no macro
+covers. South pins (97) stand in the corridor's south mouth, from 1,305.25
+to 1,410.13 um, with the gaps between their groups cut to ten pin pitches.
+
+15.4 Power grid and feed points
+-------------------------------
+
+The grid keeps release 1.4's layers, widths and pitch: met1 rails, met4
+straps of 1.6 um at 55.2 um and met5 straps of 3.2 um at 55.2 um, with met5
+crossing the macros to reach their met4 rings. No macro is turned, so no
+macro grid of its own is needed. The IR drop is judged with feeds at the
+strap ends on the west and east edges; straps under the keep-out end at its
+west side and are fed from the west alone. The grid stage lists the feed
+points (28 VPWR and 27 VGND on the west edge, 23 of each on the east edge)
+in ``ir_sources.txt``, and the sign-off configuration takes them.
+
+15.5 Spare cells
+----------------
+
+Groups keep release 1.4's mix, ties, names, flip-flop clocks and chains
+(section 13), and their places follow the logic. A trial placement of the
+chosen floorplan without spares (``make compact-trial``) gives the logic
+cells' places. ``flow/spare_density.py`` cuts those cells into 75 parts of
+equal count, moves the part centres by rounds of Lloyd's method in which
+each cell weighs as much as the cells around it, and each centre takes the
+nearest legal spot. Strip groups then bring every row point within
+194 um, and row points lie within 5.7 um of every cell centre. The port 1
+channels along the die edges need strip groups, since repair buffers the
+port 1 nets there. One lattice node is left, at the south-west corner. The
+3.5% area limit allows 107 groups, 31 of which are left to the strips, and
+the strips took 29.
+
+The rule is a group within 200 um of every logic cell and no group the
+nearest of more than 650 logic cells. The cap is missed. The table below
+gives the spare figures of the final layout.
+
+======================================  ========================================================
+Figure                                  Final layout (run 34)
+======================================  ========================================================
+Groups                                  105: 75 for density, 29 strips, 1 lattice node
+Spare cells and area                    1,470 cells, 13,269 um2, 3.42% of the synthesized area
+Worst reach of a logic cell             188.2 um (at most 200)
+Logic cells nearest the densest group   966, mean 470.6 (at most 650, missed)
+Groups with no register within 200 um   19 of 105
+Groups with reg_clk flip-flops          2 (07_08, 10_00)
+======================================  ========================================================
+
+Balancing on the trial placement did not reach the cap with the groups that
+the area allows: splitting the most loaded group again and again left
+675 cells on the trial at 107 groups, equal-count cuts 769, and the Lloyd
+rounds 733 at 95 groups. The real placement, with the groups fixed, then
+moves cells toward them. The cap stays in the pending list. Release 1.4's
+own final layout counts 3,028 cells nearest its densest group on this
+measure, where the plan quoted 817.
+
+15.6 Clock tree
+---------------
+
+The tree keeps release 1.4's plan: a trunk from the west pin to a hub at
+the register centroid, unit gates at the hub, bank gates among their banks
+fed over plain wires, macro gates at their clock pins, spare branches, and
+pads in front of each branch root up to the latest branch. Two changes were
+made:
+
+- Branches are measured again on a global route of the whole design, and
+  the early ones padded on it (``balance_on_routes``), since placement
+  estimates take clock wires at met4's resistance.
+- Pads that every branch behind one unit gate would get go ahead of the gate
+  (``pads_ahead_of_gates``). Padded behind it, the list writer's gate saw
+  its clock up to 5 ns before its registers, and its enable missed by
+  1.35 ns.
+
+The latest branch is the compensator's output bank (305 registers), which
+the placer spreads over 800 um between the compensator and the result
+output, and which reaches 5.1 ns at placement before any pad. Every other
+branch is padded up to it, so the tree misses its targets. Upper tree
+levels held to met3 and met4, and regions that held the interpolator and
+the result output beside the east pins, were tried and made the tree later
+(run 33). The figures below are the own clock check's at ss on extracted
+wires, against the targets.
+
+==============================  ================  ====================
+Figure                          Target            Run 34
+==============================  ================  ====================
+Pad buffers                     at most 200       390
+Mean insertion at ss            at most 4.40 ns   5.522 ns
+Skew at ss with macro pins      at most 0.34 ns   0.309 ns
+Skew at ss, sign-off            at most 0.34 ns   0.308 ns
+Mean insertion and skew at tt   none              2.960 ns, 0.201 ns
+==============================  ================  ====================
+
+15.7 Budgets and figures
+------------------------
+
+The table below gives the targets of the derivative against release 1.4's
+and 1.5's figures and its own.
+
+========================================  ====================================  ==================================================
+Figure                                    Release 1.4 and 1.5 (runs 25, 29)     Release 1.6 (run 34)
+========================================  ====================================  ==================================================
+Die area                                  4,342,407 um2                         3,339,024 um2 (window 3,335,000 to 3,343,000)
+Starting utilization                      46.10% with the spares                60.13% with the spares (60% within half a point)
+Core period                               10.0 ns                               10.0 ns (goal met)
+Power on the workload (estimate)          70.40 mW                              73.22 mW (at most 75.0)
+Setup at ss, func and shift               +0.152, +1.626 ns                     +0.268, +0.605 ns
+Hold at ff                                +0.110 ns                             +0.136 ns
+Global-route overflow, final              33 (16,629 at the first routes)       380 (16,071), gate 0 missed
+Static IR drop, worst rail (estimate)     0.32%                                 0.29% (at most 3%)
+core_clk skew at ss, extracted            0.364 ns sign-off, 0.369 ns own       0.308 ns sign-off, 0.309 ns own check (at most
+                                          check                                 0.34)
+core_clk mean insertion at ss, extracted  4.497 ns                              5.510 ns sign-off, 5.522 ns own check (at most
+                                                                                4.40, missed)
+Tree pad buffers                          245                                   390 (at most 200, missed)
+Spares                                    90 groups, 2.93%, reach 185.1 um      105 groups, 3.42%, reach 188.2 um
+Logic cells nearest the densest group     3,028 by the same count               966 (at most 650, missed)
+Pins and ports                            202: 38 west, 67 east, 97 south       the same ports, edges and order
+Placed cells                              49,354                                50,942
+Throughput                                10,843 cycles                         10,843 cycles
+========================================  ====================================  ==================================================
+
+15.8 Verification
+-----------------
+
+Sign-off runs as for release 1.4 on the derivative's layout, with release
+1.5's bench on its netlist. The own checks run on it (``make
+compact-checks``): scan shift through every chain with the spares,
+four-state outputs after reset on the netlists, the floorplan check with
+the derivative's outline and 60% target (utilization within half a point,
+keep-out, pin edges, macro orientations, channels, chains, layers), clocks
+at three corners on extracted wires with the limits of section 15.6,
+excluded cells, counter wrap, gate activity, and the spare check with the
+density limit. The spare check's self-test judges density at the layout's
+own largest count and fails a copy with a dense group removed.

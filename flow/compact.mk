@@ -52,7 +52,8 @@ compact-pnr: compact-trial
 
 compact-image: compact-pnr
 	@$(MAKE) --no-print-directory image $(COMPACT_FLOW)
-	@$(MAKE) --no-print-directory spare-check $(COMPACT_SPARE_CHECK) SPARE_LIST=$(COMPACT_PNR)/spare_list.txt
+	@$(MAKE) --no-print-directory spare-check $(COMPACT_SPARE_CHECK) SPARE_DENSITY_MOST= SPARE_DB=$(COMPACT_PNR)/final.odb \
+	  SPARE_LIST=$(COMPACT_PNR)/spare_list.txt
 	@awk '/^  spare_/ { print $$1 }' $(COMPACT_PNR)/spare_list.txt > $(COMPACT_PNR)/spare_cells.txt
 	@FLOW_KIT=$(FLOW_KIT) FLOW_OUT=$(COMPACT_PNR) FLOW_GRADE=$(COMPACT_SETTINGS) \
 	  FLOW_IMAGE_DEF=$(COMPACT_PNR)/final.def FLOW_IMAGE_PNG=$(COMPACT_PNR)/spares.png \

@@ -36,7 +36,14 @@ it on its own placement at the tree stage, and its slack is the flow's
 there. Run 24 is the first layouts of release 1.4 with its tree attempts,
 and its row gives attempt d with the flow's slack at the end. Run 25 is
 release 1.4, judged with its own configuration at 10.0 ns. Run 30 is the release of all six levels, and its
-row gives release 1.5. Run 26 is the
+row gives release 1.5. Run 31 times CI alone before release 1.6.
+Run 32 is release 1.6's floorplan study, made from its scripts before
+their first commit (45e4084 and f4cdd25), and its row gives arrangement C at
+global route before repair, with the final overflow. Run 33 is release
+1.6's layout attempts, and its row gives the layout that was signed off,
+with the flow's slack and its final overflow. Run 34 is release 1.6,
+judged with its own configuration at 10.0 ns. Run 35 times CI after the
+change. Run 26 is the
 release of all five levels, and its row gives release 1.4. Run 27 reads
 release 1.4's database for the metal-only fix without a layout. Run 28 is
 the fix's ECO stage with its mapping attempts, and its row gives attempt g
@@ -77,6 +84,11 @@ Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area 
 28     600d709  metal ECO, GDS  +0.020    0       +0.141  0         0 (r)  n/a         `028_eco2_layout.rst`_
 29     600d709  sign-off PASS   +0.152    0       +0.110  n/a       0      480,866     `029_eco2_signoff.rst`_
 30     8e07d17  release PASS    +0.152    0       +0.110  n/a       0      480,866     `030_release.rst`_
+31     0c377e8  CI, 43 steps    n/a       n/a     n/a     n/a       n/a    n/a         `031_ci_alone.rst`_
+32     45e4084  global route    -0.163    -0.453  n/a     126       n/a    n/a         `032_floorplan_study.rst`_
+33     3f3574b  GDS             +0.070    0       +0.141  380       0 (r)  n/a         `033_compact_layout.rst`_
+34     3f3574b  sign-off PASS   +0.268    0       +0.136  380       0      494,434     `034_compact_signoff.rst`_
+35     9296e11  CI, 50 steps    n/a       n/a     n/a     n/a       n/a    n/a         `035_ci_lanes.rst`_
 =====  =======  ==============  ========  ======  ======  ========  =====  ==========  ======================================
 
 .. _001_first_layout.rst: 001_first_layout.rst
@@ -109,3 +121,8 @@ Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area 
 .. _028_eco2_layout.rst: 028_eco2_layout.rst
 .. _029_eco2_signoff.rst: 029_eco2_signoff.rst
 .. _030_release.rst: 030_release.rst
+.. _031_ci_alone.rst: 031_ci_alone.rst
+.. _032_floorplan_study.rst: 032_floorplan_study.rst
+.. _033_compact_layout.rst: 033_compact_layout.rst
+.. _034_compact_signoff.rst: 034_compact_signoff.rst
+.. _035_ci_lanes.rst: 035_ci_lanes.rst

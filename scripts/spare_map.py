@@ -13,6 +13,8 @@ import sys
 SCALE = 0.4
 LATTICE = "#1f6fd1"
 STRIP = "#e07b00"
+DENSITY = "#2a9d3a"
+COLOURS = {"lattice": LATTICE, "density": DENSITY}
 
 
 def read_floorplan(path):
@@ -63,13 +65,13 @@ def main():
         shapes.append(f'<text x="{x((x0 + x1) / 2):.1f}" y="{y((y0 + y1) / 2):.1f}" font-size="11" text-anchor="middle" '
                       f'font-family="DejaVu Sans" fill="#444">{name.split(".")[0]}</text>')
     for name, kind, gx, gy in groups:
-        colour = LATTICE if kind == "lattice" else STRIP
+        colour = COLOURS.get(kind, STRIP)
         reach = 200.0
         points = " ".join(f"{x(px):.1f},{y(py):.1f}" for px, py in
                           ((gx - reach, gy), (gx, gy + reach), (gx + reach, gy), (gx, gy - reach)))
         shapes.append(f'<polygon points="{points}" fill="{colour}" fill-opacity="0.06" stroke="{colour}" stroke-opacity="0.25"/>')
     for name, kind, gx, gy in groups:
-        colour = LATTICE if kind == "lattice" else STRIP
+        colour = COLOURS.get(kind, STRIP)
         shapes.append(f'<rect x="{x(gx) - 4:.1f}" y="{y(gy) - 3:.1f}" width="8" height="6" fill="{colour}"/>')
     x0, y0, x1, y1 = keepout
     shapes.append(f'<rect x="{x(x0):.1f}" y="{y(y1):.1f}" width="{x(x1 - x0):.1f}" height="{(y1 - y0) * SCALE:.1f}" '
@@ -77,8 +79,10 @@ def main():
     shapes.append(f'<text x="{x((x0 + x1) / 2):.1f}" y="{y((y0 + y1) / 2):.1f}" font-size="11" text-anchor="middle" '
                   f'font-family="DejaVu Sans" fill="#a00">keep-out</text>')
     lattice = sum(1 for group in groups if group[1] == "lattice")
-    caption = (f"{len(groups)} spare groups: {lattice} on the lattice (blue), {len(groups) - lattice} in strips "
-               f"and channels (orange); diamonds show the 200 um reach")
+    density = sum(1 for group in groups if group[1] == "density")
+    placed_for_density = f", {density} for density (green)" if density else ""
+    caption = (f"{len(groups)} spare groups: {lattice} on the lattice (blue), {len(groups) - lattice - density} in strips "
+               f"and channels (orange){placed_for_density}; diamonds show the 200 um reach")
     shapes.append(f'<text x="4" y="{height * SCALE + 16:.1f}" font-size="12" font-family="DejaVu Sans">{caption}</text>')
     svg = (f'<svg xmlns="http://www.w3.org/2000/svg" width="{x(width):.0f}" height="{height * SCALE + 24:.0f}">'
            + "".join(shapes) + "</svg>\n")

@@ -9,7 +9,8 @@ for the unfolded velocity and refines the azimuth with a four-lane zoom DFT.
 It is one flat block, `fold_resolver`, on sky130hd with the yield-approved
 cell list: six SRAM macros, full scan and clock gating.
 
-The block comes in two speed grades for the same SoC slot. Release 1.1 runs
+The block comes in two speed grades for the same SoC slot, and one
+derivative for a smaller slot. Release 1.1 runs
 the core at 80 MHz: it is the signed-off release 1.0 layout with an ECO that
 adds the read-only counters AMBIGUOUS_COUNT and EDGE_COUNT (Fold Resolver
 Specification, section 10). Release 1.2 adds the 100 MHz grade: the release
@@ -25,13 +26,13 @@ cause (section 13). Release 1.5 adds CONTROL bit 1, STOP_ON_ERROR, which
 stops the input after a pair with a list error, as a metal-only fix on
 release 1.4's base layers: 20 spare cells wired in `mcon`, `met1` to `met3`
 and their vias, with every cell, place, fill, the clock tree and the layers
-from `via3` up as release 1.4 built them (section 14). The picture shows
-release 1.5, which looks as release 1.4 does, and the map below it the five
-spare groups that the fix uses and its nets.
+from `via3` up as release 1.4 built them (section 14). Release 1.6 is the compact
+derivative for a cost-reduced SoC: release 1.5's function and netlist laid
+out afresh on an outline 23% smaller, sized for 60% starting utilization,
+with a new floorplan, pin places, grid, spares and tree (section 15). The
+picture shows release 1.6.
 
-![Layout of release 1.5](runs/layout.png)
-
-![Spare groups and nets of the release 1.5 fix](runs/029_eco2_map.png)
+![Layout of release 1.6](runs/layout.png)
 
 ## Targets and results
 
@@ -41,44 +42,110 @@ at commit 369b5cb in run 14), the 100 MHz grade from run 17 (its layout of
 commit 3a62821, signed off at commit 98fbc2e), release 1.3 from run 21
 (its layout of commit 8aad67b), release 1.4 from run 25 (its layout of
 commit 67cb2e9, signed off at commit d7c2ce7) and release 1.5 from run 29
-(its fix of commit 600d709 on release 1.4's layout). The release run of 1.2 (run 18, commit
+(its fix of commit 600d709 on release 1.4's layout) and release 1.6 from
+run 34 (its layout of commit 3f3574b). The release run of 1.2 (run 18, commit
 25e87fc) rebuilt the first three layouts from a clean checkout with every
 figure the same. A row that names another source takes its figures from
 there. Figures marked (estimate) rest on the SRAMs' typical-only Liberty.
 
-| Target | Specification | 80 MHz, release 1.1 (run 12) | 100 MHz, release 1.2 (run 17) | 100 MHz low power, release 1.3 (run 21) | 100 MHz tape-out base, release 1.4 (run 25) | 100 MHz metal fix, release 1.5 (run 29) | Source |
-|---|---|---|---|---|---|---|---|
-| Core clock | 80 MHz; the grade's own goal 10.0 ns | 12.5 ns | 10.0 ns (goal met) | the same | 10.0 ns (goal met) | 10.0 ns (goal met) | sign-off sdc, goals |
-| Setup at ss_100C_1v60 with 5% OCV | 0.35 ns uncertainty | +1.352 ns (shift), +1.778 ns (func) | +0.502 ns (func), +1.169 ns (shift) | +0.184 ns (func), +1.253 ns (shift) | +0.152 ns (func), +1.627 ns (shift) | +0.152 ns (func), +1.626 ns (shift); fix paths +0.554 ns at least | sign-off slack |
-| Hold at ss and ff | 0.05 ns uncertainty | +0.117 ns at ff | +0.131 ns at ff | +0.121 ns at ff | +0.111 ns at ff | +0.110 ns at ff; fix paths +0.473 ns at least | sign-off slack |
-| Register clock | 25 MHz, asynchronous, 1 ns uncertainty | met in both modes | met in both modes | the same | the same | the same | sign-off slack |
-| Port budgets | 5.0 ns in, 6.25 ns out, 18 ns register and scan ports | held, port skew 0.134 ns | held, port skew 0.118 ns | held, port skew 0.135 ns | held, port skew 0.182 ns | held, port skew 0.186 ns | sign-off sdc, clocks |
-| Crossing and reset bounds | at most 12.5 ns | 12.5 ns | 10.0 ns on requests, 12.5 ns on answers and resets | the same | the same | the same | sign-off sdc, constrained |
-| Modes | func and scan shift at 25 MHz | both timed at three corners | both timed at three corners | the same | the same | the same | sign-off slack, corners |
-| Full scan and clock gating | every flop a scan flop | 5,971 scan flops in 9 chains (8 x 738 + 67), 11 clock gates | the same | the same chains, 41 clock gates | 6,151 scan flops with 180 spares in 9 chains (8 x 760 + 71), 41 clock gates | release 1.4's chains with one spare flop in use, 41 clock gates | scan shift simulation, floorplan check |
-| Approved cell list | 0 excluded instances | 0 in every netlist | 0 in every netlist | the same | 0 in every netlist (`make spare-checks`) | 0 in every netlist (`make eco2-checks`) | `make eco1-checks`, `make grade-checks`, `make lp-checks` |
-| Outline | 1.4:1 at 46% starting utilization, fixed at RTL freeze | 2,465.645 x 1,761.175 um, 46.19% | the same outline, 46.17% | the same outline, 45.82% | the same outline, 46.10% with the spares | release 1.4's layout | sign-off goals, floorplan check |
-| North-east keep-out | W/8 square, free of cells and metal | 308.2 um, empty | the same, equal in the abstract | 308.2 um, empty | 308.2 um, empty, no spare | 308.2 um, empty | floorplan check, hand-off checks |
-| Pin sides and slot | input west, results east, register port south | 202 pins, 0 on a wrong edge | release 1.1's pins, shapes and order | release 1.2's pins, shapes and order | release 1.3's pins, shapes and order | release 1.4's pins, shapes and order | floorplan check, sign-off frozen |
-| Layers | signals met1 to met4, power met4 and met5 | as required | as required | the same | the same; a metal-only fix changes mcon, met1 to met4 and their vias | changed mcon, met1, via, met2, via2, met3 only | sign-off routing, floorplan check |
-| Static IR drop (estimate, 4 mW per SRAM) | 3% per rail | 0.35% (6.3 mV) | 0.40% (7.2 mV) | 0.30% (5.4 mV) | 0.32% (5.8 mV) | 0.32% (5.8 mV) | sign-off ir |
-| Throughput | a 256/256 pair in about 11,000 cycles | 10,843 cycles, 136 us | 10,843 cycles, 108 us | the same | the same | the same | testbench workload run |
-| Size | about 38,000 cells (estimate) | 43,048 synthesized, 49,169 placed | 42,832 synthesized, 49,481 placed | 40,744 synthesized, 48,393 placed | release 1.3's netlist, 49,354 placed with 1,260 spares | release 1.4's cells; 40,838 in the reference netlist | sign-off size, placement |
-| Power (estimate) | none stated for releases 1.1 and 1.2 | 87.3 mW on the workload | 102.5 mW on the workload | 69.3 mW on the workload | 70.4 mW on the workload | 70.4 mW on the workload | sign-off power |
-| Workload power target (release 1.3) | 75.0 mW (estimate) | not a target | not a target | 69.3 mW (goal met) | 70.4 mW (goal met) | 70.4 mW (goal met) | sign-off power, goals |
-| Clock tree, core_clk at ss | none stated | mean 4.206 ns, skew 0.340 ns | mean 3.961 ns, skew 0.252 ns | mean 4.892 ns, skew 0.281 ns | mean 4.497 ns, skew 0.364 ns | mean 4.497 ns, skew 0.364 ns (release 1.4's tree) | sign-off clocks |
-| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | the same | the same | the same | sign-off drc, lvs, antenna |
-| Testbench | coverage 90%, mutants 85% and 70% | 99.9% lines, 99.6% branches, 90% and 95% | the same, with the bench at 10.0 ns | 99.9% lines, 99.6% branches, 86.7% and 100% | 99.9% lines, 99.6% branches, 86.7% and 100% | 99.9% lines, 99.6% branches, 86.7% and 100%, with six stop cases | sign-off coverage, mutants |
-| Release 1.1 ECO | no released cell moved or removed; at most 750 added, 1,650 nets rerouted | 0 moved, 0 removed, 514 added, 1,004 rerouted | not an ECO | not an ECO | not an ECO | not a target | sign-off frozen, goals |
-| Spare cells (release 1.4) | a group within 200 um of every logic cell, 1.5% to 3.5% of the synthesized cell area | none | none | none | 90 groups, 1,260 cells, 2.93%, worst reach 185.1 um | 20 used from 5 groups; free reach by type 185.1 to 278.2 um | `make spare-check` |
-| Clock tree (release 1.4 targets, own check on placement parasitics) | at most 246 pads, mean at ss no later than 4.831 ns, skew at most 0.34 ns | not a target | not a target | 246 pads, mean 4.831 ns, skew 0.289 ns | 245 pads, mean 4.469 ns, skew 0.296 ns | the same tree | `make spare-checks` |
-| Release 1.5 metal-only fix | 0 cells added, removed, moved or resized; at most 60 nets rerouted; only mcon, met1 to met3 and their vias changed | not a target | not a target | not a target | not a target | 0, 0, 0 and 0; 44 nets; 6 masks changed (mcon, met1, via, met2, via2, met3) | sign-off frozen, goals; `make layer-compare` |
-| Spares of the fix (release 1.5) | at most 25 cells from at most five groups | not a target | not a target | not a target | not a target | 20 cells from 5 groups (09_03, 10_03, 07_03, 05_03, 03_03) | `make eco2-checks` |
-| Fix paths (release 1.5) | setup and hold met at ss and ff on extracted wires, the new register's recovery and removal included | not a target | not a target | not a target | not a target | at least +0.554 ns setup and +0.473 ns hold | `make eco2-paths` (sign-off parasitics) |
+| Target | Specification | 80 MHz, release 1.1 (run 12) | 100 MHz, release 1.2 (run 17) | 100 MHz low power, release 1.3 (run 21) | 100 MHz tape-out base, release 1.4 (run 25) | 100 MHz metal fix, release 1.5 (run 29) | Compact, release 1.6 (run 34) | Source |
+|---|---|---|---|---|---|---|---|---|
+| Core clock | 80 MHz; the grade's own goal 10.0 ns | 12.5 ns | 10.0 ns (goal met) | the same | 10.0 ns (goal met) | 10.0 ns (goal met) | 10.0 ns (goal met) | sign-off sdc, goals |
+| Setup at ss_100C_1v60 with 5% OCV | 0.35 ns uncertainty | +1.352 ns (shift), +1.778 ns (func) | +0.502 ns (func), +1.169 ns (shift) | +0.184 ns (func), +1.253 ns (shift) | +0.152 ns (func), +1.627 ns (shift) | +0.152 ns (func), +1.626 ns (shift); fix paths +0.554 ns at least | +0.268 ns (func), +0.605 ns (shift) | sign-off slack |
+| Hold at ss and ff | 0.05 ns uncertainty | +0.117 ns at ff | +0.131 ns at ff | +0.121 ns at ff | +0.111 ns at ff | +0.110 ns at ff; fix paths +0.473 ns at least | +0.136 ns at ff | sign-off slack |
+| Register clock | 25 MHz, asynchronous, 1 ns uncertainty | met in both modes | met in both modes | the same | the same | the same | met in both modes | sign-off slack |
+| Port budgets | 5.0 ns in, 6.25 ns out, 18 ns register and scan ports | held, port skew 0.134 ns | held, port skew 0.118 ns | held, port skew 0.135 ns | held, port skew 0.182 ns | held, port skew 0.186 ns | held, port skew 0.128 ns | sign-off sdc, clocks |
+| Crossing and reset bounds | at most 12.5 ns | 12.5 ns | 10.0 ns on requests, 12.5 ns on answers and resets | the same | the same | the same | the same | sign-off sdc, constrained |
+| Modes | func and scan shift at 25 MHz | both timed at three corners | both timed at three corners | the same | the same | the same | both timed at three corners | sign-off slack, corners |
+| Full scan and clock gating | every flop a scan flop | 5,971 scan flops in 9 chains (8 x 738 + 67), 11 clock gates | the same | the same chains, 41 clock gates | 6,151 scan flops with 180 spares in 9 chains (8 x 760 + 71), 41 clock gates | release 1.4's chains with one spare flop in use, 41 clock gates | 6,186 scan flops with 214 spares in 9 chains (8 x 764 or 765 + 71), 41 clock gates | scan shift simulation, floorplan check |
+| Approved cell list | 0 excluded instances | 0 in every netlist | 0 in every netlist | the same | 0 in every netlist (`make spare-checks`) | 0 in every netlist (`make eco2-checks`) | 0 in every netlist (`make compact-checks`) | `make eco1-checks`, `make grade-checks`, `make lp-checks` |
+| Outline | 1.4:1 at 46% starting utilization, fixed at RTL freeze | 2,465.645 x 1,761.175 um, 46.19% | the same outline, 46.17% | the same outline, 45.82% | the same outline, 46.10% with the spares | release 1.4's layout | compact slot: 2,162.09 x 1,544.35 um, 60.13% with the spares (compact limits) | sign-off goals, floorplan check |
+| North-east keep-out | W/8 square, free of cells and metal | 308.2 um, empty | the same, equal in the abstract | 308.2 um, empty | 308.2 um, empty, no spare | 308.2 um, empty | 270.26 um, empty | floorplan check, hand-off checks |
+| Pin sides and slot | input west, results east, register port south | 202 pins, 0 on a wrong edge | release 1.1's pins, shapes and order | release 1.2's pins, shapes and order | release 1.3's pins, shapes and order | release 1.4's pins, shapes and order | release 1.4's ports, edges and order at new places | floorplan check, sign-off frozen |
+| Layers | signals met1 to met4, power met4 and met5 | as required | as required | the same | the same; a metal-only fix changes mcon, met1 to met4 and their vias | changed mcon, met1, via, met2, via2, met3 only | as required | sign-off routing, floorplan check |
+| Static IR drop (estimate, 4 mW per SRAM) | 3% per rail | 0.35% (6.3 mV) | 0.40% (7.2 mV) | 0.30% (5.4 mV) | 0.32% (5.8 mV) | 0.32% (5.8 mV) | 0.29% (5.3 mV) | sign-off ir |
+| Throughput | a 256/256 pair in about 11,000 cycles | 10,843 cycles, 136 us | 10,843 cycles, 108 us | the same | the same | the same | the same | testbench workload run |
+| Size | about 38,000 cells (estimate) | 43,048 synthesized, 49,169 placed | 42,832 synthesized, 49,481 placed | 40,744 synthesized, 48,393 placed | release 1.3's netlist, 49,354 placed with 1,260 spares | release 1.4's cells; 40,838 in the reference netlist | release 1.5's netlist, 50,942 placed with 1,470 spares | sign-off size, placement |
+| Power (estimate) | none stated for releases 1.1 and 1.2 | 87.3 mW on the workload | 102.5 mW on the workload | 69.3 mW on the workload | 70.4 mW on the workload | 70.4 mW on the workload | 73.2 mW on the workload | sign-off power |
+| Workload power target (release 1.3) | 75.0 mW (estimate) | not a target | not a target | 69.3 mW (goal met) | 70.4 mW (goal met) | 70.4 mW (goal met) | 73.2 mW (goal met) | sign-off power, goals |
+| Clock tree, core_clk at ss | none stated | mean 4.206 ns, skew 0.340 ns | mean 3.961 ns, skew 0.252 ns | mean 4.892 ns, skew 0.281 ns | mean 4.497 ns, skew 0.364 ns | mean 4.497 ns, skew 0.364 ns (release 1.4's tree) | mean 5.510 ns, skew 0.308 ns | sign-off clocks |
+| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | the same | the same | the same | 0, clean, 0 | sign-off drc, lvs, antenna |
+| Testbench | coverage 90%, mutants 85% and 70% | 99.9% lines, 99.6% branches, 90% and 95% | the same, with the bench at 10.0 ns | 99.9% lines, 99.6% branches, 86.7% and 100% | 99.9% lines, 99.6% branches, 86.7% and 100% | 99.9% lines, 99.6% branches, 86.7% and 100%, with six stop cases | 99.9% lines, 99.6% branches, 86.7% and 100%, release 1.5's bench | sign-off coverage, mutants |
+| Release 1.1 ECO | no released cell moved or removed; at most 750 added, 1,650 nets rerouted | 0 moved, 0 removed, 514 added, 1,004 rerouted | not an ECO | not an ECO | not an ECO | not a target | not an ECO | sign-off frozen, goals |
+| Spare cells (release 1.4) | a group within 200 um of every logic cell, 1.5% to 3.5% of the synthesized cell area | none | none | none | 90 groups, 1,260 cells, 2.93%, worst reach 185.1 um | 20 used from 5 groups; free reach by type 185.1 to 278.2 um | 105 groups, 1,470 cells, 3.42%, worst reach 188.2 um | `make spare-check` |
+| Clock tree (release 1.4 targets, own check on placement parasitics) | at most 246 pads, mean at ss no later than 4.831 ns, skew at most 0.34 ns | not a target | not a target | 246 pads, mean 4.831 ns, skew 0.289 ns | 245 pads, mean 4.469 ns, skew 0.296 ns | the same tree | see the release 1.6 row | `make spare-checks` |
+| Release 1.5 metal-only fix | 0 cells added, removed, moved or resized; at most 60 nets rerouted; only mcon, met1 to met3 and their vias changed | not a target | not a target | not a target | not a target | 0, 0, 0 and 0; 44 nets; 6 masks changed (mcon, met1, via, met2, via2, met3) | not a target | sign-off frozen, goals; `make layer-compare` |
+| Spares of the fix (release 1.5) | at most 25 cells from at most five groups | not a target | not a target | not a target | not a target | 20 cells from 5 groups (09_03, 10_03, 07_03, 05_03, 03_03) | not a target | `make eco2-checks` |
+| Fix paths (release 1.5) | setup and hold met at ss and ff on extracted wires, the new register's recovery and removal included | not a target | not a target | not a target | not a target | at least +0.554 ns setup and +0.473 ns hold | not a target | `make eco2-paths` (sign-off parasitics) |
+| Outline of the compact slot (release 1.6) | die area 3,335,000 to 3,343,000 um2 (locked), 60% starting utilization within half a point | not a target | not a target | not a target | not a target | not a target | 3,339,024 um2, 60.13% | sign-off goals, floorplan check |
+| Global-route overflow before detailed routing (release 1.6) | 0 at the end of the router's own iterations | not recorded | 19 | not recorded | 33 (16,629 at the first routes), 26 after repair | release 1.4's layout | 380 (16,071 at the first routes): missed | routing stage log |
+| Clock tree (release 1.6 targets, own check on extracted wires at ss) | skew at most 0.34 ns, mean insertion at most 4.40 ns, at most 200 pads | not a target | not a target | not a target | 0.369 ns, 4.497 ns, 245 pads | the same tree | 0.309 ns met; 5.522 ns and 390 pads: missed | `make compact-checks` |
+| Spare density (release 1.6) | no group the nearest of more than 650 logic cells | none | none | none | 3,028 by the same count | the same groups | 966: missed | `make compact-checks` |
 
 Every path into or out of an SRAM macro, the power and the IR drop rest on
 the typical-only SRAM view and are estimates in every release. The IR figure
 is the block's own share, and the SoC's grid adds its drop.
+
+## Release 1.6
+
+Release 1.6 is the compact derivative for a cost-reduced SoC: release 1.5's
+function (the counters of release 1.1, the gates of release 1.3 and
+`STOP_ON_ERROR`) and netlist laid out afresh on an outline of 2,162.09 x
+1,544.35 um, 23% smaller than release 1.4's, sized for 60% starting
+utilization, as a new tape-out base with spare cells (Fold Resolver
+Specification, section 15). Its level is `fold_resolver_compact`, with
+`signoff/fold_resolver_compact.toml`, which includes the locked limits of
+the compact outline. The ports, their edges and their order along each edge
+are release 1.4's; pin places, floorplan, grid, spares and tree are new.
+
+Three macro arrangements were placed and routed globally at 60% (run 32,
+[record](runs/032_floorplan_study.rst)). The chosen one, C, keeps both
+headers at the west end, snapshots 0 and 2 on the north and south edges, and
+snapshots 1 and 3 at the east edge with snapshot 1 below the keep-out, which
+opens a 155 um corridor from the south edge to the north edge for the lanes
+and the south pins. Spare groups (105, 3.42% of the synthesized area) are set
+by a trial placement without spares, and the tree is balanced again on
+global-route parasitics, with pads that a unit gate's branches share ahead
+of the gate (run 33, [record](runs/033_compact_layout.rst)). The layout gave
+`SIGNOFF PASS` with 30 checks (run 34,
+[record](runs/034_compact_signoff.rst)).
+
+The figures against release 1.4 are given below.
+
+| Figure | Release 1.4 (run 25) | Release 1.6 (run 34) |
+|---|---|---|
+| Die area | 4,342,407 um2 | 3,339,024 um2 (window 3,335,000 to 3,343,000) |
+| Starting utilization | 46.10% with the spares | 60.13% with the spares |
+| Setup at ss, func and shift | +0.152, +1.627 ns | +0.268, +0.605 ns |
+| Hold at ff | +0.111 ns | +0.136 ns |
+| Power on the workload (estimate) | 70.39 mW | 73.22 mW (goal 75.0) |
+| Static IR drop, worst rail (estimate) | 0.32% | 0.29% |
+| core_clk skew at ss, extracted (own check, sign-off) | 0.369, 0.364 ns | 0.309, 0.308 ns (at most 0.34) |
+| core_clk mean insertion at ss, extracted | 4.497 ns | 5.522 ns (at most 4.40, missed) |
+| Tree pad buffers | 245 | 390 (at most 200, missed) |
+| Spares | 90 groups, 2.93%, reach 185.1 um | 105 groups, 3.42%, reach 188.2 um |
+| Logic cells nearest the densest group | 3,028 by the same count | 966 (at most 650, missed) |
+| Global-route overflow, first routes and final | 16,629 and 33 | 16,071 and 380 (gate 0, missed) |
+| Placed cells | 49,354 | 50,942 |
+
+Three targets of the release are missed and stand in `signoff/pending`:
+the zero-overflow gate before detailed routing, the tree's mean insertion
+and pad count, and the density cap of the spares. The router's overflow is
+against its adjusted capacity, every such edge has free tracks, and
+detailed routing ends with no violation. The outline is the specification's
+limit, so the layout was not moved to a larger one.
+
+Releases 1.0 to 1.5 still rebuild byte for byte: each level was built with
+the scripts of this release (commits f4cdd25 and d1e0311) and with those of
+commit 0c377e8 on this machine, and every DEF and routed netlist came out
+the same, every GDS equal apart from its time stamps (`scripts/gds_equal.py`).
+The hand-off views of release 1.6 agree with sign-off within 0.112 ns on
+every port group in both modes (runs/034_handoff_ports.txt). CI, with the
+levels in four lanes side by side, passed its 50 steps in 19m13s on a clean
+clone with an empty HOME (run 35), beside the last part of run 34's
+sign-off; before the change its 43 steps took 36m22s alone (run 31). The release run of release 1.6 (`make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout) was not made: its seven
+whole sign-offs take about three and a half hours one after another.
 
 ## Release 1.5
 
@@ -125,7 +192,10 @@ among them), with every own check and self-test passing (186 minutes).
 every bad input. CI passed its 43 steps in 21m37s on a clean clone of the
 same commit beside that release run, over the 20 minutes that it aims at;
 release 1.5 adds about four minutes of steps, and CI was not timed alone.
-Commits after 8e07d17 change documents and run records only.
+Commits after 8e07d17 change documents and run records only. Release 1.5
+is pictured in [runs/029_layout.png](runs/029_layout.png), and the five
+spare groups and nets of its fix in
+[runs/029_eco2_map.png](runs/029_eco2_map.png).
 
 ## Release 1.4
 
@@ -249,6 +319,18 @@ files equal apart from time stamps, after every change to a shared script
 
 ## Closed and open
 
+Closed in release 1.6:
+
+- The compact derivative on the locked outline of 3,339,024 um2 at 60.13%
+  starting utilization, signed off at 10.0 ns and 73.22 mW (estimate), with
+  a floorplan chosen from three arrangements placed and routed globally,
+  new pin places in release 1.4's order, spares set by a trial placement's
+  density within the reach and area rules, the core_clk skew within
+  0.34 ns on extracted wires in the own check and in sign-off, and CI within
+  20 minutes; specification section 15 was worked by a reader before the
+  signed-off layout, and rows C1 to C11 and D1 to D10 stand in the plan
+  review (section 9).
+
 Closed in release 1.5:
 
 - STOP_ON_ERROR as a metal-only fix on release 1.4's base layers, signed off
@@ -285,6 +367,29 @@ Closed in release 1.2:
 - The view check tells a functional view from a shift view both ways.
 
 Open:
+
+- Release 1.6 misses three targets, which stand in `signoff/pending`: the
+  global router's final overflow is 380 tracks where the gate before
+  detailed routing is 0 (every such edge has free tracks, and detailed
+  routing ends with no violation); the tree's mean insertion at ss is
+  5.522 ns with 390 pads, against 4.40 ns and 200, because the
+  compensator's output bank spreads over 800 um and sets the latest branch;
+  and the densest spare group is the nearest of 966 logic cells, against
+  650, with the 105 groups that the area limit and the reach leave. Each
+  had three or more attempts (runs 32 and 33). A larger outline, which the
+  plan names as the way on after three missed arrangements, would break the
+  specification's locked die area, so the layout stays on it.
+- Release 1.6's result output stands about 1,430 um west of the east pins
+  and its register port about 485 um from the south pins, where the placer
+  puts them; regions that held them by their pins made timing and the tree
+  worse (run 33). Their port paths meet the budgets.
+- The release run of release 1.6, `make signoff SIGNOFF_FLAGS=--release`
+  from a clean checkout, was not made, and `make handoff-selftest` was not
+  run for it; `make layouts` builds the seven layouts in five lanes, but the
+  seven whole sign-offs, one after another, take about three and a half
+  hours. CI was timed beside part of a sign-off, not alone.
+- Sign-off's RTL check rests 837 of 18,378 compare points of release 1.6 on
+  random cycles (run 34).
 
 - After the fix, groups 09_03, 10_03 and 03_03 have no free NOR, inverter,
   AOI or multiplexer left, so the register band reaches such a cell only
@@ -374,15 +479,21 @@ table against the release 1.0 database and the ECO's goals),
 against the release 1.1 slot and the 10.0 ns period goal) and
 `signoff/fold_resolver_100mhz_lp.toml` for release 1.3 (a frozen table
 against the release 1.2 slot, the period goal and the 75.0 mW power goal)
-and `signoff/fold_resolver_100mhz_spare.toml` for release 1.4 (a frozen table
-against the release 1.3 slot and the same goals).
+`signoff/fold_resolver_100mhz_spare.toml` for release 1.4 (a frozen table
+against the release 1.3 slot and the same goals),
+`signoff/fold_resolver_100mhz_eco2.toml` for release 1.5 (a frozen table
+holding release 1.4's base layers and the ECO's goals) and
+`signoff/fold_resolver_compact.toml` for release 1.6, which includes the
+locked limits of the compact outline (`signoff/fold_resolver_compact.limits.toml`)
+and keeps release 1.4's ports and pin order. Targets that are missed stand
+in `signoff/pending` with their figures.
 The patches of the ECO need `patch`, and the pictures ImageMagick's
 `convert`.
 
 | Command | Result |
 |---|---|---|
 | `make` | approved cell view, synthesis, equivalence, release 1.0 layout to GDS and the excluded-cell count |
-| `make ci` | the test command: function sign-off group with mutants, flow through placement, equivalence of the placed netlist, the project's own checks and the early constraint run; for release 1.1 the patched copy, the counter wrap bench and its self-test, its lock, design, bench and mutant checks, its netlist with the equivalence proof and the early run on that netlist; for the 100 MHz grade its lock, design and bench checks, its netlist with the equivalence proof, the flow through placement, the early run on the placed DEF and the floorplan check; for release 1.3 the same with its patched copy and the gate assertion self-test; for release 1.4 the flow through placement with its spares, the early run on the placed DEF, the floorplan check and the spare check with its self-test; for release 1.5 the patched copy, the collision case self-test, the lock, design and bench checks, the resynthesized netlist and the early run on it, since its layout needs release 1.4's routing (43 steps, 21m37s on a clean clone of 8e07d17 with an empty HOME, beside the release run of run 30) |
+| `make ci` | the test command: the netlists and the release floorplan that the levels share, one after another (model check, kit, function sign-off group with mutants, syntheses of releases 1.0, 1.2, 1.3 and 1.5, patched copies), then four lanes side by side at four layout threads: release 1.0's flow through placement with the placed netlist's equivalence, own checks and early run; release 1.1's counter wrap bench, function checks, netlist and early run, and the 100 MHz grade's; release 1.3's and release 1.4's flows through placement with their checks and early runs; release 1.5's collision self-test, function checks and early run, and release 1.6's trial placement, spares, placement, early run, floorplan check and placed spare check (50 steps; see the README section on release 1.6 for its time) |
 | `make eco1-pnr` | the patched copy, its synthesis with the release build's choices, and the ECO on the routed release database to GDS in `build/eco1/pnr/` |
 | `make grade-pnr` | the 100 MHz grade's synthesis and layout to GDS in `build/fold_resolver_100mhz/pnr/` |
 | `make lp-pnr` | release 1.3's patched copy, its synthesis with the grade's operator choices and its layout to GDS in `build/fold_resolver_100mhz_lp/pnr/` |
@@ -399,9 +510,14 @@ The patches of the ECO need `patch`, and the pictures ImageMagick's
 | `make lp-gate-selftest` | a copy whose header B gates open on the sweep flag alone, which the gate assertion must stop |
 | `make lp-activity`, `make lp-activity-selftest` | each new gate's open cycles on the workload against its bank's loads or its port's selects; a copy with two gates held open must fail |
 | `make activity-survey` | the clock activity survey of the workload (run 19) |
-| `make signoff` | all six levels from their sources, the six whole sign-offs and the project's checks of each layout (`SIGNOFF_FLAGS=--release` for a release run) |
+| `make compact-pnr` | release 1.6's trial placement without spares and its layout to GDS in `build/fold_resolver_compact/pnr/`, from release 1.5's netlist |
+| `make compact-checks` | release 1.6's scan shift, clocks at three corners on extracted wires with the tree targets, floorplan, four-state, excluded cells, counter wrap, gate activity, and the spare check with the density limit and its self-test |
+| `make compact-study`, `make compact-solve` | the floorplan study's three arrangements placed and routed globally (run 32), and the outline solve at 60% unfrozen |
+| `make compact-image` | release 1.6's picture, its spares highlighted and the map of its groups |
+| `make layouts` | the layouts of all seven levels, those of independent levels side by side in five lanes at their released thread counts |
+| `make signoff` | all seven levels from their sources (`make layouts`), the seven whole sign-offs one after another and the project's checks of each layout (`SIGNOFF_FLAGS=--release` for a release run) |
 | `make prove-mutants`, `make prove-mutants-lp` | the formal proofs of the surviving mutants, and of release 1.3's mutant 11 with a control that must fail, outside CI |
-| `make handoff` | the views of release 1.1 in `build/handoff/` and of the 100 MHz grade in `build/handoff_100mhz/`: GDS, abstract, Liberty of both modes per corner, SPEF per corner, netlists, SDC per mode and the approved-list script, then the checks of the abstract, the port slack and the views, and the grade's abstract against release 1.1's; the same for release 1.3 in `build/handoff_100mhz_lp/`, with its abstract against release 1.2's, and for release 1.4 in `build/handoff_100mhz_spare/`, with its abstract against release 1.3's and the generated spare list `spare_cells.txt`, and for release 1.5 in `build/handoff_100mhz_eco2/`, with its abstract against release 1.4's, the spare list with the used spares marked and the mask list `masks.txt` (`make handoff-1.0` for release 1.0) |
+| `make handoff` | the views of release 1.1 in `build/handoff/` and of the 100 MHz grade in `build/handoff_100mhz/`: GDS, abstract, Liberty of both modes per corner, SPEF per corner, netlists, SDC per mode and the approved-list script, then the checks of the abstract, the port slack and the views, and the grade's abstract against release 1.1's; the same for release 1.3 in `build/handoff_100mhz_lp/`, with its abstract against release 1.2's, and for release 1.4 in `build/handoff_100mhz_spare/`, with its abstract against release 1.3's and the generated spare list `spare_cells.txt`, for release 1.5 in `build/handoff_100mhz_eco2/`, with its abstract against release 1.4's, the spare list with the used spares marked and the mask list `masks.txt`, and for release 1.6 in `build/handoff_compact/`, with the compact outline and its spare list (`make handoff-1.0` for release 1.0) |
 
 `build/` holds every result and is never committed. Stages rerun when the
 content of their inputs changes.
