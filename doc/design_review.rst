@@ -404,8 +404,10 @@ C10    minor     Insertion and pad limits copied from a 30% larger   Mean insert
                  die would hardly catch a late or padded tree        pads in the own clock check; both are missed        (run 34)
                                                                      (section 15.6) and stay pending
 C11    minor     Seven levels in one sequence take about 217         make layouts builds the layouts of independent      Release run of release 1.6, not made
-                 minutes, and runs at another thread count break     levels in five lanes at their released thread       (README)
-                 the rebuilds                                        counts; sign-offs run one at a time
+                 minutes, and runs at another thread count break     levels in five lanes at their released thread       (README); the sign-offs of releases
+                 the rebuilds                                        counts; sign-offs run one at a time, since three    1.4 and 1.5 run again
+                                                                     side by side ran out of the machine's 47 GB and
+                                                                     the kernel stopped two of them
 =====  ========  ==================================================  ==================================================  ====================================
 
 =====  ========  ==================================================  ==================================================  ====================================

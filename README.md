@@ -143,9 +143,18 @@ The hand-off views of release 1.6 agree with sign-off within 0.112 ns on
 every port group in both modes (runs/034_handoff_ports.txt). CI, with the
 levels in four lanes side by side, passed its 50 steps in 19m13s on a clean
 clone with an empty HOME (run 35), beside the last part of run 34's
-sign-off; before the change its 43 steps took 36m22s alone (run 31). The release run of release 1.6 (`make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout) was not made: its seven
-whole sign-offs take about three and a half hours one after another.
+sign-off; before the change its 43 steps took 36m22s alone (run 31).
+
+Release 1.6 is signed off on its layout of commit 3f3574b (run 34), and it
+has no release commit yet: the release run (`make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout, with `make
+handoff-selftest`) was not made, since its seven whole sign-offs take about
+three and a half hours one after another. Of the earlier levels, releases
+1.4 and 1.5 were signed off again on this machine at the end of the
+session, each with `SIGNOFF PASS` and 31 checks, its record check among
+them; releases 1.0 to 1.3 were not signed off again. Three sign-offs run
+side by side ran out of the machine's 47 GB, and the kernel stopped two of
+them, so sign-offs stay one at a time.
 
 ## Release 1.5
 
