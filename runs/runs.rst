@@ -35,21 +35,23 @@ and its row gives release 1.3. Run 23 reads release 1.3's tree and rebuilds
 it on its own placement at the tree stage, and its slack is the flow's
 there. Run 24 is the first layouts of release 1.4 with its tree attempts,
 and its row gives attempt d with the flow's slack at the end. Run 25 is
-release 1.4, judged with its own configuration at 10.0 ns. Run 30 is the release of all six levels, and its
-row gives release 1.5. Run 31 times CI alone before release 1.6.
-Run 32 is release 1.6's floorplan study, made from its scripts before
-their first commit (45e4084 and f4cdd25), and its row gives arrangement C at
-global route before repair, with the final overflow. Run 33 is release
-1.6's layout attempts, and its row gives the layout that was signed off,
-with the flow's slack and its final overflow. Run 34 is release 1.6,
-judged with its own configuration at 10.0 ns. Run 35 times CI after the
-change. Run 26 is the
+release 1.4, judged with its own configuration at 10.0 ns. Run 26 is the
 release of all five levels, and its row gives release 1.4. Run 27 reads
 release 1.4's database for the metal-only fix without a layout. Run 28 is
 the fix's ECO stage with its mapping attempts, and its row gives attempt g
 with the flow's slack (its overflow column is the scratch route's, which
 routes the fix's nets alone). Run 29 is release 1.5, judged with its own
-configuration at 10.0 ns.
+configuration at 10.0 ns. Run 30 is the release of all six levels, and its
+row gives release 1.5. Run 31 times CI alone before release 1.6. Run 32 is
+release 1.6's floorplan study, made from its scripts before their first
+commit (45e4084 and f4cdd25), and its row gives arrangement C at global
+route before repair, with the final overflow. Run 33 is release 1.6's
+layout attempts, and its row gives the layout that was signed off, with the
+flow's slack and its final overflow. Run 34 is release 1.6, judged with its
+own configuration at 10.0 ns. Run 35 times CI after the change, beside a
+sign-off. Run 36 is further attempts at release 1.6's overflow gate, made
+from uncommitted changes to commit 5350d44, and its row gives the best one
+(v2) with the flow's slack at the end.
 
 =====  =======  ==============  ========  ======  ======  ========  =====  ==========  ======================================
 Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area (um2)  Record
@@ -89,6 +91,7 @@ Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area 
 33     3f3574b  GDS             +0.070    0       +0.141  380       0 (r)  n/a         `033_compact_layout.rst`_
 34     3f3574b  sign-off PASS   +0.268    0       +0.136  380       0      494,434     `034_compact_signoff.rst`_
 35     9296e11  CI, 50 steps    n/a       n/a     n/a     n/a       n/a    n/a         `035_ci_lanes.rst`_
+36     n/a      GDS, overflow   +0.306    0       +0.150  316       0 (r)  n/a         `036_overflow_attempts.rst`_
 =====  =======  ==============  ========  ======  ======  ========  =====  ==========  ======================================
 
 .. _001_first_layout.rst: 001_first_layout.rst
@@ -126,3 +129,4 @@ Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area 
 .. _033_compact_layout.rst: 033_compact_layout.rst
 .. _034_compact_signoff.rst: 034_compact_signoff.rst
 .. _035_ci_lanes.rst: 035_ci_lanes.rst
+.. _036_overflow_attempts.rst: 036_overflow_attempts.rst
