@@ -372,7 +372,7 @@ C2     serious   A cap of 1.5 times the mean cells per group moves   Fixed cap o
                  with the group count                                groups set from a trial placement, groups with no   final layout and its dense-group
                                                                      register within 200 um reported; the cap is missed  self-test (run 34)
                                                                      (section 15.5) and stays pending
-C3     serious   The zero-overflow gate had release 1.4 at 0, yet    Gate on the router's final overflow with the        Runs 32 and 33; release 1.4's
+C3     serious   The zero-overflow gate had release 1.4 at 0, yet    Gate on the router's final overflow with the        Runs 32, 33 and 36; release 1.4's
                  its run table records 33                            flow's adjustments; first-iteration figure          routing log
                                                                      reported beside it; release 1.4 measured on the
                                                                      same basis (16,629 first, 33 final, 26 after
@@ -383,10 +383,10 @@ C4     serious   The outline goal sat unlocked with a 0.1% window    Die frozen 
                                                                      die_area_um2 from 3,335,000 to 3,343,000 um2; the
                                                                      script's own solve is recorded (make compact-
                                                                      solve)
-C5     serious   The derivative adds a synthesis, floorplan, grid,   CI timed alone first (36 min 22 s); the derivative  Runs 31 and 35
+C5     serious   The derivative adds a synthesis, floorplan, grid,   CI timed alone first (36 min 22 s); the derivative  Runs 31, 35 and 38
                  spare stage, placement, early run and floorplan     takes release 1.5's synthesis; shared netlists
                  check to a CI near 22 minutes                       first, then four lanes side by side at four layout
-                                                                     threads
+                                                                     threads; 18 min 12 s alone (run 38)
 C6     minor     Edge pin counts were wrong                          Counts taken from the LEF (72 to 74, 34 to 35, 9    Run 32
                                                                      to 10, 4 to 6) and channel widths derived from
                                                                      them (section 15.3)
@@ -403,11 +403,12 @@ C9     minor     Spares are fixed before global placement, but       A trial pla
 C10    minor     Insertion and pad limits copied from a 30% larger   Mean insertion at most 4.40 ns and at most 200      Own clock check on extracted wires
                  die would hardly catch a late or padded tree        pads in the own clock check; both are missed        (run 34)
                                                                      (section 15.6) and stay pending
-C11    minor     Seven levels in one sequence take about 217         make layouts builds the layouts of independent      Release run of release 1.6, not made
-                 minutes, and runs at another thread count break     levels in five lanes at their released thread       (README); the sign-offs of releases
-                 the rebuilds                                        counts; sign-offs run one at a time, since three    1.4 and 1.5 run again
-                                                                     side by side ran out of the machine's 47 GB and
-                                                                     the kernel stopped two of them
+C11    minor     Seven levels in one sequence take about 217         make layouts builds the layouts of independent      Release run of release 1.6 (run 37):
+                 minutes, and runs at another thread count break     levels in five lanes at their released thread       layouts in 667 s, sign-offs of 42 to
+                 the rebuilds                                        counts; make signoff runs sign-offs one at a time,  57 min each, two side by side at a
+                                                                     since three side by side ran out of the machine's   peak of 40.9 GB; make signoff's
+                                                                     47 GB; two fit (run 37), and the release run used   sequence not timed whole
+                                                                     a second checkout for two levels
 =====  ========  ==================================================  ==================================================  ====================================
 
 =====  ========  ==================================================  ==================================================  ====================================
@@ -441,6 +442,7 @@ D8     minor     The paper claim of about 70% in A's middle band     Measured ba
 D9     minor     Track supply overstated (2.4 w, straps not          2.39 w less the straps, nets crossing per channel,  Section 15.3
                  subtracted), no demand per channel, and ten tracks  ten pin pitches
                  called for a gap of 20 met2 tracks
-D10    minor     No run times given for CI or make signoff           CI times alone before and after, and the layout     Runs 31 and 35
-                                                                     schedule, in the README and runs 31 and 35
+D10    minor     No run times given for CI or make signoff           CI times alone before and after, and the layout     Runs 31, 38 and 37
+                                                                     and sign-off schedule, in the README and runs 31,
+                                                                     37 and 38
 =====  ========  ==================================================  ==================================================  ====================================

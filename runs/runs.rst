@@ -51,7 +51,9 @@ flow's slack and its final overflow. Run 34 is release 1.6, judged with its
 own configuration at 10.0 ns. Run 35 times CI after the change, beside a
 sign-off. Run 36 is further attempts at release 1.6's overflow gate, made
 from uncommitted changes to commit 5350d44, and its row gives the best one
-(v2) with the flow's slack at the end.
+(v2) with the flow's slack at the end. Run 37 is the release of all seven
+levels from two clean checkouts, and its row gives release 1.6. Run 38
+times CI of release 1.6 alone.
 
 =====  =======  ==============  ========  ======  ======  ========  =====  ==========  ======================================
 Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area (um2)  Record
@@ -92,6 +94,8 @@ Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area 
 34     3f3574b  sign-off PASS   +0.268    0       +0.136  380       0      494,434     `034_compact_signoff.rst`_
 35     9296e11  CI, 50 steps    n/a       n/a     n/a     n/a       n/a    n/a         `035_ci_lanes.rst`_
 36     n/a      GDS, overflow   +0.306    0       +0.150  316       0 (r)  n/a         `036_overflow_attempts.rst`_
+37     5350d44  release PASS    +0.268    0       +0.136  380       0      494,434     `037_release.rst`_
+38     7586a7e  CI, 50 steps    n/a       n/a     n/a     n/a       n/a    n/a         `038_ci_alone.rst`_
 =====  =======  ==============  ========  ======  ======  ========  =====  ==========  ======================================
 
 .. _001_first_layout.rst: 001_first_layout.rst
@@ -130,3 +134,5 @@ Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area 
 .. _034_compact_signoff.rst: 034_compact_signoff.rst
 .. _035_ci_lanes.rst: 035_ci_lanes.rst
 .. _036_overflow_attempts.rst: 036_overflow_attempts.rst
+.. _037_release.rst: 037_release.rst
+.. _038_ci_alone.rst: 038_ci_alone.rst

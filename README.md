@@ -45,7 +45,8 @@ commit 67cb2e9, signed off at commit d7c2ce7) and release 1.5 from run 29
 (its fix of commit 600d709 on release 1.4's layout) and release 1.6 from
 run 34 (its layout of commit 3f3574b). The release run of 1.2 (run 18, commit
 25e87fc) rebuilt the first three layouts from a clean checkout with every
-figure the same. A row that names another source takes its figures from
+figure the same, and the release run of 1.6 (run 37, commit 5350d44) all
+seven. A row that names another source takes its figures from
 there. Figures marked (estimate) rest on the SRAMs' typical-only Liberty.
 
 | Target | Specification | 80 MHz, release 1.1 (run 12) | 100 MHz, release 1.2 (run 17) | 100 MHz low power, release 1.3 (run 21) | 100 MHz tape-out base, release 1.4 (run 25) | 100 MHz metal fix, release 1.5 (run 29) | Compact, release 1.6 (run 34) | Source |
@@ -141,20 +142,28 @@ commit 0c377e8 on this machine, and every DEF and routed netlist came out
 the same, every GDS equal apart from its time stamps (`scripts/gds_equal.py`).
 The hand-off views of release 1.6 agree with sign-off within 0.112 ns on
 every port group in both modes (runs/034_handoff_ports.txt). CI, with the
-levels in four lanes side by side, passed its 50 steps in 19m13s on a clean
-clone with an empty HOME (run 35), beside the last part of run 34's
-sign-off; before the change its 43 steps took 36m22s alone (run 31).
+levels in four lanes side by side, passed its 50 steps in 18m12s on a clean
+clone with an empty HOME and nothing else running (run 38), and in 19m13s
+beside part of a sign-off (run 35); before the change its 43 steps took
+36m22s alone (run 31).
 
-Release 1.6 is signed off on its layout of commit 3f3574b (run 34), and it
-has no release commit yet: the release run (`make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout, with `make
-handoff-selftest`) was not made, since its seven whole sign-offs take about
-three and a half hours one after another. Of the earlier levels, releases
-1.4 and 1.5 were signed off again on this machine at the end of the
-session, each with `SIGNOFF PASS` and 31 checks, its record check among
-them; releases 1.0 to 1.3 were not signed off again. Three sign-offs run
-side by side ran out of the machine's 47 GB, and the kernel stopped two of
-them, so sign-offs stay one at a time.
+Release 1.6 is commit 5350d44 (run 37, see the
+[run 37 record](runs/037_release.rst)). From two clean checkouts of that
+commit with empty build folders and an empty HOME, all seven layouts were
+built again, each DEF and routed netlist byte for byte as in runs 26, 30
+and 34 and each GDS equal apart from time stamps, and all seven levels
+gave `SIGNOFF PASS` with `--release` (30 checks at release 1.0, 31 at the
+others, the lock and the record among them). The first checkout ran `make
+signoff SIGNOFF_FLAGS=--release` through release 1.4; since each sign-off
+took 42 to 57 minutes, about six and a half hours for seven one after
+another, the second ran the steps that `make signoff` gives releases 1.6
+and 1.5 (their own checks and sign-offs) side by side with it, and `make
+handoff-selftest`. Every own check and self-test passed, except release
+1.6's own checks on its three pending targets. Two sign-offs side by side
+peaked at 40.9 GB of the machine's 47 GB, so two fit; three, run side by
+side earlier, ran out of memory and the kernel stopped two of them. `make
+signoff` itself still runs the sign-offs one after another. Commits after
+5350d44 change documents, run records and the pending list's text only.
 
 ## Release 1.5
 
@@ -330,6 +339,9 @@ files equal apart from time stamps, after every change to a shared script
 
 Closed in release 1.6:
 
+- The release run: all seven levels rebuilt from clean checkouts of
+  commit 5350d44 and signed off with `--release`, and `make
+  handoff-selftest` passing (run 37).
 - The compact derivative on the locked outline of 3,339,024 um2 at 60.13%
   starting utilization, signed off at 10.0 ns and 73.22 mW (estimate), with
   a floorplan chosen from three arrangements placed and routed globally,
@@ -385,18 +397,24 @@ Open:
   compensator's output bank spreads over 800 um and sets the latest branch;
   and the densest spare group is the nearest of 966 logic cells, against
   650, with the 105 groups that the area limit and the reach leave. Each
-  had three or more attempts (runs 32 and 33). A larger outline, which the
+  had three or more attempts (runs 32 and 33), and the overflow five more
+  (run 36: at best 316 tracks, with snapshot 0 moved 13.8 um west, not
+  adopted, as the mouth of the band between snapshots 3 and 1 then crowded). A larger outline, which the
   plan names as the way on after three missed arrangements, would break the
   specification's locked die area, so the layout stays on it.
 - Release 1.6's result output stands about 1,430 um west of the east pins
   and its register port about 485 um from the south pins, where the placer
   puts them; regions that held them by their pins made timing and the tree
   worse (run 33). Their port paths meet the budgets.
-- The release run of release 1.6, `make signoff SIGNOFF_FLAGS=--release`
-  from a clean checkout, was not made, and `make handoff-selftest` was not
-  run for it; `make layouts` builds the seven layouts in five lanes, but the
-  seven whole sign-offs, one after another, take about three and a half
-  hours. CI was timed beside part of a sign-off, not alone.
+- In run 37, `make handoff-selftest` ran release 1.6's layout stages from
+  the grid to global routing again, although their inputs' content had not
+  changed; the final DEF stayed the same and the views passed their
+  checks. The cause was not found.
+- `make signoff` runs the seven whole sign-offs one after another, about
+  six and a half hours on this machine; the release run of 1.6 used a
+  second clean checkout for two levels (run 37). Two sign-offs side by side
+  fit in memory (peak 40.9 GB of 47), but `make signoff` does not run them
+  so.
 - Sign-off's RTL check rests 837 of 18,378 compare points of release 1.6 on
   random cycles (run 34).
 
