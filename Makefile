@@ -395,7 +395,7 @@ SIGNOFF_GRADE  := signoff/$(GRADE).toml
 # A release run passes --release, which also compares the lock and the record.
 SIGNOFF_FLAGS  ?=
 
-.PHONY: model-check function early eco1-function eco1-early grade-function grade-early signoff ci
+.PHONY: model-check function early eco1-function eco1-early grade-function grade-early ci
 model-check:
 	@python3 model/test_model.py
 	@python3 tests/gen_cases.py --check
@@ -420,12 +420,13 @@ grade-function: $(STAMPS)/kit.done $(ECO1_SRC)/patched
 grade-early: grade-place
 	@$(SIGNOFF) run $(SIGNOFF_GRADE) --early $(GRADE_PNR)/place.def --out build/signoff/grade_early
 
-# All six levels from their sources: the release layout and its sign-off,
+# All seven levels from their sources: the release layout and its sign-off,
 # the ECO on it and its sign-off, the 100 MHz grade and its sign-off,
 # release 1.3 with gated macro and bank clocks and its sign-off, release 1.4
-# with spare cells and its sign-off, and release 1.5's metal-only fix on
-# release 1.4 and its sign-off, each with the project's own checks. Every
-# step runs, and the target fails if any of them failed.
+# with spare cells and its sign-off, release 1.5's metal-only fix on
+# release 1.4 and its sign-off, and release 1.6, the compact derivative, and
+# its sign-off, each with the project's own checks. Every step runs, and the
+# target fails if any of them failed.
 # The layouts of levels that do not depend on each other are built side by
 # side, each at the thread count it was released with, after the netlists
 # and the release floorplan that they share. Each lane's log is printed
@@ -459,7 +460,43 @@ layouts:
 layout-lane-list:
 	@echo $(LAYOUT_LANE_$(LAYOUT_LANE))
 
+# The whole sign-offs then run in two lanes side by side, each level's own
+# checks ahead of its sign-off. Release run 37 measured two sign-offs with
+# own checks side by side at a peak of 40.9 GB of the machine's 47 GB, and
+# three ran out of memory, so there are two lanes and no more. Each lane
+# holds levels of about the same sign-off time; a lane goes on after a
+# failed level, and a summary of each lane's log is printed when both
+# lanes have ended.
+SIGNOFF_LANES := a b
+SIGNOFF_LANE_a := release eco1 grade lp
+SIGNOFF_LANE_b := compact eco2 spare
+
+.PHONY: signoff signoff-lane-list $(addprefix signoff-level-,release eco1 grade lp spare eco2 compact)
 signoff: layouts
+	@start=$$(date +%s); rm -rf build/signoff_lanes && mkdir -p build/signoff_lanes; \
+	for lane in $(SIGNOFF_LANES); do \
+	  ( status=0; \
+	    for level in $$($(MAKE) --no-print-directory -s signoff-lane-list SIGNOFF_LANE=$$lane); do \
+	      echo "=== signoff: $$level"; \
+	      $(MAKE) --no-print-directory signoff-level-$$level || { echo "signoff: level $$level failed"; status=1; }; \
+	    done; exit $$status ) > build/signoff_lanes/$$lane.log 2>&1 & \
+	  echo "$$lane $$!" >> build/signoff_lanes/lanes.txt; \
+	done; \
+	status=0; \
+	while read -r lane pid; do \
+	  if ! wait $$pid; then echo "signoff: lane $$lane had a failure, log in build/signoff_lanes/$$lane.log"; status=1; fi; \
+	done < build/signoff_lanes/lanes.txt; \
+	for lane in $(SIGNOFF_LANES); do grep -h '^=== signoff\|^SIGNOFF \|^signoff: level\|checks: \(PASS\|FAIL\)' build/signoff_lanes/$$lane.log; done; \
+	echo "signoff: lanes ran in $$(( $$(date +%s) - start )) s"; \
+	if [ $$status -ne 0 ]; then echo "signoff: a level or an own check failed"; exit 1; fi; \
+	echo "signoff: all seven levels and the own checks passed"
+
+signoff-lane-list:
+	@echo $(SIGNOFF_LANE_$(SIGNOFF_LANE))
+
+# One level: its own checks, then its whole sign-off, which runs even where
+# a check failed.
+signoff-level-release:
 	@status=0; \
 	$(MAKE) --no-print-directory check-cells || status=1; \
 	$(MAKE) --no-print-directory check-scan SCAN_LAYOUT=$(PNR_DIR)/$(TOP).v SCAN_STAGE=$(PNR_DIR)/final.odb || status=1; \
@@ -467,20 +504,31 @@ signoff: layouts
 	$(MAKE) --no-print-directory check-x CHECKS_DIR=build/checks/layout \
 	  XCHECK_NETLIST=$(PNR_DIR)/$(TOP).v XCHECK_NETLIST_DEFINES=XCHECK_SCAN_STITCHED || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || status=1; \
-	$(MAKE) --no-print-directory eco1-checks || status=1; \
-	$(SIGNOFF) run $(SIGNOFF_ECO1) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_eco1 || status=1; \
-	$(MAKE) --no-print-directory grade-checks || status=1; \
-	$(SIGNOFF) run $(SIGNOFF_GRADE) $(SIGNOFF_FLAGS) --out build/signoff/$(GRADE) || status=1; \
-	$(MAKE) --no-print-directory lp-checks lp-gate-selftest lp-activity-selftest || status=1; \
-	$(SIGNOFF) run $(SIGNOFF_LP) $(SIGNOFF_FLAGS) --out build/signoff/$(LP) || status=1; \
-	$(MAKE) --no-print-directory spare-checks spare-check-selftest || status=1; \
-	$(SIGNOFF) run $(SIGNOFF_SPARE) $(SIGNOFF_FLAGS) --out build/signoff/$(SPARE) || status=1; \
-	$(MAKE) --no-print-directory eco2-checks || status=1; \
-	$(SIGNOFF) run $(SIGNOFF_ECO2) $(SIGNOFF_FLAGS) --out build/signoff/$(ECO2) || status=1; \
-	$(MAKE) --no-print-directory compact-checks || status=1; \
-	$(SIGNOFF) run $(SIGNOFF_COMPACT) $(SIGNOFF_FLAGS) --out build/signoff/$(COMPACT) || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: a level or an own check failed"; exit 1; fi; \
-	echo "signoff: all seven levels and the own checks passed"
+	exit $$status
+
+signoff-level-eco1:
+	@status=0; $(MAKE) --no-print-directory eco1-checks || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_ECO1) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_eco1 || status=1; exit $$status
+
+signoff-level-grade:
+	@status=0; $(MAKE) --no-print-directory grade-checks || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_GRADE) $(SIGNOFF_FLAGS) --out build/signoff/$(GRADE) || status=1; exit $$status
+
+signoff-level-lp:
+	@status=0; $(MAKE) --no-print-directory lp-checks lp-gate-selftest lp-activity-selftest || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_LP) $(SIGNOFF_FLAGS) --out build/signoff/$(LP) || status=1; exit $$status
+
+signoff-level-spare:
+	@status=0; $(MAKE) --no-print-directory spare-checks spare-check-selftest || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_SPARE) $(SIGNOFF_FLAGS) --out build/signoff/$(SPARE) || status=1; exit $$status
+
+signoff-level-eco2:
+	@status=0; $(MAKE) --no-print-directory eco2-checks || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_ECO2) $(SIGNOFF_FLAGS) --out build/signoff/$(ECO2) || status=1; exit $$status
+
+signoff-level-compact:
+	@status=0; $(MAKE) --no-print-directory compact-checks || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_COMPACT) $(SIGNOFF_FLAGS) --out build/signoff/$(COMPACT) || status=1; exit $$status
 
 # Continuous integration: the function checks, the flow through placement,
 # equivalence of the placed netlist, the early constraint run and the own

@@ -111,7 +111,12 @@ $(PNR_STAMPS)/groute.sum:        $(PNR_DIR)/cts.odb
 $(PNR_STAMPS)/antenna_check.sum: $(PNR_DIR)/route.odb
 $(PNR_STAMPS)/eco.sum:           $(PNR_DIR)/route.odb $(PNR_DIR)/antenna_nets.txt
 $(PNR_STAMPS)/finish.sum:        $(PNR_DIR)/eco.odb
+# A layout taken as it is (views-only) has its views hang on the content of
+# its final database alone, so that no stage behind it is looked at.
+FLOW_VIEWS_ONLY ?=
+ifeq ($(FLOW_VIEWS_ONLY),)
 $(PNR_STAMPS)/view.sum:          $(PNR_DIR)/final.odb
+endif
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -201,7 +206,7 @@ $(VIEW_LEF): $(PNR_STAMPS)/view.sum
 # The layout file is taken as it is and no stage behind it is remade.
 views-only:
 	@test -f $(PNR_DIR)/final.odb || { echo "views: no layout $(PNR_DIR)/final.odb"; exit 1; }
-	@$(MAKE) --no-print-directory -o $(PNR_DIR)/final.odb views
+	@$(MAKE) --no-print-directory -o $(PNR_DIR)/final.odb FLOW_VIEWS_ONLY=1 views
 
 .PHONY: $(PNR_STAGES) antenna_check eco finish views views-only image pnr
 $(foreach stage,$(PNR_STAGES),$(eval $(stage): $(PNR_DIR)/$(stage).odb))
