@@ -372,8 +372,8 @@ C2     serious   A cap of 1.5 times the mean cells per group moves   Fixed cap o
                  with the group count                                groups set from a trial placement, groups with no   final layout and its dense-group
                                                                      register within 200 um reported; the cap is missed  self-test (run 34)
                                                                      (section 15.5) and stays pending
-C3     serious   The zero-overflow gate had release 1.4 at 0, yet    Gate on the router's final overflow with the        Runs 32, 33 and 36; release 1.4's
-                 its run table records 33                            flow's adjustments; first-iteration figure          routing log
+C3     serious   The zero-overflow gate had release 1.4 at 0, yet    Gate on the router's final overflow with the        Runs 32, 33, 36 and 39; release
+                 its run table records 33                            flow's adjustments; first-iteration figure          1.4's routing log
                                                                      reported beside it; release 1.4 measured on the
                                                                      same basis (16,629 first, 33 final, 26 after
                                                                      repair); the derivative misses the gate (section
@@ -403,12 +403,11 @@ C9     minor     Spares are fixed before global placement, but       A trial pla
 C10    minor     Insertion and pad limits copied from a 30% larger   Mean insertion at most 4.40 ns and at most 200      Own clock check on extracted wires
                  die would hardly catch a late or padded tree        pads in the own clock check; both are missed        (run 34)
                                                                      (section 15.6) and stay pending
-C11    minor     Seven levels in one sequence take about 217         make layouts builds the layouts of independent      Release run of release 1.6 (run 37):
-                 minutes, and runs at another thread count break     levels in five lanes at their released thread       layouts in 667 s, sign-offs of 42 to
-                 the rebuilds                                        counts; make signoff runs sign-offs one at a time,  57 min each, two side by side at a
-                                                                     since three side by side ran out of the machine's   peak of 40.9 GB; make signoff's
-                                                                     47 GB; two fit (run 37), and the release run used   sequence not timed whole
-                                                                     a second checkout for two levels
+C11    minor     Seven levels in one sequence take about 217         make layouts builds the layouts of independent      Run 40: make signoff whole from one
+                 minutes, and runs at another thread count break     levels in five lanes at their released thread       clean checkout in 3 h 37 min
+                 the rebuilds                                        counts; make signoff runs the whole sign-offs in    (layouts 651 s, lanes 12,347 s),
+                                                                     two lanes, since three side by side ran out of the  peak 43.5 GB
+                                                                     machine's 47 GB and two fit (runs 37 and 40)
 =====  ========  ==================================================  ==================================================  ====================================
 
 =====  ========  ==================================================  ==================================================  ====================================

@@ -53,7 +53,11 @@ sign-off. Run 36 is further attempts at release 1.6's overflow gate, made
 from uncommitted changes to commit 5350d44, and its row gives the best one
 (v2) with the flow's slack at the end. Run 37 is the release of all seven
 levels from two clean checkouts, and its row gives release 1.6. Run 38
-times CI of release 1.6 alone.
+times CI of release 1.6 alone. Run 39 is six more attempts at release
+1.6's overflow gate, made from uncommitted changes to commit 57100a7, and
+its row gives the best one (v2 at placement density 0.65) with the flow's
+slack after repair on global routes. Run 40 is all seven levels signed off
+in two lanes from one clean checkout, and its row gives release 1.6.
 
 =====  =======  ==============  ========  ======  ======  ========  =====  ==========  ======================================
 Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area (um2)  Record
@@ -96,6 +100,8 @@ Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area 
 36     n/a      GDS, overflow   +0.306    0       +0.150  316       0 (r)  n/a         `036_overflow_attempts.rst`_
 37     5350d44  release PASS    +0.268    0       +0.136  380       0      494,434     `037_release.rst`_
 38     7586a7e  CI, 50 steps    n/a       n/a     n/a     n/a       n/a    n/a         `038_ci_alone.rst`_
+39     n/a      global route    +0.290    n/a     n/a     406       n/a    n/a         `039_overflow_density.rst`_
+40     21626ef  release PASS    +0.268    0       +0.136  380       0      494,434     `040_release.rst`_
 =====  =======  ==============  ========  ======  ======  ========  =====  ==========  ======================================
 
 .. _001_first_layout.rst: 001_first_layout.rst
@@ -136,3 +142,5 @@ Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area 
 .. _036_overflow_attempts.rst: 036_overflow_attempts.rst
 .. _037_release.rst: 037_release.rst
 .. _038_ci_alone.rst: 038_ci_alone.rst
+.. _039_overflow_density.rst: 039_overflow_density.rst
+.. _040_release.rst: 040_release.rst

@@ -162,8 +162,20 @@ handoff-selftest`. Every own check and self-test passed, except release
 1.6's own checks on its three pending targets. Two sign-offs side by side
 peaked at 40.9 GB of the machine's 47 GB, so two fit; three, run side by
 side earlier, ran out of memory and the kernel stopped two of them. `make
-signoff` itself still runs the sign-offs one after another. Commits after
-5350d44 change documents, run records and the pending list's text only.
+signoff` then ran the sign-offs one after another.
+
+Since commit 21626ef, `make signoff` runs the seven whole sign-offs in two
+lanes side by side, and the hand-off takes each final database as it is.
+Run 40 ran it whole with `--release` from one clean checkout of that
+commit: all seven levels gave `SIGNOFF PASS`, every DEF and routed netlist
+came out byte for byte as before and every GDS equal apart from time
+stamps, in 3 h 37 min (layouts 651 s, lanes 12,347 s), at a memory peak of
+43.5 GB of 47; it ended with exit code 2 only because release 1.6's own
+checks fail on its three pending targets. `make handoff-selftest` then
+passed in 1,076 s without running a layout stage (see the
+[run 40 record](runs/040_release.rst)). Release 1.6's layout stays that of
+commit 5350d44; later commits change the sign-off schedule, the hand-off's
+view rule, documents, run records and the pending list's text only.
 
 ## Release 1.5
 
@@ -399,7 +411,9 @@ Open:
   650, with the 105 groups that the area limit and the reach leave. Each
   had three or more attempts (runs 32 and 33), and the overflow five more
   (run 36: at best 316 tracks, with snapshot 0 moved 13.8 um west, not
-  adopted, as the mouth of the band between snapshots 3 and 1 then crowded). A larger outline, which the
+  adopted, as the mouth of the band between snapshots 3 and 1 then crowded)
+  and six more (run 39: the router's round limit given, 380; placement
+  density 0.65 and 0.40, 406 to 937). A larger outline, which the
   plan names as the way on after three missed arrangements, would break the
   specification's locked die area, so the layout stays on it.
 - Release 1.6's result output stands about 1,430 um west of the east pins
@@ -409,12 +423,13 @@ Open:
 - In run 37, `make handoff-selftest` ran release 1.6's layout stages from
   the grid to global routing again, although their inputs' content had not
   changed; the final DEF stayed the same and the views passed their
-  checks. The cause was not found.
-- `make signoff` runs the seven whole sign-offs one after another, about
-  six and a half hours on this machine; the release run of 1.6 used a
-  second clean checkout for two levels (run 37). Two sign-offs side by side
-  fit in memory (peak 40.9 GB of 47), but `make signoff` does not run them
-  so.
+  checks. The hand-off's view rule walked the stages behind the final
+  database; it no longer does, and run 40's hand-off ran no stage. The walk
+  was made to rerun the stages only in a copy with time stamps cut to whole
+  seconds, so what set it off in run 37 is read, not shown (run 40).
+- Two sign-off lanes peaked at 43.5 GB of the machine's 47 (run 40,
+  sampled every 20 s), so a machine with less memory needs
+  `SIGNOFF_LANES=a` and `SIGNOFF_LANE_a` holding all seven levels.
 - Sign-off's RTL check rests 837 of 18,378 compare points of release 1.6 on
   random cycles (run 34).
 
@@ -542,9 +557,11 @@ The patches of the ECO need `patch`, and the pictures ImageMagick's
 | `make compact-study`, `make compact-solve` | the floorplan study's three arrangements placed and routed globally (run 32), and the outline solve at 60% unfrozen |
 | `make compact-image` | release 1.6's picture, its spares highlighted and the map of its groups |
 | `make layouts` | the layouts of all seven levels, those of independent levels side by side in five lanes at their released thread counts |
-| `make signoff` | all seven levels from their sources (`make layouts`), the seven whole sign-offs one after another and the project's checks of each layout (`SIGNOFF_FLAGS=--release` for a release run) |
+| `make signoff` | all seven levels from their sources (`make layouts`), then the seven whole sign-offs in two lanes side by side (releases 1.0, 1.1, the 100 MHz grade and 1.3 in one; 1.6, 1.5 and 1.4 in the other), each level's own checks ahead of its sign-off, lane logs in `build/signoff_lanes/` (`SIGNOFF_FLAGS=--release` for a release run) |
 | `make prove-mutants`, `make prove-mutants-lp` | the formal proofs of the surviving mutants, and of release 1.3's mutant 11 with a control that must fail, outside CI |
 | `make handoff` | the views of release 1.1 in `build/handoff/` and of the 100 MHz grade in `build/handoff_100mhz/`: GDS, abstract, Liberty of both modes per corner, SPEF per corner, netlists, SDC per mode and the approved-list script, then the checks of the abstract, the port slack and the views, and the grade's abstract against release 1.1's; the same for release 1.3 in `build/handoff_100mhz_lp/`, with its abstract against release 1.2's, and for release 1.4 in `build/handoff_100mhz_spare/`, with its abstract against release 1.3's and the generated spare list `spare_cells.txt`, for release 1.5 in `build/handoff_100mhz_eco2/`, with its abstract against release 1.4's, the spare list with the used spares marked and the mask list `masks.txt`, and for release 1.6 in `build/handoff_compact/`, with the compact outline and its spare list (`make handoff-1.0` for release 1.0) |
 
 `build/` holds every result and is never committed. Stages rerun when the
-content of their inputs changes.
+content of their inputs changes. A CI checkout with its build folder takes
+about 3.3 GB of disk (run 40's CI check); with the disk full, the
+simulator's build of the bench stops and CI fails in its function step.
