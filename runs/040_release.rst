@@ -84,7 +84,17 @@ release 1.4's own checks; three samples were above 40 GB. Two lanes fit,
 with 3.5 GB to spare at the sampled peak; a shorter peak between samples
 would not have been seen.
 
-4. Excerpt
+4. CI
+=====
+
+After the records of this run were committed (commit 89456b6), CI ran on
+a clean clone of that commit with an empty HOME and nothing else running:
+``.ci/run`` passed its 50 of 50 steps in 18m46s wall time, and the clone
+with its build folder took 3.3 GB of disk. An earlier CI run, on commit 57100a7, had failed in its function
+step, where the simulator's build of the bench stopped on a precompiled
+header while the machine's disk held 282 MB free.
+
+5. Excerpt
 ==========
 
 ``040_signoff.txt`` holds the lanes' summary lines, the hand-off self-test's

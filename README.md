@@ -143,7 +143,8 @@ the same, every GDS equal apart from its time stamps (`scripts/gds_equal.py`).
 The hand-off views of release 1.6 agree with sign-off within 0.112 ns on
 every port group in both modes (runs/034_handoff_ports.txt). CI, with the
 levels in four lanes side by side, passed its 50 steps in 18m12s on a clean
-clone with an empty HOME and nothing else running (run 38), and in 19m13s
+clone with an empty HOME and nothing else running (run 38), in 18m46s on
+commit 89456b6 (run 40), and in 19m13s
 beside part of a sign-off (run 35); before the change its 43 steps took
 36m22s alone (run 31).
 
