@@ -247,6 +247,9 @@ timing relation between a reset and either clock. Either domain can be reset
 alone, with the effects given in the Fold Resolver Interface (section 7), and
 no port accepts a transfer while the logic behind it is in reset.
 
+The core does not need ``reg_clk``. While it is stopped the core works with
+its register values, which are the reset values after a core reset.
+
 The result outputs are cleared asynchronously by ``core_rst_n``. The tracker
 must take no word on ``m_res_*`` at the ``core_clk`` edge at which
 ``core_rst_n`` is low or has fallen since the edge before, so the SoC must

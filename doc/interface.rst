@@ -152,9 +152,9 @@ The master raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and
 ``cfg_wdata`` stable, and holds them until ``cfg_ack`` rises. It then drops
 ``cfg_req``, and ``cfg_ack`` falls in a later cycle. ``cfg_rdata`` holds the
 read data while ``cfg_ack`` is high. A write returns ``cfg_rdata`` of zero.
-A new access can start once ``cfg_ack`` is low. An access takes about six
-``reg_clk`` cycles, because the request and the answer each pass a two-flop
-synchronizer.
+A new access can start once ``cfg_ack`` is low. ``cfg_ack`` rises at most six
+``reg_clk`` cycles after ``cfg_req`` rises, because the request and the
+answer each pass a two-flop synchronizer.
 
 6. Registers
 ============
@@ -167,12 +167,13 @@ writes. The register map is given below.
 Address  Name                Access  Reset    Fields
 =======  ==================  ======  =======  ==================================================================
 0x00     CONTROL             RW      0x1      [0] ENABLE: 0 holds the input closed at the next pair boundary;
-                                             [1] STOP_ON_ERROR: 1 clears ENABLE on a trailer with any of flags 0 to 6
+                                              [1] STOP_ON_ERROR: 1 clears ENABLE on a trailer with any of flags 0 to 6
 0x04     MODULI              RW      0x3840   [7:0] M_A, [15:8] M_B; a value below 2 is stored as 2
 0x08     GATE                RW      0x0104   [5:0] G, gate half-width in range bins; [15:8] T, tolerance
 0x0C     PHASE_STEP          RW      0x0100   [15:0] P, motion phase per slot and velocity bin, 8 fractional bits
 0x10     TX_SLOTS            RW      0x1      [1:0] t, TX_SLOTS = 2^t
-0x14     ZOOM_SPAN           RW      0x300    [11:1] S / 2; bit 0 reads 0, so S is even; bits 11:1 of 0 are stored as 2
+0x14     ZOOM_SPAN           RW      0x300    [11:1] S / 2; bit 0 reads 0, so S is even;
+                                              a write with bits 11:1 at 0 stores S = 2 (reads 0x2)
 0x18     STATUS              W1C     0x0      [7:0] sticky error flags, the trailer's flag bits
 0x1C     PAIR_COUNT          RO      0x0      [31:0] trailers queued since the core reset
 0x20     RESOLVED_COUNT      RO      0x0      [31:0] resolved results queued
@@ -193,7 +194,8 @@ ENABLE at the end of the cycle in which it enters the result FIFO, and
 ``s_det_tready`` stays low from that cycle on, even when the next A
 descriptor is already offered. The flagged pair's results and trailer come
 out as usual. Flag 7 alone does not stop the input. To restart, software
-reads STATUS, clears it and writes ENABLE to 1. In releases 1.0 to 1.4 bit 1
+reads STATUS, clears it and writes ENABLE to 1. Writing ENABLE to 1 reopens
+the input whatever STATUS holds. In releases 1.0 to 1.4 bit 1
 read 0 and ignored writes, so software that writes all ones to CONTROL now
 also sets STOP_ON_ERROR.
 
@@ -257,7 +259,8 @@ A descriptor marker inside a list                        ignored; the word is re
 A core reset (``core_rst_n`` low) alone has the effects below.
 
 - ``s_det_tready``, ``m_res_tvalid``, ``m_res_tlast`` and ``cfg_ack`` are low
-  while it lasts, and ``m_res_tdata`` is zero.
+  while it lasts, and ``m_res_tdata`` is zero. ``s_det_tready`` rises one
+  ``core_clk`` cycle after the release.
 - The pair being loaded or processed is lost. It gives no further result
   word and no trailer. Every word still in the result FIFO is lost too, which
   can include the last words and the trailer of a pair that PAIR_COUNT and

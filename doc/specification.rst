@@ -78,8 +78,8 @@ Total                                    38,000     42,117      1.11
 ``LANES`` is the sizing parameter and is 4. The RTL accepts 2, 4 and 8 and
 stops elaboration on any other value. Lane l evaluates fine bins l, l + LANES
 and so on, so one detection takes 128 / LANES cycles in the lanes. Four is the
-fewest lanes that meet the pair limit of 11,000 cycles, and more lanes do not
-raise the rate while the other stages take 32 cycles.
+fewest lanes that meet the pair limit of 11,000 cycles. With 8 lanes the
+other stages set the rate, at most 32 cycles a detection.
 
 Stages work on successive frame A detections at once and hand over through
 valid and ready handshakes, so a slow stage stalls the stages before it and
@@ -93,8 +93,12 @@ The cycle counts for one detection are given below.
 ================  ====================================================  ============================
 Stage             Work for one detection                                Cycles
 ================  ====================================================  ============================
-Association       residues, sweep of B entries from the start index,    32 on average (section 4.2)
-                  two entries a cycle
+Association       residues, sweep of B entries from the start index,    32 on average while gates
+                  two entries a cycle                                   hold at most 56 entries
+                                                                        (section 4.2); 34 when every
+                                                                        gate reaches the 64-candidate
+                                                                        cap (about 11,400 cycles for
+                                                                        a 256/256 pair)
 Compensation      read 8 channels in one cycle, 8 rotations,            at most 32
                   coarse DFT and peak
 Zoom              16 bins x 8 channels = 128 complex MACs               32 with 4 lanes
@@ -304,12 +308,14 @@ signed 12-bit value (from -1/2 to 1/2 turn):
 
 The magnitude of the result is PF_f* >> 15, which fits 16 bits.
 
-For a single noiseless target of amplitude 2,000 or more and S = 768, the
-azimuth is within 1/4096 turn of the target's spatial frequency anywhere in
-the coarse bin, and no result carries the edge bit (``sweep`` case, 512 steps
-across one coarse bin). Weaker targets lose accuracy to the truncation of the
-powers, about 2/4096 turn at 1,200 and up to 6/4096 turn at 500. A span S
-below about 600 lets targets near the coarse bin's edge peak at an edge bin.
+For a single noiseless target on the 1/4096-turn grid and S = 768, the
+azimuth is within 1/4096 turn of the target's spatial frequency at amplitude
+4,000 or more, and no result carries the edge bit. Weaker targets lose
+accuracy to the truncation of the powers, up to 2/4096 turn at 2,000, 4/4096
+at 1,200 and 9/4096 at 500. A target between grid points adds up to half a
+step of rounding. The ``sweep`` case checks 512 grid steps across one coarse
+bin at amplitude 16,000. A span S below about 600 lets targets near the
+coarse bin's edge peak at an edge bin.
 
 4.7 Quality bits
 ----------------
@@ -350,8 +356,8 @@ registers (section 6 of the interface specification) are captured when the A
 descriptor is accepted, and the Doppler checks of both lists use them.
 
 The writer drops ``s_det_tready`` in the cycle after it accepts the last word
-of the B list, and raises it again once the pair's trailer has entered the
-result FIFO. A pair whose A list is empty is therefore processed at once and
+of the B list, and raises it again in the cycle after the pair's trailer has
+entered the result FIFO. A pair whose A list is empty is therefore processed at once and
 gives a packet of the trailer alone.
 
 The result output marks the first word of each packet with bit 0, so that the
@@ -1264,8 +1270,9 @@ which the flags are raised in STATUS), the writer does not open
 ``s_det_tready`` for the next A descriptor, and ENABLE is cleared at the end
 of that cycle, so the input stays closed. No pair after the flagged one is
 taken, even when the next A descriptor is already waiting in the trailer
-cycle, until software has read STATUS, cleared it and set ENABLE again. The
-flagged pair itself completes, with its results and its trailer as before.
+cycle, until software has read STATUS, cleared it and set ENABLE again. Writing
+ENABLE to 1 reopens the input whatever STATUS holds. The flagged pair itself
+completes, with its results and its trailer as before.
 
 Flag 7 alone does not stop the input, because a dropped word leaves the
 pair's results unflagged. A CONTROL write in the cycle in which a flagged
