@@ -1,15 +1,16 @@
 # ============================================================================
-# fold_resolver_compact.toml: sign-off of release 1.6
+# fold_resolver_compact.toml: sign-off of release 1.7
 # ============================================================================
 
 include  = "signoff/fold_resolver_compact.limits.toml"
-design   = "design_100mhz_eco2.json"
+design   = "design_compact.json"
 patience = 3
 
-# Sources, bench and netlist are release 1.5's. The layout is built whole on
-# the compact outline, with spare groups set by a trial placement.
+# Sources and bench are release 1.5's with the port mends of release 1.7.
+# The layout is built whole on the compact outline, with spare groups set by
+# a trial placement.
 [files]
-synth = "build/fold_resolver_100mhz_eco2/synth/fold_resolver.v"
+synth = "build/fold_resolver_compact/synth/fold_resolver.v"
 def   = "build/fold_resolver_compact/pnr/final.def"
 gds   = "build/fold_resolver_compact/pnr/fold_resolver.gds"
 
@@ -22,9 +23,9 @@ gds   = "build/fold_resolver_compact/pnr/fold_resolver.gds"
 [frozen]
 start  = "build/fold_resolver_100mhz_spare/pnr/final.def"
 keep   = ["ports", "pin_order"]
-reason = "release 1.6 serves the same SoC interface in a smaller slot, so the ports, their edges and their order along each edge are release 1.4's"
+reason = "the compact slot serves the same SoC interface in a smaller slot, so the ports, their edges and their order along each edge are release 1.4's"
 
-# Release 1.6 targets (Fold Resolver Specification, section 15)
+# Compact slot targets (Fold Resolver Specification, section 15)
 [[goal]]
 figure = "period_core_clk_ns"
 max    = 10.0
