@@ -382,6 +382,7 @@ include scripts/spares.mk
 include scripts/layers.mk
 include flow/eco2.mk
 include flow/compact.mk
+include scripts/reset_order.mk
 
 # ------------------------------------------------------------------------------
 # Sign-off and continuous integration
@@ -540,24 +541,29 @@ signoff-level-compact:
 # placement with its spares, the early run on it, the floorplan check and
 # the spare check with its self-test; for release 1.5 the patched copy, the
 # collision case's self-test, the function checks, the resynthesized netlist
-# and the early run on it, since its layout needs release 1.4's routing.
+# and the early run on it, since its layout needs release 1.4's routing; for
+# release 1.7, the shipped RTL, the function checks with coverage and
+# mutants, the port cases on release 1.5's RTL, the reset order bench and
+# its self-test, and the flow through placement with the early run and the
+# checks of the placed layout.
 # CI builds what the levels share first, one step after another, and then
-# runs four lanes side by side, each at CI_THREADS layout threads, so that
+# runs five lanes side by side, each at CI_THREADS layout threads, so that
 # the placements of the levels overlap. Each lane's steps run in order and
 # its log is printed when all lanes have ended.
 CI_THREADS := 4
-CI_FIRST   := model-check kit function check-cells-selftest synth floorplan eco1-src grade-synth \
-              lp-src lp-synth eco2-src eco2-synth
-CI_LANES   := release grade lp compact
-CI_LANE_release := equivalence place equivalence-scan check-cells check-floorplan check-floorplan-selftest \
+CI_FIRST   := model-check kit check-cells-selftest synth floorplan eco1-src grade-synth \
+              lp-src lp-synth eco2-src eco2-synth compact-src
+CI_LANES   := release grade lp compact shipped
+CI_LANE_release := function equivalence place equivalence-scan check-cells check-floorplan check-floorplan-selftest \
                    check-scan check-scan-selftest check-x check-x-selftest early
 CI_LANE_grade   := eco1-wrap eco1-wrap-selftest eco1-function eco1-synth eco1-equivalence eco1-early \
                    grade-function grade-equivalence grade-early grade-floorplan
 CI_LANE_lp      := lp-gate-selftest lp-function lp-equivalence lp-early lp-floorplan \
                    spare-early spare-floorplan spare-placed-check
 CI_LANE_compact := eco2-stop-selftest eco2-function eco2-early \
-                   compact-trial compact-spares compact-place compact-early compact-floorplan-check \
+                   compact-synth compact-trial compact-spares compact-place compact-early compact-floorplan-check \
                    compact-placed-check
+CI_LANE_shipped := compact-function compact-port-selftest compact-reset-order compact-reset-order-selftest
 CI_STEPS := $(CI_FIRST) $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 
 ci_step = start=$$(date +%s); echo "=== ci: $(1)"; \

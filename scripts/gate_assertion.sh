@@ -19,7 +19,10 @@ done
 
 # Build and run
 mkdir -p "$work"
+# The bench's test sequence compiles to one large function, so it is split
+# and built at -O1 to keep the build within a few minutes.
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 8 \
+  --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
   --top-module fold_resolver_tb --Mdir "$work" -DFUNCTIONAL -DUNIT_DELAY= \
   -v $cell_models/primitives.v -v $cell_models/sky130_fd_sc_hd.v $(printf -- '-v %s ' $models) \
   $sources $benches > "$work.log" 2>&1 \
