@@ -108,6 +108,12 @@ set balance_on_routes 1
 # Padded behind it, they made the gate's clock up to 5 ns earlier than its
 # registers', and the list writer's gate enable missed by 1.35 ns.
 set pads_ahead_of_gates 1
+# On extracted wires the spare branches of the first layout with release
+# 1.7's netlist spread the skew to 0.349 ns against the 0.34 ns target, with
+# the logic's sinks within 0.252 ns. Pads on the routed database bring every
+# spare branch within 0.30 ns of the latest sink, which leaves 0.04 ns for
+# the reroute of the padded nets.
+set clock_trim_window  0.30
 
 # ----------------------------------------------------------------------------
 # Routing

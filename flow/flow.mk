@@ -63,6 +63,13 @@ ifneq ($(FLOW_ROUTE_SPLIT),)
 route_inputs         = $(flow_common) flow/droute.tcl $(PNR_DIR)/groute.odb
 endif
 
+# A level may trim its spare clock branches on the routed database, in the
+# eco stage after the antenna repair.
+FLOW_CLOCK_TRIM ?=
+ifneq ($(FLOW_CLOCK_TRIM),)
+eco_inputs          += flow/clock_trim.tcl
+endif
+
 PNR_STAGES := floorplan pdn place cts route
 VIEW_CORNERS := slow:ss_100C_1v60 typ:tt_025C_1v80 fast:ff_n40C_1v95
 
@@ -167,6 +174,16 @@ $(PNR_DIR)/eco.odb: $(PNR_STAMPS)/eco.sum
 	@if [ -s $(PNR_DIR)/eco_antenna_nets.txt ]; then \
 	  rm -f $@; echo "pnr: eco left antenna nets, list in $(PNR_DIR)/eco_antenna_nets.txt"; exit 1; \
 	fi
+ifneq ($(FLOW_CLOCK_TRIM),)
+	@echo "pnr: clock_trim"
+	@$(FLOW_ENV) $(PNR) -no_init -exit flow/clock_trim.tcl > $(PNR_LOGS)/clock_trim.log 2>&1 \
+	  || { rm -f $@; tail -n 30 $(PNR_LOGS)/clock_trim.log; echo "pnr: clock_trim failed, log in $(PNR_LOGS)/clock_trim.log"; exit 1; }
+	@grep '^clock trim: \(before\|after\|.* pad buffers\)' $(PNR_LOGS)/clock_trim.log
+	$(call run_stage,antenna_check,$(PNR_DIR)/eco_antenna_nets.txt,$(ECO_CHECK_ENV),clock_trim_antenna_check)
+	@if [ -s $(PNR_DIR)/eco_antenna_nets.txt ]; then \
+	  rm -f $@; echo "pnr: the clock trim left antenna nets, list in $(PNR_DIR)/eco_antenna_nets.txt"; exit 1; \
+	fi
+endif
 
 # The finish stage writes the final layout under the name final.
 $(PNR_DIR)/final.odb: $(PNR_STAMPS)/finish.sum
