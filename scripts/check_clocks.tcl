@@ -210,7 +210,8 @@ foreach port $clock_ports {
     [lindex $arrivals 0] [lindex $arrivals end] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
 }
 
-set pads [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] clock_pad_*]]
+# The clock plan's pads, and those that a clock trim adds after routing
+set pads [llength [lsearch -all -regexp [lmap inst [$block getInsts] { $inst getName }] {^clock_(pad|trim)_}]]
 puts [format "%-9s %6d pad buffers in front of core_clk branches" pads $pads]
 if {$pad_limit ne "" && $pads > $pad_limit} {
   puts [format "check_clocks: FAIL %d pad buffers are above %d" $pads $pad_limit]
