@@ -67,15 +67,17 @@ diff -ruN a/rtl/list_writer.v b/rtl/list_writer.v
 diff -ruN a/rtl/register_port.v b/rtl/register_port.v
 --- a/rtl/register_port.v
 +++ b/rtl/register_port.v
-@@ -30,7 +30,6 @@
+@@ -30,8 +30,8 @@
    reg        held_write;
    reg [7:0]  held_address;
    reg [31:0] held_wdata;
 -  reg        answer_seen;
    reg        armed;
++  reg        port_open;
    wire       answer_synced;
  
-@@ -46,22 +45,21 @@
+   // Core-side state that the front end reads
+@@ -46,23 +46,26 @@
    );
  
    wire pending = request_toggle ^ answer_synced;
@@ -83,13 +85,17 @@ diff -ruN a/rtl/register_port.v b/rtl/register_port.v
  
 -  // The synchronized register reset blocks a new request, so a master that
 -  // holds cfg_req through the reset is served only after it.
-+  // The acknowledge reset holds the core reset's release too, so a request
-+  // is only issued once both resets have ended.
-   wire issue = reg_reset_n & cfg_req & ~armed & ~pending & ~cfg_ack;
- 
+-  wire issue = reg_reset_n & cfg_req & ~armed & ~pending & ~cfg_ack;
+-
 -  // Request state, cleared by the core reset alone. The held request follows
 -  // the master while nothing is in flight, so it always matches the toggle,
 -  // even when a register reset lands in the cycle of an issue.
++  // The register port reset falls without a clock. It reaches the issue
++  // through a flip-flop of its own, so that the toggle and the armed flag
++  // never take different values of one issue. Its release follows the core
++  // reset's too, so a request is issued only once both resets have ended.
++  wire issue = port_open & cfg_req & ~armed & ~pending;
++
 +  // Request state, cleared by the core reset alone. The armed flag marks a
 +  // held cfg_req as issued, so it survives a register reset with the toggle
 +  // that it issued, and the access is then acknowledged, not issued again.
@@ -101,10 +107,13 @@ diff -ruN a/rtl/register_port.v b/rtl/register_port.v
        held_wdata     <= 32'd0;
 -      answer_seen    <= 1'b0;
 +      armed          <= 1'b0;
++      port_open      <= 1'b0;
      end else begin
++      port_open <= reg_reset_n;
        if (issue)
          request_toggle <= ~request_toggle;
-@@ -70,22 +68,22 @@
+       if (!pending) begin
+@@ -70,22 +73,22 @@
          held_address <= cfg_addr;
          held_wdata   <= cfg_wdata;
        end
@@ -130,7 +139,7 @@ diff -ruN a/rtl/register_port.v b/rtl/register_port.v
 -      else if (!cfg_req)
 -        armed <= 1'b0;
 -      if (arrived && armed) begin
-+      if (answered && !cfg_ack) begin
++      if (answered && cfg_req && !cfg_ack) begin
          cfg_ack   <= 1'b1;
          cfg_rdata <= held_rdata;
        end else if (!cfg_req) begin
