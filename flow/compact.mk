@@ -79,13 +79,16 @@ compact-equivalence: $(STAMPS)/compact_equivalence.done
 
 # The bench's port cases on release 1.5's RTL, which they must fail: a
 # register write held through a register port reset is carried out twice,
-# and s_det_tready falls inside a pair when ENABLE falls as its A
-# descriptor is taken.
+# s_det_tready falls inside a pair when ENABLE falls as its A descriptor is
+# taken, and a read held through the reset and dropped after it is carried
+# out again and its cfg_ack taken by the next request.
 COMPACT_PORT_SELFTEST := $(COMPACT_CHECKS)/port_selftest
 COMPACT_ONCE_CASE     := +test=reg_reset +seed=8 +then=port_reg_reset_once +period_ns=10
 COMPACT_ONCE_MESSAGE  := so the write landed twice
 COMPACT_STALL_CASE    := +test=backpressure +seed=2 +then=enable_at_descriptor +period_ns=10
 COMPACT_STALL_MESSAGE := s_det_tready low inside a pair.s lists
+COMPACT_DROP_CASE     := +test=reg_reset +seed=8 +then=port_reg_reset_drop +period_ns=10
+COMPACT_DROP_MESSAGE  := cfg_ack rose with cfg_req low
 
 .PHONY: compact-port-selftest compact-reset-order compact-reset-order-selftest
 compact-port-selftest: $(COMPACT_SRC)/patched $(ECO2_SRC)/patched
@@ -100,7 +103,11 @@ compact-port-selftest: $(COMPACT_SRC)/patched $(ECO2_SRC)/patched
 	grep -q '$(COMPACT_STALL_MESSAGE)' $(COMPACT_PORT_SELFTEST)/stall.log \
 	  && grep -q '^BENCH FAIL' $(COMPACT_PORT_SELFTEST)/stall.log \
 	  || { tail -n 5 $(COMPACT_PORT_SELFTEST)/stall.log; echo "compact-port-selftest: FAIL (release 1.5's RTL passed the ENABLE case)"; exit 1; }
-	@echo "compact-port-selftest: PASS (release 1.5's RTL fails the held-write and ENABLE cases)"
+	@$(COMPACT_PORT_SELFTEST)/verilator/Vfold_resolver_tb $(COMPACT_DROP_CASE) > $(COMPACT_PORT_SELFTEST)/drop.log 2>&1; \
+	grep -q '$(COMPACT_DROP_MESSAGE)' $(COMPACT_PORT_SELFTEST)/drop.log \
+	  && grep -q '^BENCH FAIL' $(COMPACT_PORT_SELFTEST)/drop.log \
+	  || { tail -n 5 $(COMPACT_PORT_SELFTEST)/drop.log; echo "compact-port-selftest: FAIL (release 1.5's RTL passed the dropped-request case)"; exit 1; }
+	@echo "compact-port-selftest: PASS (release 1.5's RTL fails the held-write, ENABLE and dropped-request cases)"
 
 compact-reset-order: $(COMPACT_SRC)/patched
 	@$(MAKE) --no-print-directory check-reset-order RESET_ORDER_ROOT=$(COMPACT_SRC) \

@@ -81,7 +81,7 @@ diff -ruN a/tb/fold_resolver_tb.sv b/tb/fold_resolver_tb.sv
      pulse_reg_reset(2, 10.0);
      check_register(CONTROL, ENABLE | STOP_ON_ERROR, {context_name, ", first request after it"});
      if (words_accepted == accepted || trailers_since_reset == trailers)
-@@ -2481,6 +2521,329 @@
+@@ -2481,6 +2521,441 @@
    endtask
  
    // ----------------------------------------------------------------------------
@@ -408,37 +408,152 @@ diff -ruN a/tb/fold_resolver_tb.sv b/tb/fold_resolver_tb.sv
 +  endtask
 +
 +  // ----------------------------------------------------------------------------
++  // Request dropped as a register port reset ends
++  // ----------------------------------------------------------------------------
++
++  // A read is raised and the register port reset falls at the third reg_clk
++  // edge after it, so the answer arrives in the reset. The port leaves its
++  // reset two reg_clk edges after reg_rst_n rises, which the master cannot
++  // see, so the master drops cfg_req at the falling edge given by the sweep,
++  // or earlier once cfg_ack is high. It raises a write in the next cycle in
++  // which it sees cfg_ack low. A cfg_ack given to the dropped read would be
++  // taken as the write's, with the read's data, and the write would be lost.
++  // The trials of each reset phase must give dropped reads (D), then
++  // acknowledged ones (A).
++  localparam int DROP_SWEEP = 6;
++
++  task automatic drop_trial(input int drop, input realtime phase, input logic [7:0] read_address,
++                            input logic [31:0] read_value, input logic [7:0] write_address,
++                            output bit acknowledged);
++    logic [31:0] data;
++    logic [31:0] ignored;
++    int          waited = 0;
++    bit          early  = 1'b0;
++    bit          stale  = 1'b0;
++    string       context_name;
++
++    context_name = $sformatf("read of %h dropped at falling edge %0d after reg_rst_n rose %0.0f ns past reg_clk",
++                             read_address, drop, phase);
++    wait_master_idle();
++    master_busy = 1'b1;
++    @(negedge reg_clk);
++    cfg_req   = 1'b1;
++    cfg_write = 1'b0;
++    cfg_addr  = read_address;
++    cfg_wdata = 32'd0;
++    fork
++      begin
++        repeat (2) @(posedge reg_clk);
++        pulse_reg_reset(HELD_RESET_CYCLES, phase);
++      end
++      begin
++        wait (reg_rst_n === 1'b0 || cfg_ack === 1'b1);
++        early = cfg_ack === 1'b1;
++      end
++    join
++    if (early) fail($sformatf("%s: cfg_ack before the register port reset", context_name));
++
++    // Drop
++    for (int edges = 0; edges <= drop && cfg_ack !== 1'b1; edges++) @(negedge reg_clk);
++    acknowledged = cfg_ack === 1'b1;
++    if (acknowledged && cfg_rdata !== read_value)
++      fail($sformatf("%s: acknowledged with %h, expected %h", context_name, cfg_rdata, read_value));
++    cfg_req = 1'b0;
++    while (cfg_ack !== 1'b0 && waited < ACCESS_TIMEOUT) begin
++      @(negedge reg_clk);
++      waited++;
++    end
++    if (cfg_ack !== 1'b0) fail($sformatf("%s: cfg_ack stayed high", context_name));
++    master_busy = 1'b0;
++
++    // Next write, judged where it is raised
++    pick_data(write_address, data);
++    fork
++      register_access(1'b1, write_address, data, ignored);
++      begin
++        @(negedge reg_clk);
++        stale = cfg_ack === 1'b1;
++      end
++    join
++    if (stale)
++      fail($sformatf("%s: cfg_ack rose with cfg_req low and was taken by the write of %h",
++                     context_name, write_address));
++    shadow[write_address / 4] = stored_value(write_address, data);
++    check_register(write_address, shadow[write_address / 4], {context_name, ", write after it"});
++    note_progress();
++  endtask
++
++  task automatic port_reg_reset_drop_phase();
++    realtime     phases [2]    = '{10.0, 30.0};
++    logic [7:0]  addresses [2] = '{CONTROL, PAIR_COUNT};
++    logic [31:0] value;
++    logic [7:0]  write_address;
++    string       pattern;
++    bit          acknowledged;
++    bit          order;
++
++    start_self_phase("request dropped as a register port reset ends");
++    for (int i = 0; i < 3; i++) send_empty_pair(32'h0, 8'h00);
++    wait_trailers(3, "request dropped as a register port reset ends");
++    wait_self_done();
++
++    foreach (phases[p]) begin
++      foreach (addresses[a]) begin
++        pattern = "";
++        order   = 1'b1;
++        for (int drop = 0; drop < DROP_SWEEP; drop++) begin
++          if (addresses[a] == PAIR_COUNT) value = 32'(trailers_since_reset);
++          else                            value = shadow[addresses[a] / 4];
++          write_address = drop % 2 ? MODULI : GATE;
++          drop_trial(drop, phases[p], addresses[a], value, write_address, acknowledged);
++          if (!acknowledged && pattern.len() > 0 && pattern[pattern.len() - 1] == "A") order = 1'b0;
++          pattern = {pattern, acknowledged ? "A" : "D"};
++        end
++        $display("drop sweep, read of %h, reset rising %0.0f ns past reg_clk: %s (D dropped, A acknowledged)",
++                 addresses[a], phases[p], pattern);
++        if (!order || pattern[0] != "D" || pattern[DROP_SWEEP - 1] != "A")
++          fail($sformatf("drop sweep of %h at %0.0f ns: %s does not go from dropped to acknowledged",
++                         addresses[a], phases[p], pattern));
++      end
++    end
++    check_counters("request dropped as a register port reset ends");
++  endtask
++
++  // ----------------------------------------------------------------------------
    // Run end
    // ----------------------------------------------------------------------------
  
-@@ -2543,6 +2906,8 @@
+@@ -2543,6 +3018,9 @@
        "stop_collision":    begin valid_percent = 100; ready_mode = READY_ALWAYS;                     end
        "stop_core_reset":   begin valid_percent = 100; ready_mode = READY_ALWAYS;                     end
        "stop_reg_reset":    begin valid_percent = 100; ready_mode = READY_ALWAYS;                     end
 +      "enable_at_descriptor": begin valid_percent = 100; ready_mode = READY_ALWAYS;                  end
 +      "port_reg_reset_once":  begin valid_percent = 100; ready_mode = READY_ALWAYS;                  end
++      "port_reg_reset_drop":  begin valid_percent = 100; ready_mode = READY_ALWAYS;                  end
        default: begin
          fail({"unknown test ", name});
          finish_run();
-@@ -2605,7 +2970,7 @@
+@@ -2605,7 +3083,8 @@
    function automatic bit directed_case(input string name);
      case (name)
        "stop_register", "stop_flags", "stop_back_to_back", "stop_collision", "stop_core_reset",
 -      "stop_reg_reset": return 1'b1;
-+      "stop_reg_reset", "enable_at_descriptor", "port_reg_reset_once": return 1'b1;
++      "stop_reg_reset", "enable_at_descriptor", "port_reg_reset_once",
++      "port_reg_reset_drop": return 1'b1;
        default:          return 1'b0;
      endcase
    endfunction
-@@ -2639,6 +3004,8 @@
+@@ -2639,6 +3118,9 @@
        "stop_collision":    stop_collision_phase();
        "stop_core_reset":   stop_core_reset_phase();
        "stop_reg_reset":    stop_reg_reset_phase();
 +      "enable_at_descriptor": enable_at_descriptor_phase();
 +      "port_reg_reset_once":  port_reg_reset_once_phase();
++      "port_reg_reset_drop":  port_reg_reset_drop_phase();
        "counters":   begin
          split_counter_case();
          flowing_reads_phase();
-@@ -2653,9 +3020,20 @@
+@@ -2653,9 +3135,20 @@
    // Test selection
    // ----------------------------------------------------------------------------
  
@@ -462,7 +577,7 @@ diff -ruN a/tb/fold_resolver_tb.sv b/tb/fold_resolver_tb.sv
    initial begin
      $timeformat(-9, 1, " ns", 0);
      void'($value$plusargs("test=%s", test_name));
-@@ -2670,7 +3048,7 @@
+@@ -2670,7 +3163,7 @@
      $display("test %s, seed %0d, core_clk %0.3f ns", test_name, seed, period_ns);
  
      case_names.push_back(test_name);
@@ -487,5 +602,5 @@ diff -ruN a/tb/runs.txt b/tb/runs.txt
  +test=registers +seed=6 +then=counters
  +test=core_reset +seed=7 +then=cut_packet
 -+test=reg_reset +seed=8 +then=stop_reg_reset
-++test=reg_reset +seed=8 +then=stop_reg_reset,port_reg_reset_once
+++test=reg_reset +seed=8 +then=stop_reg_reset,port_reg_reset_once,port_reg_reset_drop
  +test=edges +seed=9 +then=stop_register
