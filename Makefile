@@ -658,6 +658,11 @@ handoff: eco1-pnr grade-pnr lp-pnr spare-pnr eco2-pnr compact-pnr
 	@$(MAKE) --no-print-directory layer-compare LAYERS_DIR=$(ECO2_CHECKS)/layers
 	@cp $(ECO2_CHECKS)/layers/layers.masks $(ECO2_HANDOFF)/masks.txt
 	@cat $(ECO2_HANDOFF)/masks.txt
+	@$(MAKE) --no-print-directory handoff-compact
+
+# The compact level's views alone, on its layout as it is
+.PHONY: handoff-compact
+handoff-compact: compact-pnr
 	@$(MAKE) --no-print-directory handoff-only $(COMPACT_FLOW) HANDOFF_DIR=$(COMPACT_HANDOFF)
 	@$(MAKE) --no-print-directory spare-check $(COMPACT_SPARE_CHECK) SPARE_DENSITY_MOST= SPARE_DB=$(COMPACT_PNR)/final.odb \
 	  SPARE_LIST=$(COMPACT_HANDOFF)/spare_cells.txt
