@@ -445,3 +445,43 @@ D10    minor     No run times given for CI or make signoff           CI times al
                                                                      and sign-off schedule, in the README and runs 31,
                                                                      37 and 38
 =====  ========  ==================================================  ==================================================  ====================================
+
+10. Port mends of release 1.7
+=============================
+
+The mends of section 16 of the Fold Resolver Specification, their RTL patch
+and the documents' reset rules were worked cycle by cycle by a reader with
+no part in them, before the layout that was signed off, which gave E1 to
+E6. The reader's cases were simulated on the register port alone, with one
+branch of the issue logic delayed by 0.3 ns for E1. The cases that passed
+cover a register port reset at every point of an access, a core reset at
+every point, overlapping resets in both orders, the combined reset in test
+mode, the read data's hold, and the list writer's ready around an A
+descriptor taken as ENABLE falls.
+
+=====  ========  ==================================================  ==================================================  ====================================
+ID     Severity  Failing case                                        Fix                                                 Test or run
+=====  ========  ==================================================  ==================================================  ====================================
+E1     serious   reg_rst_n falling within the setup window of an     The register port reset reaches the issue through   Reasoned and simulated by the
+                 issue edge reached the toggle and the armed flag,   a flip-flop of the request state (port_open), so    reader with a delay; no zero-delay
+                 both now cleared by the core reset alone, by        both flip-flops take one issue; the acknowledge no  bench can show it (run 41)
+                 different paths; the armed flag set without the     longer enters the issue
+                 toggle acknowledged a write that never ran, and
+                 the toggle without the flag ran it twice
+E2     minor     A read held through a register port reset and       cfg_ack rises only while cfg_req is high            Bench monitor and the sweep case of
+                 dropped in the first cycle after the internal                                                           run 41, seen failing on the first
+                 release raised cfg_ack with cfg_req low, and the                                                        form of the patch
+                 next write was acknowledged with the old data and
+                 never ran
+E3     doc       Specification section 6 did not name the armed      Section 6 names both and section 16.1 gives the     Section 6
+                 flag among the request state, nor the acknowledge   acknowledge rule
+                 state's reset
+E4     doc       Section 16.1 gave the acknowledge rule without      Corrected with E2                                   Section 16.1
+                 cfg_req
+E5     doc       "If the master drops cfg_req during the reset"      Interface section 7 says that cfg_ack never rises   Interface section 7
+                 cannot be judged by a master, which does not see    while cfg_req is low
+                 the internal release
+E6     doc       Integration notes said that the one synchronizer    The acknowledge state waits for both resets         Integration notes section 7
+                 releases the acknowledge state, which also waits
+                 for the register port reset
+=====  ========  ==================================================  ==================================================  ====================================

@@ -250,6 +250,16 @@ no port accepts a transfer while the logic behind it is in reset.
 The core does not need ``reg_clk``. While it is stopped the core works with
 its register values, which are the reset values after a core reset.
 
+From release 1.7 ``core_rst_n`` reaches the ``reg_clk`` domain through one
+synchronizer, and the register port's acknowledge state waits for it as well
+as for the register port reset, so it never leaves reset ahead of the
+request state. In releases 1.0 to 1.6 two synchronizers carry it there, and
+when the port's acknowledge state leaves reset one ``reg_clk`` edge ahead of
+its request state, a request held or raised in that cycle gets no
+``cfg_ack`` until the master drops ``cfg_req``. A master of those releases
+should therefore give up an access after a bound (for example 16 ``reg_clk``
+cycles) and raise it again.
+
 The result outputs are cleared asynchronously by ``core_rst_n``. The tracker
 must take no word on ``m_res_*`` at the ``core_clk`` edge at which
 ``core_rst_n`` is low or has fallen since the edge before, so the SoC must

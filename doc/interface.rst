@@ -150,10 +150,13 @@ joined.
 
 The master raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and
 ``cfg_wdata`` stable, and holds them until ``cfg_ack`` rises. It then drops
-``cfg_req``, and ``cfg_ack`` falls in a later cycle. ``cfg_rdata`` holds the
-read data while ``cfg_ack`` is high. A write returns ``cfg_rdata`` of zero.
-A new access can start once ``cfg_ack`` is low. ``cfg_ack`` rises at most six
-``reg_clk`` cycles after ``cfg_req`` rises, because the request and the
+``cfg_req``, and ``cfg_ack`` falls in a later cycle. ``cfg_ack`` rises only at
+a ``reg_clk`` edge at which ``cfg_req`` is high, and only for the access
+carried out for that request, so an access whose ``cfg_req`` falls before
+``cfg_ack`` rises is never acknowledged. ``cfg_rdata`` holds the read data
+while ``cfg_ack`` is high. A write returns ``cfg_rdata`` of zero.
+A new access can start once ``cfg_ack`` is low. Where no reset intervenes,
+``cfg_ack`` rises at most six ``reg_clk`` cycles after ``cfg_req`` rises, because the request and the
 answer each pass a two-flop synchronizer.
 
 6. Registers
@@ -186,7 +189,11 @@ The fields of MODULI, GATE, PHASE_STEP, TX_SLOTS and ZOOM_SPAN are copied to
 working registers when the A descriptor of a pair is accepted. The pair uses
 these copies from its descriptor to its trailer, so a write during a pair
 takes effect at the next pair. ENABLE is read when the writer waits for an A
-descriptor. With ENABLE at 0 ``s_det_tready`` stays low there.
+descriptor. With ENABLE at 0 ``s_det_tready`` stays low there. Once an A
+descriptor is accepted, ``s_det_tready`` stays high up to the last word of
+the pair's B list, even when ENABLE falls in the cycle in which the
+descriptor is accepted (from release 1.7; in releases 1.0 to 1.6 it is low
+for one cycle after that descriptor).
 
 STOP_ON_ERROR (from release 1.5) stops the input after a pair with a list
 error. While it is 1, a trailer that carries any of flags 0 to 6 clears
@@ -251,6 +258,8 @@ CONTROL written in the cycle in which a trailer with       ENABLE stays 0, becau
 any of flags 0 to 6 clears ENABLE (STOP_ON_ERROR at 1)   takes the written value
 A descriptor offered in the cycle in which a trailer     the descriptor is not accepted; it waits until software sets
 with any of flags 0 to 6 enters the FIFO (bit 1 at 1)    ENABLE again
+ENABLE cleared in the cycle in which an A descriptor is  the pair is taken whole at one word a cycle, and the input
+accepted                                                 closes after its trailer
 Word offered while a descriptor is due without the       accepted and dropped, with flag 7 in the next trailer
 descriptor marker, or a B descriptor where A is due      (and its list dropped up to the next A descriptor)
 A descriptor marker inside a list                        ignored; the word is read as data of the list
@@ -288,10 +297,14 @@ A register port reset (``reg_rst_n`` low) alone has the effects below.
 - The core keeps processing with its registers unchanged. No register is
   written by the reset, and no access is started by it. STOP_ON_ERROR keeps
   its value, and an input stopped on an error stays stopped.
-- An access whose request had already crossed is completed in the core, so a
-  write lands exactly once, but it is not acknowledged. If the master still
-  holds ``cfg_req`` after the reset, that access is carried out a second time
-  once the first has completed, and then acknowledged.
+- An access issued before the reset is completed in the core exactly once.
+  If the master still holds ``cfg_req`` when the reset has ended, the access
+  is acknowledged, with its read data, once it has completed, and it is not
+  carried out again. ``cfg_ack`` never rises while ``cfg_req`` is low, so an
+  access that the master drops during or after the reset is not
+  acknowledged. A request raised during the reset is issued after it. In releases 1.0 to 1.6 an access held through the reset is
+  carried out a second time once the first has completed, and then
+  acknowledged.
 
 After either reset ends, the two-flop synchronizer releases the domain two
 cycles of its clock later. A word offered on ``s_det_*`` in the first cycle

@@ -392,7 +392,9 @@ answers with a toggle of its own through another ``bit_sync``, with the read
 data held in a core register, and the front end registers the read data on
 ``reg_clk`` with ``cfg_ack``. The request toggle, the held request and the
 answer synchronizer are cleared by the core reset alone, so a register-domain
-reset can neither tear a captured request nor start an access.
+reset can neither tear a captured request nor start an access. From release
+1.7 the issued flag is request state too, and the acknowledge state
+(``cfg_ack``, ``cfg_rdata``) is cleared by either reset (section 16.1).
 
 The two modes are ``func`` (``test_mode`` 0, ``scan_en`` 0) and ``shift``
 (``test_mode`` 1, ``scan_en`` 1, both clocks at 40 ns). Capture uses the
@@ -1492,8 +1494,9 @@ Release 1.6 lays out release 1.5's function (the counters of release 1.1,
 the gates of release 1.3 and ``STOP_ON_ERROR``) afresh on a smaller outline
 for a cost-reduced SoC, as a new tape-out base with spare cells. The level
 is ``fold_resolver_compact``. Its design file, patched copy, bench and
-synthesized netlist are release 1.5's, and its layout is built whole by
-``make compact-pnr`` with the settings of ``flow/compact.tcl``. Releases 1.0
+synthesized netlist were release 1.5's (release 1.7's are given in section
+16), and its layout is built whole by ``make compact-pnr`` with the settings
+of ``flow/compact.tcl``. Releases 1.0
 to 1.5 still rebuild byte for byte.
 
 15.1 Outline
@@ -1752,3 +1755,79 @@ at three corners on extracted wires with the limits of section 15.6,
 excluded cells, counter wrap, gate activity, and the spare check with the
 density limit. The spare check's self-test judges density at the layout's
 own largest count and fails a copy with a dense group removed.
+
+16. Release 1.7: port mends
+===========================
+
+Release 1.7 is release 1.6's function with three mends at the ports, laid
+out afresh on the compact outline with the floorplan, grid, spare and tree
+settings of section 15. The level stays ``fold_resolver_compact``. Its
+patched copy is release 1.5's with ``eco/eco3/rtl.patch`` and
+``eco/eco3/tb.patch``, and its netlist is synthesized from that copy with
+release 1.3's operator choices. No register, field or result changes.
+
+16.1 Resets of the register port
+--------------------------------
+
+``core_rst_n`` reaches ``reg_clk`` through one ``reset_sync``. The register
+port reset's ``reset_sync`` takes ``reg_rst_n`` alone, and the acknowledge
+state (``cfg_ack``, ``cfg_rdata``) is cleared by the AND of the two
+synchronized resets, so it never leaves reset ahead of the request state.
+Releases 1.0 to 1.6 joined ``core_rst_n`` to ``reg_rst_n`` ahead of a second
+synchronizer, and when the two released on different edges, a request held
+or raised in the cycle between them set the issued flag without a toggle,
+and the port gave no ``cfg_ack`` until the master dropped ``cfg_req``.
+
+The flag that marks a held ``cfg_req`` as issued is request state, cleared
+by the core reset alone. It survives a register port reset with the toggle
+that it issued, and ``cfg_ack`` rises when the flag is set, ``cfg_req`` is
+high and no toggle is pending. The register port reset falls without a
+clock, so it reaches the issue through a flip-flop of the request state
+(``port_open``), and the toggle and the flag always take the same issue. The
+first request after either reset is therefore issued one ``reg_clk`` cycle
+after the release. An access held through a register port reset is therefore carried
+out once and acknowledged after the reset (Fold Resolver Interface,
+section 7), where releases 1.0 to 1.6 issued it a second time. A core reset
+clears the flag with the toggle, so an access held through a core reset is
+still carried out again.
+
+16.2 Input ready at an A descriptor
+-----------------------------------
+
+While the writer waits for an A descriptor, ``s_det_tready`` follows ENABLE.
+An A descriptor accepted in the cycle in which ENABLE is 0 (a CONTROL write
+that landed at the edge that starts the cycle) now keeps ``s_det_tready``
+high, so the pair loads at one word a cycle and the input closes after its
+trailer. The other states already count the word accepted in the same
+cycle: the last word of the B list closes the input, and every other word
+of a list keeps it open.
+
+16.3 Verification
+-----------------
+
+The bench of release 1.5 takes two cases and one monitor. The monitor
+follows the writer from the ports in every run and fails any cycle, outside
+a core reset, in which ``s_det_tready`` is low while a pair's lists are
+open. ``enable_at_descriptor`` sweeps a CONTROL write of 0 over 16 offers
+of an A descriptor, requires one trial in which the write lands at the
+descriptor's edge, and checks that each pair loads at one word a cycle.
+``port_reg_reset_once`` holds a CONTROL write through a register port reset
+behind a pair that stops the input, so that a second execution would reopen
+it, and holds a PAIR_COUNT read through one while pairs flow, so that a
+read carried out again after the reset would return a later count.
+``port_reg_reset_drop`` holds a read through a register port reset, drops
+``cfg_req`` at each of the first six ``reg_clk`` cycles after the reset port
+rises and then raises a write, which must be carried out and acknowledged
+with zero, with no ``cfg_ack`` while ``cfg_req`` is low. The ``+then``
+option of the bench takes a list, so the cases ride on existing runs.
+
+A net inside the design must be held to order the two releases in a
+zero-delay simulation, which the sign-off bench may not do, so
+``tests/reset_order_tb.sv`` holds ``core_reset_in_reg_n`` low one
+``reg_clk`` edge past its synchronizer's release, and requires ``cfg_ack``
+for a held read and for a read raised at the release, with and without the
+skew (``make compact-reset-order``). Each new check is seen to fail on
+release 1.5's RTL: ``make compact-port-selftest`` runs the three bench
+cases there, and ``make compact-reset-order-selftest`` requires the hang.
+The dropped-request case also failed on the first form of the mends, whose
+``cfg_ack`` did not wait for ``cfg_req`` (run 41).
