@@ -81,7 +81,7 @@ diff -ruN a/tb/fold_resolver_tb.sv b/tb/fold_resolver_tb.sv
      pulse_reg_reset(2, 10.0);
      check_register(CONTROL, ENABLE | STOP_ON_ERROR, {context_name, ", first request after it"});
      if (words_accepted == accepted || trailers_since_reset == trailers)
-@@ -2481,6 +2521,441 @@
+@@ -2481,6 +2521,673 @@
    endtask
  
    // ----------------------------------------------------------------------------
@@ -520,40 +520,276 @@ diff -ruN a/tb/fold_resolver_tb.sv b/tb/fold_resolver_tb.sv
 +  endtask
 +
 +  // ----------------------------------------------------------------------------
++  // Request raised in a register port reset
++  // ----------------------------------------------------------------------------
++
++  // The master raises a write a few reg_clk cycles into a long register port
++  // reset. The port is closed in the reset, so a write dropped well before the
++  // reset ends must never reach its register or be acknowledged. A held write
++  // is issued after the reset, so its cfg_ack needs the two release edges,
++  // the toggle, the two answer synchronizer edges and its own edge, six
++  // reg_clk edges after reg_rst_n rises.
++  localparam int RAISE_DELAY       = 3;
++  localparam int RAISE_HOLD        = 8;
++  localparam int RAISED_ACK_EDGES  = 6;
++
++  task automatic raised_write_trial(input logic [7:0] address, input realtime phase, input bit hold);
++    logic [31:0] data;
++    int          edges        = 0;
++    int          waited       = 0;
++    bit          acknowledged = 1'b0;
++    string       context_name;
++
++    context_name = $sformatf("write of %h raised %0d cycles into a register port reset %0.0f ns past reg_clk",
++                             address, RAISE_DELAY, phase);
++    if (hold) context_name = {context_name, " and held"};
++    else      context_name = {context_name, " and dropped in it"};
++    wait_master_idle();
++    pick_data(address, data);
++    write_register(address, data);
++    shadow[address / 4] = stored_value(address, data);
++    pick_data(address, data);
++
++    master_busy = 1'b1;
++    fork
++      pulse_reg_reset(HELD_RESET_CYCLES, phase);
++      begin
++        wait (reg_rst_n === 1'b0);
++        repeat (RAISE_DELAY) @(negedge reg_clk);
++        cfg_req   = 1'b1;
++        cfg_write = 1'b1;
++        cfg_addr  = address;
++        cfg_wdata = data;
++        if (!hold) begin
++          repeat (RAISE_HOLD) @(negedge reg_clk);
++          cfg_req = 1'b0;
++        end
++      end
++    join
++
++    // Edges from the release
++    if (hold) begin
++      while (cfg_ack !== 1'b1 && edges < ACCESS_TIMEOUT) begin
++        @(posedge reg_clk);
++        edges++;
++        @(negedge reg_clk);
++      end
++      if (cfg_ack !== 1'b1)
++        fail($sformatf("%s: never acknowledged", context_name));
++      else if (edges < RAISED_ACK_EDGES)
++        fail($sformatf("%s: cfg_ack at reg_clk edge %0d after the reset, before edge %0d, so it was issued in the reset",
++                       context_name, edges, RAISED_ACK_EDGES));
++      else
++        $display("%s: cfg_ack at reg_clk edge %0d after the reset", context_name, edges);
++      if (cfg_ack === 1'b1 && cfg_rdata !== 32'd0)
++        fail($sformatf("%s: cfg_rdata %h", context_name, cfg_rdata));
++      cfg_req = 1'b0;
++      shadow[address / 4] = stored_value(address, data);
++    end else begin
++      while (waited < 40) begin
++        @(negedge reg_clk);
++        acknowledged = acknowledged | (cfg_ack === 1'b1);
++        waited++;
++      end
++      if (acknowledged)
++        fail($sformatf("%s: cfg_ack after the master dropped cfg_req", context_name));
++      else
++        $display("%s: no cfg_ack", context_name);
++    end
++    waited = 0;
++    while (cfg_ack !== 1'b0 && waited < ACCESS_TIMEOUT) begin
++      @(negedge reg_clk);
++      waited++;
++    end
++    master_busy = 1'b0;
++    check_register(address, shadow[address / 4], context_name);
++    note_progress();
++  endtask
++
++  task automatic port_reg_reset_raised_phase();
++    realtime    phases [2]    = '{10.0, 30.0};
++    logic [7:0] addresses [2] = '{GATE, TX_SLOTS};
++
++    start_self_phase("request raised in a register port reset");
++    foreach (phases[p]) begin
++      foreach (addresses[a]) begin
++        raised_write_trial(addresses[a], phases[p], 1'b0);
++        raised_write_trial(addresses[a], phases[p], 1'b1);
++      end
++    end
++    check_counters("request raised in a register port reset");
++  endtask
++
++  // ----------------------------------------------------------------------------
++  // Short core reset in test mode
++  // ----------------------------------------------------------------------------
++
++  // With test_mode at 1 core_rst_n clears both domains directly, so a pulse
++  // between two reg_clk edges must leave the register port as a long reset
++  // does. Each trial makes one to four accesses after a long reset, so the
++  // answer toggle is left at 1 or 0, and then pulses core_rst_n for 5 ns.
++  // The first read after every reset is raised at the same phase of both
++  // clocks, so it must take the same number of reg_clk cycles each time and
++  // return the reset value.
++  realtime aligned_phase = -1.0;
++
++  function automatic realtime core_phase();
++    realtime now = $realtime;
++    return now - period_ns * $floor(now / period_ns);
++  endfunction
++
++  // A reg_clk rising edge at the core_clk phase of the first one taken
++  task automatic wait_aligned_edge();
++    int tries = 0;
++    @(posedge reg_clk);
++    if (aligned_phase < 0.0) aligned_phase = core_phase();
++    while (tries < 100 && (core_phase() > aligned_phase + 0.01 || core_phase() < aligned_phase - 0.01)) begin
++      @(posedge reg_clk);
++      tries++;
++    end
++    if (tries == 100) fail($sformatf("no reg_clk edge at core_clk phase %0.3f ns", aligned_phase));
++  endtask
++
++  // The reset ends 7 ns after an aligned edge, in both forms
++  task automatic bypassed_port_reset(input bit long_reset);
++    if (long_reset) begin
++      @(posedge reg_clk);
++      #2.0;
++      core_rst_n      = 1'b0;
++      core_reset_time = $realtime;
++      repeat (4) @(posedge reg_clk);
++    end
++    wait_aligned_edge();
++    if (long_reset) begin
++      #7.0;
++    end else begin
++      #2.0;
++      core_rst_n      = 1'b0;
++      core_reset_time = $realtime;
++      #5.0;
++    end
++    core_rst_n = 1'b1;
++    note_progress();
++  endtask
++
++  task automatic timed_read(input logic [7:0] address, output logic [31:0] value, output int cycles);
++    int counted = 0;
++    fork
++      register_access(1'b0, address, 32'd0, value);
++      begin
++        wait (cfg_req === 1'b1);
++        do begin
++          @(negedge reg_clk);
++          counted++;
++        end while (cfg_ack !== 1'b1 && counted < ACCESS_TIMEOUT);
++      end
++    join
++    cycles = counted;
++  endtask
++
++  task automatic port_bypass_reset_phase();
++    logic [7:0]  address;
++    logic [31:0] data;
++    logic [31:0] value;
++    int          long_cycles = -1;
++    int          cycles;
++    string       context_name;
++
++    start_self_phase("short core reset in test mode");
++    test_mode = 1'b1;
++
++    // Even count, so the first long reset starts from an answer toggle of 0
++    pick_register(address);
++    pick_data(address, data);
++    write_register(address, data);
++    check_register(address, stored_value(address, data), "write before the test mode resets");
++
++    for (int count = 1; count <= 4; count++) begin
++      pick_register(address);
++      bypassed_port_reset(1'b1);
++      reset_shadow();
++      context_name = $sformatf("first read after a long core reset in test mode, trial %0d", count);
++      timed_read(address, value, cycles);
++      if (long_cycles < 0) long_cycles = cycles;
++      if (value !== reset_value(address))
++        fail($sformatf("%s: %h reads %h, expected %h", context_name, address, value, reset_value(address)));
++      if (cycles != long_cycles)
++        fail($sformatf("%s: cfg_ack after %0d reg_clk cycles, %0d in the first trial", context_name, cycles,
++                       long_cycles));
++
++      // Accesses up to the count
++      for (int access = 2; access <= count; access++) begin
++        if (access % 2 == 0) begin
++          pick_data(address, data);
++          write_register(address, data);
++          shadow[address / 4] = stored_value(address, data);
++        end else begin
++          check_register(address, shadow[address / 4], context_name);
++        end
++      end
++
++      bypassed_port_reset(1'b0);
++      reset_shadow();
++      context_name = $sformatf("first read after a 5 ns core reset in test mode, %0d accesses before it", count);
++      timed_read(address, value, cycles);
++      if (value !== reset_value(address))
++        fail($sformatf("%s: %h reads %h, expected %h", context_name, address, value, reset_value(address)));
++      if (cycles != long_cycles)
++        fail($sformatf("%s: cfg_ack after %0d reg_clk cycles, %0d after a long reset", context_name, cycles,
++                       long_cycles));
++      $display("%s: cfg_ack after %0d reg_clk cycles, %0d after a long reset", context_name, cycles,
++               long_cycles);
++    end
++
++    // Back to functional mode through both resets
++    repeat (4) @(negedge reg_clk);
++    test_mode = 1'b0;
++    reset_both();
++    reset_shadow();
++    pick_register(address);
++    check_register(address, reset_value(address), "first read back in functional mode");
++    check_counters("short core reset in test mode");
++  endtask
++
++  // ----------------------------------------------------------------------------
    // Run end
    // ----------------------------------------------------------------------------
  
-@@ -2543,6 +3018,9 @@
+@@ -2543,6 +3250,11 @@
        "stop_collision":    begin valid_percent = 100; ready_mode = READY_ALWAYS;                     end
        "stop_core_reset":   begin valid_percent = 100; ready_mode = READY_ALWAYS;                     end
        "stop_reg_reset":    begin valid_percent = 100; ready_mode = READY_ALWAYS;                     end
 +      "enable_at_descriptor": begin valid_percent = 100; ready_mode = READY_ALWAYS;                  end
 +      "port_reg_reset_once":  begin valid_percent = 100; ready_mode = READY_ALWAYS;                  end
 +      "port_reg_reset_drop":  begin valid_percent = 100; ready_mode = READY_ALWAYS;                  end
++      "port_reg_reset_raised": begin valid_percent = 100; ready_mode = READY_ALWAYS;                 end
++      "port_bypass_reset":    begin valid_percent = 100; ready_mode = READY_ALWAYS;                  end
        default: begin
          fail({"unknown test ", name});
          finish_run();
-@@ -2605,7 +3083,8 @@
+@@ -2605,7 +3317,8 @@
    function automatic bit directed_case(input string name);
      case (name)
        "stop_register", "stop_flags", "stop_back_to_back", "stop_collision", "stop_core_reset",
 -      "stop_reg_reset": return 1'b1;
 +      "stop_reg_reset", "enable_at_descriptor", "port_reg_reset_once",
-+      "port_reg_reset_drop": return 1'b1;
++      "port_reg_reset_drop", "port_reg_reset_raised", "port_bypass_reset": return 1'b1;
        default:          return 1'b0;
      endcase
    endfunction
-@@ -2639,6 +3118,9 @@
+@@ -2639,6 +3352,11 @@
        "stop_collision":    stop_collision_phase();
        "stop_core_reset":   stop_core_reset_phase();
        "stop_reg_reset":    stop_reg_reset_phase();
 +      "enable_at_descriptor": enable_at_descriptor_phase();
 +      "port_reg_reset_once":  port_reg_reset_once_phase();
 +      "port_reg_reset_drop":  port_reg_reset_drop_phase();
++      "port_reg_reset_raised": port_reg_reset_raised_phase();
++      "port_bypass_reset":    port_bypass_reset_phase();
        "counters":   begin
          split_counter_case();
          flowing_reads_phase();
-@@ -2653,9 +3135,20 @@
+@@ -2653,9 +3371,20 @@
    // Test selection
    // ----------------------------------------------------------------------------
  
@@ -577,7 +813,7 @@ diff -ruN a/tb/fold_resolver_tb.sv b/tb/fold_resolver_tb.sv
    initial begin
      $timeformat(-9, 1, " ns", 0);
      void'($value$plusargs("test=%s", test_name));
-@@ -2670,7 +3163,7 @@
+@@ -2670,7 +3399,7 @@
      $display("test %s, seed %0d, core_clk %0.3f ns", test_name, seed, period_ns);
  
      case_names.push_back(test_name);
@@ -600,7 +836,8 @@ diff -ruN a/tb/runs.txt b/tb/runs.txt
  +test=fullscale +seed=4
  +test=sweep +seed=5
  +test=registers +seed=6 +then=counters
- +test=core_reset +seed=7 +then=cut_packet
+-+test=core_reset +seed=7 +then=cut_packet
 -+test=reg_reset +seed=8 +then=stop_reg_reset
-++test=reg_reset +seed=8 +then=stop_reg_reset,port_reg_reset_once,port_reg_reset_drop
+++test=core_reset +seed=7 +then=cut_packet,port_bypass_reset
+++test=reg_reset +seed=8 +then=stop_reg_reset,port_reg_reset_once,port_reg_reset_drop,port_reg_reset_raised
  +test=edges +seed=9 +then=stop_register
