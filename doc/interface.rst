@@ -306,6 +306,14 @@ A register port reset (``reg_rst_n`` low) alone has the effects below.
   carried out a second time once the first has completed, and then
   acknowledged.
 
+With ``test_mode`` at 1 the reset synchronizers are bypassed, so
+``core_rst_n`` clears every flip-flop of both clock domains directly. A
+``core_rst_n`` pulse of any length, even one that lies between two
+``reg_clk`` rising edges, then leaves the block in the same state as a long
+core reset, and an access raised at the same phase of both clocks after
+either is acknowledged the same number of ``reg_clk`` cycles after
+``cfg_req`` rises.
+
 After either reset ends, the two-flop synchronizer releases the domain two
 cycles of its clock later. A word offered on ``s_det_*`` in the first cycle
 with ``s_det_tready`` high is accepted, and a request raised in the first

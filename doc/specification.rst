@@ -1818,8 +1818,15 @@ read carried out again after the reset would return a later count.
 ``port_reg_reset_drop`` holds a read through a register port reset, drops
 ``cfg_req`` at each of the first six ``reg_clk`` cycles after the reset port
 rises and then raises a write, which must be carried out and acknowledged
-with zero, with no ``cfg_ack`` while ``cfg_req`` is low. The ``+then``
-option of the bench takes a list, so the cases ride on existing runs.
+with zero, with no ``cfg_ack`` while ``cfg_req`` is low.
+``port_reg_reset_raised`` raises a write inside a register port reset and
+requires that it does not land when dropped there, and that when held it is
+acknowledged no earlier than the release allows. ``port_bypass_reset``
+runs the port with ``test_mode`` at 1 and requires that a core reset pulse
+between two ``reg_clk`` edges leaves it as a long reset does, with the same
+acknowledge latency after an odd or an even number of accesses. The
+``+then`` option of the bench takes a list, so the cases ride on existing
+runs.
 
 A net inside the design must be held to order the two releases in a
 zero-delay simulation, which the sign-off bench may not do, so
