@@ -58,6 +58,10 @@ times CI of release 1.6 alone. Run 39 is six more attempts at release
 its row gives the best one (v2 at placement density 0.65) with the flow's
 slack after repair on global routes. Run 40 is all seven levels signed off
 in two lanes from one clean checkout, and its row gives release 1.6.
+Run 41 is release 1.7's layouts A, B and C, and its row gives layout C
+with sign-off's slack group. Run 42 is release 1.7, judged with the compact
+level's configuration at 10.0 ns. Run 43 times CI with the shipped RTL's
+coverage and mutants.
 
 =====  =======  ==============  ========  ======  ======  ========  =====  ==========  ======================================
 Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area (um2)  Record
@@ -102,6 +106,9 @@ Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area 
 38     7586a7e  CI, 50 steps    n/a       n/a     n/a     n/a       n/a    n/a         `038_ci_alone.rst`_
 39     n/a      global route    +0.290    n/a     n/a     406       n/a    n/a         `039_overflow_density.rst`_
 40     21626ef  release PASS    +0.268    0       +0.136  380       0      494,434     `040_release.rst`_
+41     dd411e1  GDS             +0.056    0       +0.109  226       0 (r)  n/a         `041_compact17_layout.rst`_
+42     1b32ad5  sign-off PASS   +0.056    0       +0.109  226       0      494,287     `042_compact17_signoff.rst`_
+43     a23b245  CI, 56 steps    n/a       n/a     n/a     n/a       n/a    n/a         `043_ci_shipped.rst`_
 =====  =======  ==============  ========  ======  ======  ========  =====  ==========  ======================================
 
 .. _001_first_layout.rst: 001_first_layout.rst
@@ -144,3 +151,6 @@ Run    Commit   Stage reached   WNS       TNS     Hold    Overflow  DRC    Area 
 .. _038_ci_alone.rst: 038_ci_alone.rst
 .. _039_overflow_density.rst: 039_overflow_density.rst
 .. _040_release.rst: 040_release.rst
+.. _041_compact17_layout.rst: 041_compact17_layout.rst
+.. _042_compact17_signoff.rst: 042_compact17_signoff.rst
+.. _043_ci_shipped.rst: 043_ci_shipped.rst

@@ -76,19 +76,19 @@ fold_resolver_100mhz_spare,timed_endpoints,33095
 fold_resolver_100mhz_spare,wire_length_um,2.51786e+06
 fold_resolver_compact,bench_dense_pair_cycles,10941
 fold_resolver_compact,bench_pair_cycles,10843
-fold_resolver_compact,cell_area_um2,494434
+fold_resolver_compact,cell_area_um2,494287
 fold_resolver_compact,core_area_um2,3.26233e+06
 fold_resolver_compact,die_area_um2,3.33902e+06
-fold_resolver_compact,excepted_endpoints,6532
+fold_resolver_compact,excepted_endpoints,6502
 fold_resolver_compact,exceptions,12
-fold_resolver_compact,hold_slack_ns,0.136033
+fold_resolver_compact,hold_slack_ns,0.108642
 fold_resolver_compact,max_delays_ns,22.5
 fold_resolver_compact,period_ns,10
-fold_resolver_compact,power_mw,73.2241
-fold_resolver_compact,setup_slack_ns,0.268282
-fold_resolver_compact,synth_cells,40838
-fold_resolver_compact,timed_endpoints,33161
-fold_resolver_compact,wire_length_um,2.57179e+06
+fold_resolver_compact,power_mw,73.7874
+fold_resolver_compact,setup_slack_ns,0.056028
+fold_resolver_compact,synth_cells,40882
+fold_resolver_compact,timed_endpoints,33163
+fold_resolver_compact,wire_length_um,2.57452e+06
 fold_resolver_eco1,bench_dense_pair_cycles,10941
 fold_resolver_eco1,bench_pair_cycles,10843
 fold_resolver_eco1,cell_area_um2,481773

@@ -29,10 +29,13 @@ and their vias, with every cell, place, fill, the clock tree and the layers
 from `via3` up as release 1.4 built them (section 14). Release 1.6 is the compact
 derivative for a cost-reduced SoC: release 1.5's function and netlist laid
 out afresh on an outline 23% smaller, sized for 60% starting utilization,
-with a new floorplan, pin places, grid, spares and tree (section 15). The
-picture shows release 1.6.
+with a new floorplan, pin places, grid, spares and tree (section 15).
+Release 1.7 mends three faults at the ports of release 1.6, in the register
+port's resets and in the input ready, and is laid out afresh on the compact
+outline with release 1.6's scripts (section 16). The picture shows release
+1.7.
 
-![Layout of release 1.6](runs/layout.png)
+![Layout of release 1.7](runs/layout.png)
 
 ## Targets and results
 
@@ -42,50 +45,123 @@ at commit 369b5cb in run 14), the 100 MHz grade from run 17 (its layout of
 commit 3a62821, signed off at commit 98fbc2e), release 1.3 from run 21
 (its layout of commit 8aad67b), release 1.4 from run 25 (its layout of
 commit 67cb2e9, signed off at commit d7c2ce7) and release 1.5 from run 29
-(its fix of commit 600d709 on release 1.4's layout) and release 1.6 from
-run 34 (its layout of commit 3f3574b). The release run of 1.2 (run 18, commit
+(its fix of commit 600d709 on release 1.4's layout) and release 1.7 from
+run 42 (its layout of commit dd411e1); release 1.6's figures (run 34) are
+compared with release 1.7's in the release 1.7 section. The release run of 1.2 (run 18, commit
 25e87fc) rebuilt the first three layouts from a clean checkout with every
 figure the same, and the release run of 1.6 (run 37, commit 5350d44) all
 seven. A row that names another source takes its figures from
 there. Figures marked (estimate) rest on the SRAMs' typical-only Liberty.
 
-| Target | Specification | 80 MHz, release 1.1 (run 12) | 100 MHz, release 1.2 (run 17) | 100 MHz low power, release 1.3 (run 21) | 100 MHz tape-out base, release 1.4 (run 25) | 100 MHz metal fix, release 1.5 (run 29) | Compact, release 1.6 (run 34) | Source |
+| Target | Specification | 80 MHz, release 1.1 (run 12) | 100 MHz, release 1.2 (run 17) | 100 MHz low power, release 1.3 (run 21) | 100 MHz tape-out base, release 1.4 (run 25) | 100 MHz metal fix, release 1.5 (run 29) | Compact, release 1.7 (run 42) | Source |
 |---|---|---|---|---|---|---|---|---|
 | Core clock | 80 MHz; the grade's own goal 10.0 ns | 12.5 ns | 10.0 ns (goal met) | the same | 10.0 ns (goal met) | 10.0 ns (goal met) | 10.0 ns (goal met) | sign-off sdc, goals |
-| Setup at ss_100C_1v60 with 5% OCV | 0.35 ns uncertainty | +1.352 ns (shift), +1.778 ns (func) | +0.502 ns (func), +1.169 ns (shift) | +0.184 ns (func), +1.253 ns (shift) | +0.152 ns (func), +1.627 ns (shift) | +0.152 ns (func), +1.626 ns (shift); fix paths +0.554 ns at least | +0.268 ns (func), +0.605 ns (shift) | sign-off slack |
-| Hold at ss and ff | 0.05 ns uncertainty | +0.117 ns at ff | +0.131 ns at ff | +0.121 ns at ff | +0.111 ns at ff | +0.110 ns at ff; fix paths +0.473 ns at least | +0.136 ns at ff | sign-off slack |
+| Setup at ss_100C_1v60 with 5% OCV | 0.35 ns uncertainty | +1.352 ns (shift), +1.778 ns (func) | +0.502 ns (func), +1.169 ns (shift) | +0.184 ns (func), +1.253 ns (shift) | +0.152 ns (func), +1.627 ns (shift) | +0.152 ns (func), +1.626 ns (shift); fix paths +0.554 ns at least | +0.056 ns (func), +0.673 ns (shift) | sign-off slack |
+| Hold at ss and ff | 0.05 ns uncertainty | +0.117 ns at ff | +0.131 ns at ff | +0.121 ns at ff | +0.111 ns at ff | +0.110 ns at ff; fix paths +0.473 ns at least | +0.109 ns at ff | sign-off slack |
 | Register clock | 25 MHz, asynchronous, 1 ns uncertainty | met in both modes | met in both modes | the same | the same | the same | met in both modes | sign-off slack |
-| Port budgets | 5.0 ns in, 6.25 ns out, 18 ns register and scan ports | held, port skew 0.134 ns | held, port skew 0.118 ns | held, port skew 0.135 ns | held, port skew 0.182 ns | held, port skew 0.186 ns | held, port skew 0.128 ns | sign-off sdc, clocks |
+| Port budgets | 5.0 ns in, 6.25 ns out, 18 ns register and scan ports | held, port skew 0.134 ns | held, port skew 0.118 ns | held, port skew 0.135 ns | held, port skew 0.182 ns | held, port skew 0.186 ns | held, port skew 0.138 ns | sign-off sdc, clocks |
 | Crossing and reset bounds | at most 12.5 ns | 12.5 ns | 10.0 ns on requests, 12.5 ns on answers and resets | the same | the same | the same | the same | sign-off sdc, constrained |
 | Modes | func and scan shift at 25 MHz | both timed at three corners | both timed at three corners | the same | the same | the same | both timed at three corners | sign-off slack, corners |
-| Full scan and clock gating | every flop a scan flop | 5,971 scan flops in 9 chains (8 x 738 + 67), 11 clock gates | the same | the same chains, 41 clock gates | 6,151 scan flops with 180 spares in 9 chains (8 x 760 + 71), 41 clock gates | release 1.4's chains with one spare flop in use, 41 clock gates | 6,186 scan flops with 214 spares in 9 chains (8 x 764 or 765 + 71), 41 clock gates | scan shift simulation, floorplan check |
+| Full scan and clock gating | every flop a scan flop | 5,971 scan flops in 9 chains (8 x 738 + 67), 11 clock gates | the same | the same chains, 41 clock gates | 6,151 scan flops with 180 spares in 9 chains (8 x 760 + 71), 41 clock gates | release 1.4's chains with one spare flop in use, 41 clock gates | 6,184 scan flops with 212 spares in 9 chains (8 x 764 or 765 + 71), 41 clock gates | scan shift simulation, floorplan check |
 | Approved cell list | 0 excluded instances | 0 in every netlist | 0 in every netlist | the same | 0 in every netlist (`make spare-checks`) | 0 in every netlist (`make eco2-checks`) | 0 in every netlist (`make compact-checks`) | `make eco1-checks`, `make grade-checks`, `make lp-checks` |
 | Outline | 1.4:1 at 46% starting utilization, fixed at RTL freeze | 2,465.645 x 1,761.175 um, 46.19% | the same outline, 46.17% | the same outline, 45.82% | the same outline, 46.10% with the spares | release 1.4's layout | compact slot: 2,162.09 x 1,544.35 um, 60.13% with the spares (compact limits) | sign-off goals, floorplan check |
 | North-east keep-out | W/8 square, free of cells and metal | 308.2 um, empty | the same, equal in the abstract | 308.2 um, empty | 308.2 um, empty, no spare | 308.2 um, empty | 270.26 um, empty | floorplan check, hand-off checks |
-| Pin sides and slot | input west, results east, register port south | 202 pins, 0 on a wrong edge | release 1.1's pins, shapes and order | release 1.2's pins, shapes and order | release 1.3's pins, shapes and order | release 1.4's pins, shapes and order | release 1.4's ports, edges and order at new places | floorplan check, sign-off frozen |
+| Pin sides and slot | input west, results east, register port south | 202 pins, 0 on a wrong edge | release 1.1's pins, shapes and order | release 1.2's pins, shapes and order | release 1.3's pins, shapes and order | release 1.4's pins, shapes and order | release 1.4's ports, edges and order at the compact slot's places | floorplan check, sign-off frozen |
 | Layers | signals met1 to met4, power met4 and met5 | as required | as required | the same | the same; a metal-only fix changes mcon, met1 to met4 and their vias | changed mcon, met1, via, met2, via2, met3 only | as required | sign-off routing, floorplan check |
-| Static IR drop (estimate, 4 mW per SRAM) | 3% per rail | 0.35% (6.3 mV) | 0.40% (7.2 mV) | 0.30% (5.4 mV) | 0.32% (5.8 mV) | 0.32% (5.8 mV) | 0.29% (5.3 mV) | sign-off ir |
+| Static IR drop (estimate, 4 mW per SRAM) | 3% per rail | 0.35% (6.3 mV) | 0.40% (7.2 mV) | 0.30% (5.4 mV) | 0.32% (5.8 mV) | 0.32% (5.8 mV) | 0.31% (5.5 mV) | sign-off ir |
 | Throughput | a 256/256 pair in about 11,000 cycles | 10,843 cycles, 136 us | 10,843 cycles, 108 us | the same | the same | the same | the same | testbench workload run |
-| Size | about 38,000 cells (estimate) | 43,048 synthesized, 49,169 placed | 42,832 synthesized, 49,481 placed | 40,744 synthesized, 48,393 placed | release 1.3's netlist, 49,354 placed with 1,260 spares | release 1.4's cells; 40,838 in the reference netlist | release 1.5's netlist, 50,942 placed with 1,470 spares | sign-off size, placement |
-| Power (estimate) | none stated for releases 1.1 and 1.2 | 87.3 mW on the workload | 102.5 mW on the workload | 69.3 mW on the workload | 70.4 mW on the workload | 70.4 mW on the workload | 73.2 mW on the workload | sign-off power |
-| Workload power target (release 1.3) | 75.0 mW (estimate) | not a target | not a target | 69.3 mW (goal met) | 70.4 mW (goal met) | 70.4 mW (goal met) | 73.2 mW (goal met) | sign-off power, goals |
-| Clock tree, core_clk at ss | none stated | mean 4.206 ns, skew 0.340 ns | mean 3.961 ns, skew 0.252 ns | mean 4.892 ns, skew 0.281 ns | mean 4.497 ns, skew 0.364 ns | mean 4.497 ns, skew 0.364 ns (release 1.4's tree) | mean 5.510 ns, skew 0.308 ns | sign-off clocks |
+| Size | about 38,000 cells (estimate) | 43,048 synthesized, 49,169 placed | 42,832 synthesized, 49,481 placed | 40,744 synthesized, 48,393 placed | release 1.3's netlist, 49,354 placed with 1,260 spares | release 1.4's cells; 40,838 in the reference netlist | 40,888 synthesized, 51,259 placed with 1,484 spares | sign-off size, placement |
+| Power (estimate) | none stated for releases 1.1 and 1.2 | 87.3 mW on the workload | 102.5 mW on the workload | 69.3 mW on the workload | 70.4 mW on the workload | 70.4 mW on the workload | 73.8 mW on the workload | sign-off power |
+| Workload power target (release 1.3) | 75.0 mW (estimate) | not a target | not a target | 69.3 mW (goal met) | 70.4 mW (goal met) | 70.4 mW (goal met) | 73.8 mW (goal met) | sign-off power, goals |
+| Clock tree, core_clk at ss | none stated | mean 4.206 ns, skew 0.340 ns | mean 3.961 ns, skew 0.252 ns | mean 4.892 ns, skew 0.281 ns | mean 4.497 ns, skew 0.364 ns | mean 4.497 ns, skew 0.364 ns (release 1.4's tree) | mean 5.451 ns, skew 0.320 ns | sign-off clocks |
 | DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | the same | the same | the same | 0, clean, 0 | sign-off drc, lvs, antenna |
-| Testbench | coverage 90%, mutants 85% and 70% | 99.9% lines, 99.6% branches, 90% and 95% | the same, with the bench at 10.0 ns | 99.9% lines, 99.6% branches, 86.7% and 100% | 99.9% lines, 99.6% branches, 86.7% and 100% | 99.9% lines, 99.6% branches, 86.7% and 100%, with six stop cases | 99.9% lines, 99.6% branches, 86.7% and 100%, release 1.5's bench | sign-off coverage, mutants |
+| Testbench | coverage 90%, mutants 85% and 70% | 99.9% lines, 99.6% branches, 90% and 95% | the same, with the bench at 10.0 ns | 99.9% lines, 99.6% branches, 86.7% and 100% | 99.9% lines, 99.6% branches, 86.7% and 100% | 99.9% lines, 99.6% branches, 86.7% and 100%, with six stop cases | 99.9% lines, 99.6% branches, 86.7% and 100%, release 1.7's bench with six port cases and a ready monitor | sign-off coverage, mutants |
 | Release 1.1 ECO | no released cell moved or removed; at most 750 added, 1,650 nets rerouted | 0 moved, 0 removed, 514 added, 1,004 rerouted | not an ECO | not an ECO | not an ECO | not a target | not an ECO | sign-off frozen, goals |
-| Spare cells (release 1.4) | a group within 200 um of every logic cell, 1.5% to 3.5% of the synthesized cell area | none | none | none | 90 groups, 1,260 cells, 2.93%, worst reach 185.1 um | 20 used from 5 groups; free reach by type 185.1 to 278.2 um | 105 groups, 1,470 cells, 3.42%, worst reach 188.2 um | `make spare-check` |
+| Spare cells (release 1.4) | a group within 200 um of every logic cell, 1.5% to 3.5% of the synthesized cell area | none | none | none | 90 groups, 1,260 cells, 2.93%, worst reach 185.1 um | 20 used from 5 groups; free reach by type 185.1 to 278.2 um | 106 groups, 1,484 cells, 3.45%, worst reach 192.4 um | `make spare-check` |
 | Clock tree (release 1.4 targets, own check on placement parasitics) | at most 246 pads, mean at ss no later than 4.831 ns, skew at most 0.34 ns | not a target | not a target | 246 pads, mean 4.831 ns, skew 0.289 ns | 245 pads, mean 4.469 ns, skew 0.296 ns | the same tree | see the release 1.6 row | `make spare-checks` |
 | Release 1.5 metal-only fix | 0 cells added, removed, moved or resized; at most 60 nets rerouted; only mcon, met1 to met3 and their vias changed | not a target | not a target | not a target | not a target | 0, 0, 0 and 0; 44 nets; 6 masks changed (mcon, met1, via, met2, via2, met3) | not a target | sign-off frozen, goals; `make layer-compare` |
 | Spares of the fix (release 1.5) | at most 25 cells from at most five groups | not a target | not a target | not a target | not a target | 20 cells from 5 groups (09_03, 10_03, 07_03, 05_03, 03_03) | not a target | `make eco2-checks` |
 | Fix paths (release 1.5) | setup and hold met at ss and ff on extracted wires, the new register's recovery and removal included | not a target | not a target | not a target | not a target | at least +0.554 ns setup and +0.473 ns hold | not a target | `make eco2-paths` (sign-off parasitics) |
 | Outline of the compact slot (release 1.6) | die area 3,335,000 to 3,343,000 um2 (locked), 60% starting utilization within half a point | not a target | not a target | not a target | not a target | not a target | 3,339,024 um2, 60.13% | sign-off goals, floorplan check |
-| Global-route overflow before detailed routing (release 1.6) | 0 at the end of the router's own iterations | not recorded | 19 | not recorded | 33 (16,629 at the first routes), 26 after repair | release 1.4's layout | 380 (16,071 at the first routes): missed | routing stage log |
-| Clock tree (release 1.6 targets, own check on extracted wires at ss) | skew at most 0.34 ns, mean insertion at most 4.40 ns, at most 200 pads | not a target | not a target | not a target | 0.369 ns, 4.497 ns, 245 pads | the same tree | 0.309 ns met; 5.522 ns and 390 pads: missed | `make compact-checks` |
-| Spare density (release 1.6) | no group the nearest of more than 650 logic cells | none | none | none | 3,028 by the same count | the same groups | 966: missed | `make compact-checks` |
+| Global-route overflow before detailed routing (release 1.6) | 0 at the end of the router's own iterations | not recorded | 19 | not recorded | 33 (16,629 at the first routes), 26 after repair | release 1.4's layout | 226 (15,495 at the first routes): missed | routing stage log |
+| Clock tree (release 1.6 targets, own check on extracted wires at ss) | skew at most 0.34 ns, mean insertion at most 4.40 ns, at most 200 pads | not a target | not a target | not a target | 0.369 ns, 4.497 ns, 245 pads | the same tree | 0.325 ns met; 5.457 ns and 387 pads: missed | `make compact-checks` |
+| Spare density (release 1.6) | no group the nearest of more than 650 logic cells | none | none | none | 3,028 by the same count | the same groups | 1,081: missed | `make compact-checks` |
 
 Every path into or out of an SRAM macro, the power and the IR drop rest on
 the typical-only SRAM view and are estimates in every release. The IR figure
 is the block's own share, and the SoC's grid adds its drop.
+
+## Release 1.7
+
+Release 1.7 is release 1.6's function with three faults at its ports
+mended, laid out afresh on the compact outline with release 1.6's scripts
+and settings (Fold Resolver Specification, section 16). The level is still
+`fold_resolver_compact`. Its patched copy adds `eco/eco3/rtl.patch` and
+`eco/eco3/tb.patch` to release 1.5's, and its netlist is synthesized from
+that copy. No register, field or result changes. The faults are present in
+releases 1.0 to 1.6, and the table below gives each with its mend and the
+test that fails without it.
+
+| Fault of releases 1.0 to 1.6 | Mend | Test |
+|---|---|---|
+| When the two `reg_clk` synchronizers of `core_rst_n` released on different edges, a request held or raised in the cycle between them set the issued flag without a toggle, and the port gave no `cfg_ack` until the master dropped `cfg_req` | `core_rst_n` reaches `reg_clk` through one synchronizer, and the acknowledge state's reset joins after it | `make compact-reset-order` holds the core reset's `reg_clk` release one edge late; its self-test sees release 1.5 hang |
+| A request held through a register port reset was carried out twice, so a CONTROL write could reopen an input that a flagged pair had stopped | The issued flag is request state, kept through a register port reset, and the access is acknowledged from its one execution | Bench case `port_reg_reset_once`, failing on release 1.5 |
+| `s_det_tready` fell for one cycle inside the A list when ENABLE fell as the A descriptor was taken | The descriptor taken in that cycle keeps the input open for its pair | A monitor in every bench run and the case `enable_at_descriptor`, failing on release 1.5 |
+
+Working the first form of the mends cycle by cycle found two more faults,
+which the signed-off form mends (plan review, section 10). The register
+port reset, which falls without a clock, could reach the toggle and the
+issued flag with different values of one issue, and now passes a
+flip-flop of the request state first. `cfg_ack` could rise on an answer
+after the master had dropped `cfg_req`, and now waits for `cfg_req`; the
+bench case `port_reg_reset_drop` failed on the first form and fails on
+release 1.5. `make compact-port-selftest` runs the three bench cases on
+release 1.5's RTL and requires each to fail.
+
+The first layout with the new netlist missed the skew target that release
+1.6 had met (0.349 ns against 0.34 on extracted wires), set by one spare
+branch that came out half a pad early. The compact level's eco stage now
+measures the spare branches on extracted wires after routing and pads one
+that lies more than 0.30 ns ahead of the latest sink (run 41,
+[record](runs/041_compact17_layout.rst)). On the signed-off layout no
+branch needed a pad, and the logic's own sinks set the skew.
+
+The figures against release 1.6 are given below.
+
+| Figure | Release 1.6 (run 34) | Release 1.7 (run 42) |
+|---|---|---|
+| Synthesized cells | 40,844 (release 1.5's netlist) | 40,888 |
+| Setup at ss, func and shift | +0.268, +0.605 ns | +0.056, +0.673 ns |
+| Hold at ff | +0.136 ns | +0.109 ns |
+| Power on the workload (estimate) | 73.22 mW | 73.79 mW (goal 75.0) |
+| Static IR drop, worst rail (estimate) | 0.29% | 0.31% |
+| core_clk skew at ss, extracted (own check, sign-off) | 0.309, 0.308 ns | 0.325, 0.320 ns (at most 0.34) |
+| core_clk mean insertion at ss, extracted | 5.522 ns | 5.457 ns (at most 4.40, missed) |
+| Tree pad buffers | 390 | 387 (at most 200, missed) |
+| Logic cells nearest the densest spare group | 966 | 1,081 (at most 650, missed) |
+| Global-route overflow, first routes and final | 16,071 and 380 | 15,495 and 226 (gate 0, missed) |
+| Mutants, coverage | 26 of 30, 20 of 20; 99.9% lines, 99.6% branches | 26 of 30, 20 of 20; 99.9% lines, 99.6% branches |
+
+The layout gave `SIGNOFF PASS` with 30 checks (run 42,
+[record](runs/042_compact17_signoff.rst)), and every own check passes but
+those of the three pending targets. The first whole sign-off of this
+layout failed only on the mutants (24 of 30), since the new RTL moved the
+draw: one survivor let a request issue inside a register port reset, and
+one could be seen only in test mode, where a core reset pulse between two
+`reg_clk` edges bypasses the synchronizer. The cases `port_reg_reset_raised`
+and `port_bypass_reset` catch them. The worst setup path is `s_det_tvalid`
+into the list writer's clock gate enable, as in every release since 1.2,
+at +0.056 ns. The hand-off views (`make handoff-compact`) agree with
+sign-off within 0.087 ns on every port group in both modes
+(runs/042_handoff_ports.txt).
+
+CI now runs the shipped RTL's function checks with coverage and mutants
+(`make compact-function`), the port cases' self-test and the reset order
+bench with its self-test, in a fifth lane. Release 1.0's function run moved into a lane of its own. CI passed its 56
+steps in 17 min 2 s on a clean clone of commit a23b245 with an empty HOME,
+beside the last 30 minutes of run 42's sign-off, so not timed alone; the
+shipped lane was the longest at 954 s (run 43,
+[record](runs/043_ci_shipped.rst)).
 
 ## Release 1.6
 
@@ -174,9 +250,10 @@ stamps, in 3 h 37 min (layouts 651 s, lanes 12,347 s), at a memory peak of
 43.5 GB of 47; it ended with exit code 2 only because release 1.6's own
 checks fail on its three pending targets. `make handoff-selftest` then
 passed in 1,076 s without running a layout stage (see the
-[run 40 record](runs/040_release.rst)). Release 1.6's layout stays that of
-commit 5350d44; later commits change the sign-off schedule, the hand-off's
-view rule, documents, run records and the pending list's text only.
+[run 40 record](runs/040_release.rst)). Release 1.6's layout is that of
+commit 5350d44, and commit 4be3d19 still builds it with the later sign-off
+schedule. From commit db5e704 the level `fold_resolver_compact` builds
+release 1.7, so release 1.6 is rebuilt from one of those two commits.
 
 ## Release 1.5
 
@@ -350,6 +427,19 @@ files equal apart from time stamps, after every change to a shared script
 
 ## Closed and open
 
+Closed in release 1.7:
+
+- The register port's hang when the two `reg_clk` releases of the core
+  reset fall on different edges, the second execution of a request held
+  through a register port reset, and the stall of `s_det_tready` inside a
+  pair when ENABLE falls at its A descriptor, each with a test that fails on
+  release 1.5's RTL; and two faults of the first form of the mends, found
+  by working it before the signed-off layout (plan review, section 10).
+- CI judges the shipped RTL with coverage and mutants.
+- The compact level's skew target on extracted wires, which the first
+  layout of the new netlist missed by one spare branch, held by the clock
+  trim of the eco stage.
+
 Closed in release 1.6:
 
 - The release run: all seven levels rebuilt from clean checkouts of
@@ -402,14 +492,16 @@ Closed in release 1.2:
 
 Open:
 
-- Release 1.6 misses three targets, which stand in `signoff/pending`: the
-  global router's final overflow is 380 tracks where the gate before
-  detailed routing is 0 (every such edge has free tracks, and detailed
-  routing ends with no violation); the tree's mean insertion at ss is
-  5.522 ns with 390 pads, against 4.40 ns and 200, because the
-  compensator's output bank spreads over 800 um and sets the latest branch;
-  and the densest spare group is the nearest of 966 logic cells, against
-  650, with the 105 groups that the area limit and the reach leave. Each
+- Release 1.7, like release 1.6, misses three targets, which stand in
+  `signoff/pending`: the global router's final overflow is 226 tracks
+  (release 1.6: 380) where the gate before detailed routing is 0 (every
+  such edge has free tracks, and detailed routing ends with no violation);
+  the tree's mean insertion at ss is 5.457 ns with 387 pads (release 1.6:
+  5.522 ns, 390), against 4.40 ns and 200, because the compensator's output
+  bank spreads over 800 um and sets the latest branch; and the densest
+  spare group is the nearest of 1,081 logic cells (release 1.6: 966),
+  against 650, with the 105 groups that the area limit and the reach
+  leave. Each
   had three or more attempts (runs 32 and 33), and the overflow five more
   (run 36: at best 316 tracks, with snapshot 0 moved 13.8 um west, not
   adopted, as the mouth of the band between snapshots 3 and 1 then crowded)
@@ -417,6 +509,18 @@ Open:
   density 0.65 and 0.40, 406 to 937). A larger outline, which the
   plan names as the way on after three missed arrangements, would break the
   specification's locked die area, so the layout stays on it.
+- Release 1.7's worst setup path, `s_det_tvalid` into the list writer's
+  clock gate enable, has +0.056 ns at ss, against +0.268 ns in release 1.6;
+  it is the same path as in every release since 1.2, and the new logic is
+  not on it (run 41).
+- The register port reset's path into the issue (E1 of the plan review)
+  was shown by a delay put into a simulation of the register port alone;
+  no zero-delay bench can show it, so the project has no test that fails
+  without that mend.
+- `+test=backpressure +seed=2 +then=stop_collision` fails at the 80 MHz
+  period (12.5 ns) on releases 1.5 and 1.7, because its sweep of the write
+  finds more than one clearing trial; the bench runs it at 10 ns, as the
+  levels that have STOP_ON_ERROR are 100 MHz levels.
 - Release 1.6's result output stands about 1,430 um west of the east pins
   and its register port about 485 um from the south pins, where the placer
   puts them; regions that held them by their pins made timing and the tree
@@ -432,7 +536,15 @@ Open:
   sampled every 20 s), so a machine with less memory needs
   `SIGNOFF_LANES=a` and `SIGNOFF_LANE_a` holding all seven levels.
 - Sign-off's RTL check rests 837 of 18,378 compare points of release 1.6 on
-  random cycles (run 34).
+  random cycles (run 34), and 830 of 18,378 of release 1.7 (run 42).
+- No release run of all seven levels was made for release 1.7. The other
+  six levels were built at the start of the work with the scripts of
+  commit 4be3d19, and the later commits leave their stage inputs as they
+  were (the clock trim is the compact level's alone), but they were not
+  built and signed off again from a clean checkout of release 1.7.
+- Survivor 13 of release 1.7's mutants shows only with `test_mode` at 1,
+  so the case that catches it runs the register port in test mode, a use
+  that the SoC does not make in function.
 
 - After the fix, groups 09_03, 10_03 and 03_03 have no free NOR, inverter,
   AOI or multiplexer left, so the register band reaches such a cell only
@@ -526,7 +638,7 @@ against the release 1.2 slot, the period goal and the 75.0 mW power goal)
 against the release 1.3 slot and the same goals),
 `signoff/fold_resolver_100mhz_eco2.toml` for release 1.5 (a frozen table
 holding release 1.4's base layers and the ECO's goals) and
-`signoff/fold_resolver_compact.toml` for release 1.6, which includes the
+`signoff/fold_resolver_compact.toml` for release 1.7, which includes the
 locked limits of the compact outline (`signoff/fold_resolver_compact.limits.toml`)
 and keeps release 1.4's ports and pin order. Targets that are missed stand
 in `signoff/pending` with their figures.
@@ -536,7 +648,7 @@ The patches of the ECO need `patch`, and the pictures ImageMagick's
 | Command | Result |
 |---|---|---|
 | `make` | approved cell view, synthesis, equivalence, release 1.0 layout to GDS and the excluded-cell count |
-| `make ci` | the test command: the netlists and the release floorplan that the levels share, one after another (model check, kit, function sign-off group with mutants, syntheses of releases 1.0, 1.2, 1.3 and 1.5, patched copies), then four lanes side by side at four layout threads: release 1.0's flow through placement with the placed netlist's equivalence, own checks and early run; release 1.1's counter wrap bench, function checks, netlist and early run, and the 100 MHz grade's; release 1.3's and release 1.4's flows through placement with their checks and early runs; release 1.5's collision self-test, function checks and early run, and release 1.6's trial placement, spares, placement, early run, floorplan check and placed spare check (50 steps; see the README section on release 1.6 for its time) |
+| `make ci` | the test command: the netlists and the release floorplan that the levels share, one after another (model check, kit, syntheses of releases 1.0, 1.2, 1.3 and 1.5, patched copies), then five lanes side by side at four layout threads: release 1.0's function sign-off group with coverage and mutants, its flow through placement with the placed netlist's equivalence, own checks and early run; release 1.1's counter wrap bench, function checks, netlist and early run, and the 100 MHz grade's; release 1.3's and release 1.4's flows through placement with their checks and early runs; release 1.5's collision self-test, function checks and early run, and release 1.7's synthesis, trial placement, spares, placement, early run, floorplan check and placed spare check; and release 1.7's function checks with coverage and mutants, the port cases' self-test and the reset order bench with its self-test (see the README section on release 1.7 for its steps and time) |
 | `make eco1-pnr` | the patched copy, its synthesis with the release build's choices, and the ECO on the routed release database to GDS in `build/eco1/pnr/` |
 | `make grade-pnr` | the 100 MHz grade's synthesis and layout to GDS in `build/fold_resolver_100mhz/pnr/` |
 | `make lp-pnr` | release 1.3's patched copy, its synthesis with the grade's operator choices and its layout to GDS in `build/fold_resolver_100mhz_lp/pnr/` |
@@ -553,14 +665,17 @@ The patches of the ECO need `patch`, and the pictures ImageMagick's
 | `make lp-gate-selftest` | a copy whose header B gates open on the sweep flag alone, which the gate assertion must stop |
 | `make lp-activity`, `make lp-activity-selftest` | each new gate's open cycles on the workload against its bank's loads or its port's selects; a copy with two gates held open must fail |
 | `make activity-survey` | the clock activity survey of the workload (run 19) |
-| `make compact-pnr` | release 1.6's trial placement without spares and its layout to GDS in `build/fold_resolver_compact/pnr/`, from release 1.5's netlist |
-| `make compact-checks` | release 1.6's scan shift, clocks at three corners on extracted wires with the tree targets, floorplan, four-state, excluded cells, counter wrap, gate activity, and the spare check with the density limit and its self-test |
+| `make compact-pnr` | release 1.7's patched copy and synthesis, its trial placement without spares and its layout to GDS in `build/fold_resolver_compact/pnr/`, with the clock trim in the eco stage |
+| `make compact-checks` | release 1.7's scan shift, clocks at three corners on extracted wires with the tree targets, floorplan, four-state, excluded cells, counter wrap, gate activity, the spare check with the density limit and its self-test, the reset order bench and the self-tests of the port cases |
+| `make compact-function` | the function checks of the shipped RTL with coverage and mutants |
+| `make compact-port-selftest` | the bench's held-write and ENABLE cases on release 1.5's RTL, which must fail |
+| `make compact-reset-order`, `make compact-reset-order-selftest` | the register port with the core reset's `reg_clk` release one edge late, on release 1.7's RTL and on release 1.5's, which must hang |
 | `make compact-study`, `make compact-solve` | the floorplan study's three arrangements placed and routed globally (run 32), and the outline solve at 60% unfrozen |
-| `make compact-image` | release 1.6's picture, its spares highlighted and the map of its groups |
+| `make compact-image` | the compact level's picture, its spares highlighted and the map of its groups |
 | `make layouts` | the layouts of all seven levels, those of independent levels side by side in five lanes at their released thread counts |
-| `make signoff` | all seven levels from their sources (`make layouts`), then the seven whole sign-offs in two lanes side by side (releases 1.0, 1.1, the 100 MHz grade and 1.3 in one; 1.6, 1.5 and 1.4 in the other), each level's own checks ahead of its sign-off, lane logs in `build/signoff_lanes/` (`SIGNOFF_FLAGS=--release` for a release run) |
+| `make signoff` | all seven levels from their sources (`make layouts`), then the seven whole sign-offs in two lanes side by side (releases 1.0, 1.1, the 100 MHz grade and 1.3 in one; 1.7, 1.5 and 1.4 in the other), each level's own checks ahead of its sign-off, lane logs in `build/signoff_lanes/` (`SIGNOFF_FLAGS=--release` for a release run) |
 | `make prove-mutants`, `make prove-mutants-lp` | the formal proofs of the surviving mutants, and of release 1.3's mutant 11 with a control that must fail, outside CI |
-| `make handoff` | the views of release 1.1 in `build/handoff/` and of the 100 MHz grade in `build/handoff_100mhz/`: GDS, abstract, Liberty of both modes per corner, SPEF per corner, netlists, SDC per mode and the approved-list script, then the checks of the abstract, the port slack and the views, and the grade's abstract against release 1.1's; the same for release 1.3 in `build/handoff_100mhz_lp/`, with its abstract against release 1.2's, and for release 1.4 in `build/handoff_100mhz_spare/`, with its abstract against release 1.3's and the generated spare list `spare_cells.txt`, for release 1.5 in `build/handoff_100mhz_eco2/`, with its abstract against release 1.4's, the spare list with the used spares marked and the mask list `masks.txt`, and for release 1.6 in `build/handoff_compact/`, with the compact outline and its spare list (`make handoff-1.0` for release 1.0) |
+| `make handoff` | the views of release 1.1 in `build/handoff/` and of the 100 MHz grade in `build/handoff_100mhz/`: GDS, abstract, Liberty of both modes per corner, SPEF per corner, netlists, SDC per mode and the approved-list script, then the checks of the abstract, the port slack and the views, and the grade's abstract against release 1.1's; the same for release 1.3 in `build/handoff_100mhz_lp/`, with its abstract against release 1.2's, and for release 1.4 in `build/handoff_100mhz_spare/`, with its abstract against release 1.3's and the generated spare list `spare_cells.txt`, for release 1.5 in `build/handoff_100mhz_eco2/`, with its abstract against release 1.4's, the spare list with the used spares marked and the mask list `masks.txt`, and for release 1.7 in `build/handoff_compact/`, with the compact outline and its spare list (`make handoff-1.0` for release 1.0) |
 
 `build/` holds every result and is never committed. Stages rerun when the
 content of their inputs changes. A CI checkout with its build folder takes
