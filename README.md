@@ -143,7 +143,8 @@ The figures against release 1.6 are given below.
 | Mutants, coverage | 26 of 30, 20 of 20; 99.9% lines, 99.6% branches | 26 of 30, 20 of 20; 99.9% lines, 99.6% branches |
 
 The layout gave `SIGNOFF PASS` with 30 checks (run 42,
-[record](runs/042_compact17_signoff.rst)), and every own check passes but
+[record](runs/042_compact17_signoff.rst)), on the layout of the RTL of
+commit dd411e1 with the bench of commit 1b32ad5, and every own check passes but
 those of the three pending targets. The first whole sign-off of this
 layout failed only on the mutants (24 of 30), since the new RTL moved the
 draw: one survivor let a request issue inside a register port reset, and
@@ -157,7 +158,8 @@ sign-off within 0.087 ns on every port group in both modes
 
 CI now runs the shipped RTL's function checks with coverage and mutants
 (`make compact-function`), the port cases' self-test and the reset order
-bench with its self-test, in a fifth lane. Release 1.0's function run moved into a lane of its own. CI passed its 56
+bench with its self-test, in a fifth lane, and release 1.0's function run
+moved from the shared steps into release 1.0's lane. CI passed its 56
 steps in 17 min 2 s on a clean clone of commit a23b245 with an empty HOME,
 beside the last 30 minutes of run 42's sign-off, so not timed alone; the
 shipped lane was the longest at 954 s (run 43,
