@@ -36,3 +36,7 @@ The shipped lane is now the longest: ``compact-function`` took 603 s
 (mutants 26 of 30 and 20 of 20, coverage 99.9% of lines and 99.6% of
 branches) and ``compact-port-selftest`` 350 s. The clone with its build
 took 3.6 GB of disk.
+
+A second clean clone, of commit 60b9877 (whose later changes are records
+and documents), ran CI alone on the machine: 56 of 56 steps passed in
+16 min 46 s (1,006 s).

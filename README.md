@@ -161,9 +161,9 @@ CI now runs the shipped RTL's function checks with coverage and mutants
 bench with its self-test, in a fifth lane, and release 1.0's function run
 moved from the shared steps into release 1.0's lane. CI passed its 56
 steps in 17 min 2 s on a clean clone of commit a23b245 with an empty HOME,
-beside the last 30 minutes of run 42's sign-off, so not timed alone; the
-shipped lane was the longest at 954 s (run 43,
-[record](runs/043_ci_shipped.rst)).
+beside the last 30 minutes of run 42's sign-off, and in 16 min 46 s alone
+on a clean clone of commit 60b9877; the shipped lane was the longest at
+954 s (run 43, [record](runs/043_ci_shipped.rst)).
 
 ## Release 1.6
 
